@@ -1,0 +1,549 @@
+Interface
+=========
+
+``ilkn_rx`` takes the protocol words of one 16-lane Interlaken port from the
+PCS on ``clk_rx``, checks the CRC24 of every control word, and hands the
+bursts to the packet buffer on ``clk_core`` as 128-bit segments.  Statistics
+and error counts are read over APB on ``pclk``.  This page gives everything
+that is seen at the ports and registers.  Internal structure is in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_rx``
+     - in
+     - 1
+     -
+     - 1.0625 GHz clock from the PCS
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.0 GHz packet-buffer clock, asynchronous to ``clk_rx``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - 250 MHz APB clock, asynchronous to both
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz test clock, used only when ``test_mode`` is 1
+   * - ``rst_rx_n``, ``rst_core_n``, ``rst_apb_n``
+     - in
+     - 1 each
+     - async
+     - active-low resets of the three domains
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk_rx``
+     - the group of eight words is valid
+   * - ``rx_data``
+     - in
+     - 512
+     - ``clk_rx``
+     - word ``i`` in bits ``64*i+63:64*i``; word 0 is first in time
+   * - ``rx_ctrl``
+     - in
+     - 8
+     - ``clk_rx``
+     - bit ``i`` set: word ``i`` is a control word
+   * - ``eg_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - one FIFO entry is transferred in this cycle
+   * - ``eg_data``
+     - out
+     - 512
+     - ``clk_core``
+     - segment ``s`` in bits ``128*s+127:128*s``
+   * - ``eg_seg_valid``
+     - out
+     - 4
+     - ``clk_core``
+     - segment ``s`` carries data in this beat
+   * - ``eg_seg_sop``, ``eg_seg_eop``, ``eg_seg_err``
+     - out
+     - 4 each
+     - ``clk_core``
+     - start of packet, end of packet and error, per segment
+   * - ``eg_seg_empty``
+     - out
+     - 16
+     - ``clk_core``
+     - empty bytes at the end of segment ``s``, in bits ``4*s+3:4*s``
+   * - ``eg_seg_chan``
+     - out
+     - 32
+     - ``clk_core``
+     - channel of segment ``s``, in bits ``8*s+7:8*s``
+   * - ``eg_credit``
+     - in
+     - 1
+     - ``clk_core``
+     - one entry credit is returned in each cycle that it is high
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - APB completion and error
+   * - ``fc_high_water``
+     - out
+     - 1
+     - ``clk_rx``
+     - FIFO occupancy is at or above the threshold
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` for all three clock trees and bypasses the
+       reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 shifts the scan chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``scan_clk``
+     - the heads and tails of the 16 scan chains
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_in`` is don't care.  ``scan_out`` is 0 while ``scan_en`` is 0 in the
+RTL.  The chains are stitched after placement, so in the netlist
+``scan_out`` follows the last flop of each chain.
+
+Ingress
+-------
+
+The PCS has already removed the framing layer.  A group is taken on every
+rising edge of ``clk_rx`` at which ``rx_valid`` is 1, and there is no
+back-pressure.  Groups with ``rx_valid`` at 0 hold no words, and
+``rx_data`` and ``rx_ctrl`` are then ignored.  Word 0 of a group is earlier
+on the link than word 7, and word 0 of the next valid group follows word 7.
+
+Control words
+~~~~~~~~~~~~~
+
+A word whose ``rx_ctrl`` bit is set is a control word.  Its fields are those
+of the Interlaken Protocol Definition, section "Burst Control Word" and
+"Idle Control Word".  Bit 63 is not checked, because the PCS has already
+used it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use here
+   * - 62
+     - type
+     - 1 burst control word, 0 idle control word
+   * - 61
+     - SOP
+     - start of packet, burst control words only
+   * - 60:57
+     - EOP format
+     - ``0000`` no EOP; ``1xxx`` EOP with ``xxx`` valid bytes in the last
+       data word (``000`` meaning eight); ``0001`` EOP with error; other
+       codes are taken as no EOP
+   * - 56
+     - reset calendar
+     - ignored
+   * - 55:40
+     - in-band flow control
+     - ignored
+   * - 39:32
+     - channel
+     - channel of the burst that the word opens
+   * - 31:24
+     - multiple-use
+     - ignored
+   * - 23:0
+     - CRC24
+     - checked
+
+The CRC24 of a control word covers every word since the previous control
+word and the control word itself, with its own CRC field taken as zero.  The
+polynomial is 0x328B63, the register starts at all ones, each word enters
+most significant bit first (bit 63 down to bit 0), nothing is reflected, and
+the result is inverted.  It is the CRC of the Interlaken Protocol Definition,
+section "CRC24".  After a reset of ``clk_rx`` the first control word's CRC
+covers every word since the reset.
+
+As an example, an idle control word alone after another control word, with
+all fields zero apart from the CRC, is ``0x0000_0000_00`` followed by its
+CRC in bits 23:0; the reference model (``model/``) computes it.
+
+Bursts
+~~~~~~
+
+A burst control word closes the burst that is open, if any, and opens a new
+burst on its channel.  An idle control word closes the open burst, if any,
+and opens nothing.  The data words between a burst control word and the
+next control word are the data of the burst that it opened.  Both kinds of
+control word carry the EOP format and the CRC of the burst that they close.
+Data words that arrive while no burst is open are discarded and counted in
+``DISCARDED_WORDS``.
+
+The link keeps BurstMax at 256 bytes (32 words) and BurstShort at 64 bytes,
+so burst control words are at least eight words apart and a group holds at
+most one.  A group can still close two bursts: a burst control word closes
+one and opens a short one that an idle control word with EOP closes in the
+same group.  The block accepts any sequence of words.  A sequence that
+breaks these rules is handled by the error rules below.
+
+Packets and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 256 channels carries one packet at a time.  A channel is idle,
+open (a packet has started) or discarding (the rest of a packet is being
+dropped).  After a reset of ``clk_rx`` or of ``clk_core`` every channel is
+idle.  A burst is dropped when any of the rules below says so.  A dropped
+burst sends no valid segment to egress, although slots that were set aside
+for it before the decision stay in the FIFO, marked not valid, until they
+are read out.
+
+Burst control word with a good CRC, on channel ``c``:
+
+1. SOP set and channel ``c`` open or discarding: the old packet has lost its
+   EOP.  ``PROTOCOL_ERRORS`` counts 1, and if any segment of the old packet
+   was written, one terminator segment is written for channel ``c``.  The
+   channel then takes the new packet as if it had been idle.
+2. SOP set: the channel becomes open with a clean packet, and its poison
+   mark (below) is cleared.  The burst is admitted or refused as in rule 6.
+3. SOP clear and channel ``c`` idle: the burst is dropped and
+   ``PROTOCOL_ERRORS`` counts 1.
+4. SOP clear and channel ``c`` discarding: the burst is dropped and counted
+   in ``DISCARDED_BURSTS``.  If it ends with EOP, the channel becomes idle.
+5. SOP clear and channel ``c`` open: if the poison mark of ``c`` is set, the
+   packet becomes errored and the mark is cleared.  The burst is admitted
+   or refused as in rule 6.
+6. Admission: the burst is admitted if the FIFO has room for a whole
+   BurstMax burst (16 segments) and every terminator that is waiting.  A
+   refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
+   becomes discarding.  If any segment of that packet was written before,
+   one terminator segment is written for it.
+
+Control word with a bad CRC, of either type:
+
+7. The burst that it closes, if any, is closed with its last segment
+   errored, and its packet is errored.  The EOP format of the word is used
+   as it stands.
+8. Every channel gets the poison mark, so the next burst of each packet
+   that was open at that moment marks that packet errored (rule 5).  A
+   channel whose next burst has SOP clears the mark (rule 2).
+9. The data words that follow it, up to the next control word, are
+   discarded and counted in ``DISCARDED_WORDS``.  If it is a burst control
+   word, the burst that it would open is dropped, because its channel field
+   cannot be trusted.  Its type bit is not trusted either, which is why an
+   idle control word with a bad CRC is handled the same way.
+10. ``CRC_ERRORS`` counts 1, and the per-channel CRC error counter of the
+    closed burst's channel counts 1.
+
+Other rules:
+
+11. A burst longer than BurstMax is cut after 16 segments.  The 16th segment
+    is errored, the packet is errored, the rest of the burst's words are
+    discarded and counted in ``DISCARDED_WORDS``, and ``OVERSIZE_BURSTS``
+    counts 1.  If the cut burst is closed with EOP, one terminator segment
+    ends the packet.
+12. A burst with no data words writes nothing.  If it is closed with EOP
+    and any segment of its packet was written, a terminator ends the
+    packet, and ``PROTOCOL_ERRORS`` counts 1.
+13. A packet is errored if a rule above says so, or if its closing EOP
+    format is ``0001``.  The error shows at egress on the last segment of
+    the burst where it arose, and on the packet's EOP segment.
+
+A terminator segment has ``eg_seg_valid`` 1, the channel of the packet,
+SOP 0, EOP 1, error 1, empty 15 and data zero.  It takes the place in the
+segment stream of the burst that caused it, so it reaches egress after all
+earlier segments of its channel and before any later ones.
+
+Segments
+~~~~~~~~
+
+Each admitted burst is cut into segments of two data words (16 bytes).  The
+first data word of a segment is in bits 63:0 of the segment and the second
+in bits 127:64.  Byte order within a word is that of the link, so the first
+byte on the link is bits 63:56 of the first word.  Every burst starts a new
+segment.  The last segment of a burst can hold one word, and it then has 8
+empty bytes.  On a burst that ends with EOP the last segment's empty count
+also counts the unused bytes of the last word.  A segment carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - channel
+     - the burst's channel
+   * - SOP
+     - 1 on the first segment of a burst that opened with SOP
+   * - EOP
+     - 1 on the last segment of a burst that closed with EOP (any EOP code)
+   * - error
+     - 1 on the last segment of an errored burst, on the EOP segment of an
+       errored packet, and on a terminator
+   * - empty
+     - ``16 - valid bytes``; 0 to 15
+
+Egress
+------
+
+The FIFO holds 64 entries of four segment slots.  Segments fill the slots
+in stream order, so an entry can hold the tail of one burst and the head of
+the next.  A burst's segments become visible to the reader when its closing
+control word has been checked (its commit).  Egress sends entries in order.
+A beat with ``eg_valid`` 1 carries at least one valid segment, and
+``eg_seg_valid`` marks which.  Slots that are not valid carry zero in every
+field.  When the reader has caught up with the writer it may send an entry
+whose later slots are not committed yet, and send the same entry again when
+they are, marking only the new segments.  Valid segments, taken beat by
+beat and slot by slot in order, are the segment stream of the link.
+
+Credits
+~~~~~~~
+
+After ``rst_core_n`` is released egress holds 16 credits.  Each beat takes
+one, and each cycle with ``eg_credit`` at 1 returns one.  Egress sends
+nothing with no credit.  Returns beyond 16 held credits are ignored.
+
+Commit latency
+~~~~~~~~~~~~~~
+
+A burst is committed at most 8 ``clk_rx`` cycles after the edge that
+samples its closing control word at the pins.  When credits are free and the
+reader has caught up, a committed segment appears at ``eg_*`` at most 7
+``clk_core`` cycles after its commit.  The bench measures the time from the
+closing control word at the pins to the burst's last segment at egress,
+takes off those 7 ns, and reports the rest in ``clk_rx`` cycles, rounded
+up, as the commit latency.
+
+High-water flag
+~~~~~~~~~~~~~~~
+
+``fc_high_water`` is a register on ``clk_rx``.  It is 1 while the FIFO's
+occupancy, counted in whole entries from the read pointer to the
+allocation pointer, is at or above ``HW_THRESHOLD``, and 0 during a reset of
+``clk_rx`` or ``clk_core``.  The allocation pointer counts every segment of
+an admitted burst from the cycle after its words reach the pins, so the flag
+can rise a few cycles before the segments are written.
+
+Registers
+---------
+
+APB accesses are 32 bits wide.  Registers of the ``pclk`` domain answer in
+the access phase with no wait state.  Registers of the ``clk_rx`` domain
+add wait states for the crossing (up to about 12 ``pclk`` cycles).  An
+access to an address that is not listed, a write to a read-only register,
+and any access to a ``clk_rx`` register while ``clk_rx`` is in reset end
+with ``apb_pslverr`` 1.  Reads that end in an error return zero, and writes
+that end in an error change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``pclk``
+     - 0x494C_5258
+     - block identifier
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - ``pclk``
+     - 0
+     - free for software
+   * - 0x008
+     - ``HW_THRESHOLD``
+     - RW
+     - ``clk_rx``
+     - 48
+     - bits 6:0, high-water threshold in entries (0 to 64); other bits read 0
+   * - 0x00C
+     - ``FIFO_LEVEL``
+     - RO
+     - ``clk_rx``
+     - 0
+     - bits 8:0, occupancy in segments (allocation pointer less read
+       pointer)
+   * - 0x010
+     - ``OVERFLOW_DROPS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - bursts refused for want of room (rule 6)
+   * - 0x014
+     - ``PROTOCOL_ERRORS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - rules 1, 3 and 12
+   * - 0x018
+     - ``CRC_ERRORS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - control words with a bad CRC
+   * - 0x01C
+     - ``OVERSIZE_BURSTS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - bursts cut at 16 segments
+   * - 0x020
+     - ``DISCARDED_WORDS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - data words dropped outside bursts, after a bad CRC and beyond
+       BurstMax
+   * - 0x024
+     - ``DISCARDED_BURSTS``
+     - RO
+     - ``clk_rx``
+     - 0
+     - bursts dropped while their channel was discarding (rule 4)
+   * - 0x030
+     - ``STAT_SELECT``
+     - RW
+     - ``pclk``
+     - 0
+     - bits 7:0 channel, bits 9:8 counter (0 packets, 1 bytes, 2 CRC
+       errors)
+   * - 0x034
+     - ``STAT_LOW``
+     - RO
+     - ``clk_rx``
+     - 0
+     - reads the selected 64-bit counter, returns bits 31:0 and keeps bits
+       63:32 for ``STAT_HIGH``
+   * - 0x038
+     - ``STAT_HIGH``
+     - RO
+     - ``pclk``
+     - 0
+     - bits 63:32 of the counter that the last ``STAT_LOW`` read returned
+
+The 32-bit error counters of the ``clk_rx`` domain wrap, and are cleared by
+``rst_rx_n`` only.  A ``STAT_LOW`` read with counter select 3 ends with
+``apb_pslverr`` 1.
+
+Per-channel counters
+~~~~~~~~~~~~~~~~~~~~
+
+The block keeps three 64-bit counters for each channel.  They wrap, and a
+reset of ``clk_rx`` clears all of them.  A reset of ``clk_core`` clears none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - packets (0)
+     - EOP segments written to the FIFO for the channel, errored ones
+       included, terminators excluded
+   * - bytes (1)
+     - valid bytes of the data segments written to the FIFO for the channel
+   * - CRC errors (2)
+     - bursts of the channel closed by a control word with a bad CRC
+
+A ``STAT_LOW`` read returns a value that every close up to some cycle has
+updated and no later close has.  When the read and the update of a burst
+on the same channel meet, the order is free: the value is either before or
+after that update, never a mix.  Two closes in one group update the
+counters in link order.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two closes in one group, same channel
+     - both updates count, in link order
+   * - two closes in one group, different channels
+     - both updates count; the order between channels is free
+   * - ``STAT_LOW`` read against an update of the same channel and counter
+     - free: before or after the update, never torn
+   * - a terminator against a new burst of the same channel
+     - the terminator is first in the segment stream
+   * - an APB write of ``HW_THRESHOLD`` against a change of occupancy
+     - the flag follows the new threshold from at most 4 ``clk_rx`` cycles
+       after the write completes
+   * - ``eg_credit`` in the same cycle as a beat
+     - both count; the credit count is unchanged
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer
+in its own domain.  Each must be held low for at least 40 ns, which covers
+ten ``pclk`` cycles.  The block is ready 16 cycles of the domain's clock
+after the reset's rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_rx_n``
+     - ingress groups are discarded; the FIFO is flushed on both sides;
+       every channel becomes idle; per-channel and error counters clear;
+       ``fc_high_water`` is 0; ``HW_THRESHOLD`` returns to 48; after the
+       flush, egress closes every packet that it had started and not ended
+       with a terminator segment
+   * - ``rst_core_n``
+     - egress sends nothing and returns to 16 credits; the FIFO is flushed
+       on both sides and every channel becomes idle, so each waits for SOP;
+       counters are kept
+   * - ``rst_apb_n``
+     - ``SCRATCH`` and ``STAT_SELECT`` and ``STAT_HIGH`` clear; an access in
+       progress is abandoned; nothing else changes
+
+During a flush, ingress groups are discarded and counted nowhere.  Groups
+from the 17th ``clk_rx`` cycle after the last of the two FIFO resets rises
+are accepted.  The first APB access can start in the 3rd ``pclk`` cycle after
+``rst_apb_n`` rises.
+
+An APB access to a ``clk_rx`` register that is in flight when ``rst_rx_n``
+falls ends with ``apb_pslverr`` 1.  It is never carried out after the
+reset, and a write that ends so may or may not have taken effect.
