@@ -545,5 +545,7 @@ are accepted.  The first APB access can start in the 3rd ``pclk`` cycle after
 ``rst_apb_n`` rises.
 
 An APB access to a ``clk_rx`` register that is in flight when ``rst_rx_n``
-falls ends with ``apb_pslverr`` 1.  It is never carried out after the
-reset, and a write that ends so may or may not have taken effect.
+falls is never carried out after the reset.  If ``clk_rx`` carried it out
+before the reset and its answer reaches ``pclk`` within 5 ``pclk`` cycles of
+the fall, it ends normally.  Otherwise it ends with ``apb_pslverr`` 1, and a
+write that ends so may or may not have taken effect.
