@@ -250,7 +250,8 @@ Burst control word with a good CRC, on channel ``c``:
 6. Admission: the burst is admitted if the FIFO has room for a whole
    BurstMax burst (16 segments) and every terminator that is waiting.  A
    refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
-   becomes discarding.  If any segment of that packet was written before,
+   becomes discarding (idle again at the close, if the refused burst itself
+   ends with EOP).  If any segment of that packet was written before,
    one terminator segment is written for it.
 
 Control word with a bad CRC, of either type:
@@ -276,9 +277,12 @@ Other rules:
     discarded and counted in ``DISCARDED_WORDS``, and ``OVERSIZE_BURSTS``
     counts 1.  If the cut burst is closed with EOP, one terminator segment
     ends the packet.
-12. A burst with no data words writes nothing.  If it is closed with EOP
-    and any segment of its packet was written, a terminator ends the
-    packet, and ``PROTOCOL_ERRORS`` counts 1.
+12. A burst with no data words writes nothing, but its SOP and EOP still
+    act on the channel, so the packet's first written segment carries the
+    SOP.  If it is closed with EOP and any segment of its packet was
+    written, a terminator ends the packet, and ``PROTOCOL_ERRORS`` counts
+    1.  If it is closed with EOP and nothing of the packet was written, the
+    channel becomes idle and nothing is counted.
 13. A packet is errored if a rule above says so, or if its closing EOP
     format is ``0001``.  The error shows at egress on the last segment of
     the burst where it arose, and on the packet's EOP segment.
@@ -307,7 +311,8 @@ also counts the unused bytes of the last word.  A segment carries:
    * - channel
      - the burst's channel
    * - SOP
-     - 1 on the first segment of a burst that opened with SOP
+     - 1 on the first segment written for a packet that opened with SOP
+       (normally the first segment of its SOP burst)
    * - EOP
      - 1 on the last segment of a burst that closed with EOP (any EOP code)
    * - error
@@ -341,12 +346,15 @@ Commit latency
 ~~~~~~~~~~~~~~
 
 A burst is committed at most 8 ``clk_rx`` cycles after the edge that
-samples its closing control word at the pins.  When credits are free and the
-reader has caught up, a committed segment appears at ``eg_*`` at most 7
-``clk_core`` cycles after its commit.  The bench measures the time from the
-closing control word at the pins to the burst's last segment at egress,
-takes off those 7 ns, and reports the rest in ``clk_rx`` cycles, rounded
-up, as the commit latency.
+samples its closing control word at the pins, and all its segments become
+visible to the reader at once.  When credits are free and the reader has
+caught up, the first segment of a commit appears at ``eg_*`` at most 7
+``clk_core`` cycles (7 ns) after the commit.  The bench measures the time
+from the edge that samples the closing control word to the beat that
+carries the burst's first segment, takes off those 7 ns, and reports the
+rest in ``clk_rx`` cycles, rounded up, as the commit latency.  The figure
+therefore bounds the cut-through latency of the block as a whole.  The edge
+of the commit itself is checked by an assertion in the RTL.
 
 High-water flag
 ~~~~~~~~~~~~~~~
@@ -363,7 +371,10 @@ Registers
 
 APB accesses are 32 bits wide.  Registers of the ``pclk`` domain answer in
 the access phase with no wait state.  Registers of the ``clk_rx`` domain
-add wait states for the crossing (up to about 12 ``pclk`` cycles).  An
+add wait states for the crossing (up to about 12 ``pclk`` cycles).  A
+``STAT_LOW`` read also waits for a ``clk_rx`` cycle in which no burst of the
+same half of the channels (channels 0 to 127 or 128 to 255) closes, so it can
+take longer while such bursts close in every cycle of a 100%-valid window.  An
 access to an address that is not listed, a write to a read-only register,
 and any access to a ``clk_rx`` register while ``clk_rx`` is in reset end
 with ``apb_pslverr`` 1.  Reads that end in an error return zero, and writes
