@@ -1,18 +1,20 @@
-// Read side of the commit FIFO. We take the commit pointer from clk_rx through
-// the toggle handshake, read entries in order and hand each one to egress with
-// a mask of the slots that are committed and not yet passed. When we have
-// caught up, a partly committed entry is sent as it stands and read again when
-// the rest commits. The Gray read pointer moves once all four slots are passed.
+// Read side of the commit FIFO. We take commit pointers from clk_rx through an
+// eight-entry pointer FIFO, one per cycle, read entries in order and hand each
+// one to egress with a mask of the slots that are committed and not yet passed.
+// When we have caught up, a partly committed entry is sent as it stands and
+// read again when the rest commits. The Gray read pointer moves once all four
+// slots are passed.
 module commit_fifo_rd #(
-  parameter int FIFO_DEPTH = 64
+  parameter int FIFO_DEPTH = 64,
+  parameter int WORDS = 8
 ) (
   input  logic                          clk,
   input  logic                          rst,
 
-  // commit pointer handshake
-  input  logic [$clog2(FIFO_DEPTH)+2:0] held_ptr,
-  input  logic                          req_toggle,
-  output logic                          ack_toggle,
+  // commit pointer FIFO
+  input  logic [WORDS*($clog2(FIFO_DEPTH)+3)-1:0] ptr_words,
+  input  logic [$clog2(WORDS):0]        ptr_wr_gray,
+  output logic [$clog2(WORDS):0]        ptr_rd_gray,
 
   // read pointer, entries with wrap bit
   output logic [$clog2(FIFO_DEPTH):0]   read_ptr_gray,
@@ -28,21 +30,24 @@ module commit_fifo_rd #(
 
   localparam int ADDR_W = $clog2(FIFO_DEPTH);
   localparam int PTR_W = ADDR_W + 3;
+  localparam int COUNT_W = $clog2(WORDS) + 1;
 
-  // Latency from the clk_rx edge that moves commit_ptr, handshake idle:
-  //   next clk_rx edge: held_ptr loads, req_toggle flips         0.94 ns
+  // Latency from the clk_rx edge that moves commit_ptr:
+  //   next clk_rx edge: pointer word written, ptr_wr_gray moves   0.94 ns
   //   first clk_core edge: synchroniser stage 1             up to 1.00 ns
-  //   second edge: req_sync changes                               1.00 ns
-  //   third edge: commit_ptr captured, ack flips, entry read      1.00 ns
+  //   second edge: write_sync changes                             1.00 ns
+  //   third edge: commit_ptr captured, entry read                 1.00 ns
   //   fourth edge: eg_* registers loaded                          1.00 ns
-  // That is 4.94 ns at worst (5 clk_core cycles), one cycle more if stage 1
-  // resolves late. Each further entry of the same commit follows a cycle
-  // later, so the last of five entries can take 8.94 ns. A commit that finds
-  // a request still out waits for its acknowledge, up to 6 clk_rx cycles
-  // (5.65 ns) after the previous load.
+  // That is 4.94 ns at worst, one cycle more if stage 1 resolves late. Each
+  // further entry of the same commit follows a cycle later, so the last of
+  // five entries can take 8.94 ns. A commit made while earlier pointers are
+  // still in the FIFO goes the same way, unless all four words are taken.
+  // That needs commits in most clk_rx cycles, and the newest pointer then
+  // waits for a word to come free.
 
-  logic                 req_sync;
-  logic                 req_seen;
+  logic [COUNT_W-1:0]   write_sync;
+  logic [COUNT_W-1:0]   read_count;
+  logic [COUNT_W-1:0]   read_next;
   logic                 capture;
   logic [PTR_W-1:0]     commit_ptr;
 
@@ -53,30 +58,36 @@ module commit_fifo_rd #(
   logic [PTR_W-3:0]     next_entry;
   logic                 same_entry;
   logic                 take;
-  logic [3:0]           flush_age;
+  logic [4:0]           flush_age;
 
-  // Commit pointer capture
-  sync_cell #(
-    .STAGES(2)
-  ) u_req_sync (
-    .clk(clk),
-    .d  (req_toggle),
-    .q  (req_sync)
-  );
+  // Commit pointer capture, one word per cycle
+  for (genvar i = 0; i < COUNT_W; i++) begin : g_write_sync
+    sync_cell #(
+      .STAGES(2)
+    ) u_sync (
+      .clk(clk),
+      .d  (ptr_wr_gray[i]),
+      .q  (write_sync[i])
+    );
+  end
 
-  assign capture = req_sync != req_seen;
+  assign capture = write_sync != ptr_rd_gray;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_seen <= 1'b0;
-      commit_ptr <= '0;
-    end else if (capture) begin
-      req_seen <= req_sync;
-      commit_ptr <= held_ptr;
+  always_comb begin
+    for (int i = 0; i < COUNT_W; i++) begin
+      read_count[i] = ^(ptr_rd_gray >> i);
     end
   end
 
-  assign ack_toggle = req_seen;
+  assign read_next = read_count + COUNT_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_ptr <= '0;
+    end else if (capture) begin
+      commit_ptr <= ptr_words[PTR_W*read_count[COUNT_W-2:0] +: PTR_W];
+    end
+  end
 
   // Slots of the entry in the read data
   // The read data of read_valid came from entry pass_ptr, issued at the
@@ -103,11 +114,13 @@ module commit_fifo_rd #(
   assign mem_ren = !rst && entry_ready && (capture || commit_ptr != pass_next);
   assign mem_raddr = pass_next[PTR_W-2:2];
 
-  // Read pointer
-  // On a flush the Gray pointer holds for four cycles before it clears, so
-  // that clk_rx is in its own flush before it sees the pointer move back.
+  // Pointers back to clk_rx
+  // On a flush both Gray pointers hold and clear at the sixth edge (6 ns). A
+  // clk_core reset raises flush_rx at most 4.76 ns after flush_core (3.82 ns
+  // through flush_ctrl plus one clk_rx period of wire). The clear leaves the
+  // clk_rx synchronisers no sooner than 6.94 ns, which is 2.2 ns later.
   always_ff @(posedge clk) begin
-    flush_age <= {flush_age[2:0], rst};
+    flush_age <= {flush_age[3:0], rst};
   end
 
   always_ff @(posedge clk) begin
@@ -115,12 +128,16 @@ module commit_fifo_rd #(
       pass_ptr <= '0;
       read_valid <= 1'b0;
       if (&flush_age) begin
+        ptr_rd_gray <= '0;
         read_ptr_gray <= '0;
       end
     end else begin
       pass_ptr <= pass_next;
       read_valid <= mem_ren;
       read_ptr_gray <= pass_next[PTR_W-1:2] ^ (pass_next[PTR_W-1:2] >> 1);
+      if (capture) begin
+        ptr_rd_gray <= read_next ^ (read_next >> 1);
+      end
     end
   end
 

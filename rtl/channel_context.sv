@@ -1,0 +1,998 @@
+// Per-channel packet state and the packet rules.
+// The context of a channel is read at E2 when a burst opens on it and written when
+// the burst closes. The last six bursts are kept in a history, newest first, and a
+// context read is bypassed by the newest genuine burst of the same channel, which
+// covers every close whose macro write is still in flight. Decisions that place slots
+// are taken at E3 (the context step), before the CRC verdict of the previous burst is
+// known, so each new record holds two cases (that burst genuine or not), resolved one
+// cycle later; the verdict of its own control word follows at E4.
+//
+// Context word (bits 63:4 are not written):
+//   bits 1:0  state     0 idle, 1 open, 2 discarding
+//   bit  2    started   a segment of the packet was written
+//   bit  3    errored   the packet carries an error to its EOP segment
+module channel_context #(
+  parameter int FIFO_DEPTH = 64
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         flush,
+  input  logic         test_en,
+
+  // E1 context read
+  input  logic         e1_valid,
+  input  logic         open_now,
+  input  logic [7:0]   open_chan_now,
+
+  // E2 decode
+  input  logic         e2_valid,
+  input  logic [7:0]   e2_ctrl,
+  input  logic         e2_carry_open,
+  input  logic [3:0]   e2_carry_keep,
+  input  logic [3:0]   e2_carry_over,
+  input  logic         e2_carry_cut,
+  input  logic         e2_carry_close,
+  input  logic [2:0]   e2_carry_close_pos,
+  input  logic [3:0]   e2_carry_close_eop,
+  input  logic         e2_open,
+  input  logic [2:0]   e2_open_pos,
+  input  logic [7:0]   e2_open_chan,
+  input  logic         e2_open_sop,
+  input  logic [2:0]   e2_open_words,
+  input  logic         e2_open_close,
+  input  logic [2:0]   e2_open_close_pos,
+  input  logic [3:0]   e2_open_close_eop,
+  input  logic [3:0]   e2_outside_words,
+
+  // E2 stage room and write backlog ahead of the opened burst, from the writer
+  input  logic [$clog2(FIFO_DEPTH)+3:0] room,
+  input  logic [4:0]                    backlog,
+
+  // E2 stage slot status, to the packer and the writer
+  output logic         carry_admitted,
+  output logic         carry_alloc,
+  output logic         close_terminator_now,
+  output logic         open_terminator_now,
+  output logic         open_take_now,
+  output logic         open_stays_now,
+  output logic         drain_now,
+  output logic [7:0]   drain_chan_now,
+
+  // E4 verdicts
+  input  logic [7:0]   crc_ok,
+
+  // E4 item values, to the packer
+  output logic         carry_valid,
+  output logic         carry_sop,
+  output logic         carry_eop,
+  output logic         carry_error,
+  output logic [3:0]   carry_bytes,
+  output logic         open_valid,
+  output logic         open_sop,
+  output logic         open_eop,
+  output logic         open_error,
+  output logic [3:0]   open_bytes,
+  output logic         close_terminator_valid,
+  output logic         open_terminator_valid,
+
+  // E5 counter increments and burst closes
+  output logic         inc_overflow_drop,
+  output logic [1:0]   inc_protocol_error,
+  output logic [3:0]   inc_crc_error,
+  output logic         inc_oversize,
+  output logic [3:0]   inc_discarded_words,
+  output logic         inc_discarded_burst,
+  output logic [1:0]      close_valid,
+  output logic [1:0][7:0] close_chan,
+  output logic [1:0]      close_packet,
+  output logic [1:0][8:0] close_bytes,
+  output logic [1:0]      close_crc_error
+);
+
+  localparam int HISTORY  = 6;
+  localparam int ROOM_W   = $clog2(FIFO_DEPTH) + 4;
+  localparam int RESERVE  = 18;
+  localparam int BACKLOG_LIMIT = 12;
+  localparam int DRAIN_BACKLOG = 8;
+
+  localparam logic [1:0] IDLE    = 2'd0;
+  localparam logic [1:0] OPEN    = 2'd1;
+  localparam logic [1:0] DISCARD = 2'd2;
+
+  function automatic logic is_eop(input logic [3:0] format);
+    return format[3] | (format == 4'b0001);
+  endfunction
+
+  function automatic logic [3:0] last_bytes(input logic [3:0] format);
+    return (format[3] && format[2:0] != 3'd0) ? {1'b0, format[2:0]} : 4'd8;
+  endfunction
+
+  // State and started after a close: {state, started}
+  function automatic logic [2:0] closed_state(input logic [1:0] state, input logic started,
+                                              input logic admitted, input logic words, input logic eop);
+    logic [1:0] next_state;
+    logic       next_started;
+    next_state   = state;
+    next_started = started;
+    if (!admitted) begin
+      if (eop && state == DISCARD) begin
+        next_state = IDLE;
+      end
+    end else begin
+      if (words) begin
+        next_started = 1'b1;
+      end
+      if (eop) begin
+        next_state   = IDLE;
+        next_started = 1'b0;
+      end
+    end
+    return {next_state, next_started};
+  endfunction
+
+  // Burst history, newest first. Fields with two cases are indexed by the genuineness
+  // of the burst before, [1] genuine and [0] not.
+
+  logic [HISTORY-1:0]           hist_valid;
+  logic [HISTORY-1:0][1:0]      hist_age;
+  logic [HISTORY-1:0][7:0]      hist_chan;
+  logic [HISTORY-1:0][2:0]      hist_pos;
+  logic [HISTORY-1:0]           hist_sop;
+  logic [HISTORY-1:0]           hist_take;
+  logic [HISTORY-1:0][1:0]      hist_admitted;
+  logic [HISTORY-1:0][1:0]      hist_refused;
+  logic [HISTORY-1:0][1:0]      hist_owe;
+  logic [HISTORY-1:0][1:0]      hist_took;
+  logic [HISTORY-1:0][1:0]      hist_ahead;
+  logic [HISTORY-1:0][1:0]      hist_empty_end;
+  logic [HISTORY-1:0][1:0]      hist_rule1;
+  logic [HISTORY-1:0][1:0]      hist_rule3;
+  logic [HISTORY-1:0][1:0]      hist_rule4;
+  logic [HISTORY-1:0][1:0][1:0] hist_state;
+  logic [HISTORY-1:0][1:0]      hist_started;
+  logic [HISTORY-1:0]           hist_genuine;
+  logic [HISTORY-1:0]           hist_closed;
+  logic [HISTORY-1:0]           hist_eop;
+  logic [HISTORY-1:0]           hist_words;
+  logic [HISTORY-1:0][5:0]      hist_kept;
+  logic [HISTORY-1:0]           hist_cut;
+  logic [HISTORY-1:0]           hist_error;
+  logic [HISTORY-1:0]           hist_after_errored;
+  logic [HISTORY-1:0]           hist_errored;
+
+  // Per-channel flops
+
+  logic [255:0] ctx_valid;
+  logic [255:0] poison;
+  logic [255:0] owed;
+  logic [8:0]   owed_count;
+
+  // Stage flags
+
+  logic       e3_valid;
+  logic       e3_opened;
+  logic       e4_valid;
+  logic       e4_opened;
+
+  // Context macros: read at E2
+
+  logic [1:0][3:0] macro_rdata;
+  logic            read_valid_e2;
+  logic [1:0]      write_en;
+  logic [1:0][6:0] write_addr;
+  logic [1:0][3:0] write_data;
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic [63:0] rdata;
+
+    sram_1r1w #(.DEPTH(128), .WIDTH(64)) u_context (
+      .wclk  (clk),
+      .wen   (write_en[m]),
+      .waddr (write_addr[m]),
+      .wdata ({60'h0, write_data[m]}),
+      .wmask (64'hF),
+      .rclk  (clk),
+      .ren   (e1_valid & open_now & (open_chan_now[7] == 1'(m))),
+      .raddr (open_chan_now[6:0]),
+      .rdata (rdata)
+    );
+
+    assign macro_rdata[m] = rdata[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_valid && open_now) begin
+      read_valid_e2 <= ctx_valid[open_chan_now];
+    end
+  end
+
+  logic [3:0] read_context;
+
+  always_comb begin
+    read_context = read_valid_e2 ? macro_rdata[e2_open_chan[7]] : 4'h0;
+  end
+
+  // Live verdict of the burst opened by the group now at E4
+
+  logic [HISTORY-1:0] live_genuine;
+  logic [HISTORY-1:0] genuine_view;
+  logic               resolve_key;
+
+  always_comb begin
+    for (int i = 0; i < HISTORY; i++) begin
+      live_genuine[i]  = crc_ok[hist_pos[i]];
+      genuine_view[i]  = (hist_age[i] == 2'd1) ? live_genuine[i] : hist_genuine[i];
+    end
+    resolve_key = (hist_valid[1] && hist_age[1] == 2'd1) ? live_genuine[1] : 1'b1;
+  end
+
+  // Resolved view of every entry (only an entry of age 0 still has two cases)
+
+  logic [HISTORY-1:0]      view_admitted;
+  logic [HISTORY-1:0]      view_refused;
+  logic [HISTORY-1:0]      view_owe;
+  logic [HISTORY-1:0]      view_took;
+  logic [HISTORY-1:0]      view_ahead;
+  logic [HISTORY-1:0]      view_empty_end;
+  logic [HISTORY-1:0]      view_rule1;
+  logic [HISTORY-1:0]      view_rule3;
+  logic [HISTORY-1:0]      view_rule4;
+  logic [HISTORY-1:0][1:0] view_state;
+  logic [HISTORY-1:0]      view_started;
+  logic                    key;
+
+  always_comb begin
+    for (int i = 0; i < HISTORY; i++) begin
+      key = (i == 0) ? resolve_key : 1'b1;
+      view_admitted[i]  = hist_admitted[i][key];
+      view_refused[i]   = hist_refused[i][key];
+      view_owe[i]       = hist_owe[i][key];
+      view_took[i]      = hist_took[i][key];
+      view_ahead[i]     = hist_ahead[i][key];
+      view_empty_end[i] = hist_empty_end[i][key];
+      view_rule1[i]     = hist_rule1[i][key];
+      view_rule3[i]     = hist_rule3[i][key];
+      view_rule4[i]     = hist_rule4[i][key];
+      view_state[i]     = hist_state[i][key];
+      view_started[i]   = hist_started[i][key];
+    end
+  end
+
+  // Context step: the carried burst
+
+  logic       carry_open;
+  logic       carry_closing;
+  logic       carry_words;
+  logic       carry_cut;
+  logic       carry_close_eop;
+  logic       close_terminator;
+  logic [5:0] carry_kept;
+
+  always_comb begin
+    carry_open    = hist_valid[0] & !hist_closed[0];
+    carry_closing = e2_valid & carry_open & e2_carry_close;
+    carry_words   = hist_words[0] | (e2_valid & (e2_carry_keep != 4'd0 || e2_carry_over != 4'd0));
+    carry_cut     = hist_cut[0] | (e2_valid & e2_carry_cut);
+    carry_kept    = hist_kept[0] + (e2_valid ? 6'(e2_carry_keep) : 6'd0);
+    carry_close_eop  = is_eop(e2_carry_close_eop);
+    close_terminator = carry_closing & view_admitted[0] & carry_close_eop
+                     & (carry_cut | (!carry_words & view_started[0]));
+
+    carry_admitted = carry_open & hist_take[0];
+    carry_alloc    = carry_admitted
+                   & !(hist_age[0] != 2'd0 && !hist_admitted[0][1])
+                   & !(hist_age[0] == 2'd2 && !hist_genuine[0]);
+  end
+
+  // Context step: the opened burst, in both cases of the newest burst's verdict
+
+  logic [HISTORY-1:0] chan_match;
+  logic [HISTORY-1:0][2:0] entry_context;
+  logic [1:0]         case_found;
+  logic [1:0][1:0]    case_state;
+  logic [1:0]         case_started;
+  logic [1:0]         case_owed;
+  logic [1:0][9:0]    case_owed_count;
+  logic [1:0]         case_needs;
+  logic [1:0]         case_admitted;
+  logic [1:0]         case_refused;
+  logic [1:0]         case_owe;
+  logic [1:0]         case_took;
+  logic [1:0]         case_ahead;
+  logic [1:0]         case_empty_end;
+  logic [1:0]         case_rule1;
+  logic [1:0]         case_rule3;
+  logic [1:0]         case_rule4;
+  logic [1:0][1:0]    case_after_state;
+  logic [1:0]         case_after_started;
+  logic               entry_genuine;
+  logic [ROOM_W-1:0]  room_open;
+  logic [ROOM_W-1:0]  room_need;
+  logic               backlog_ok;
+  logic               opening;
+
+  always_comb begin
+    opening   = e2_valid & e2_open;
+    room_open = room - ROOM_W'(close_terminator);
+    backlog_ok = (5'(backlog) + 5'(close_terminator)) <= 5'(BACKLOG_LIMIT);
+
+    for (int i = 0; i < HISTORY; i++) begin
+      chan_match[i] = hist_valid[i] & (hist_chan[i] == e2_open_chan);
+      if (i == 0 && carry_closing) begin
+        entry_context[i] = closed_state(view_state[0], view_started[0], view_admitted[0], carry_words, carry_close_eop);
+      end else if (hist_closed[i]) begin
+        entry_context[i] = closed_state(view_state[i], view_started[i], view_admitted[i], hist_words[i], hist_eop[i]);
+      end else begin
+        entry_context[i] = {view_state[i], view_started[i]};
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      // bypass from the newest genuine burst of the channel
+      case_found[c]   = 1'b0;
+      case_state[c]   = read_context[1:0];
+      case_started[c] = read_context[2];
+      for (int i = 0; i < HISTORY; i++) begin
+        entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : genuine_view[i];
+        if (!case_found[c] && chan_match[i] && entry_genuine) begin
+          case_found[c]   = 1'b1;
+          case_state[c]   = entry_context[i][2:1];
+          case_started[c] = entry_context[i][0];
+        end
+      end
+
+      // terminators owed, with the verdicts still in flight
+      case_owed[c]       = owed[e2_open_chan];
+      case_owed_count[c] = 10'(owed_count);
+      for (int i = HISTORY - 1; i >= 0; i--) begin
+        entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
+        if (hist_valid[i] && hist_age[i] != 2'd2 && entry_genuine) begin
+          if (view_owe[i] && !owed[hist_chan[i]]) begin
+            case_owed_count[c] = case_owed_count[c] + 10'd1;
+          end
+          if (view_took[i]) begin
+            case_owed_count[c] = case_owed_count[c] - 10'd1;
+          end
+          if (hist_chan[i] == e2_open_chan) begin
+            case_owed[c] = (case_owed[c] | view_owe[i]) & !view_took[i];
+          end
+        end
+      end
+
+      // rules 1 to 6
+      case_rule1[c]       = e2_open_sop & (case_state[c] != IDLE);
+      case_rule3[c]       = !e2_open_sop & (case_state[c] == IDLE);
+      case_rule4[c]       = !e2_open_sop & (case_state[c] == DISCARD);
+      case_needs[c]       = case_rule1[c] & case_started[c];
+      case_after_state[c]   = e2_open_sop ? OPEN : case_state[c];
+      case_after_started[c] = e2_open_sop ? 1'b0 : case_started[c];
+      room_need           = ROOM_W'(RESERVE) + ROOM_W'(case_owed_count[c]);
+      case_admitted[c]    = 1'b0;
+      case_refused[c]     = 1'b0;
+      case_owe[c]         = 1'b0;
+      case_took[c]        = 1'b0;
+      case_ahead[c]       = 1'b0;
+      if (case_after_state[c] == OPEN) begin
+        if (room_open < room_need || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
+          case_refused[c]       = 1'b1;
+          case_owe[c]           = case_owed[c] | case_after_started[c] | case_needs[c];
+          case_after_state[c]   = DISCARD;
+          case_after_started[c] = 1'b0;
+        end else begin
+          case_admitted[c] = 1'b1;
+          case_ahead[c]    = case_needs[c] | case_owed[c];
+          case_took[c]     = case_owed[c];
+        end
+      end
+
+      // rule 12 when the burst also closes in this group
+      case_empty_end[c] = case_admitted[c] & e2_open_close & (e2_open_words == 3'd0)
+                        & is_eop(e2_open_close_eop) & case_after_started[c];
+    end
+
+    close_terminator_now = close_terminator;
+    open_terminator_now  = opening & (case_ahead[0] | case_ahead[1] | case_empty_end[0] | case_empty_end[1]);
+    open_take_now        = opening & (case_admitted[0] | case_admitted[1]);
+    open_stays_now       = open_take_now & !e2_open_close;
+  end
+
+  // Owed terminator written in a group that opens nothing
+
+  logic [255:0] drain_candidates;
+  logic         drain_any;
+  logic [7:0]   drain_chan;
+  logic [ROOM_W-1:0] drain_room;
+
+  always_comb begin
+    drain_candidates = owed;
+    for (int i = 0; i < HISTORY; i++) begin
+      if (hist_valid[i] && hist_age[i] != 2'd2) begin
+        drain_candidates[hist_chan[i]] = 1'b0;
+      end
+    end
+    drain_any  = |drain_candidates;
+    drain_chan = 8'd0;
+    for (int c = 255; c >= 0; c--) begin
+      if (drain_candidates[c]) begin
+        drain_chan = 8'(c);
+      end
+    end
+    drain_room = room_open - ((carry_open & !carry_closing & hist_take[0]) ? ROOM_W'(RESERVE) : ROOM_W'(0));
+    drain_now  = drain_any & !opening & !room_open[ROOM_W-1] & !drain_room[ROOM_W-1] & (drain_room != '0)
+               & ((5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG));
+    drain_chan_now = drain_chan;
+  end
+
+  // Stage pipeline of the decode fields that the verdict needs
+
+  logic       e3_clk;
+  logic       e4_clk;
+  logic [7:0] e3_ctrl;
+  logic       e3_carry_open;
+  logic       e3_carry_close;
+  logic [2:0] e3_carry_close_pos;
+  logic [3:0] e3_carry_close_eop;
+  logic [3:0] e3_carry_keep;
+  logic [3:0] e3_carry_over;
+  logic       e3_carry_cut;
+  logic [2:0] e3_open_pos;
+  logic [2:0] e3_open_words;
+  logic       e3_open_close;
+  logic [2:0] e3_open_close_pos;
+  logic [3:0] e3_open_close_eop;
+  logic [3:0] e3_outside_words;
+  logic       e3_read_errored;
+  logic [7:0] e4_ctrl;
+  logic       e4_carry_open;
+  logic       e4_carry_close;
+  logic [2:0] e4_carry_close_pos;
+  logic [3:0] e4_carry_close_eop;
+  logic [3:0] e4_carry_keep;
+  logic [3:0] e4_carry_over;
+  logic       e4_carry_cut;
+  logic [2:0] e4_open_pos;
+  logic [2:0] e4_open_words;
+  logic       e4_open_close;
+  logic [2:0] e4_open_close_pos;
+  logic [3:0] e4_open_close_eop;
+  logic [3:0] e4_outside_words;
+  logic       e4_read_errored;
+
+  clock_gate u_e3_gate (
+    .clk       (clk),
+    .enable    (e2_valid),
+    .test_en   (test_en),
+    .gated_clk (e3_clk)
+  );
+
+  clock_gate u_e4_gate (
+    .clk       (clk),
+    .enable    (e3_valid),
+    .test_en   (test_en),
+    .gated_clk (e4_clk)
+  );
+
+  always_ff @(posedge e3_clk) begin
+    e3_ctrl            <= e2_ctrl;
+    e3_carry_open      <= e2_carry_open;
+    e3_carry_close     <= e2_carry_close;
+    e3_carry_close_pos <= e2_carry_close_pos;
+    e3_carry_close_eop <= e2_carry_close_eop;
+    e3_carry_keep      <= e2_carry_keep;
+    e3_carry_over      <= e2_carry_over;
+    e3_carry_cut       <= e2_carry_cut;
+    e3_open_pos        <= e2_open_pos;
+    e3_open_words      <= e2_open_words;
+    e3_open_close      <= e2_open_close;
+    e3_open_close_pos  <= e2_open_close_pos;
+    e3_open_close_eop  <= e2_open_close_eop;
+    e3_outside_words   <= e2_outside_words;
+    e3_read_errored    <= read_context[3];
+  end
+
+  always_ff @(posedge e4_clk) begin
+    e4_ctrl            <= e3_ctrl;
+    e4_carry_open      <= e3_carry_open;
+    e4_carry_close     <= e3_carry_close;
+    e4_carry_close_pos <= e3_carry_close_pos;
+    e4_carry_close_eop <= e3_carry_close_eop;
+    e4_carry_keep      <= e3_carry_keep;
+    e4_carry_over      <= e3_carry_over;
+    e4_carry_cut       <= e3_carry_cut;
+    e4_open_pos        <= e3_open_pos;
+    e4_open_words      <= e3_open_words;
+    e4_open_close      <= e3_open_close;
+    e4_open_close_pos  <= e3_open_close_pos;
+    e4_open_close_eop  <= e3_open_close_eop;
+    e4_outside_words   <= e3_outside_words;
+    e4_read_errored    <= e3_read_errored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      e3_valid  <= 1'b0;
+      e3_opened <= 1'b0;
+      e4_valid  <= 1'b0;
+      e4_opened <= 1'b0;
+    end else begin
+      e3_valid  <= e2_valid;
+      e3_opened <= opening;
+      e4_valid  <= e3_valid;
+      e4_opened <= e3_opened;
+    end
+  end
+
+  // Verdict of the group at E4
+
+  logic [2:0] open_index;
+  logic [2:0] carry_index;
+  logic [7:0] bad;
+  logic [7:0] before_open;
+  logic       bad_before_open;
+  logic       bad_after_open;
+  logic       carry_good;
+  logic       open_good;
+  logic       open_close_good;
+  logic       verdict_carry;
+  logic       verdict_carry_close;
+  logic       verdict_carry_eop;
+  logic       verdict_open;
+  logic       open_genuine;
+  logic [7:0] open_chan;
+  logic       open_poisoned;
+  logic       open_error_here;
+  logic       open_clear_poison;
+  logic       open_after_errored;
+  logic       open_eop_now;
+  logic       carry_closed_errored;
+  logic       open_closed_errored;
+  logic [2:0] carry_closed;
+  logic [2:0] open_closed;
+  logic       errored_found;
+  logic       errored_source;
+
+  always_comb begin
+    open_index  = 3'(e3_opened);
+    carry_index = open_index + 3'(e4_opened);
+
+    bad = e4_ctrl & ~crc_ok;
+    for (int w = 0; w < 8; w++) begin
+      before_open[w] = 3'(w) < e4_open_pos;
+    end
+    bad_before_open = |(bad & before_open);
+    bad_after_open  = |(bad & ~before_open & ~(8'h1 << e4_open_pos));
+
+    carry_good      = crc_ok[e4_carry_close_pos];
+    open_good       = crc_ok[e4_open_pos];
+    open_close_good = crc_ok[e4_open_close_pos];
+
+    // carried burst
+    verdict_carry       = e4_valid & e4_carry_open;
+    verdict_carry_close = verdict_carry & e4_carry_close;
+    verdict_carry_eop   = is_eop(e4_carry_close_eop) & !hist_cut[carry_index];
+
+    carry_valid = hist_genuine[carry_index] & hist_admitted[carry_index][1];
+    carry_sop   = !hist_started[carry_index][1];
+    carry_eop   = verdict_carry_eop;
+    carry_error = hist_error[carry_index] | !carry_good
+                | (verdict_carry_eop & (hist_after_errored[carry_index] | e4_carry_close_eop == 4'b0001));
+    carry_bytes = last_bytes(e4_carry_close_eop);
+    close_terminator_valid = hist_genuine[carry_index];
+
+    carry_closed = closed_state(hist_state[carry_index][1], hist_started[carry_index][1],
+                                hist_admitted[carry_index][1], hist_words[carry_index],
+                                is_eop(e4_carry_close_eop));
+    if (hist_admitted[carry_index][1]) begin
+      carry_closed_errored = !is_eop(e4_carry_close_eop)
+                           & (hist_after_errored[carry_index] | hist_error[carry_index] | hist_cut[carry_index]
+                              | !carry_good | e4_carry_close_eop == 4'b0001);
+    end else begin
+      carry_closed_errored = hist_after_errored[carry_index];
+    end
+
+    // opened burst
+    verdict_open = e4_valid & e4_opened;
+    open_genuine = verdict_open & open_good;
+    open_chan    = hist_chan[open_index];
+    open_poisoned     = poison[open_chan] | bad_before_open;
+    // rule 5 acts before admission, so a refused burst also takes the mark
+    open_error_here   = !hist_sop[open_index] & (hist_state[open_index][1] == OPEN | hist_refused[open_index][1])
+                      & open_poisoned;
+    open_clear_poison = hist_sop[open_index] | open_error_here;
+
+    // packet error carried in from the newest genuine burst of the channel before this one
+    errored_found  = 1'b0;
+    errored_source = e4_read_errored;
+    for (int i = 1; i < HISTORY; i++) begin
+      if (!errored_found && 3'(i) > open_index && hist_valid[i] && hist_genuine[i] && hist_chan[i] == open_chan) begin
+        errored_found  = 1'b1;
+        errored_source = (3'(i) == carry_index && verdict_carry_close) ? carry_closed_errored : hist_errored[i];
+      end
+    end
+    open_after_errored = !hist_sop[open_index] & errored_source;
+
+    open_eop_now = is_eop(e4_open_close_eop);
+    open_valid   = open_genuine & hist_admitted[open_index][1];
+    open_sop     = !hist_started[open_index][1];
+    open_eop     = open_eop_now;
+    open_error   = open_error_here | !open_close_good | (open_eop_now & (open_after_errored | e4_open_close_eop == 4'b0001));
+    open_bytes   = last_bytes(e4_open_close_eop);
+    open_terminator_valid = open_genuine & (hist_ahead[open_index][1] | hist_empty_end[open_index][1]);
+
+    open_closed = closed_state(hist_state[open_index][1], hist_started[open_index][1],
+                               hist_admitted[open_index][1], e4_open_words != 3'd0, open_eop_now);
+    if (hist_admitted[open_index][1]) begin
+      open_closed_errored = !open_eop_now & (open_after_errored | open_error_here | !open_close_good
+                                             | e4_open_close_eop == 4'b0001);
+    end else begin
+      open_closed_errored = open_after_errored;
+    end
+  end
+
+  // History update
+
+  logic [HISTORY-1:0] next_genuine;
+  logic [HISTORY-1:0] next_closed;
+  logic [HISTORY-1:0] next_eop;
+  logic [HISTORY-1:0] next_words;
+  logic [HISTORY-1:0][5:0] next_kept;
+  logic [HISTORY-1:0] next_cut;
+  logic [HISTORY-1:0] next_error;
+  logic [HISTORY-1:0] next_after_errored;
+  logic [HISTORY-1:0] next_errored;
+  logic [HISTORY-1:0][1:0] next_age;
+
+  always_comb begin
+    for (int i = 0; i < HISTORY; i++) begin
+      next_genuine[i]       = genuine_view[i];
+      next_closed[i]        = hist_closed[i];
+      next_eop[i]           = hist_eop[i];
+      next_words[i]         = hist_words[i];
+      next_kept[i]          = hist_kept[i];
+      next_cut[i]           = hist_cut[i];
+      next_error[i]         = hist_error[i];
+      next_after_errored[i] = hist_after_errored[i];
+      next_errored[i]       = hist_errored[i];
+      next_age[i]           = (hist_age[i] == 2'd2) ? 2'd2 : hist_age[i] + 2'd1;
+    end
+
+    // the carried burst of the group at E2
+    if (carry_open && e2_valid) begin
+      next_words[0] = carry_words;
+      next_kept[0]  = carry_kept;
+      next_cut[0]   = carry_cut;
+      if (carry_closing) begin
+        next_closed[0] = 1'b1;
+        next_eop[0]    = carry_close_eop;
+      end
+    end
+
+    // verdicts of the group at E4
+    if (verdict_open) begin
+      next_error[open_index]         = open_error_here;
+      next_after_errored[open_index] = open_after_errored;
+      if (e4_open_close) begin
+        next_errored[open_index] = open_closed_errored;
+      end
+    end
+    if (verdict_carry_close) begin
+      next_errored[carry_index] = carry_closed_errored;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      hist_valid <= '0;
+      hist_closed <= '0;
+    end else if (opening) begin
+      hist_valid  <= {hist_valid[HISTORY-2:0], 1'b1};
+      hist_closed <= {next_closed[HISTORY-2:0], e2_open_close};
+    end else begin
+      hist_closed <= next_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      for (int i = 1; i < HISTORY; i++) begin
+        hist_age[i]           <= next_age[i-1];
+        hist_chan[i]          <= hist_chan[i-1];
+        hist_pos[i]           <= hist_pos[i-1];
+        hist_sop[i]           <= hist_sop[i-1];
+        hist_take[i]          <= hist_take[i-1];
+        hist_genuine[i]       <= next_genuine[i-1];
+        hist_eop[i]           <= next_eop[i-1];
+        hist_words[i]         <= next_words[i-1];
+        hist_kept[i]          <= next_kept[i-1];
+        hist_cut[i]           <= next_cut[i-1];
+        hist_error[i]         <= next_error[i-1];
+        hist_after_errored[i] <= next_after_errored[i-1];
+        hist_errored[i]       <= next_errored[i-1];
+        hist_admitted[i]      <= {2{view_admitted[i-1]}};
+        hist_refused[i]       <= {2{view_refused[i-1]}};
+        hist_owe[i]           <= {2{view_owe[i-1]}};
+        hist_took[i]          <= {2{view_took[i-1]}};
+        hist_ahead[i]         <= {2{view_ahead[i-1]}};
+        hist_empty_end[i]     <= {2{view_empty_end[i-1]}};
+        hist_rule1[i]         <= {2{view_rule1[i-1]}};
+        hist_rule3[i]         <= {2{view_rule3[i-1]}};
+        hist_rule4[i]         <= {2{view_rule4[i-1]}};
+        hist_state[i]         <= {2{view_state[i-1]}};
+        hist_started[i]       <= {2{view_started[i-1]}};
+      end
+      hist_age[0]           <= 2'd0;
+      hist_chan[0]          <= e2_open_chan;
+      hist_pos[0]           <= e2_open_pos;
+      hist_sop[0]           <= e2_open_sop;
+      hist_take[0]          <= open_take_now;
+      hist_genuine[0]       <= 1'b0;
+      hist_eop[0]           <= is_eop(e2_open_close_eop);
+      hist_words[0]         <= e2_open_words != 3'd0;
+      hist_kept[0]          <= 6'(e2_open_words);
+      hist_cut[0]           <= 1'b0;
+      hist_error[0]         <= 1'b0;
+      hist_after_errored[0] <= 1'b0;
+      hist_errored[0]       <= 1'b0;
+      hist_admitted[0]      <= case_admitted;
+      hist_refused[0]       <= case_refused;
+      hist_owe[0]           <= case_owe;
+      hist_took[0]          <= case_took;
+      hist_ahead[0]         <= case_ahead;
+      hist_empty_end[0]     <= case_empty_end;
+      hist_rule1[0]         <= case_rule1;
+      hist_rule3[0]         <= case_rule3;
+      hist_rule4[0]         <= case_rule4;
+      hist_state[0]         <= case_after_state;
+      hist_started[0]       <= case_after_started;
+    end else begin
+      for (int i = 0; i < HISTORY; i++) begin
+        hist_age[i]           <= next_age[i];
+        hist_genuine[i]       <= next_genuine[i];
+        hist_eop[i]           <= next_eop[i];
+        hist_words[i]         <= next_words[i];
+        hist_kept[i]          <= next_kept[i];
+        hist_cut[i]           <= next_cut[i];
+        hist_error[i]         <= next_error[i];
+        hist_after_errored[i] <= next_after_errored[i];
+        hist_errored[i]       <= next_errored[i];
+        hist_admitted[i]      <= {2{view_admitted[i]}};
+        hist_refused[i]       <= {2{view_refused[i]}};
+        hist_owe[i]           <= {2{view_owe[i]}};
+        hist_took[i]          <= {2{view_took[i]}};
+        hist_ahead[i]         <= {2{view_ahead[i]}};
+        hist_empty_end[i]     <= {2{view_empty_end[i]}};
+        hist_rule1[i]         <= {2{view_rule1[i]}};
+        hist_rule3[i]         <= {2{view_rule3[i]}};
+        hist_rule4[i]         <= {2{view_rule4[i]}};
+        hist_state[i]         <= {2{view_state[i]}};
+        hist_started[i]       <= {2{view_started[i]}};
+      end
+    end
+  end
+
+  // Poison and owed terminators
+
+  logic [255:0] poison_next;
+  logic [255:0] owed_next;
+  logic [8:0]   owed_count_next;
+
+  always_comb begin
+    poison_next = poison;
+    if (verdict_open && open_good) begin
+      if (bad_before_open) begin
+        poison_next = '1;
+      end
+      if (open_clear_poison) begin
+        poison_next[open_chan] = 1'b0;
+      end
+      if (bad_after_open) begin
+        poison_next = '1;
+      end
+    end else if (e4_valid && bad != 8'h0) begin
+      poison_next = '1;
+    end
+
+    owed_next       = owed;
+    owed_count_next = owed_count;
+    if (drain_now) begin
+      owed_next[drain_chan] = 1'b0;
+      owed_count_next       = owed_count_next - 9'd1;
+    end
+    if (open_genuine && hist_owe[open_index][1] && !owed[open_chan]) begin
+      owed_next[open_chan] = 1'b1;
+      owed_count_next      = owed_count_next + 9'd1;
+    end
+    if (open_genuine && hist_took[open_index][1]) begin
+      owed_next[open_chan] = 1'b0;
+      owed_count_next      = owed_count_next - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      poison     <= '0;
+      owed       <= '0;
+      owed_count <= 9'd0;
+    end else begin
+      poison     <= poison_next;
+      owed       <= owed_next;
+      owed_count <= owed_count_next;
+    end
+  end
+
+  // Context writes: one per macro and cycle, the second close of a group may wait a cycle
+
+  logic [1:0]      request;
+  logic [1:0][7:0] request_chan;
+  logic [1:0][3:0] request_data;
+  logic            queue_valid;
+  logic [7:0]      queue_chan;
+  logic [3:0]      queue_data;
+  logic [1:0]      write_next;
+  logic [1:0][7:0] write_chan_next;
+  logic [1:0][3:0] write_data_next;
+  logic            queue_next;
+  logic [7:0]      queue_chan_next;
+  logic [3:0]      queue_data_next;
+  logic [1:0]      taken;
+  logic            carry_genuine;
+
+  always_comb begin
+    carry_genuine   = hist_genuine[carry_index];
+    request[0]      = verdict_carry_close & carry_genuine;
+    request_chan[0] = hist_chan[carry_index];
+    request_data[0] = {carry_closed_errored, carry_closed[0], carry_closed[2:1]};
+    request[1]      = open_genuine & e4_open_close;
+    request_chan[1] = open_chan;
+    request_data[1] = {open_closed_errored, open_closed[0], open_closed[2:1]};
+
+    // a later close of the same channel supersedes an earlier one
+    if (request[1] && request[0] && request_chan[0] == request_chan[1]) begin
+      request[0] = 1'b0;
+    end
+    queue_next      = queue_valid;
+    queue_chan_next = queue_chan;
+    queue_data_next = queue_data;
+    if (queue_valid && ((request[0] && request_chan[0] == queue_chan) || (request[1] && request_chan[1] == queue_chan))) begin
+      queue_next = 1'b0;
+    end
+
+    write_next      = 2'b00;
+    write_chan_next = '0;
+    write_data_next = '0;
+    taken           = 2'b00;
+    if (queue_next) begin
+      write_next[queue_chan[7]]      = 1'b1;
+      write_chan_next[queue_chan[7]] = queue_chan;
+      write_data_next[queue_chan[7]] = queue_data;
+      queue_next = 1'b0;
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (request[r] && !write_next[request_chan[r][7]]) begin
+        write_next[request_chan[r][7]]      = 1'b1;
+        write_chan_next[request_chan[r][7]] = request_chan[r];
+        write_data_next[request_chan[r][7]] = request_data[r];
+        taken[r] = 1'b1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (request[r] && !taken[r]) begin
+        queue_next      = 1'b1;
+        queue_chan_next = request_chan[r];
+        queue_data_next = request_data[r];
+      end
+    end
+  end
+
+  logic [1:0][7:0] write_chan;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      write_en    <= 2'b00;
+      queue_valid <= 1'b0;
+    end else begin
+      write_en    <= write_next;
+      queue_valid <= queue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_chan <= write_chan_next;
+    write_data <= write_data_next;
+    queue_chan <= queue_chan_next;
+    queue_data <= queue_data_next;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      write_addr[m] = write_chan[m][6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      ctx_valid <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (write_en[m]) begin
+          ctx_valid[write_chan[m]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The queue holds one close; closes exceed groups by at most one over any window
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(request[0] && !taken[0] && request[1] && !taken[1]))
+        else $error("channel_context: two closes left for the one-entry queue");
+    end
+  end
+
+  // Counters and closes
+
+  logic [3:0] crc_count;
+  logic [3:0] discarded;
+  logic [1:0] protocol;
+  logic       carry_rule12;
+  logic       open_rule12;
+  logic       open_rule1_3;
+
+  always_comb begin
+    crc_count = 4'd0;
+    for (int w = 0; w < 8; w++) begin
+      crc_count = crc_count + 4'(bad[w]);
+    end
+
+    discarded = e4_outside_words;
+    if (verdict_carry) begin
+      discarded = discarded + (hist_genuine[carry_index] ? e4_carry_over : e4_carry_keep + e4_carry_over);
+    end
+    if (verdict_open && !open_good) begin
+      discarded = discarded + 4'(e4_open_words);
+    end
+
+    carry_rule12 = verdict_carry_close & carry_genuine & hist_admitted[carry_index][1]
+                 & is_eop(e4_carry_close_eop) & !hist_words[carry_index] & hist_started[carry_index][1];
+    open_rule12  = open_genuine & hist_empty_end[open_index][1];
+    open_rule1_3  = open_genuine & (hist_rule1[open_index][1] | hist_rule3[open_index][1]);
+    protocol     = 2'(carry_rule12) + 2'(open_rule12) + 2'(open_rule1_3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      inc_overflow_drop   <= 1'b0;
+      inc_protocol_error  <= 2'd0;
+      inc_crc_error       <= 4'd0;
+      inc_oversize        <= 1'b0;
+      inc_discarded_words <= 4'd0;
+      inc_discarded_burst <= 1'b0;
+      close_valid         <= 2'b00;
+    end else begin
+      inc_overflow_drop   <= open_genuine & hist_refused[open_index][1];
+      inc_protocol_error  <= protocol;
+      inc_crc_error       <= e4_valid ? crc_count : 4'd0;
+      inc_oversize        <= verdict_carry & e4_carry_cut & hist_genuine[carry_index];
+      inc_discarded_words <= e4_valid ? discarded : 4'd0;
+      inc_discarded_burst <= open_genuine & hist_rule4[open_index][1];
+      close_valid[0]      <= verdict_carry_close & carry_genuine & hist_admitted[carry_index][1];
+      close_valid[1]      <= open_genuine & e4_open_close & hist_admitted[open_index][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_chan[0]      <= hist_chan[carry_index];
+    close_packet[0]    <= verdict_carry_eop & hist_words[carry_index];
+    close_bytes[0]     <= {hist_kept[carry_index], 3'b000}
+                        - ((verdict_carry_eop & hist_words[carry_index]) ? 9'd8 - 9'(last_bytes(e4_carry_close_eop))
+                                                                         : 9'd0);
+    close_crc_error[0] <= !carry_good;
+    close_chan[1]      <= open_chan;
+    close_packet[1]    <= open_eop_now & (e4_open_words != 3'd0);
+    close_bytes[1]     <= {3'b000, e4_open_words, 3'b000}
+                        - ((open_eop_now && e4_open_words != 3'd0) ? 9'd8 - 9'(last_bytes(e4_open_close_eop))
+                                                                   : 9'd0);
+    close_crc_error[1] <= !open_close_good;
+  end
+
+endmodule
