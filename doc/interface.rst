@@ -248,7 +248,11 @@ Burst control word with a good CRC, on channel ``c``:
    packet becomes errored and the mark is cleared.  The burst is admitted
    or refused as in rule 6.
 6. Admission: the burst is admitted if the FIFO has room for a whole
-   BurstMax burst (16 segments) and every terminator that is waiting.  A
+   BurstMax burst (16 segments), two more segments, and every terminator
+   that is waiting.  The two extra segments keep room for the terminator
+   that a cut or empty burst closed with EOP needs (rules 11 and 12) and for
+   the one that rule 1 writes at a later SOP, since both can come after the
+   burst has used its own 16.  A
    refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
    becomes discarding (idle again at the close, if the refused burst itself
    ends with EOP).  If any segment of that packet was written before,

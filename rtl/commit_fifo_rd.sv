@@ -1,6 +1,7 @@
 // Read side of the commit FIFO. We take commit pointers from clk_rx through an
-// eight-entry pointer FIFO, one per cycle, read entries in order and hand each
-// one to egress with a mask of the slots that are committed and not yet passed.
+// eight-entry pointer FIFO, the newest one each cycle, read entries in order and
+// hand each one to egress with a mask of the slots that are committed and not
+// yet passed.
 // When we have caught up, a partly committed entry is sent as it stands and
 // read again when the rest commits. The Gray read pointer moves once all four
 // slots are passed.
@@ -41,13 +42,16 @@ module commit_fifo_rd #(
   // That is 4.94 ns at worst, one cycle more if stage 1 resolves late. Each
   // further entry of the same commit follows a cycle later, so the last of
   // five entries can take 8.94 ns. A commit made while earlier pointers are
-  // still in the FIFO goes the same way, unless all four words are taken.
-  // That needs commits in most clk_rx cycles, and the newest pointer then
-  // waits for a word to come free.
+  // still in the FIFO goes the same way, because we capture the newest word
+  // that has arrived. The read pointer still moves one word per cycle, so
+  // commits in every clk_rx cycle can fill the eight words, and the newest
+  // pointer then waits about a cycle for a word to come free.
 
   logic [COUNT_W-1:0]   write_sync;
   logic [COUNT_W-1:0]   read_count;
   logic [COUNT_W-1:0]   read_next;
+  logic [COUNT_W-2:0]   write_index;
+  logic [COUNT_W-2:0]   newest;
   logic                 capture;
   logic [PTR_W-1:0]     commit_ptr;
 
@@ -81,11 +85,22 @@ module commit_fifo_rd #(
 
   assign read_next = read_count + COUNT_W'(1);
 
+  // Newest word, the one below the synchronised write pointer
+  // Words between the read pointer and the newest hold older pointers and
+  // are passed over, since commit_ptr only needs the latest value.
+  always_comb begin
+    for (int i = 0; i < COUNT_W - 1; i++) begin
+      write_index[i] = ^(write_sync >> i);
+    end
+  end
+
+  assign newest = write_index - (COUNT_W-1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_ptr <= '0;
     end else if (capture) begin
-      commit_ptr <= ptr_words[PTR_W*read_count[COUNT_W-2:0] +: PTR_W];
+      commit_ptr <= ptr_words[PTR_W*newest +: PTR_W];
     end
   end
 
