@@ -10,11 +10,13 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
-.PHONY: all model bench early check-floorplan ci ci-flow signoff clean FORCE
+.PHONY: all model bench early check-floorplan ci-flow signoff signoff-run own-checks clean FORCE
 all: ci-flow
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
+-include scripts/checks.mk
 
 # protocol models, outside CI
 model:
@@ -30,5 +32,26 @@ early: $(BUILD)/layout/4_global_place.def
 
 check-floorplan: $(BUILD)/layout/4_global_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/layout/4_global_place.def --config flow/floorplan.cfg
+
+# landing flow: through global placement, then equivalence, early sign-off
+# and the floorplan check
+ci-flow: global-place equiv early check-floorplan
+
+# whole sign-off from a clean checkout to GDS
+signoff-run: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+# insertion delay, skew and clock-pin slew over every sink, each mode and corner
+clock-report: $(BUILD)/layout/8_route.odb
+	CLOCK_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(BUILD)/layout/clock_report.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/layout/clock_report.log; exit $$status
+
+own-checks: scan-shift reset-xcheck clock-report route-checks
+
+signoff: signoff-run
+	$(MAKE) -k own-checks
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff
 
 FORCE:

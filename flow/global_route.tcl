@@ -1,0 +1,87 @@
+# Global route, timing repair on the routes, antenna check
+
+read_db $::env(IN_DB)
+source [file join [file dirname [info script]] platform.tcl]
+
+# layers
+# The top's M7 channels carry an obstruction from the floorplan, which the
+# router keeps out of. A database without it would route over them.
+set channels 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    incr channels
+  }
+}
+if {$channels == 0} {
+  error "the M7 channels of the floorplan are missing"
+}
+set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
+
+# M2 and M3 reach the cell pins and lose most tracks to the rails and pin
+# access, so they give up more capacity than the upper layers. That spreads
+# the shifter's wiring before detailed routing has to.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# constraints of the three modes, with the built trees
+# Hold is repaired in the test modes here too, where scan_clk joins the trees.
+source [file join [file dirname [info script]] modes.tcl]
+foreach mode {func shift capture} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+proc report_scenes {title} {
+  puts "== $title"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach scene [sta::scenes] {
+    if {[string match *tt [$scene name]]} {
+      continue
+    }
+    puts "-- setup at [$scene name]"
+    report_check_types -scenes [$scene name] -max_delay -digits 1
+    puts "-- hold at [$scene name]"
+    report_check_types -scenes [$scene name] -min_delay -digits 1
+  }
+}
+
+# global route
+set congestion_report $::env(CONGESTION_REPORT)
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+if {![file exists $congestion_report]} {
+  set channel [open $congestion_report w]
+  puts $channel "no overflow after global routing"
+  close $channel
+}
+
+estimate_parasitics -global_routing
+report_scenes "global routes, before repair"
+
+# repair on the global routes
+# Hold is repaired at the slow and the fast corner of every mode with a
+# small margin for the extraction to come, because every hold buffer counts
+# against the area budget.
+set hold_margin 5
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report -guide_file $::env(GUIDE_FILE)
+
+estimate_parasitics -global_routing
+report_scenes "global routes, after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# antennas
+check_antennas -report_file [file rootname $::env(OUT_DB)].antenna.rpt
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
