@@ -236,8 +236,9 @@ Burst control word with a good CRC, on channel ``c``:
 
 1. SOP set and channel ``c`` open or discarding: the old packet has lost its
    EOP.  ``PROTOCOL_ERRORS`` counts 1, and if any segment of the old packet
-   was written, one terminator segment is written for channel ``c``.  The
-   channel then takes the new packet as if it had been idle.
+   was written and no terminator has ended it or is waiting for it, one
+   terminator segment is written for channel ``c``.  The channel then takes
+   the new packet as if it had been idle.
 2. SOP set: the channel becomes open with a clean packet, and its poison
    mark (below) is cleared.  The burst is admitted or refused as in rule 6.
 3. SOP clear and channel ``c`` idle: the burst is dropped and
@@ -249,14 +250,14 @@ Burst control word with a good CRC, on channel ``c``:
    or refused as in rule 6.
 6. Admission: the burst is admitted if the FIFO has room for a whole
    BurstMax burst (16 segments), two more segments, and every terminator
-   that is waiting.  The two extra segments keep room for the terminator
-   that a cut or empty burst closed with EOP needs (rules 11 and 12) and for
-   the one that rule 1 writes at a later SOP, since both can come after the
-   burst has used its own 16.  A
-   refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
-   becomes discarding (idle again at the close, if the refused burst itself
-   ends with EOP).  If any segment of that packet was written before,
-   one terminator segment is written for it.
+   that is waiting.  The two extra segments are for the terminator that
+   rule 1 writes ahead of the burst and for the one that the burst needs if
+   it is cut or empty and closed with EOP (rules 11 and 12).  A refused
+   burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel becomes
+   discarding (idle again at the close, if the refused burst itself ends
+   with EOP).  If any segment of that packet was written before and no
+   terminator has ended it, one terminator segment is written for it when
+   there is room, and always before the channel's next admitted burst.
 
 Control word with a bad CRC, of either type:
 
@@ -292,9 +293,12 @@ Other rules:
     the burst where it arose, and on the packet's EOP segment.
 
 A terminator segment has ``eg_seg_valid`` 1, the channel of the packet,
-SOP 0, EOP 1, error 1, empty 15 and data zero.  It takes the place in the
-segment stream of the burst that caused it, so it reaches egress after all
-earlier segments of its channel and before any later ones.
+SOP 0, EOP 1, error 1, empty 15 and data zero.  It reaches egress after
+every earlier segment of its channel and before any later one.  When the
+FIFO has room it takes the place in the segment stream of the burst that
+caused it.  When it has to wait for room (it is owed), it is written as soon
+as there is room, and always ahead of the next admitted burst of its
+channel.
 
 Segments
 ~~~~~~~~
@@ -367,8 +371,8 @@ High-water flag
 occupancy, counted in whole entries from the read pointer to the
 allocation pointer, is at or above ``HW_THRESHOLD``, and 0 during a reset of
 ``clk_rx`` or ``clk_core``.  The allocation pointer counts every segment of
-an admitted burst from the cycle after its words reach the pins, so the flag
-can rise a few cycles before the segments are written.
+an admitted burst a few cycles after its words reach the pins and before
+the segments are written, so the flag can rise ahead of the writes.
 
 Registers
 ---------

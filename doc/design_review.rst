@@ -1,0 +1,188 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reading it against
+the requirements and working concrete cases through it. Each row below is a
+fault shown with a failing case, and the plan was fixed before any RTL was
+written. Rows R2-1 to R2-4 come from a second reading of the plan. The
+counterexamples of the protocol model check, which changed the allocation
+step and four packet rules, are in the specification, section "Model
+checking".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A burst control word closes channel 3 and opens channel 9, and an idle
+       with EOP five words later closes channel 9 in the same group. The
+       context and statistics macros can take only one update per cycle,
+       and the plan allowed only one close.
+     - serious
+     - Two closes per group are taken. A pair on one channel merges, and
+       otherwise the second waits in a one-entry queue, which is enough
+       because closes exceed opens by at most one.
+     - ``+test=two_closes`` at every word position; Murphi
+       ``context_pipeline.m``
+   * - DR-2
+     - FIFO nearly full with credits withheld, then a 32-word burst opens
+       with 16 segments still in the pipeline. Counting room from the macro
+       pointers lets the writer overwrite unread entries. Bursts over
+       BurstMax and terminators written inside an open burst break the
+       count as well.
+     - serious
+     - Allocation pointer in segments, ahead of the write; admission
+       reserves a whole BurstMax burst, its terminators and owed
+       terminators; bursts over BurstMax are cut at 16 segments.
+     - ``+test=overflow`` at the admission boundary with 7- and 32-word
+       bursts at each offset and a 42-word burst, with a write-pointer
+       assertion; Murphi ``channel_messages.m``
+   * - DR-3
+     - Channels 5 and 7 interleaved, and the word that resumes channel 5
+       has a flipped channel bit and a bad CRC. The plan delivered the
+       burst on channel 4, and channel 5's packet left 256 bytes short and
+       marked good.
+     - serious
+     - The burst opened by a bad word is dropped, and a poison register
+       marks every packet open at that moment as errored at its next
+       burst.
+     - ``+test=crc_errors``, two interleaved channels with one channel bit
+       flipped
+   * - DR-4
+     - Credits withheld, the SOP burst of a 600-byte packet is refused and
+       a later burst of it is admitted, reaching egress without SOP. A
+       ``clk_core`` reset alone leaves the receive side mid-packet in the
+       same way.
+     - serious
+     - A refusal makes the channel discard to the packet's EOP, with a
+       terminator if egress had started the packet. A burst without SOP on
+       an idle channel is dropped. A flush clears the context valid bits,
+       so every channel waits for SOP.
+     - ``+test=overflow`` across a multi-burst packet and ``+test=resets``
+       with ``rst_core_n`` mid-packet, both with a per-channel SOP and EOP
+       pairing check
+   * - DR-5
+     - Egress has caught up at entry 42 when ``rst_rx_n`` clears the held
+       commit pointer and its toggle. The core side sees the toggle move,
+       captures 0 or a torn value and sends stale entries. A ``clk_core``
+       reset makes the Gray read pointer jump and can glitch the
+       high-water flag.
+     - serious
+     - Each FIFO side's reset is synchronized into the other, and both
+       sides stay in flush until each has seen the other's reset.
+     - ``+test=resets`` with each reset in each cycle of a commit handshake,
+       asserting no ``eg_valid`` beat beyond the last real commit
+   * - DR-6
+     - Clock muxes in the middle of a 180 x 120 um core give about 415 ps
+       of insertion in RVT (pin to mux 115 ps, mux 55 ps, to the far
+       corner 150 ps, gate and leaf 100 ps) against 350 ps.
+     - serious
+     - Clock pins together on the south edge near the middle with the muxes
+       beside them, LVT or SLVT clock buffers on M5 and above, and
+       ``scan_clk`` balancing delay ahead of each mux.
+     - clock-tree trial after global placement, insertion and skew at SS
+       and FF in func and shift
+   * - DR-7
+     - Back-to-back 9-word bursts at 100% valid put the last segments of a
+       burst in two entries, and with one write per cycle four bursts in
+       five commit at E7. Only one spare edge remains, not two.
+     - moderate
+     - Commit planned at E7. Any added stage is charged against the one
+       spare edge to E8.
+     - ``+test=workload`` with 9-word bursts,
+       ``FIGURE commit_latency_max_cycles`` and a per-burst assertion of 8
+       cycles or less
+   * - DR-8
+     - 100%-valid windows of 9- or 32-word bursts need 1.03 to 1.06 entries
+       per ns against the 1.0 that egress drains, so a small FIFO drops
+       after a few hundred cycles.
+     - moderate
+     - No change to the design. The specification derives the longest
+       window that each depth absorbs, and the workload sizes its windows
+       from it.
+     - ``+test=workload`` windows at each depth with 7-, 9- and 32-word
+       bursts, reporting the first refusal
+   * - DR-9
+     - A 128-cycle initialisation sweep after ``rst_rx_n`` loses about 128
+       groups while the port is out of reset, lets an APB statistics read
+       see uninitialised rows, and is not covered by the reset length.
+     - moderate
+     - Per-channel valid bits in flops replace the sweep. A channel whose
+       bit is clear reads as zeros.
+     - ``+test=resets`` at the minimum length, with a group and a
+       statistics read in the first cycle after release
+   * - DR-10
+     - An ICGx1 reaches the 60 ps clock-pin slew limit at about ten flops,
+       so 6,000 gated flops would need about 600 gates or a buffer under
+       each, adding about 50 ps of insertion.
+     - moderate
+     - Each gate cell is sized for its fanout, and gates sit next to their
+       flops.
+     - clock-tree trial, slew at every clock pin at the typical corner and
+       the number of gates
+   * - DR-11
+     - A 3 x 3 block of FIFO macros (84 um) under the 33.6 um north row
+       leaves 2.4 um between them, which pushes the north row over the
+       datapath half at 54 to 67% local density.
+     - moderate
+     - FIFO macros in two rows of five and four on the south edge of the
+       east half, the context and statistics row on the north edge above,
+       the datapath alone in the west half, and the M7 channels over the
+       east half.
+     - global placement congestion, density and the router's congestion
+       map over the shifter region, and a placement check of the rows
+       between the macro groups
+   * - DR-12
+     - An APB access to a ``clk_rx`` register is in flight when ``rst_rx_n``
+       falls. The master is answered with ``apb_pslverr``, but the request
+       toggle still differs from the reset acknowledge toggle, so the
+       access would be carried out after the reset.
+     - moderate
+     - The APB side ends the access with ``apb_pslverr`` and returns its
+       request toggle to the reset value, and the reset is long enough
+       (40 ns) for that value to reach ``clk_rx`` before it leaves reset.
+     - ``+test=resets`` with ``rst_rx_n`` in each cycle of a read and a
+       write, and ``+test=apb`` with an access in the first cycle after
+       release
+   * - R2-1
+     - A corrupted type bit makes a burst control word read as an idle
+       with a bad CRC. Only the burst that it closes was marked, so the 32
+       words of the next burst were lost with no error on the open packet
+       of another channel.
+     - serious
+     - Every control word with a bad CRC, of either type, is taken as a
+       possible burst control word. All open packets are poisoned and the
+       data up to the next control word is discarded (interface rules 7 to
+       9).
+     - ``+test=crc_errors`` with bit 62 of a burst control word flipped;
+       Murphi ``channel_messages.m``
+   * - R2-2
+     - Segments allocated for a burst that is dropped later (bad CRC on its
+       opening word) were never returned, so free space shrank until every
+       burst was refused.
+     - serious
+     - The allocated slots are written with the valid bit clear and
+       committed past, so the allocation, write and read pointers stay
+       consistent.
+     - ``+test=crc_errors`` repeating a bad opener with data and checking
+       that ``FIFO_LEVEL`` returns to 0; Murphi ``channel_messages.m``
+   * - R2-3
+     - SOP arrives on a channel whose packet is still open. No rule covered
+       it, so a lost EOP merged two packets and the clean second packet
+       took the first one's error.
+     - serious
+     - Rule 1: the old packet is ended with a terminator if egress started
+       it, discard and poison are cleared, and the new packet starts.
+     - ``+test=protocol``; Murphi ``channel_messages.m``
+   * - R2-4
+     - The poison set on all 256 channels by one bad word marked later
+       clean packets as errored.
+     - moderate
+     - A good SOP opening clears the channel's poison mark (rule 2), so only
+       packets open at the bad word are marked.
+     - ``+test=crc_errors``; Murphi ``channel_messages.m``
