@@ -26,29 +26,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_rx", "period_ns": 0.9412, "target_ns": 0.9412},
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_rx",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_rx_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_rx_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_core_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ilkn_rx_tb",
-    "files": ["tb/ilkn_rx_tb.sv"],
+    "files": [
+      "tb/ilkn_rx_tb_pkg.sv",
+      "tb/ilkn_rx_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc_errors.hex",
+      "tests/cases/protocol.hex",
+      "tests/cases/two_closes.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=protocol",
+      "+test=overflow",
+      "+test=two_closes",
+      "+test=resets",
+      "+test=apb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ilkn_rx_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

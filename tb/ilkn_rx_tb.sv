@@ -1,0 +1,1967 @@
+// Self-checking top-level testbench of ilkn_rx
+`timescale 1ns/1ps
+
+module ilkn_rx_tb;
+  import ilkn_rx_tb_pkg::*;
+
+  // registers
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_SCRATCH = 12'h004;
+  localparam logic [11:0] A_HW_THRESHOLD = 12'h008;
+  localparam logic [11:0] A_FIFO_LEVEL = 12'h00C;
+  localparam logic [11:0] A_OVERFLOW_DROPS = 12'h010;
+  localparam logic [11:0] A_STAT_SELECT = 12'h030;
+  localparam logic [11:0] A_STAT_LOW = 12'h034;
+  localparam logic [11:0] A_STAT_HIGH = 12'h038;
+  localparam logic [31:0] ID_VALUE = 32'h494C_5258;
+
+  localparam int FIFO_ENTRIES = 64;
+  localparam int CREDITS = 16;
+
+  // free segments that admit a burst with no terminator waiting: BurstMax and two more
+  localparam int ADMIT_ROOM = 18;
+  localparam real CORE_PERIOD = 1.0;
+  localparam real PCLK_PERIOD = 4.0;
+  localparam real RESET_HOLD = 40.0;
+
+  // counter update allowance for register checks, from the close at the pins
+  localparam real COUNTER_SLACK = 32.0;
+
+  // ports
+  logic         clk_rx;
+  logic         clk_core;
+  logic         pclk;
+  logic         scan_clk;
+  logic         rst_rx_n;
+  logic         rst_core_n;
+  logic         rst_apb_n;
+  logic         rx_valid;
+  logic [511:0] rx_data;
+  logic [7:0]   rx_ctrl;
+  logic         eg_valid;
+  logic [511:0] eg_data;
+  logic [3:0]   eg_seg_valid;
+  logic [3:0]   eg_seg_sop;
+  logic [3:0]   eg_seg_eop;
+  logic [3:0]   eg_seg_err;
+  logic [15:0]  eg_seg_empty;
+  logic [31:0]  eg_seg_chan;
+  logic         eg_credit;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         fc_high_water;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  ilkn_rx dut (
+    .clk_rx        (clk_rx),
+    .clk_core      (clk_core),
+    .pclk          (pclk),
+    .scan_clk      (scan_clk),
+    .rst_rx_n      (rst_rx_n),
+    .rst_core_n    (rst_core_n),
+    .rst_apb_n     (rst_apb_n),
+    .rx_valid      (rx_valid),
+    .rx_data       (rx_data),
+    .rx_ctrl       (rx_ctrl),
+    .eg_valid      (eg_valid),
+    .eg_data       (eg_data),
+    .eg_seg_valid  (eg_seg_valid),
+    .eg_seg_sop    (eg_seg_sop),
+    .eg_seg_eop    (eg_seg_eop),
+    .eg_seg_err    (eg_seg_err),
+    .eg_seg_empty  (eg_seg_empty),
+    .eg_seg_chan   (eg_seg_chan),
+    .eg_credit     (eg_credit),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .fc_high_water (fc_high_water),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string   test = "workload";
+  int      seed = 1;
+  real     rx_period = 0.9412;
+  real     core_phase = 0.0;
+  real     pclk_phase = 0.0;
+  realtime watchdog_ns = 60000.0;
+
+  rx_model model = new;
+  link_gen link = new;
+
+  // clocks
+  initial begin
+    clk_rx = 0;
+    clk_core = 0;
+    pclk = 0;
+    scan_clk = 0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", rx_period));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($urandom(seed));
+    core_phase = $urandom_range(999) / 1000.0;
+    pclk_phase = $urandom_range(3999) / 1000.0;
+    fork
+      begin : rx_clock
+        realtime next_edge;
+        next_edge = 0.25;
+        forever begin
+          #(next_edge - $realtime);
+          clk_rx = 1;
+          next_edge = next_edge + rx_period / 2.0;
+          #(next_edge - $realtime);
+          clk_rx = 0;
+          next_edge = next_edge + rx_period / 2.0;
+        end
+      end
+      begin : core_clock
+        #(core_phase + 0.1);
+        forever begin
+          clk_core = 1;
+          #(CORE_PERIOD / 2.0);
+          clk_core = 0;
+          #(CORE_PERIOD / 2.0);
+        end
+      end
+      begin : apb_clock
+        #(pclk_phase + 0.1);
+        forever begin
+          pclk = 1;
+          #(PCLK_PERIOD / 2.0);
+          pclk = 0;
+          #(PCLK_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  // Outputs as they stood at each clock edge. Processes that wait on these events read them, because a process
+  // resumed by the edge itself may see values that the edge has already updated.
+  logic        fc_seen = 0;
+  logic        pready_seen = 0;
+  logic        pslverr_seen = 0;
+  logic [31:0] prdata_seen = 0;
+  event        rx_seen;
+  event        pclk_seen;
+
+  always @(posedge clk_rx) begin
+    fc_seen = fc_high_water;
+    -> rx_seen;
+  end
+
+  always @(posedge pclk) begin
+    pready_seen = apb_pready;
+    pslverr_seen = apb_pslverr;
+    prdata_seen = apb_prdata;
+    -> pclk_seen;
+  end
+
+  task automatic rx_cycles(int count);
+    repeat (count) @(rx_seen);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(pclk_seen);
+  endtask
+
+  // Wait a random part of the current cycle, so that resets fall and rise at many phases.
+  task automatic random_phase(real period);
+    #((0.1 + 0.8 * ($urandom_range(1000) / 1000.0)) * period);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // link driver
+
+  bit          link_run = 0;
+  bit          link_window = 0;
+  bit          link_garbage = 0;
+  bit          link_blocked = 1;
+  int          link_holdoff = 0;
+  int          link_valid_pct = 72;
+  int          gap_left = 0;
+  bit          sent_valid = 0;
+  logic [511:0] sent_data = '0;
+  logic [7:0]  sent_ctrl = '0;
+  int          group_count = 0;
+  int          window_groups[$];
+
+  function automatic bit link_quiet();
+    return link.queue.size() == 0 && !sent_valid && gap_left == 0;
+  endfunction
+
+  // the next group of the link, or a cycle with rx_valid low
+  task automatic next_group(output bit valid);
+    link_item_t item;
+    valid = 0;
+    if (link_blocked)
+      return;
+    if (link_holdoff > 0) begin
+      link_holdoff--;
+      return;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      return;
+    end
+    if (link.queue.size() > 0 && link.queue[0].kind == 2) begin
+      item = link.take();
+      gap_left = int'(item.word) - 1;
+      return;
+    end
+    if (!link_window && $urandom_range(99) >= link_valid_pct)
+      return;
+    if (link_run)
+      link.ensure(8);
+    if (link.queued_words < 8)
+      return;
+    for (int word = 0; word < 8; word++) begin
+      item = link.take();
+      sent_data[64 * word +: 64] = item.word;
+      sent_ctrl[word] = item.kind == 1;
+    end
+    valid = 1;
+    if (link_window)
+      window_groups.push_back(group_count);
+  endtask
+
+  // Inputs change 100 ps after the edge, as the input delay allows, so that no clock gate in the design can see
+  // them at the edge that they follow.
+  initial begin : link_driver
+    bit valid;
+    rx_valid = 0;
+    rx_data = '0;
+    rx_ctrl = '0;
+    forever begin
+      @(posedge clk_rx);
+
+      // the group driven after the last edge is taken now, unless the receiver is in reset
+      if (sent_valid && rst_rx_n === 1'b1) begin
+        for (int word = 0; word < 8; word++)
+          model.push_word(sent_ctrl[word], sent_data[64 * word +: 64], $realtime, group_count);
+        group_count++;
+      end
+      sent_valid = 0;
+
+      if (link_garbage) begin
+        #0.1;
+        rx_valid = 1'($urandom_range(1));
+        rx_data = {16{$urandom}};
+        rx_ctrl = 8'($urandom);
+        continue;
+      end
+      next_group(valid);
+      sent_valid = valid;
+      #0.1;
+      rx_valid = valid;
+      if (valid) begin
+        rx_data = sent_data;
+        rx_ctrl = sent_ctrl;
+      end
+    end
+  end
+
+  // Stop generating, finish every packet and wait until the last group is taken.
+  task automatic stop_traffic();
+    link.stopping = 1;
+    link.finish();
+    wait_link_quiet();
+    link_run = 0;
+    link.stopping = 0;
+  endtask
+
+  task automatic wait_link_quiet();
+    int cycles;
+    cycles = 0;
+    while (!link_quiet()) begin
+      @(posedge clk_rx);
+      cycles++;
+      if (cycles > 20000) begin
+        fail("link never empties its queue");
+        finish_bench();
+      end
+    end
+    @(posedge clk_rx);
+  endtask
+
+  task automatic start_traffic(int valid_pct);
+    link_valid_pct = valid_pct;
+    link.stopping = 0;
+    link_run = 1;
+  endtask
+
+  // count channels spread from first_chan to 255, so that both halves of the context and statistics tables
+  // take traffic
+  function automatic void traffic_shape(int first_chan, int count, int max_open);
+    link.channels.delete();
+    for (int index = 0; index < count; index++)
+      link.channels.push_back(8'(first_chan + index * ((256 - first_chan) / count)));
+    link.max_open = max_open;
+  endfunction
+
+  task automatic check_traffic_stats(int count, string where);
+    for (int index = 0; index < count && index < link.channels.size(); index++)
+      check_channel_stats(link.channels[index], where);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // egress monitor and scoreboard
+
+  typedef enum int {CREDIT_FREE, CREDIT_WITHHOLD, CREDIT_RANDOM, CREDIT_PULSES} credit_mode_e;
+
+  credit_mode_e credit_mode = CREDIT_FREE;
+  int      credit_pct = 70;
+  int      credit_pulses = 0;
+  int      credits = CREDITS;
+  bit      core_checks = 0;
+  int      core_reset_edges = 0;
+  bit      in_packet[CHANNELS];
+  bit      owed_terminator[CHANNELS];
+  expect_t prefix[$];
+  bit      prefix_alive = 0;
+  longint  beats = 0;
+  longint  segments_checked = 0;
+  longint  registers_checked = 0;
+  realtime last_beat = 0;
+
+  bit      latency_enable = 1;
+  int      latency_max = 0;
+  int      latency_count = 0;
+  bit      rate_enable = 0;
+  bit      rate_waiting = 0;
+  longint  rate_cycles = 0;
+  longint  rate_beats = 0;
+
+  function automatic void pair_check(seg_t seg);
+    if (seg.sop && in_packet[seg.chan])
+      fail($sformatf("SOP on channel %0d while its packet is open at egress", seg.chan));
+    if (!seg.sop && !in_packet[seg.chan])
+      fail($sformatf("segment without SOP on channel %0d, which has no open packet at egress", seg.chan));
+    if (seg.eop)
+      in_packet[seg.chan] = 0;
+    else
+      in_packet[seg.chan] = 1;
+  endfunction
+
+  function automatic void freeze_terminators();
+    for (int c = 0; c < CHANNELS; c++)
+      owed_terminator[c] = in_packet[c];
+  endfunction
+
+  // Commit latency runs from the edge that takes the closing control word to the beat with the burst's first
+  // segment, less 7 ns for the reader.
+  function automatic void delivered(expect_t item, realtime appear);
+    int latency;
+    if (item.last)
+      for (int group = item.group_first; group <= item.group_last; group++)
+        if (model.group_pending.exists(group))
+          model.group_pending[group]--;
+    if (item.first && item.measure && latency_enable) begin
+      latency = int'($ceil((appear - item.t_close - 7.0) / rx_period));
+      if (latency < 0)
+        latency = 0;
+      latency_count++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > 8)
+        fail($sformatf("commit latency %0d clk_rx cycles for a burst closed at %0.3f ns (at most 8)", latency,
+                       item.t_close));
+    end
+  endfunction
+
+  function automatic void take_segment(seg_t actual, realtime appear);
+    expect_t item;
+
+    // after a flush by rst_rx_n: what was committed before it, then terminators of the packets left open
+    if (prefix_alive) begin
+      if (prefix.size() > 0 && seg_equal(prefix[0].seg, actual)) begin
+        void'(prefix.pop_front());
+        pair_check(actual);
+        return;
+      end
+      prefix_alive = 0;
+      prefix.delete();
+      freeze_terminators();
+    end
+    if (owed_terminator[actual.chan] && is_terminator(actual)) begin
+      owed_terminator[actual.chan] = 0;
+      pair_check(actual);
+      return;
+    end
+
+    if (!model.next_expected(actual, item)) begin
+      fail($sformatf("unexpected segment: %s", seg_text(actual)));
+    end else if (!seg_equal(item.seg, actual)) begin
+      fail($sformatf("segment mismatch\n    expected %s\n    seen     %s", seg_text(item.seg), seg_text(actual)));
+    end else begin
+      segments_checked++;
+      delivered(item, appear);
+    end
+    pair_check(actual);
+  endfunction
+
+  function automatic seg_t slot(int index);
+    seg_t seg;
+    seg.chan = eg_seg_chan[8 * index +: 8];
+    seg.sop = eg_seg_sop[index];
+    seg.eop = eg_seg_eop[index];
+    seg.err = eg_seg_err[index];
+    seg.empty = eg_seg_empty[4 * index +: 4];
+    seg.half = 0;
+    seg.data = eg_data[128 * index +: 128];
+    return seg;
+  endfunction
+
+  // at least two entries of segments that must be visible to the reader by now
+  function automatic bit entries_waiting();
+    if (model.exp.size() < 8)
+      return 0;
+    return model.exp[7].t_close + 8.0 * rx_period + 7.0 <= $realtime;
+  endfunction
+
+  always @(posedge clk_core) begin : egress_monitor
+    seg_t seg;
+    bit waiting_now;
+
+    if (rst_core_n !== 1'b1) begin
+      core_reset_edges++;
+      if (core_checks && core_reset_edges >= 2 && eg_valid === 1'b1)
+        fail("egress beat while rst_core_n is low");
+      if (core_reset_edges == 1 && core_checks && eg_valid === 1'b1)
+        for (int index = 0; index < 4; index++)
+          if (eg_seg_valid[index])
+            take_segment(slot(index), $realtime - CORE_PERIOD);
+      if (core_reset_edges == 1) begin
+        model.exp.delete();
+        prefix.delete();
+        prefix_alive = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          in_packet[c] = 0;
+          owed_terminator[c] = 0;
+        end
+      end
+      credits = CREDITS;
+      rate_waiting = 0;
+    end else begin
+      core_reset_edges = 0;
+      if (core_checks) begin
+        if (eg_valid === 1'b1) begin
+          beats++;
+          last_beat = $realtime;
+          if (credits == 0)
+            fail("egress beat without credit");
+          if (eg_seg_valid == 0)
+            fail("egress beat with no valid segment");
+        end
+        for (int index = 0; index < 4; index++) begin
+          if (!(eg_valid === 1'b1 && eg_seg_valid[index] === 1'b1)) begin
+            seg = slot(index);
+            if (eg_seg_valid[index] !== 1'b0 || seg.chan != 0 || seg.sop || seg.eop || seg.err || seg.empty != 0
+                || seg.data != 0)
+              fail($sformatf("slot %0d is not valid but carries %s (valid %b, eg_valid %b)", index, seg_text(seg),
+                             eg_seg_valid[index], eg_valid));
+          end
+        end
+        if (eg_valid === 1'b1)
+          for (int index = 0; index < 4; index++)
+            if (eg_seg_valid[index])
+              take_segment(slot(index), $realtime - CORE_PERIOD);
+
+        // entry rate while committed entries wait and credits are free
+        if (rate_enable && rate_waiting) begin
+          rate_cycles++;
+          if (eg_valid === 1'b1)
+            rate_beats++;
+        end
+
+        credits = credits - (eg_valid === 1'b1 ? 1 : 0) + (eg_credit ? 1 : 0);
+        if (credits > CREDITS)
+          credits = CREDITS;
+        waiting_now = entries_waiting();
+        rate_waiting = waiting_now && credits > 0 && credit_mode == CREDIT_FREE;
+      end
+    end
+
+    case (credit_mode)
+      CREDIT_FREE:     eg_credit <= #0.1 1;
+      CREDIT_WITHHOLD: eg_credit <= #0.1 0;
+      CREDIT_PULSES: begin
+        eg_credit <= #0.1 credit_pulses > 0;
+        if (credit_pulses > 0)
+          credit_pulses--;
+      end
+      default:         eg_credit <= #0.1 $urandom_range(99) < credit_pct;
+    endcase
+  end
+
+  // Bursts are timed only while credits are free and the reader has caught up, which a drain restores.
+  bit latency_wanted = 0;
+
+  function automatic void set_credits(credit_mode_e mode);
+    credit_mode = mode;
+    if (mode != CREDIT_FREE)
+      model.measure_enable = 0;
+  endfunction
+
+  // Wait until every expected segment has left egress, then a little longer for anything extra. Bursts that may
+  // have been refused show nothing, so with those egress must stay quiet for 100 ns.
+  task automatic wait_drain(int limit_ns = 4000);
+    realtime start;
+    start = $realtime;
+    while (model.exp.size() > 0
+           || (model.lazy && (model.recs.size() > 0 || model.pending != null)
+               && $realtime - (last_beat > start ? last_beat : start) < 100.0)) begin
+      core_cycles(1);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("egress did not drain: %0d segments still expected, next %s", model.exp.size(),
+                       model.exp.size() > 0 ? seg_text(model.exp[0].seg) : "(burst awaiting admission)"));
+        model.exp.delete();
+        break;
+      end
+    end
+    core_cycles(40);
+  endtask
+
+  // The end of a phase: the link is quiet and egress has drained.
+  task automatic checkpoint(string where);
+    stop_traffic();
+    wait_drain();
+    if (model.lazy)
+      model.settle();
+    if (model.exp.size() > 0)
+      fail($sformatf("%s: %0d segments never reached egress, first %s", where, model.exp.size(),
+                     seg_text(model.exp[0].seg)));
+    model.exp.delete();
+    model.measure_enable = latency_wanted && credit_mode == CREDIT_FREE;
+    if (prefix_alive) begin
+      prefix_alive = 0;
+      prefix.delete();
+      freeze_terminators();
+    end
+    // A packet whose EOP burst was lost to a bad CRC stays open until its channel's next SOP.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (owed_terminator[c])
+        fail($sformatf("%s: no terminator for the packet of channel %0d left open by the reset", where, c));
+      if (in_packet[c] != (model.state[c] == OPEN && model.started[c]))
+        fail($sformatf("%s: packet of channel %0d is %s at egress", where, c, in_packet[c] ? "open" : "closed"));
+      owed_terminator[c] = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // flow control flag
+
+  int rx_reset_edges = 0;
+  int core_reset_rx_edges = 0;
+
+  always @(posedge clk_rx) begin : high_water_monitor
+    rx_reset_edges = rst_rx_n === 1'b1 ? 0 : rx_reset_edges + 1;
+    core_reset_rx_edges = rst_core_n === 1'b1 ? 0 : core_reset_rx_edges + 1;
+    if (core_checks && (rx_reset_edges > 3 || core_reset_rx_edges > 6) && fc_high_water !== 1'b0)
+      fail("fc_high_water is not 0 during a reset");
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // APB master
+
+  int apb_max_waits = 0;
+
+  function automatic bit pclk_register(logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      A_ID, A_SCRATCH, A_STAT_SELECT, A_STAT_HIGH: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit rx_register(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return (word >= A_HW_THRESHOLD && word <= 12'h024) || word == A_STAT_LOW;
+  endfunction
+
+  // One access, started right after a pclk edge. abandoned is set when rst_apb_n cuts it short.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output realtime t_start,
+                            output realtime t_end, output bit abandoned);
+    int waits;
+    abandoned = 0;
+    t_start = $realtime;
+    #0.1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(pclk_seen);
+    #0.1;
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(pclk_seen);
+      if (rst_apb_n !== 1'b1) begin
+        abandoned = 1;
+        break;
+      end
+      if (pready_seen === 1'b1)
+        break;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to 0x%03h never completes", address));
+        break;
+      end
+    end
+    rdata = prdata_seen;
+    error = pslverr_seen;
+    t_end = $realtime;
+    registers_checked++;
+    #0.1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    if (abandoned)
+      return;
+    if (waits > apb_max_waits)
+      apb_max_waits = waits;
+    if (pclk_register(address) && waits != 0)
+      fail($sformatf("pclk register 0x%03h answered after %0d wait states", address, waits));
+    if (rx_register(address) && {address[11:2], 2'b00} != A_STAT_LOW && waits > 24)
+      fail($sformatf("clk_rx register 0x%03h answered after %0d wait states", address, waits));
+    if (!write && error && rdata !== 32'h0)
+      fail($sformatf("read of 0x%03h ended in an error but returned 0x%08h", address, rdata));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                          output realtime t_start, output realtime t_end);
+    bit abandoned;
+    @(pclk_seen);
+    apb_access(0, address, 0, data, error, t_start, t_end, abandoned);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    realtime t_start;
+    realtime t_end;
+    bit abandoned;
+    @(pclk_seen);
+    apb_access(1, address, data, unused, error, t_start, t_end, abandoned);
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    apb_read(address, data, error, t_start, t_end);
+    if (error)
+      fail($sformatf("%s: read of 0x%03h ended with PSLVERR", what, address));
+    else if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, bit expect_error, string what);
+    bit error;
+    apb_write(address, data, error);
+    if (error !== expect_error)
+      fail($sformatf("%s: write of 0x%08h to 0x%03h ended with PSLVERR %0d, expected %0d", what, data, address,
+                     error, expect_error));
+  endtask
+
+  function automatic string counter_name(int id);
+    case (id)
+      C_OVERFLOW:    return "OVERFLOW_DROPS";
+      C_PROTOCOL:    return "PROTOCOL_ERRORS";
+      C_CRC:         return "CRC_ERRORS";
+      C_OVERSIZE:    return "OVERSIZE_BURSTS";
+      C_DISC_WORDS:  return "DISCARDED_WORDS";
+      C_DISC_BURSTS: return "DISCARDED_BURSTS";
+      default:       return $sformatf("statistic %0d of channel %0d", (id - C_STAT) / CHANNELS, (id - C_STAT) % CHANNELS);
+    endcase
+  endfunction
+
+  task automatic check_counter(int id, string where);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    apb_read(A_OVERFLOW_DROPS + 12'(4 * id), data, error, t_start, t_end);
+    if (error)
+      fail($sformatf("%s: read of %s ended with PSLVERR", where, counter_name(id)));
+    else if (!model.counter_ok(id, longint'(data), t_start - COUNTER_SLACK, t_end))
+      fail($sformatf("%s: %s reads %0d, expected %s", where, counter_name(id), data, model.counter_text(id)));
+  endtask
+
+  task automatic check_counters(string where);
+    for (int id = C_OVERFLOW; id <= C_DISC_BURSTS; id++)
+      check_counter(id, where);
+  endtask
+
+  task automatic read_stat(int kind, int chan, output longint value, output bit error, output realtime t_start,
+                           output realtime t_end);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit select_error;
+    bit high_error;
+    realtime unused_start;
+    realtime unused_end;
+    expect_write(A_STAT_SELECT, {22'h0, 2'(kind), 8'(chan)}, 0, "STAT_SELECT");
+    apb_read(A_STAT_LOW, low, error, t_start, t_end);
+    apb_read(A_STAT_HIGH, high, high_error, unused_start, unused_end);
+    if (high_error)
+      fail("read of STAT_HIGH ended with PSLVERR");
+    value = {high, low};
+  endtask
+
+  task automatic check_stat(int kind, int chan, string where);
+    longint value;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    int id;
+    id = C_STAT + kind * CHANNELS + chan;
+    read_stat(kind, chan, value, error, t_start, t_end);
+    if (error)
+      fail($sformatf("%s: STAT_LOW read of %s ended with PSLVERR", where, counter_name(id)));
+    else if (!model.counter_ok(id, value, t_start - COUNTER_SLACK, t_end, 64'hFFFF_FFFF_FFFF_FFFF))
+      fail($sformatf("%s: %s reads %0d, expected %s", where, counter_name(id), value, model.counter_text(id)));
+  endtask
+
+  task automatic check_channel_stats(int chan, string where);
+    for (int kind = STAT_PACKETS; kind <= STAT_CRC; kind++)
+      check_stat(kind, chan, where);
+  endtask
+
+  // FIFO_LEVEL after a drain: only the partly filled entry at the write side can remain.
+  task automatic check_drained_level(string where, output int level);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    apb_read(A_FIFO_LEVEL, data, error, t_start, t_end);
+    level = int'(data);
+    if (error)
+      fail($sformatf("%s: read of FIFO_LEVEL ended with PSLVERR", where));
+    else if (data > 3)
+      fail($sformatf("%s: FIFO_LEVEL reads %0d with egress drained", where, data));
+    if (fc_seen !== 1'b0)
+      fail($sformatf("%s: fc_high_water is %b with the FIFO drained", where, fc_seen));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // resets
+
+  // Take the link off and assert the chosen resets together.
+  task automatic assert_resets(bit rx, bit core, bit apb);
+    if (rx) begin
+      // what egress has not shown yet may still come out ahead of the flush
+      prefix = model.exp;
+      prefix_alive = 1;
+      model.reset_rx($realtime);
+      link.restart();
+      link_garbage = 1;
+      rst_rx_n = 0;
+    end
+    if (core) begin
+      model.core_flush($realtime, 24.0);
+      rst_core_n = 0;
+      link_blocked = 1;
+      if (!rx)
+        link_garbage = 0;
+    end
+    if (apb)
+      rst_apb_n = 0;
+    if (rx)
+      link_blocked = 1;
+  endtask
+
+  // Release the chosen resets together. The first group is taken at the 17th clk_rx edge after the rise.
+  task automatic release_resets(bit rx, bit core, bit apb);
+    if (rx) begin
+      link_garbage = 0;
+      @(posedge clk_rx);
+      random_phase(rx_period);
+    end
+    if (apb)
+      rst_apb_n = 1;
+    if (core)
+      rst_core_n = 1;
+    if (rx)
+      rst_rx_n = 1;
+    if (rx || core) begin
+      link_holdoff = 15;
+      link_blocked = 0;
+    end
+  endtask
+
+  task automatic reset_all();
+    assert_resets(1, 1, 1);
+    #(RESET_HOLD);
+    random_phase(PCLK_PERIOD);
+    release_resets(1, 1, 1);
+    model.reset_rx($realtime);
+    prefix.delete();
+    prefix_alive = 0;
+    core_checks = 1;
+    pclk_cycles(2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // directed cases from the reference model
+
+  localparam int CASE_RECORDS = 32768;
+  logic [159:0] case_records[CASE_RECORDS];
+
+  // Play every case of a file. Each case is first run through a fresh model and compared with the file.
+  task automatic play_cases(string file);
+    int index;
+    int number;
+    int cases;
+    logic [159:0] entry;
+    link_item_t words[$];
+    seg_t expected[$];
+    longint counters[int];
+    bit used[CHANNELS];
+
+    for (int r = 0; r < CASE_RECORDS; r++)
+      case_records[r] = '0;
+    $readmemh(file, case_records);
+    index = 0;
+    cases = 0;
+    while (index < CASE_RECORDS && case_records[index][159:156] == 4'd5) begin
+      number = int'(case_records[index][31:0]);
+      index++;
+      words.delete();
+      expected.delete();
+      counters.delete();
+      for (int c = 0; c < CHANNELS; c++)
+        used[c] = 0;
+      while (index < CASE_RECORDS && case_records[index][159:156] != 4'd6) begin
+        entry = case_records[index];
+        case (entry[159:156])
+          4'd1: begin
+            words.push_back('{int'(entry[64]), entry[63:0]});
+            if (entry[64] && entry[62])
+              used[entry[39:32]] = 1;
+          end
+          4'd2: words.push_back('{2, 64'(entry[15:0])});
+          4'd3: expected.push_back(seg_t'(entry[143:0]));
+          4'd4: counters[int'(entry[95:88]) < C_STAT ? int'(entry[95:88])
+                         : C_STAT + (int'(entry[95:88]) - C_STAT) * CHANNELS + int'(entry[87:80])] = longint'(entry[63:0]);
+          default: fail($sformatf("%s: unknown record %040h", file, entry));
+        endcase
+        index++;
+      end
+      index++;
+      agree(file, number, words, expected, counters);
+
+      // the case starts on a group boundary, after a control word, with its channels idle
+      wait_link_quiet();
+      for (int c = 0; c < CHANNELS; c++)
+        if (used[c] && model.state[c] != IDLE)
+          fail($sformatf("%s case %0d: channel %0d is busy before the case", file, number, c));
+      repeat (8)
+        link.idle();
+      foreach (words[w])
+        link.put(words[w].kind, words[w].word);
+      if (words.size() > 0 && words[words.size() - 1].kind != 1)
+        fail($sformatf("%s case %0d: does not end with a control word", file, number));
+      link.crc = CRC_INIT;
+      link.since_burst = 0;
+      wait_link_quiet();
+      cases++;
+    end
+    if (cases == 0)
+      fail($sformatf("no directed case read from %s", file));
+    else
+      $display("played %0d directed cases from %s", cases, file);
+  endtask
+
+  // The bench's model against the reference model's output for one case
+  task automatic agree(string file, int number, link_item_t words[$], seg_t expected[$], longint counters[int]);
+    rx_model fresh;
+    int group;
+    fresh = new;
+    group = 0;
+    foreach (words[w])
+      if (words[w].kind != 2)
+        fresh.push_word(words[w].kind == 1, words[w].word, 0, group);
+    if (fresh.exp.size() != expected.size())
+      fail($sformatf("%s case %0d: the bench model gives %0d segments, the reference model %0d", file, number,
+                     fresh.exp.size(), expected.size()));
+    else
+      foreach (expected[s])
+        if (fresh.exp[s].seg != expected[s])
+          fail($sformatf("%s case %0d segment %0d: bench model %s, reference model %s", file, number, s,
+                         seg_text(fresh.exp[s].seg), seg_text(expected[s])));
+    for (int id = 0; id < COUNTER_IDS; id++) begin
+      longint reference;
+      reference = counters.exists(id) ? counters[id] : 0;
+      if (fresh.lo[id] != reference || fresh.hi[id] != reference)
+        fail($sformatf("%s case %0d: %s is %s in the bench model, %0d in the reference model", file, number,
+                       counter_name(id), fresh.counter_text(id), reference));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // runs
+
+  task automatic finish_bench();
+    $display("%0d segments and %0d register reads checked, %0d beats", segments_checked, registers_checked, beats);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    while ($realtime < watchdog_ns)
+      #100;
+    fail($sformatf("watchdog: run %s did not finish in %0.0f ns", test, watchdog_ns));
+    finish_bench();
+  end
+
+  initial begin : main
+    rst_rx_n = 1;
+    rst_core_n = 1;
+    rst_apb_n = 1;
+    eg_credit = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_packet[c] = 0;
+      owed_terminator[c] = 0;
+    end
+    #0;
+    #(1.0 + $urandom_range(9));
+
+    case (test)
+      "workload":   run_workload();
+      "crc_errors": run_crc_errors();
+      "protocol":   run_protocol();
+      "overflow":   run_overflow();
+      "two_closes": run_two_closes();
+      "resets":     run_resets();
+      "apb":        run_apb();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // workload
+
+  // DR-8: at 100% valid, bursts of 7, 9 or 32 words fill the FIFO faster than egress drains it. A window takes
+  // 60% of the time the FIFO absorbs, after the BurstMax reservation and the pipeline.
+  function automatic int window_length(int burst_words);
+    real entries_per_ns;
+    real excess;
+    entries_per_ns = ((burst_words + 1) / 2) * 8.0 / (burst_words + 1) / 4.0 / rx_period;
+    excess = entries_per_ns - 1.0 / CORE_PERIOD;
+    if (excess <= 0.0)
+      return 1000;
+    return int'(0.6 * (FIFO_ENTRIES - 8) / excess / rx_period);
+  endfunction
+
+  task automatic run_workload();
+    int window_words[3] = '{9, 32, 7};
+    int delivered_groups;
+    int length;
+    real group_rate;
+    real entry_rate;
+
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    traffic_shape(64, 24, 6);
+    start_traffic(72);
+    rate_enable = 1;
+    rx_cycles(2500);
+
+    foreach (window_words[index]) begin
+      length = window_length(window_words[index]);
+      link.fixed_burst = window_words[index];
+      rx_cycles(40);
+      link_window = 1;
+      rx_cycles(length);
+      link_window = 0;
+      link.fixed_burst = 0;
+      $display("100%% valid window of %0d-word bursts: %0d clk_rx cycles", window_words[index], length);
+      rx_cycles(600);
+    end
+    rx_cycles(1500);
+    checkpoint("workload");
+    rate_enable = 0;
+
+    check_counters("workload");
+    check_traffic_stats(24, "workload");
+    check_drained_level("workload", length);
+
+    delivered_groups = 0;
+    foreach (window_groups[index])
+      if (!model.group_pending.exists(window_groups[index]) || model.group_pending[window_groups[index]] == 0)
+        delivered_groups++;
+    if (window_groups.size() == 0 || rate_cycles == 0 || latency_count == 0)
+      fail($sformatf("workload measured nothing: %0d window groups, %0d rate cycles, %0d bursts timed",
+                     window_groups.size(), rate_cycles, latency_count));
+    group_rate = 100.0 * delivered_groups / (window_groups.size() > 0 ? window_groups.size() : 1);
+    entry_rate = 100.0 * rate_beats / (rate_cycles > 0 ? rate_cycles : 1);
+    $display("%0d window groups, %0d delivered; %0d beats in %0d cycles with entries waiting; %0d bursts timed",
+             window_groups.size(), delivered_groups, rate_beats, rate_cycles, latency_count);
+    $display("FIGURE rx_group_rate_pct %0.2f", group_rate);
+    $display("FIGURE egress_entry_rate_pct %0.2f", entry_rate);
+    $display("FIGURE commit_latency_max_cycles %0d", latency_max);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // CRC errors
+
+  // M-6: a burst control word with a bad CRC, at each word position in turn, writes nothing and leaves no slot
+  // behind.
+  task automatic bad_opener_repeats(int count);
+    int level;
+    wait_link_quiet();
+    for (int repeat_index = 0; repeat_index < count; repeat_index++) begin
+      while (link.queued_words % 8 != repeat_index % 8)
+        link.idle();
+      link.burst(1, 1, 8, 8, 0, 24'hFFFFFF);
+      link.idle();
+      link.pad();
+      wait_link_quiet();
+      rx_cycles(40);
+      check_drained_level($sformatf("bad opening word %0d", repeat_index), level);
+    end
+    check_counters("bad opening words");
+  endtask
+
+  task automatic run_crc_errors();
+    int case_channels[13] = '{1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 20, 21, 30};
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    play_cases("tests/cases/crc_errors.hex");
+    check_counters("CRC cases");
+    foreach (case_channels[index])
+      check_channel_stats(case_channels[index], "CRC cases");
+    bad_opener_repeats(100);
+
+    traffic_shape(64, 16, 4);
+    link.crc_flip_pct = 3;
+    link.data_flip_pct = 3;
+    link.chan_flip_pct = 3;
+    link.type_flip_pct = 3;
+    start_traffic(72);
+    rx_cycles(6000);
+    check_counters("CRC traffic");
+    checkpoint("CRC traffic");
+    if (link.errors_injected == 0)
+      fail("no CRC error was injected");
+    $display("%0d errors injected in %0d bursts", link.errors_injected, link.bursts_sent);
+    check_counters("CRC traffic");
+    check_traffic_stats(16, "CRC traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // protocol errors
+
+  task automatic run_protocol();
+    int case_channels[9] = '{3, 5, 7, 41, 42, 43, 44, 46, 50};
+    int level;
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    play_cases("tests/cases/protocol.hex");
+    check_counters("protocol cases");
+    foreach (case_channels[index])
+      check_channel_stats(case_channels[index], "protocol cases");
+
+    traffic_shape(64, 16, 4);
+    link.no_sop_pct = 4;
+    link.resop_pct = 3;
+    link.oversize_pct = 4;
+    link.empty_pct = 4;
+    link.stray_pct = 4;
+    credit_pct = 90;
+    set_credits(CREDIT_RANDOM);
+    start_traffic(60);
+    rx_cycles(6000);
+    check_counters("protocol traffic");
+    set_credits(CREDIT_FREE);
+    checkpoint("protocol traffic");
+    check_counters("protocol traffic");
+    check_traffic_stats(8, "protocol traffic");
+    check_drained_level("protocol traffic", level);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // two closes in one group
+
+  // P-8: at 100% valid, every other group closes two bursts: a burst control word that closes the last burst
+  // and opens a short one, and an idle control word with EOP that closes it.
+  task automatic two_closes_every_other_group(int groups, int channel_count, string where);
+    logic [7:0] first;
+    logic [7:0] second;
+    int base;
+    base = 200;
+    wait_link_quiet();
+    link.fill();
+    link.pad();
+    link_window = 1;
+    for (int index = 0; index < groups / 2; index++) begin
+      first = channel_count == 2 ? 8'(base + $urandom_range(1)) : 8'($urandom);
+      second = channel_count == 2 ? 8'(base + $urandom_range(1)) : 8'($urandom);
+      link.burst(first, 1, 4, 8);
+      link.idle();
+      link.idle();
+      link.idle();
+      link.burst(second, 1, 7, 8);
+      while (link.queued_words > 400)
+        rx_cycles(10);
+    end
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    wait_drain();
+    check_counters(where);
+    if (channel_count == 2) begin
+      check_channel_stats(base, where);
+      check_channel_stats(base + 1, where);
+    end else begin
+      for (int index = 0; index < 8; index++)
+        check_channel_stats(32 * index + $urandom_range(31), where);
+    end
+  endtask
+
+  task automatic run_two_closes();
+    int case_channels[8] = '{2, 3, 4, 5, 6, 7, 9, 131};
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    play_cases("tests/cases/two_closes.hex");
+    check_counters("two-close cases");
+    foreach (case_channels[index])
+      check_channel_stats(case_channels[index], "two-close cases");
+
+    // short bursts close in the group of the next burst control word
+    traffic_shape(64, 4, 4);
+    link.short_pct = 70;
+    link.packet_max = 60;
+    start_traffic(90);
+    rx_cycles(4000);
+    checkpoint("two-close traffic");
+    check_counters("two-close traffic");
+    check_traffic_stats(4, "two-close traffic");
+
+    two_closes_every_other_group(5000, 2, "two closes every other group, 2 channels");
+    two_closes_every_other_group(5000, 256, "two closes every other group, 256 channels");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // overflow
+
+  // one burst of the link, closed at once by an idle control word
+  task automatic send_burst(int chan, bit sop, int words, int eop_bytes);
+    link.burst(8'(chan), sop, words, eop_bytes);
+    link.idle();
+    link.pad();
+  endtask
+
+  // Bring the write side to an entry boundary with one-segment packets, so that fills are exact.
+  task automatic align_fifo(string where);
+    int level;
+    set_credits(CREDIT_FREE);
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    check_drained_level(where, level);
+    if (level > 0 && level < 4) begin
+      repeat (4 - level)
+        send_burst(60, 1, 1, 8);
+      wait_link_quiet();
+      wait_drain();
+      model.settle();
+      check_drained_level(where, level);
+      if (level != 0)
+        fail($sformatf("%s: FIFO_LEVEL reads %0d after alignment", where, level));
+    end
+  endtask
+
+  task automatic expect_level(int expected, string where);
+    expect_read(A_FIFO_LEVEL, 32'(expected), where);
+  endtask
+
+  task automatic expect_flag(bit expected, string where);
+    if (fc_seen !== expected)
+      fail($sformatf("%s: fc_high_water is %b, expected %b", where, fc_seen, expected));
+  endtask
+
+  // Write HW_THRESHOLD and check the flag 4 clk_rx cycles after the write completes.
+  task automatic threshold_step(int threshold, bit expected, string where);
+    expect_write(A_HW_THRESHOLD, 32'(threshold), 0, where);
+    rx_cycles(5);
+    expect_flag(expected, $sformatf("%s, threshold %0d", where, threshold));
+  endtask
+
+  // With credits withheld from an aligned, drained FIFO, egress reads 16 entries and stops. A 32-word burst is
+  // 16 segments (4 entries), so after k bursts the occupancy is 4k - 16 entries. The 20th burst finds 16 free
+  // segments, fewer than ADMIT_ROOM, so 19 are admitted. Channel 150 opens a packet that is refused in its second
+  // burst, whose terminator then takes one of the free segments, and channel 210 one refused at its SOP.
+  task automatic exact_fill(int phase, string where);
+    longint beats_before;
+    int entries;
+    int admitted;
+    admitted = 1 + (4 * FIFO_ENTRIES + 4 * CREDITS - ADMIT_ROOM) / 16;
+    beats_before = beats;
+    set_credits(CREDIT_WITHHOLD);
+    model.may_refuse_next = 1;
+    model.phase_next = phase;
+    for (int index = 1; index <= 26; index++) begin
+      case (index)
+        6:  send_burst(150, 1, 32, 0);
+        21: send_burst(150, 0, 32, 0);
+        22: send_burst(210, 1, 32, 0);
+        23: send_burst(150, 0, 32, 0);
+        24: send_burst(210, 0, 32, 8);
+        25: send_burst(150, 0, 32, 3);
+        default: send_burst(1 + 37 * (index % 7), 1, 32, 8);
+      endcase
+      wait_link_quiet();
+      rx_cycles(24);
+      entries = index <= 4 ? 0 : 4 * (index < admitted ? index : admitted) - 16;
+      expect_flag(entries >= 48, $sformatf("%s, after burst %0d", where, index));
+      if (index == 10) begin
+        expect_level(4 * entries, $sformatf("%s, after burst 10", where));
+        threshold_step(entries, 1, where);
+        threshold_step(entries + 1, 0, where);
+        threshold_step(48, 0, where);
+      end
+    end
+    rx_cycles(40);
+    expect_level(16 * admitted - 4 * CREDITS + 1, where);
+    expect_flag(1, where);
+    threshold_step(4 * admitted - 16, 1, where);
+    threshold_step(4 * admitted - 14, 0, where);
+    threshold_step(0, 1, where);
+    threshold_step(48, 1, where);
+    if (beats - beats_before != CREDITS)
+      fail($sformatf("%s: %0d beats with credits withheld, expected %0d", where, beats - beats_before, CREDITS));
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    if (!model.admitted_in_phase.exists(phase) || model.admitted_in_phase[phase] != admitted)
+      fail($sformatf("%s: %0d bursts admitted, expected %0d", where,
+                     model.admitted_in_phase.exists(phase) ? model.admitted_in_phase[phase] : 0, admitted));
+    if (!model.refused_in_phase.exists(phase) || model.refused_in_phase[phase] != 23 - admitted)
+      fail($sformatf("%s: %0d bursts refused, expected %0d", where,
+                     model.refused_in_phase.exists(phase) ? model.refused_in_phase[phase] : 0, 23 - admitted));
+    check_counters(where);
+  endtask
+
+  // DR-2: the FIFO is filled to 48 free segments, then 7-word bursts arrive every cycle, then a 32-word and a
+  // 42-word burst. The number of 7-word bursts moves the 32-word burst across the admission boundary.
+  task automatic boundary_fill(int offset, string where);
+    logic [31:0] level;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    int sevens;
+    int room;
+    int admitted;
+    int expected;
+    int phase;
+    phase = 10 + offset;
+    sevens = 6 + offset;
+    set_credits(CREDIT_WITHHOLD);
+    link_window = 1;
+    for (int index = 0; index < 17; index++)
+      link.burst(8'(1 + 37 * (index % 7)), 1, 32, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    rx_cycles(40);
+    expect_level(208, $sformatf("%s, before the boundary", where));
+
+    model.may_refuse_next = 1;
+    model.phase_next = phase;
+    for (int index = 0; index < sevens; index++)
+      link.burst(8'(10 + 64 * (index % 4)), 1, 7, 8);
+    link.burst(14, 1, 32, 8);
+    link.burst(142, 1, 42, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    rx_cycles(40);
+
+    // the writer never passes the reader by more than the FIFO
+    apb_read(A_FIFO_LEVEL, level, error, t_start, t_end);
+    if (error || level > 4 * FIFO_ENTRIES || level < 208)
+      fail($sformatf("%s: FIFO_LEVEL reads %0d after the boundary (PSLVERR %0d)", where, level, error));
+    expect_flag(1, where);
+
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+
+    // admission by the rule as written, with 48 free segments
+    room = 48;
+    expected = 0;
+    for (int index = 0; index < sevens + 2; index++) begin
+      if (room >= ADMIT_ROOM) begin
+        expected++;
+        room -= index < sevens ? 4 : 16;
+      end else begin
+        room = -1000;
+      end
+    end
+    admitted = model.admitted_in_phase.exists(phase) ? model.admitted_in_phase[phase] : 0;
+    if (admitted != expected)
+      fail($sformatf("%s: %0d of %0d bursts admitted at the boundary, expected %0d", where, admitted, sevens + 2,
+                     expected));
+    $display("%s: %0d of %0d bursts admitted at the boundary (%0d by the rule alone)", where, admitted, sevens + 2,
+             expected);
+  endtask
+
+  task automatic read_level(output int level);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    apb_read(A_FIFO_LEVEL, data, error, t_start, t_end);
+    if (error)
+      fail("read of FIFO_LEVEL ended with PSLVERR");
+    level = int'(data);
+  endtask
+
+  function automatic int phase_count(int phase, bit admitted);
+    if (admitted)
+      return model.admitted_in_phase.exists(phase) ? model.admitted_in_phase[phase] : 0;
+    return model.refused_in_phase.exists(phase) ? model.refused_in_phase[phase] : 0;
+  endfunction
+
+  // M-2: with 18 + k segments free, channel 9 (a packet with segments written) sends either a new SOP burst,
+  // whose rule-1 terminator takes one of them (admitted only for k >= 1), or a 40-word burst of the same packet
+  // (admitted for k >= 0, cut at 16 segments and ended by a terminator).
+  task automatic reserve_boundary(int k, bit continued, string where);
+    int level;
+    int target;
+    int phase;
+    bit expected;
+    phase = 40 + 2 * (k + 1) + continued;
+    target = 4 * FIFO_ENTRIES - ADMIT_ROOM - k;
+    align_fifo(where);
+    send_burst(9, 1, 8, 0);
+    wait_link_quiet();
+    wait_drain();
+
+    set_credits(CREDIT_WITHHOLD);
+    link_window = 1;
+    level = 0;
+    while (level < target - 25) begin
+      repeat (4)
+        send_burst(1, 1, 9, 8);
+      wait_link_quiet();
+      rx_cycles(30);
+      read_level(level);
+    end
+    while (level < target - 5) begin
+      send_burst(1, 1, 9, 8);
+      wait_link_quiet();
+      rx_cycles(30);
+      read_level(level);
+    end
+    while (level < target) begin
+      send_burst(1, 1, 1, 8);
+      wait_link_quiet();
+      rx_cycles(30);
+      read_level(level);
+    end
+    if (level != target)
+      fail($sformatf("%s: FIFO_LEVEL reached %0d, not %0d", where, level, target));
+
+    model.may_refuse_next = 1;
+    model.phase_next = phase;
+    if (continued)
+      send_burst(9, 0, 40, 8);
+    else
+      send_burst(9, 1, 32, 8);
+    wait_link_quiet();
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    link_window = 0;
+    rx_cycles(40);
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    expected = continued ? k >= 0 : k >= 1;
+    if (phase_count(phase, 1) != expected || phase_count(phase, 0) != !expected)
+      fail($sformatf("%s: %0d admitted and %0d refused with %0d segments free, expected %0d admitted", where,
+                     phase_count(phase, 1), phase_count(phase, 0), ADMIT_ROOM + k, expected));
+    check_counters(where);
+  endtask
+
+  // M-4 and M-5: terminators written into the last free segments, then owed until one credit frees an entry. Each
+  // packet gets exactly one terminator, and a later SOP on its channel counts a protocol error. Channels 118 to 121
+  // open packets that are refused at SOP while the credit comes back 1 to 4 cycles after the burst control word.
+  task automatic owed_terminators(string where);
+    set_credits(CREDIT_FREE);
+    align_fifo(where);
+    for (int chan = 100; chan < 118; chan++)
+      send_burst(chan, 1, 8, 0);
+    wait_link_quiet();
+    wait_drain();
+
+    set_credits(CREDIT_WITHHOLD);
+    model.may_refuse_next = 1;
+    model.phase_next = 50;
+    link_window = 1;
+    for (int index = 0; index < 22; index++)
+      send_burst(1 + 37 * (index % 7), 1, 32, 8);
+    send_burst(2, 1, 8, 8);
+    for (int chan = 100; chan < 118; chan++)
+      send_burst(chan, 0, 8, 0);
+    wait_link_quiet();
+    rx_cycles(40);
+
+    set_credits(CREDIT_PULSES);
+    credit_pulses = 1;
+    rx_cycles(40);
+    for (int chan = 118; chan < 122; chan++) begin
+      send_burst(chan, 1, 8, 0);
+      while (link.queue.size() > 0)
+        @(posedge clk_rx);
+      repeat (chan - 118)
+        @(posedge clk_rx);
+      credit_pulses = 1;
+      rx_cycles(30);
+    end
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    link_window = 0;
+
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    for (int chan = 100; chan < 122; chan++)
+      send_burst(chan, 1, 8, 8);
+    send_burst(2, 1, 8, 8);
+    wait_link_quiet();
+    wait_drain();
+    check_counters(where);
+    check_channel_stats(100, where);
+    check_channel_stats(2, where);
+  endtask
+
+  task automatic run_overflow();
+    reset_all();
+    model.lazy = 1;
+    model.measure_enable = 0;
+    link_valid_pct = 100;
+
+    exact_fill(1, "first fill");
+    check_channel_stats(150, "first fill");
+    check_channel_stats(210, "first fill");
+    check_channel_stats(149, "first fill");
+
+    for (int offset = 0; offset < 4; offset++) begin
+      align_fifo($sformatf("boundary %0d", offset));
+      boundary_fill(offset, $sformatf("boundary %0d", offset));
+    end
+    check_counters("boundary");
+
+    // many refusals, with packets cut in the middle
+    align_fifo("many drops");
+    set_credits(CREDIT_WITHHOLD);
+    model.may_refuse_next = 1;
+    model.phase_next = 30;
+    link_window = 1;
+    link.burst(30, 1, 32, 0);
+    link.burst(231, 1, 16, 0);
+    for (int index = 0; index < 80; index++)
+      link.burst(8'(1 + 37 * (index % 7)), 1, 16 + index % 17, 1 + index % 8);
+    link.burst(30, 0, 32, 0);
+    link.burst(231, 0, 32, 5);
+    link.burst(30, 0, 9, 2);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    rx_cycles(40);
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    check_counters("many drops");
+    if (!model.refused_in_phase.exists(30) || model.refused_in_phase[30] < 10)
+      fail("many drops: fewer than 10 bursts refused");
+
+    // no space may leak: the same fill again
+    align_fifo("second fill");
+    exact_fill(2, "second fill");
+
+    for (int k = -1; k <= 1; k++) begin
+      reserve_boundary(k, 0, $sformatf("new SOP with %0d free segments", ADMIT_ROOM + k));
+      reserve_boundary(k, 1, $sformatf("40-word burst with %0d free segments", ADMIT_ROOM + k));
+    end
+    owed_terminators("owed terminators");
+    align_fifo("end");
+    check_counters("end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic wait_close();
+    realtime previous;
+    int cycles;
+    previous = model.last_close;
+    cycles = 0;
+    while (model.last_close == previous && cycles < 2000) begin
+      @(posedge clk_rx);
+      cycles++;
+    end
+  endtask
+
+  // The first APB access allowed after rst_apb_n rises: its setup phase in the 3rd pclk cycle.
+  task automatic first_apb_read(logic [11:0] address, logic [31:0] expected, string where);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    bit abandoned;
+    @(pclk_seen);
+    @(pclk_seen);
+    apb_access(0, address, 0, data, error, t_start, t_end, abandoned);
+    if (error || data !== expected)
+      fail($sformatf("%s: first read of 0x%03h gives 0x%08h (PSLVERR %0d), expected 0x%08h", where, address, data,
+                     error, expected));
+  endtask
+
+  // STAT_LOW read as soon as clk_rx is out of reset (DR-9)
+  task automatic early_stat_read(realtime rise, int chan, string where);
+    while ($realtime < rise + 16.0 * rx_period)
+      @(pclk_seen);
+    check_stat(STAT_BYTES, chan, where);
+  endtask
+
+  task automatic reset_rx_case(int step);
+    string where;
+    realtime rise;
+    where = $sformatf("rst_rx_n %0d clk_rx cycles after a close", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    set_credits(step % 3 == 0 ? CREDIT_RANDOM : CREDIT_FREE);
+    if (step % 4 == 0)
+      expect_write(A_HW_THRESHOLD, 32'(20 + step), 0, where);
+    start_traffic(72);
+    rx_cycles(40 + $urandom_range(40));
+    wait_close();
+    repeat (step)
+      @(posedge clk_rx);
+    random_phase(rx_period);
+    assert_resets(1, 0, 0);
+    if (step % 2 == 1)
+      link.forget_packets();
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rise = $realtime;
+    early_stat_read(rise, 64, where);
+    rx_cycles(60);
+    set_credits(CREDIT_FREE);
+    if (step % 4 == 3) begin
+      checkpoint(where);
+      check_counters(where);
+      expect_read(A_HW_THRESHOLD, 48, where);
+    end
+  endtask
+
+  task automatic reset_core_case(int step);
+    string where;
+    longint beats_before;
+    where = $sformatf("rst_core_n %0d clk_rx cycles after a close", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    set_credits(step % 3 == 0 ? CREDIT_RANDOM : (step % 5 == 1 ? CREDIT_WITHHOLD : CREDIT_FREE));
+    start_traffic(step % 5 == 1 ? 40 : 72);
+    rx_cycles(40 + $urandom_range(40));
+    link.stopping = 1;
+    link.pause();
+    wait_link_quiet();
+    link_run = 0;
+    link.stopping = 0;
+    repeat (step)
+      @(posedge clk_rx);
+    random_phase(rx_period);
+    assert_resets(0, 1, 0);
+    if (step % 2 == 1)
+      link.forget_packets();
+    #(RESET_HOLD);
+    random_phase(CORE_PERIOD);
+    release_resets(0, 1, 0);
+
+    // egress holds 16 credits again: more than 16 entries arrive with credits withheld
+    if (step % 5 == 1) begin
+      set_credits(CREDIT_WITHHOLD);
+      beats_before = beats;
+      start_traffic(30);
+      for (int cycles = 0; cycles < 400 && model.exp.size() < 100; cycles += 10)
+        rx_cycles(10);
+      rx_cycles(60);
+      if (beats - beats_before != CREDITS)
+        fail($sformatf("%s: %0d beats with credits withheld after the reset, expected %0d", where,
+                       beats - beats_before, CREDITS));
+    end else begin
+      start_traffic(72);
+      rx_cycles(60);
+    end
+    set_credits(CREDIT_FREE);
+    if (step % 4 == 2) begin
+      checkpoint(where);
+      check_counters(where);
+      check_channel_stats(64, where);
+    end
+  endtask
+
+  task automatic reset_together_case(int step);
+    string where;
+    realtime rise;
+    where = $sformatf("all resets %0d clk_rx cycles after a close", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    expect_write(A_SCRATCH, 32'hC0DE_0000 + step, 0, where);
+    start_traffic(72);
+    rx_cycles(40 + $urandom_range(40));
+    wait_close();
+    repeat (3 * step)
+      @(posedge clk_rx);
+    random_phase(rx_period);
+    assert_resets(1, 1, 1);
+    #(RESET_HOLD);
+    release_resets(1, 1, 1);
+    rise = $realtime;
+    first_apb_read(A_SCRATCH, 0, where);
+    early_stat_read(rise, 65, where);
+    rx_cycles(60);
+    checkpoint(where);
+    check_counters(where);
+    expect_read(A_HW_THRESHOLD, 48, where);
+  endtask
+
+  task automatic reset_apb_case(int step);
+    string where;
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    where = $sformatf("rst_apb_n %0d pclk cycles into an access", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    expect_write(A_SCRATCH, 32'hA5A5_0000 + step, 0, where);
+    expect_write(A_STAT_SELECT, 32'h0000_0140 + step, 0, where);
+    start_traffic(72);
+    fork
+      apb_read(12'h018, data, error, t_start, t_end);
+      begin
+        pclk_cycles(1 + step);
+        random_phase(PCLK_PERIOD);
+        rst_apb_n = 0;
+      end
+    join
+    #(RESET_HOLD);
+    random_phase(PCLK_PERIOD);
+    rst_apb_n = 1;
+    first_apb_read(A_SCRATCH, 0, where);
+    expect_read(A_STAT_SELECT, 0, where);
+    expect_read(A_STAT_HIGH, 0, where);
+    check_counter(C_CRC, where);
+    check_counter(C_PROTOCOL, where);
+    expect_read(A_ID, ID_VALUE, where);
+  endtask
+
+  // An access to a clk_rx register in flight when rst_rx_n falls is never carried out after the reset. It ends
+  // normally only if clk_rx carried it out before the fall and the answer comes within 5 pclk cycles. With delay
+  // below 0 the reset falls before the setup phase is sampled, so clk_rx cannot have carried it out.
+  task automatic apb_across_rx_reset(bit write, int delay);
+    string where;
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    realtime fall;
+    bit abandoned;
+    if (write)
+      where = "HW_THRESHOLD write across rst_rx_n";
+    else
+      where = "CRC_ERRORS read across rst_rx_n";
+    fall = 0;
+    @(pclk_seen);
+    fork
+      apb_access(write, write ? A_HW_THRESHOLD : 12'h018, 32'd33, data, error, t_start, t_end, abandoned);
+      begin
+        if (delay < 0) begin
+          #(0.5 * PCLK_PERIOD);
+        end else begin
+          pclk_cycles(1 + delay);
+          random_phase(PCLK_PERIOD);
+        end
+        fall = $realtime;
+        assert_resets(1, 0, 0);
+      end
+    join
+    if ((delay < 0 || t_end > fall + 5.0 * PCLK_PERIOD) && !error)
+      fail($sformatf("%s: access from %0.1f ns to %0.1f ns ended without PSLVERR, reset fell at %0.1f ns", where,
+                     t_start, t_end, fall));
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(20);
+    expect_read(A_HW_THRESHOLD, 48, where);
+    rx_cycles(200);
+    expect_read(A_HW_THRESHOLD, 48, $sformatf("%s, later", where));
+  endtask
+
+  task automatic apb_during_rx_reset();
+    string where;
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    where = "access during rst_rx_n";
+    assert_resets(1, 0, 0);
+    pclk_cycles(3);
+    apb_read(12'h018, data, error, t_start, t_end);
+    if (!error)
+      fail($sformatf("%s: CRC_ERRORS read ended without PSLVERR", where));
+    expect_write(A_HW_THRESHOLD, 5, 1, where);
+    apb_read(A_FIFO_LEVEL, data, error, t_start, t_end);
+    if (!error)
+      fail($sformatf("%s: FIFO_LEVEL read ended without PSLVERR", where));
+    expect_write(A_SCRATCH, 32'h1234_5678, 0, where);
+    expect_read(A_SCRATCH, 32'h1234_5678, where);
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(20);
+    expect_read(A_HW_THRESHOLD, 48, where);
+  endtask
+
+  // P-7: a burst is open when the FIFO is flushed. After the flush its channel is idle, so the next burst without
+  // SOP is a protocol error, and nothing of the channel reaches egress. After rst_core_n alone the CRC span of
+  // the link runs on across the flush.
+  task automatic flush_open_burst(bit rx, int step);
+    string where;
+    where = $sformatf("%s %0d clk_rx cycles after an opening word", rx ? "rst_rx_n" : "rst_core_n", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    wait_link_quiet();
+    link.fill();
+    link.pad();
+    link.burst(4, 1, 7, 0);
+    wait_link_quiet();
+    repeat (step)
+      @(posedge clk_rx);
+    random_phase(rx_period);
+    assert_resets(rx, !rx, 0);
+    #(RESET_HOLD);
+    random_phase(CORE_PERIOD);
+    release_resets(rx, !rx, 0);
+    link.burst(4, 0, 7, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    check_counter(C_PROTOCOL, where);
+    check_counter(C_CRC, where);
+  endtask
+
+  task automatic run_resets();
+    watchdog_ns = 120000.0;
+    // random start: clocks run with no reset, and nothing is checked until the first reset
+    #(20.0);
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    traffic_shape(64, 16, 4);
+    start_traffic(72);
+    rx_cycles(300);
+    checkpoint("first reset");
+    check_counters("first reset");
+
+    for (int step = 0; step < 16; step++)
+      reset_rx_case(step);
+    checkpoint("rst_rx_n cases");
+    check_counters("rst_rx_n cases");
+
+    for (int step = 0; step < 16; step++)
+      reset_core_case(step);
+    checkpoint("rst_core_n cases");
+    check_counters("rst_core_n cases");
+
+    for (int step = 0; step < 4; step++)
+      reset_together_case(step);
+    for (int step = 0; step < 4; step++)
+      reset_apb_case(step);
+    checkpoint("rst_apb_n cases");
+
+    apb_across_rx_reset(1, -1);
+    apb_across_rx_reset(0, -1);
+    apb_across_rx_reset(1, 0);
+    apb_across_rx_reset(0, 1);
+    apb_across_rx_reset(1, 2);
+    apb_during_rx_reset();
+
+    checkpoint("flush of an open burst");
+    for (int step = 0; step < 6; step++)
+      flush_open_burst(0, step);
+    for (int step = 0; step < 6; step++)
+      flush_open_burst(1, step);
+
+    start_traffic(72);
+    rx_cycles(200);
+    checkpoint("end");
+    check_counters("end");
+    check_channel_stats(64, "end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // APB
+
+  task automatic run_apb();
+    logic [11:0] unmapped[8] = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only[9] = '{A_ID, A_FIFO_LEVEL, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024,
+                                  A_STAT_LOW};
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    longint value;
+    int id;
+
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+
+    // reset values
+    expect_read(A_ID, ID_VALUE, "reset value");
+    expect_read(A_SCRATCH, 0, "reset value");
+    expect_read(A_HW_THRESHOLD, 48, "reset value");
+    expect_read(A_FIFO_LEVEL, 0, "reset value");
+    check_counters("reset value");
+    expect_read(A_STAT_SELECT, 0, "reset value");
+    expect_read(A_STAT_LOW, 0, "reset value");
+    expect_read(A_STAT_HIGH, 0, "reset value");
+    expect_flag(0, "reset value");
+
+    // read and write
+    foreach (read_only[index]) begin
+      expect_write(read_only[index], 32'hFFFF_FFFF, 1, "read-only register");
+    end
+    expect_write(A_STAT_HIGH, 32'hFFFF_FFFF, 1, "read-only register");
+    expect_read(A_ID, ID_VALUE, "after writes to read-only registers");
+    expect_read(A_HW_THRESHOLD, 48, "after writes to read-only registers");
+    check_counters("after writes to read-only registers");
+    expect_read(A_STAT_HIGH, 0, "after writes to read-only registers");
+    foreach (unmapped[index]) begin
+      expect_write(unmapped[index], 32'hFFFF_FFFF, 1, "unmapped address");
+      apb_read(unmapped[index], data, error, t_start, t_end);
+      if (!error)
+        fail($sformatf("read of unmapped address 0x%03h ended without PSLVERR", unmapped[index]));
+    end
+    expect_read(A_SCRATCH, 0, "after writes to unmapped addresses");
+    expect_read(A_STAT_SELECT, 0, "after writes to unmapped addresses");
+
+    expect_write(A_SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH");
+    expect_read(A_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    expect_write(A_SCRATCH, 32'hA5A5_5A5A, 0, "SCRATCH");
+    expect_read(A_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    expect_write(A_SCRATCH + 12'h3, 32'h1234_5678, 0, "SCRATCH, low address bits set");
+    expect_read(A_SCRATCH + 12'h1, 32'h1234_5678, "SCRATCH, low address bits set");
+    expect_read(A_ID + 12'h2, ID_VALUE, "ID, low address bits set");
+
+    // threshold and flag
+    expect_write(A_HW_THRESHOLD, 32'hFFFF_FF8A, 0, "HW_THRESHOLD");
+    expect_read(A_HW_THRESHOLD, 32'h0A, "HW_THRESHOLD, bits above 6");
+    threshold_step(0, 1, "empty FIFO");
+    threshold_step(1, 0, "empty FIFO");
+    threshold_step(64, 0, "empty FIFO");
+    threshold_step(48, 0, "empty FIFO");
+
+    expect_write(A_STAT_SELECT, 32'h0000_03FF, 0, "STAT_SELECT");
+    expect_read(A_STAT_SELECT, 32'h0000_03FF, "STAT_SELECT");
+    apb_read(A_STAT_LOW, data, error, t_start, t_end);
+    if (!error)
+      fail("STAT_LOW read with counter select 3 ended without PSLVERR");
+    expect_write(A_STAT_SELECT, 32'hFFFF_FE01, 0, "STAT_SELECT");
+    expect_read(A_STAT_SELECT, 32'h0000_0201, "STAT_SELECT, unused bits");
+
+    // statistics of every kind against the model
+    traffic_shape(1, 6, 4);
+    link.crc_flip_pct = 2;
+    start_traffic(72);
+    rx_cycles(1500);
+    checkpoint("statistics");
+    check_channel_stats(0, "statistics");
+    check_traffic_stats(6, "statistics");
+    check_counters("statistics");
+
+    // STAT_LOW reads against updates of the same channel: before or after, never a mix
+    link.crc_flip_pct = 0;
+    traffic_shape(7, 1, 1);
+    link.short_pct = 100;
+    start_traffic(60);
+    for (int index = 0; index < 24; index++) begin
+      id = C_STAT + (index % 2 == 0 ? STAT_PACKETS : STAT_BYTES) * CHANNELS + 7;
+      if (index < 2)
+        expect_write(A_STAT_SELECT, {22'h0, 2'(index % 2), 8'd7}, 0, "race");
+      else if (index % 2 == 0)
+        expect_write(A_STAT_SELECT, {22'h0, 2'(STAT_PACKETS), 8'd7}, 0, "race");
+      else
+        expect_write(A_STAT_SELECT, {22'h0, 2'(STAT_BYTES), 8'd7}, 0, "race");
+      rx_cycles($urandom_range(12));
+      apb_read(A_STAT_LOW, data, error, t_start, t_end);
+      value = longint'(data);
+      if (error)
+        fail("race: STAT_LOW read ended with PSLVERR");
+      else if (!model.counter_ok(id, value, t_start - COUNTER_SLACK, t_end))
+        fail($sformatf("race: STAT_LOW of %s reads %0d, no value that the counter held during the read",
+                       counter_name(id), value));
+      expect_read(A_STAT_HIGH, 0, "race");
+    end
+    checkpoint("race");
+    check_channel_stats(7, "race");
+    $display("APB: at most %0d wait states", apb_max_waits);
+  endtask
+
+endmodule
