@@ -52,3 +52,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	python3 tools/equiv.py --top $(TOP) --depth $(FIFO_DEPTH) --platform $(PLATFORM_DIR) \
 	  --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(BUILD)/equiv \
 	  --threads $(THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
+
+# simulator runs of the scan and reset checks: {top} is the testbench, {args} its argument file
+SIMULATOR_RUN := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --top {top} -f {args}
