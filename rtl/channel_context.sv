@@ -1,13 +1,12 @@
-// Per-channel packet state and the packet rules.
+// Per-channel packet state and the packet rules
 // The context of a channel is read at E2 when a burst opens on it and written when
-// the burst closes. The last six bursts are kept in a history, newest first, and a
-// context read is bypassed by the newest genuine burst of the same channel, which
-// covers every close whose macro write is still in flight. Decisions that place slots
-// are taken at E3 (the context step), before the CRC verdict of the previous burst is
-// known, so each new record holds two cases (that burst genuine or not), resolved one
-// cycle later; the verdict of its own control word follows at E4.
+// the burst closes. The last eight bursts stay in a history, and the newest genuine
+// burst of the same channel there overrides the macro, which covers every close whose
+// write is still in flight. Slots are placed at E3, before the CRC verdict of the
+// burst before is known, so a new record holds both cases and is resolved a cycle
+// later, with the verdict of its own control word at E4.
 //
-// Context word (bits 63:4 are not written):
+// Context word, bits 63:4 not written
 //   bits 1:0  state     0 idle, 1 open, 2 discarding
 //   bit  2    started   a segment of the packet was written
 //   bit  3    errored   the packet carries an error to its EOP segment
@@ -44,8 +43,9 @@ module channel_context #(
   input  logic [3:0]   e2_open_close_eop,
   input  logic [3:0]   e2_outside_words,
 
-  // E2 stage room and write backlog ahead of the opened burst, from the writer
-  input  logic [$clog2(FIFO_DEPTH)+3:0] room,
+  // E2 stage room ahead of the group and write backlog ahead of the opened burst
+  input  logic [$clog2(FIFO_DEPTH)+3:0] room_base,
+  input  logic [2:0]                    carry_emit,
   input  logic [4:0]                    backlog,
 
   // E2 stage slot status, to the packer and the writer
@@ -56,6 +56,7 @@ module channel_context #(
   output logic         open_take_now,
   output logic         open_stays_now,
   output logic         drain_now,
+  output logic         drain_ready,
   output logic [7:0]   drain_chan_now,
 
   // E4 verdicts
@@ -89,10 +90,16 @@ module channel_context #(
   output logic [1:0]      close_crc_error
 );
 
-  localparam int HISTORY  = 6;
+  localparam int HISTORY  = 8;
+  localparam int BYPASS   = 6;
   localparam int ROOM_W   = $clog2(FIFO_DEPTH) + 4;
   localparam int RESERVE  = 18;
-  localparam int BACKLOG_LIMIT = 12;
+
+  // A terminator ahead of a burst is the one item that can push a group past four
+  // slots on average, and the stager writes one entry a cycle. A burst that needs one
+  // is refused while the stager is more than 16 slots behind, which keeps the window
+  // of three entries from overflowing and every commit by E8.
+  localparam int BACKLOG_LIMIT = 16;
   localparam int DRAIN_BACKLOG = 8;
 
   localparam logic [1:0] IDLE    = 2'd0;
@@ -107,7 +114,7 @@ module channel_context #(
     return (format[3] && format[2:0] != 3'd0) ? {1'b0, format[2:0]} : 4'd8;
   endfunction
 
-  // State and started after a close: {state, started}
+  // State and started after a close, as {state, started}
   function automatic logic [2:0] closed_state(input logic [1:0] state, input logic started,
                                               input logic admitted, input logic words, input logic eop);
     logic [1:0] next_state;
@@ -174,10 +181,9 @@ module channel_context #(
   logic       e4_valid;
   logic       e4_opened;
 
-  // Context macros: read at E2
+  // Context macros, read at E2
 
   logic [1:0][3:0] macro_rdata;
-  logic            read_valid_e2;
   logic [1:0]      write_en;
   logic [1:0][6:0] write_addr;
   logic [1:0][3:0] write_data;
@@ -200,16 +206,12 @@ module channel_context #(
     assign macro_rdata[m] = rdata[3:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (e1_valid && open_now) begin
-      read_valid_e2 <= ctx_valid[open_chan_now];
-    end
-  end
-
+  // A valid bit set at the read edge belongs to a close still in the history, which
+  // overrides the read, so the bit can be taken now instead of at the read.
   logic [3:0] read_context;
 
   always_comb begin
-    read_context = read_valid_e2 ? macro_rdata[e2_open_chan[7]] : 4'h0;
+    read_context = ctx_valid[e2_open_chan] ? macro_rdata[e2_open_chan[7]] : 4'h0;
   end
 
   // Live verdict of the burst opened by the group now at E4
@@ -219,9 +221,10 @@ module channel_context #(
   logic               resolve_key;
 
   always_comb begin
+    // only the two newest entries can still wait for their verdict
     for (int i = 0; i < HISTORY; i++) begin
       live_genuine[i]  = crc_ok[hist_pos[i]];
-      genuine_view[i]  = (hist_age[i] == 2'd1) ? live_genuine[i] : hist_genuine[i];
+      genuine_view[i]  = (i < 2 && hist_age[i] == 2'd1) ? live_genuine[i] : hist_genuine[i];
     end
     resolve_key = (hist_valid[1] && hist_age[1] == 2'd1) ? live_genuine[1] : 1'b1;
   end
@@ -258,7 +261,7 @@ module channel_context #(
     end
   end
 
-  // Context step: the carried burst
+  // Context step, carried burst
 
   logic       carry_open;
   logic       carry_closing;
@@ -284,7 +287,7 @@ module channel_context #(
                    & !(hist_age[0] == 2'd2 && !hist_genuine[0]);
   end
 
-  // Context step: the opened burst, in both cases of the newest burst's verdict
+  // Context step, opened burst, for either verdict of the newest burst
 
   logic [HISTORY-1:0] chan_match;
   logic [HISTORY-1:0][2:0] entry_context;
@@ -292,7 +295,8 @@ module channel_context #(
   logic [1:0][1:0]    case_state;
   logic [1:0]         case_started;
   logic [1:0]         case_owed;
-  logic [1:0][9:0]    case_owed_count;
+  logic [1:0][2:0]    case_owed_delta;
+  logic [1:0]         case_room;
   logic [1:0]         case_needs;
   logic [1:0]         case_admitted;
   logic [1:0]         case_refused;
@@ -306,14 +310,17 @@ module channel_context #(
   logic [1:0][1:0]    case_after_state;
   logic [1:0]         case_after_started;
   logic               entry_genuine;
-  logic [ROOM_W-1:0]  room_open;
-  logic [ROOM_W-1:0]  room_need;
+  logic signed [ROOM_W:0] spare;
+  logic signed [ROOM_W:0] group_items;
   logic               backlog_ok;
   logic               opening;
 
   always_comb begin
     opening   = e2_valid & e2_open;
-    room_open = room - ROOM_W'(close_terminator);
+
+    // room beyond the reservation, from registers, ahead of the group's own items
+    spare = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE) - $signed({2'b00, owed_count});
+    group_items = $signed((ROOM_W+1)'(carry_emit)) + $signed((ROOM_W+1)'(close_terminator));
     backlog_ok = (5'(backlog) + 5'(close_terminator)) <= 5'(BACKLOG_LIMIT);
 
     for (int i = 0; i < HISTORY; i++) begin
@@ -332,7 +339,7 @@ module channel_context #(
       case_found[c]   = 1'b0;
       case_state[c]   = read_context[1:0];
       case_started[c] = read_context[2];
-      for (int i = 0; i < HISTORY; i++) begin
+      for (int i = 0; i < BYPASS; i++) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : genuine_view[i];
         if (!case_found[c] && chan_match[i] && entry_genuine) begin
           case_found[c]   = 1'b1;
@@ -341,17 +348,17 @@ module channel_context #(
         end
       end
 
-      // terminators owed, with the verdicts still in flight
+      // terminators owed, with the verdicts still in flight (at most the two newest)
       case_owed[c]       = owed[e2_open_chan];
-      case_owed_count[c] = 10'(owed_count);
-      for (int i = HISTORY - 1; i >= 0; i--) begin
+      case_owed_delta[c] = 3'd0;
+      for (int i = 1; i >= 0; i--) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
         if (hist_valid[i] && hist_age[i] != 2'd2 && entry_genuine) begin
-          if (view_owe[i] && !owed[hist_chan[i]]) begin
-            case_owed_count[c] = case_owed_count[c] + 10'd1;
+          if (view_owe[i]) begin
+            case_owed_delta[c] = case_owed_delta[c] + 3'd1;
           end
           if (view_took[i]) begin
-            case_owed_count[c] = case_owed_count[c] - 10'd1;
+            case_owed_delta[c] = case_owed_delta[c] - 3'd1;
           end
           if (hist_chan[i] == e2_open_chan) begin
             case_owed[c] = (case_owed[c] | view_owe[i]) & !view_took[i];
@@ -366,16 +373,16 @@ module channel_context #(
       case_needs[c]       = case_rule1[c] & case_started[c];
       case_after_state[c]   = e2_open_sop ? OPEN : case_state[c];
       case_after_started[c] = e2_open_sop ? 1'b0 : case_started[c];
-      room_need           = ROOM_W'(RESERVE) + ROOM_W'(case_owed_count[c]);
+      case_room[c]        = spare >= group_items + (ROOM_W+1)'($signed(case_owed_delta[c]));
       case_admitted[c]    = 1'b0;
       case_refused[c]     = 1'b0;
       case_owe[c]         = 1'b0;
       case_took[c]        = 1'b0;
       case_ahead[c]       = 1'b0;
       if (case_after_state[c] == OPEN) begin
-        if (room_open < room_need || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
+        if (!case_room[c] || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
           case_refused[c]       = 1'b1;
-          case_owe[c]           = case_owed[c] | case_after_started[c] | case_needs[c];
+          case_owe[c]           = !case_owed[c] & (case_after_started[c] | case_needs[c]);
           case_after_state[c]   = DISCARD;
           case_after_started[c] = 1'b0;
         end else begin
@@ -396,31 +403,48 @@ module channel_context #(
     open_stays_now       = open_take_now & !e2_open_close;
   end
 
-  // Owed terminator written in a group that opens nothing
+  // Owed terminator written in a group that opens nothing. The candidate channel is
+  // picked a cycle ahead, because a priority search over 256 channels does not fit in
+  // the context step, and checked again when it is used.
 
-  logic [255:0] drain_candidates;
-  logic         drain_any;
-  logic [7:0]   drain_chan;
-  logic [ROOM_W-1:0] drain_room;
+  logic [255:0]      drain_candidates;
+  logic              pick_valid;
+  logic [7:0]        pick_chan;
+  logic              pick_busy;
+  logic signed [ROOM_W:0] drain_room;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |drain_candidates;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_chan <= 8'd0;
+    for (int c = 255; c >= 0; c--) begin
+      if (drain_candidates[c]) begin
+        pick_chan <= 8'(c);
+      end
+    end
+  end
 
   always_comb begin
     drain_candidates = owed;
-    for (int i = 0; i < HISTORY; i++) begin
-      if (hist_valid[i] && hist_age[i] != 2'd2) begin
-        drain_candidates[hist_chan[i]] = 1'b0;
+    pick_busy        = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (hist_valid[i] && hist_age[i] != 2'd2 && hist_chan[i] == pick_chan) begin
+        pick_busy = 1'b1;
       end
     end
-    drain_any  = |drain_candidates;
-    drain_chan = 8'd0;
-    for (int c = 255; c >= 0; c--) begin
-      if (drain_candidates[c]) begin
-        drain_chan = 8'(c);
-      end
-    end
-    drain_room = room_open - ((carry_open & !carry_closing & hist_take[0]) ? ROOM_W'(RESERVE) : ROOM_W'(0));
-    drain_now  = drain_any & !opening & !room_open[ROOM_W-1] & !drain_room[ROOM_W-1] & (drain_room != '0)
+    drain_room = $signed({1'b0, room_base}) - group_items
+               - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
+    drain_now  = pick_valid & owed[pick_chan] & !pick_busy & !opening
+               & (drain_room > (ROOM_W+1)'(0))
                & ((5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG));
-    drain_chan_now = drain_chan;
+    drain_chan_now = pick_chan;
+    drain_ready    = pick_valid;
   end
 
   // Stage pipeline of the decode fields that the verdict needs
@@ -795,10 +819,10 @@ module channel_context #(
     owed_next       = owed;
     owed_count_next = owed_count;
     if (drain_now) begin
-      owed_next[drain_chan] = 1'b0;
+      owed_next[pick_chan] = 1'b0;
       owed_count_next       = owed_count_next - 9'd1;
     end
-    if (open_genuine && hist_owe[open_index][1] && !owed[open_chan]) begin
+    if (open_genuine && hist_owe[open_index][1]) begin
       owed_next[open_chan] = 1'b1;
       owed_count_next      = owed_count_next + 9'd1;
     end
@@ -820,7 +844,8 @@ module channel_context #(
     end
   end
 
-  // Context writes: one per macro and cycle, the second close of a group may wait a cycle
+  // Context writes, one per macro and cycle. The second close of a group may wait a
+  // cycle in the queue.
 
   logic [1:0]      request;
   logic [1:0][7:0] request_chan;
@@ -921,9 +946,19 @@ module channel_context #(
     end
   end
 
-  // The queue holds one close; closes exceed groups by at most one over any window
+  // The checks wait for the first reset. A start state can hold any value, so they
+  // are armed by a pattern that only the reset writes. Nothing else reads it.
+  logic [7:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
+  // One queue entry is enough, because closes exceed groups by at most one over any window
+  always_ff @(posedge clk) begin
+    if (checks_armed == 8'hA5 && !rst) begin
       assert (!(request[0] && !taken[0] && request[1] && !taken[1]))
         else $error("channel_context: two closes left for the one-entry queue");
     end
@@ -946,7 +981,12 @@ module channel_context #(
 
     discarded = e4_outside_words;
     if (verdict_carry) begin
-      discarded = discarded + (hist_genuine[carry_index] ? e4_carry_over : e4_carry_keep + e4_carry_over);
+      // words past BurstMax count only for a burst that is written
+      if (!hist_genuine[carry_index]) begin
+        discarded = discarded + e4_carry_keep + e4_carry_over;
+      end else if (hist_admitted[carry_index][1]) begin
+        discarded = discarded + e4_carry_over;
+      end
     end
     if (verdict_open && !open_good) begin
       discarded = discarded + 4'(e4_open_words);
@@ -972,7 +1012,7 @@ module channel_context #(
       inc_overflow_drop   <= open_genuine & hist_refused[open_index][1];
       inc_protocol_error  <= protocol;
       inc_crc_error       <= e4_valid ? crc_count : 4'd0;
-      inc_oversize        <= verdict_carry & e4_carry_cut & hist_genuine[carry_index];
+      inc_oversize        <= verdict_carry & e4_carry_cut & hist_genuine[carry_index] & hist_admitted[carry_index][1];
       inc_discarded_words <= e4_valid ? discarded : 4'd0;
       inc_discarded_burst <= open_genuine & hist_rule4[open_index][1];
       close_valid[0]      <= verdict_carry_close & carry_genuine & hist_admitted[carry_index][1];

@@ -1,10 +1,9 @@
-// FIFO write side: allocation pointer, room for admission, commit pointer, level.
-// Slots are allocated in stream order at the context step (E3) for every item of a
-// group: segments, terminators and the slots of bursts that are dropped later. The
-// allocation pointer is the sum of the allocated items, so a burst opened in a group
-// sees the room left by everything ahead of it. Each group that closes or opens a
-// burst leaves a commit target, the end of what is closed; the commit pointer moves
-// to a target once the stager has passed it, so a burst becomes visible at once.
+// FIFO write side, with the allocation and commit pointers
+// Every item of a group (segments, terminators and the slots of bursts that are
+// dropped later) gets its slot in stream order at the context step (E3), so a burst
+// opened in a group sees the room left by everything ahead of it. A group that closes
+// or opens a burst leaves a commit target at the end of what is closed, and the commit
+// pointer jumps to it once the stager has passed it, so a burst becomes visible at once.
 module commit_fifo_wr #(
   parameter int FIFO_DEPTH = 64
 ) (
@@ -12,7 +11,7 @@ module commit_fifo_wr #(
   input  logic rst,
   input  logic flush,
 
-  // E2 stage: items of the group at the context step
+  // E2 stage, items of the group at the context step
   input  logic       e2_valid,
   input  logic       e2_carry_close,
   input  logic       carry_admitted,
@@ -25,7 +24,7 @@ module commit_fifo_wr #(
   input  logic       drain_now,
   output logic [1:0] base_slot,
   output logic [1:0] base_bank,
-  output logic [$clog2(FIFO_DEPTH)+3:0] room,
+  output logic [$clog2(FIFO_DEPTH)+3:0] room_base,
   output logic [4:0]                    backlog,
 
   // staging and the reader
@@ -44,7 +43,7 @@ module commit_fifo_wr #(
   localparam int SLOTS   = 4 * FIFO_DEPTH;
   localparam int TARGETS = 4;
 
-  // Allocation: the group at E3 is added at the next edge
+  // Allocation, the group at E3 added at the next edge
 
   logic [PTR_W-1:0] alloc;
   logic [1:0]       alloc_bank;
@@ -61,7 +60,7 @@ module commit_fifo_wr #(
 
   always_comb begin
     base       = alloc + PTR_W'(e3_items);
-    base_carry = 2'((3'(alloc[1:0]) + e3_items) >> 2);
+    base_carry = 2'((4'(alloc[1:0]) + 4'(e3_items)) >> 2);
     base_slot  = base[1:0];
     base_bank  = bank_add(alloc_bank, base_carry);
 
@@ -84,46 +83,41 @@ module commit_fifo_wr #(
     end
   end
 
-  // Room and write backlog ahead of the burst opened at the context step
+  // Room ahead of the group, and write backlog ahead of the burst it opens
 
   logic [PTR_W-1:0] used;
   logic [PTR_W-1:0] behind;
 
   always_comb begin
-    used    = base + PTR_W'(carry_emit) - {read_ptr, 2'b00};
-    room    = ROOM_W'(SLOTS) - ROOM_W'(used);
+    used      = base - {read_ptr, 2'b00};
+    room_base = ROOM_W'(SLOTS) - ROOM_W'(used);
     behind  = base + PTR_W'(carry_emit) - staged_ptr;
     backlog = (behind > PTR_W'(31)) ? 5'd31 : 5'(behind);
   end
 
-  // Commit targets
+  // Commit targets, formed at E3 from the group's first slot (alloc) and its items
 
-  logic             target_move;
-  logic [PTR_W-1:0] target;
   logic             e3_target_move;
+  logic             e3_open_stays;
+  logic [2:0]       e3_open_items;
   logic [PTR_W-1:0] e3_target;
-
-  always_comb begin
-    target      = base + PTR_W'(items);
-    target_move = e2_valid | drain_now;
-    if (open_stays_now) begin
-      target = base + PTR_W'(carry_emit) + PTR_W'(close_terminator_now) + PTR_W'(open_terminator_now);
-    end else if (carry_admitted && !(e2_valid && e2_carry_close)) begin
-      // the carried burst stays open, and its first segment is already behind
-      target_move = 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       e3_target_move <= 1'b0;
     end else begin
-      e3_target_move <= target_move;
+      // a carried burst that stays open has its first segment behind already
+      e3_target_move <= (e2_valid | drain_now) & (open_stays_now | !(carry_admitted && !(e2_valid && e2_carry_close)));
     end
   end
 
   always_ff @(posedge clk) begin
-    e3_target <= target;
+    e3_open_stays <= open_stays_now;
+    e3_open_items <= open_emit;
+  end
+
+  always_comb begin
+    e3_target = alloc + PTR_W'(e3_items) - (e3_open_stays ? PTR_W'(e3_open_items) : PTR_W'(0));
   end
 
   logic [TARGETS-1:0]            queue_valid;
@@ -207,10 +201,20 @@ module commit_fifo_wr #(
     end
   end
 
-  // Checks: never more allocated than the reader has freed, a target queue that
-  // never overflows, and every commit by E8, four edges after its target enters
+  // The checks wait for the first reset. A start state can hold any value, so they
+  // are armed by a pattern that only the reset writes. Nothing else reads it.
+  logic [7:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!(rst | flush)) begin
+    if (rst) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
+  // Allocation stays within what the reader has freed, the target queue never
+  // overflows, and every commit lands by E8, four edges after its target is queued.
+  always_ff @(posedge clk) begin
+    if (checks_armed == 8'hA5 && !(rst | flush)) begin
       assert (level <= PTR_W'(SLOTS))
         else $error("commit_fifo_wr: allocation pointer passed the read pointer plus the depth");
       assert (!(e3_target_move && !placed))

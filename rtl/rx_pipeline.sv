@@ -139,8 +139,9 @@ module rx_pipeline #(
   logic                          open_take_now;
   logic                          open_stays_now;
   logic                          drain_now;
+  logic                          drain_ready;
   logic [7:0]                    drain_chan_now;
-  logic [PTR_W:0]                room;
+  logic [PTR_W:0]                room_base;
   logic [4:0]                    backlog;
   logic [1:0]                    base_slot;
   logic [1:0]                    base_bank;
@@ -184,7 +185,8 @@ module rx_pipeline #(
     .e2_open_close_pos      (e2_open_close_pos),
     .e2_open_close_eop      (e2_open_close_eop),
     .e2_outside_words       (e2_outside_words),
-    .room                   (room),
+    .room_base              (room_base),
+    .carry_emit             (carry_emit),
     .backlog                (backlog),
     .carry_admitted         (carry_admitted),
     .carry_alloc            (carry_alloc),
@@ -193,6 +195,7 @@ module rx_pipeline #(
     .open_take_now          (open_take_now),
     .open_stays_now         (open_stays_now),
     .drain_now              (drain_now),
+    .drain_ready            (drain_ready),
     .drain_chan_now         (drain_chan_now),
     .crc_ok                 (crc_ok),
     .carry_valid            (carry_valid),
@@ -249,6 +252,7 @@ module rx_pipeline #(
     .open_terminator_now    (open_terminator_now),
     .open_take_now          (open_take_now),
     .drain_now              (drain_now),
+    .drain_ready            (drain_ready),
     .drain_chan_now         (drain_chan_now),
     .carry_valid            (carry_valid),
     .carry_sop              (carry_sop),
@@ -287,7 +291,7 @@ module rx_pipeline #(
     .drain_now            (drain_now),
     .base_slot            (base_slot),
     .base_bank            (base_bank),
-    .room                 (room),
+    .room_base            (room_base),
     .backlog              (backlog),
     .staged_ptr           (staged_ptr),
     .read_ptr             (read_ptr),

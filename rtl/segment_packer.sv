@@ -1,10 +1,9 @@
-// Segment packer: data words to 128-bit segments, segments to FIFO entries.
-// E3 places each burst's words on half segments, with the last segment of a burst
-// that is still open held back until we know whether it ends the burst. E4 puts the
+// Data words to 128-bit segments, and segments to FIFO entries
+// E3 places each burst's words on half segments and holds back the last segment of a
+// burst that is still open, until we know whether it ends the burst. E4 puts the
 // group's segments and terminators into a window of three entries at the slots that
-// the writer allocated, and E5 stages the oldest entry with pending slots at the
-// macro pins. An entry that is only partly filled is staged again when more slots
-// arrive, with only the new segments enabled.
+// the writer allocated. E5 stages the oldest entry with pending slots at the macro
+// pins, so a partly filled entry is staged again later with only its new segments.
 module segment_packer #(
   parameter int FIFO_DEPTH = 64
 ) (
@@ -44,6 +43,7 @@ module segment_packer #(
   input  logic         open_terminator_now,
   input  logic         open_take_now,
   input  logic         drain_now,
+  input  logic         drain_ready,
   input  logic [7:0]   drain_chan_now,
 
   // E4 verdicts for the group entering the window
@@ -124,7 +124,7 @@ module segment_packer #(
     open_emit  = open_local - 3'(open_hold);
   end
 
-  // Word shifter, first stage: every word to its half segment
+  // Word shifter, words to half segments
 
   logic [9:0][63:0] half;
   logic [3:0]       open_base;
@@ -202,10 +202,11 @@ module segment_packer #(
   logic             e3_open_half;
   logic             e3_clk;
 
-  // A drained terminator also needs the slot offsets of a group without words
+  // A drained terminator also needs the slot offsets of a group without words. The
+  // gate opens whenever a drain is possible, which is known early in the cycle.
   clock_gate u_e3_gate (
     .clk       (clk),
-    .enable    (e2_valid | drain_now),
+    .enable    (e2_valid | drain_ready),
     .test_en   (test_en),
     .gated_clk (e3_clk)
   );
@@ -524,9 +525,19 @@ module segment_packer #(
     end
   end
 
+  // The checks wait for the first reset. A start state can hold any value, so they
+  // are armed by a pattern that only the reset writes. Nothing else reads it.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
   // A slot is only refilled after it was staged
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed == 8'hA5 && !rst) begin
       for (int b = 0; b < 3; b++) begin
         for (int s = 0; s < 4; s++) begin
           assert (!(place[b][s] && window_pending[b][s] && !(2'(b) == head_bank && stage_mask[s])))

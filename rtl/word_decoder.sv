@@ -1,9 +1,9 @@
-// Word classification and burst tracking (E2).
-// We follow the link-level burst structure here: a burst control word opens a
-// burst and the next control word of any type closes it. Each group has at most
-// two bursts of interest, the one carried open into the group and the one opened
-// by its first burst control word. A later burst control word in the same group
-// only closes and opens nothing, because the pipeline reads one context per group.
+// Word classification and burst tracking (E2)
+// We follow the bursts as the link frames them, opened by a burst control word and
+// closed by the next control word of either type. A group has at most two bursts of
+// interest, the one carried into it and the one opened by its first burst control
+// word. A later burst control word in the same group only closes, because the
+// pipeline reads one context per group.
 module word_decoder (
   input  logic         clk,
   input  logic         rst,
@@ -96,7 +96,7 @@ module word_decoder (
     end
   end
 
-  // Carried burst: its words come before the first control word
+  // Carried burst, up to the first control word
 
   logic [3:0] carry_words;
   logic [3:0] carry_keep;
@@ -116,7 +116,7 @@ module word_decoder (
     carry_cut  = (carry_over != 4'd0) & (burst_words <= 6'(BURST_MAX_WORDS));
   end
 
-  // Opened burst: its words run from the burst control word to the next control word
+  // Opened burst, up to the next control word
 
   logic [2:0] open_words;
 
