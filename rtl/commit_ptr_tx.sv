@@ -53,8 +53,11 @@ module commit_ptr_tx #(
   // They need no reset, because clk_core reads a word only once the write
   // pointer has passed it.
   always_ff @(posedge clk) begin
-    if (push) begin
-      ptr_words[PTR_W*write_count[COUNT_W-2:0] +: PTR_W] <= commit_ptr;
+    for (int w = 0; w < WORDS; w++) begin
+      // word select by compare, so every part-select is constant
+      if (push && write_count[COUNT_W-2:0] == (COUNT_W-1)'(w)) begin
+        ptr_words[PTR_W*w +: PTR_W] <= commit_ptr;
+      end
     end
   end
 
