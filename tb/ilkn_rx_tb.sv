@@ -564,8 +564,10 @@ module ilkn_rx_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (owed_terminator[c])
         fail($sformatf("%s: no terminator for the packet of channel %0d left open by the reset", where, c));
-      if (in_packet[c] != (model.state[c] == OPEN && model.started[c]))
-        fail($sformatf("%s: packet of channel %0d is %s at egress", where, c, in_packet[c] ? "open" : "closed"));
+      if (in_packet[c] && !(model.state[c] == OPEN && model.started[c]))
+        fail($sformatf("%s: packet of channel %0d is open at egress, but ended by the rules", where, c));
+      if (!in_packet[c] && model.state[c] == OPEN && model.started[c])
+        fail($sformatf("%s: packet of channel %0d is closed at egress, but still open by the rules", where, c));
       owed_terminator[c] = 0;
     end
   endtask
@@ -1431,7 +1433,9 @@ module ilkn_rx_tb;
     set_credits(CREDIT_FREE);
     wait_drain();
     model.settle();
-    expected = continued ? k >= 0 : k >= 1;
+    // Rule 6 keeps two segments beyond BurstMax, one of them for the terminator that rule 1 writes ahead of an SOP
+    // burst, so both cases are admitted from 18 free segments.
+    expected = k >= 0;
     if (phase_count(phase, 1) != expected || phase_count(phase, 0) != !expected)
       fail($sformatf("%s: %0d admitted and %0d refused with %0d segments free, expected %0d admitted", where,
                      phase_count(phase, 1), phase_count(phase, 0), ADMIT_ROOM + k, expected));
@@ -1783,7 +1787,10 @@ module ilkn_rx_tb;
   // the link runs on across the flush.
   task automatic flush_open_burst(bit rx, int step);
     string where;
-    where = $sformatf("%s %0d clk_rx cycles after an opening word", rx ? "rst_rx_n" : "rst_core_n", step);
+    if (rx)
+      where = $sformatf("rst_rx_n %0d clk_rx cycles after an opening word", step);
+    else
+      where = $sformatf("rst_core_n %0d clk_rx cycles after an opening word", step);
     $display("%0.1f ns: %s", $realtime, where);
     wait_link_quiet();
     link.fill();
