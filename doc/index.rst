@@ -10,4 +10,5 @@ ports and registers, and the specification describes how the block meets it.
 
    interface
    specification
+   integration
    design_review

@@ -41,3 +41,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_rx_n", "rst_core_n", "rst_apb_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers are bypassed and the ports drive the resets, so scan controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush_ctrl.rx_request", "u_flush_ctrl.core_request", "u_flush_ctrl.rx_request_core", "u_flush_ctrl.core_request_rx"]
+reason = "flush requests and their echoes are levels that last many destination cycles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit_ptr_tx.ptr_wr_gray", "u_fifo_rd.ptr_rd_gray", "u_fifo_rd.read_ptr_gray"]
+reason = "Gray pointers: the commit pointer FIFO's write and read pointers and the FIFO read pointer move one bit per source edge, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_commit_ptr_tx.ptr_words"]
+to = ["u_fifo_rd.commit_ptr"]
+reason = "pointer words of the commit pointer FIFO: clk_core loads a word only once the synchronized write pointer has passed it, and clk_rx rewrites it only after the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle", "u_apb_rx_regs.ack_toggle", "u_rx_reset_sync.release_stage"]
+reason = "APB request and acknowledge toggles, and the clk_rx reset seen by the APB side, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_address", "u_apb_regs.req_write", "u_apb_regs.req_data"]
+reason = "held APB request: loaded with the request toggle and stable until the acknowledge returns; clk_rx reads it only after synchronizing the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_rx_regs.ack_data", "u_apb_rx_regs.ack_high", "u_apb_rx_regs.ack_error"]
+reason = "held APB answer: loaded at the edge that flips the acknowledge toggle and stable until the next request, which pclk sends only after synchronizing the toggle"
+
