@@ -586,6 +586,52 @@ module ilkn_rx_tb;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
+  // output timing
+
+  // Outputs change only at the rising edge of their clock: what stands 0.3 of a period after the edge still
+  // stands at 0.8, past the falling edge. Inputs change 100 ps after the edge, and resets are left out.
+  function automatic logic [576:0] core_outputs();
+    return {eg_valid, eg_data, eg_seg_valid, eg_seg_sop, eg_seg_eop, eg_seg_err, eg_seg_empty, eg_seg_chan};
+  endfunction
+
+  function automatic bit resets_high();
+    return rst_rx_n === 1'b1 && rst_core_n === 1'b1 && rst_apb_n === 1'b1;
+  endfunction
+
+  always @(posedge clk_core) begin : core_edge_check
+    logic [576:0] early;
+    bit calm;
+    #(0.3 * CORE_PERIOD);
+    early = core_outputs();
+    calm = core_checks && rst_core_n === 1'b1;
+    #(0.5 * CORE_PERIOD);
+    if (calm && rst_core_n === 1'b1 && core_outputs() !== early)
+      fail("egress outputs changed away from the rising edge of clk_core");
+  end
+
+  always @(posedge clk_rx) begin : rx_edge_check
+    logic early;
+    bit calm;
+    #(0.3 * rx_period);
+    early = fc_high_water;
+    calm = core_checks && resets_high();
+    #(0.5 * rx_period);
+    if (calm && resets_high() && fc_high_water !== early)
+      fail("fc_high_water changed away from the rising edge of clk_rx");
+  end
+
+  always @(posedge pclk) begin : apb_edge_check
+    logic [33:0] early;
+    bit calm;
+    #(0.3 * PCLK_PERIOD);
+    early = {apb_pready, apb_pslverr, apb_prdata};
+    calm = core_checks && resets_high();
+    #(0.5 * PCLK_PERIOD);
+    if (calm && resets_high() && {apb_pready, apb_pslverr, apb_prdata} !== early)
+      fail("APB outputs changed away from the rising edge of pclk");
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
   // APB master
 
   int apb_max_waits = 0;
@@ -1082,6 +1128,8 @@ module ilkn_rx_tb;
     link.data_flip_pct = 3;
     link.chan_flip_pct = 3;
     link.type_flip_pct = 3;
+    link.err_eop_pct = 10;
+    link.odd_code_pct = 5;
     start_traffic(72);
     rx_cycles(6000);
     check_counters("CRC traffic");
@@ -1113,6 +1161,8 @@ module ilkn_rx_tb;
     link.oversize_pct = 4;
     link.empty_pct = 4;
     link.stray_pct = 4;
+    link.err_eop_pct = 10;
+    link.odd_code_pct = 10;
     credit_pct = 90;
     set_credits(CREDIT_RANDOM);
     start_traffic(60);
@@ -1179,6 +1229,7 @@ module ilkn_rx_tb;
     traffic_shape(64, 4, 4);
     link.short_pct = 70;
     link.packet_max = 60;
+    link.err_eop_pct = 15;
     start_traffic(90);
     rx_cycles(4000);
     checkpoint("two-close traffic");
@@ -1813,6 +1864,37 @@ module ilkn_rx_tb;
     check_counter(C_CRC, where);
   endtask
 
+  // After rst_rx_n egress ends exactly the packets that it had started. Round r opens three channels of each
+  // group of four, all but channel 4g + (g + r) % 4, so every channel is once the closed one of a busy group.
+  task automatic reset_open_map(int round);
+    string where;
+    where = $sformatf("rst_rx_n with open packets, round %0d", round);
+    $display("%0.1f ns: %s", $realtime, where);
+    set_credits(CREDIT_FREE);
+    wait_link_quiet();
+    wait_drain();
+    for (int c = 0; c < CHANNELS; c++)
+      if (c % 4 != (c / 4 + round) % 4)
+        link.burst(8'(c), 1, 1 + c % 3, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    for (int c = 0; c < CHANNELS; c++)
+      if (in_packet[c] != (c % 4 != (c / 4 + round) % 4))
+        fail($sformatf("%s: packet of channel %0d is %0s at egress before the reset", where, c,
+                       in_packet[c] ? "open" : "closed"));
+    random_phase(rx_period);
+    assert_resets(1, 0, 0);
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(80);
+    checkpoint(where);
+    for (int c = 0; c < CHANNELS; c++)
+      if (in_packet[c])
+        fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
+  endtask
+
   task automatic run_resets();
     watchdog_ns = 120000.0;
     // random start: clocks run with no reset, and nothing is checked until the first reset
@@ -1855,6 +1937,9 @@ module ilkn_rx_tb;
     for (int step = 0; step < 6; step++)
       flush_open_burst(1, step);
 
+    for (int round = 0; round < 4; round++)
+      reset_open_map(round);
+
     start_traffic(72);
     rx_cycles(200);
     checkpoint("end");
@@ -1864,6 +1949,44 @@ module ilkn_rx_tb;
 
   // ---------------------------------------------------------------------------------------------------------------
   // APB
+
+  // STAT_LOW reads back to back while channels 7 and 9 close 15-word bursts every other clk_rx cycle at 100% valid,
+  // so the read takes the free cycle between two closes of its half.
+  task automatic stat_race_two_channels();
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    int id;
+    link.channels.delete();
+    link.channels.push_back(8'd7);
+    link.channels.push_back(8'd9);
+    link.max_open = 2;
+    link.short_pct = 0;
+    link.fixed_burst = 15;
+    for (int window = 0; window < 6; window++) begin
+      id = C_STAT + (window % 2 == 0 ? STAT_BYTES : STAT_PACKETS) * CHANNELS + (window < 4 ? 7 : 9);
+      expect_write(A_STAT_SELECT, {22'h0, 2'((id - C_STAT) / CHANNELS), 8'((id - C_STAT) % CHANNELS)}, 0,
+                   "two-channel race");
+      start_traffic(60);
+      rx_cycles(20);
+      link_window = 1;
+      for (int index = 0; index < 6; index++) begin
+        rx_cycles($urandom_range(3));
+        apb_read(A_STAT_LOW, data, error, t_start, t_end);
+        if (error)
+          fail("two-channel race: STAT_LOW read ended with PSLVERR");
+        else if (!model.counter_ok(id, longint'(data), t_start - COUNTER_SLACK, t_end))
+          fail($sformatf("two-channel race: STAT_LOW of %s reads %0d, no value that the counter held during the read",
+                         counter_name(id), data));
+      end
+      link_window = 0;
+      checkpoint("two-channel race");
+    end
+    link.fixed_burst = 0;
+    check_channel_stats(7, "two-channel race");
+    check_channel_stats(9, "two-channel race");
+  endtask
 
   task automatic run_apb();
     logic [11:0] unmapped[8] = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
@@ -1968,6 +2091,7 @@ module ilkn_rx_tb;
     end
     checkpoint("race");
     check_channel_stats(7, "race");
+    stat_race_two_channels();
     $display("APB: at most %0d wait states", apb_max_waits);
   endtask
 

@@ -640,6 +640,8 @@ package ilkn_rx_tb_pkg;
     int          oversize_pct;
     int          empty_pct;
     int          stray_pct;
+    int          err_eop_pct;
+    int          odd_code_pct;
 
     int          bursts_sent;
     int          errors_injected;
@@ -667,6 +669,8 @@ package ilkn_rx_tb_pkg;
       oversize_pct = 0;
       empty_pct = 0;
       stray_pct = 0;
+      err_eop_pct = 0;
+      odd_code_pct = 0;
       bursts_sent = 0;
       errors_injected = 0;
     endfunction
@@ -781,6 +785,11 @@ package ilkn_rx_tb_pkg;
         since_burst++;
       end
       pending_code = eop_bytes > 0 ? eop_code(eop_bytes) : 4'b0000;
+      // EOP with error (0001), or a code from 0010 to 0111 that means no EOP
+      if (err_eop_pct > 0 && eop_bytes > 0 && $urandom_range(99) < err_eop_pct)
+        pending_code = 4'b0001;
+      else if (odd_code_pct > 0 && eop_bytes == 0 && $urandom_range(99) < odd_code_pct)
+        pending_code = 4'($urandom_range(7, 2));
       bursts_sent++;
     endfunction
 
