@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
-.PHONY: all model bench early check-floorplan ci-flow signoff signoff-run own-checks clean FORCE
+.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run own-checks clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -18,16 +18,24 @@ include flow/flow.mk
 include flow/route.mk
 -include scripts/checks.mk
 
+# register-file views for sign-off's power and IR drop
+MACRO_VIEWS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
+
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macros/%.lib: scripts/macro_power_view.py
+	mkdir -p $(@D) && python3 scripts/macro_power_view.py --lib $(PLATFORM_DIR)/lib/NLDM/$*.lib --out $@
+
 # protocol models, outside CI
 model:
 	bash model/murphi/run.sh $(BUILD)/model
 
 # bench on the RTL
-bench:
+bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # constraints and taps on the placed design
-early: $(BUILD)/layout/4_global_place.def
+early: macro-views $(BUILD)/layout/4_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/4_global_place.def
 
 check-floorplan: $(BUILD)/layout/4_global_place.def
@@ -38,7 +46,7 @@ check-floorplan: $(BUILD)/layout/4_global_place.def
 ci-flow: global-place equiv early check-floorplan
 
 # whole sign-off from a clean checkout to GDS
-signoff-run: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
+signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner

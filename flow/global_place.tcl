@@ -315,6 +315,15 @@ foreach entry $chains {
 close $report
 global_connect
 
+# port buffers
+# Every port that switches meets one buffer next to its pin, so the board
+# side sees a known load and driver. The test straps are under case analysis,
+# which buffer_ports passes over, so they get theirs by insert_buffer.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+  insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # placement again, with the chains
 global_placement -timing_driven -density [setting place_density] -incremental
 

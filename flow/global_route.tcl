@@ -63,10 +63,11 @@ estimate_parasitics -global_routing
 report_scenes "global routes, before repair"
 
 # repair on the global routes
-# Hold is repaired at the slow and the fast corner of every mode with a
-# small margin for the extraction to come, because every hold buffer counts
-# against the area budget.
-set hold_margin 5
+# Hold is repaired at the slow and the fast corner of every mode. The margin
+# covers the 8 to 9 ps by which hold at the fast corner came out worse on the
+# extracted wires than on the global routes, and no more, because every hold
+# buffer counts against the area budget.
+set hold_margin 12
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0

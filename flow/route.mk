@@ -1,5 +1,4 @@
-# Layout stages after the clock tree: routing, GDS, hand-off views and the
-# routed design's own checks
+# Routing, GDS, hand-off views and the routed design's own checks
 
 ROUTE_THREADS := 8
 TEST_MODE_SDCS := shift constraints/shift.sdc capture constraints/capture.sdc

@@ -1,18 +1,16 @@
 # Hold buffers' area against the standard-cell area of the routed block
 
 set limit_pct 10.0
-if {[info exists ::env(HOLD_AREA_LIMIT_PCT)]} {
-  set limit_pct $::env(HOLD_AREA_LIMIT_PCT)
-}
 
-if {![info exists ::env(ROUTED_DB)] || ![file readable $::env(ROUTED_DB)]} {
-  puts "hold_buffer_area: FAIL: cannot read the routed database '[expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : {}}]'"
+set database [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : ""}]
+if {![file readable $database]} {
+  puts "hold_buffer_area: FAIL: cannot read the routed database '$database'"
   exit 1
 }
-read_db $::env(ROUTED_DB)
+read_db $database
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
-  puts "hold_buffer_area: FAIL: $::env(ROUTED_DB) holds no design"
+  puts "hold_buffer_area: FAIL: $database holds no design"
   exit 1
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -36,7 +34,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$cell_area == 0.0} {
-  puts "hold_buffer_area: FAIL: $::env(ROUTED_DB) has no standard cells"
+  puts "hold_buffer_area: FAIL: $database has no standard cells"
   exit 1
 }
 

@@ -5,6 +5,8 @@ import bisect
 import re
 import sys
 
+LAYER = "M7"
+SHARE = 1 / 3
 NUMBER = re.compile(r"-?\d+")
 PLACEMENT_WORDS = ("PLACED", "FIXED", "COVER")
 WIRING_WORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
@@ -172,13 +174,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the block")
     parser.add_argument("--lef", required=True, help="technology LEF")
-    parser.add_argument("--layer", default="M7")
-    parser.add_argument("--share", type=float, default=1 / 3, help="least share of the tracks left free")
     args = parser.parse_args()
 
-    direction, min_width, spacing_rows, lef_vias = layer_rules(read_text(args.lef), args.layer)
+    direction, min_width, spacing_rows, lef_vias = layer_rules(read_text(args.lef), LAYER)
     if direction != "VERTICAL":
-        fail(f"{args.layer} runs {direction.lower()}, and only vertical channels are counted")
+        fail(f"{LAYER} runs {direction.lower()}, and only vertical channels are counted")
     text = read_text(args.def_path)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA ((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text)
@@ -189,31 +189,31 @@ def main():
 
     # tracks
     tracks = set()
-    for start, count, step in re.findall(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {args.layer} ;", text, re.M):
+    for start, count, step in re.findall(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {LAYER} ;", text, re.M):
         tracks.update((int(start) + index * int(step)) / scale for index in range(int(count)))
     tracks = sorted(x for x in tracks if min(die_xs) <= x <= max(die_xs))
     if not tracks:
-        fail(f"{args.def_path} has no {args.layer} tracks")
+        fail(f"{args.def_path} has no {LAYER} tracks")
 
     # wider rules of nets
     rule_widths = {}
     for tokens in statements(text, "NONDEFAULTRULES"):
         for index, token in enumerate(tokens):
-            if token == "LAYER" and tokens[index + 1] == args.layer and tokens[index + 2] == "WIDTH":
+            if token == "LAYER" and tokens[index + 1] == LAYER and tokens[index + 2] == "WIDTH":
                 rule_widths[tokens[1]] = int(tokens[index + 3]) / scale
 
     # metal on the layer
-    vias = def_vias(text, args.layer, scale, lef_vias)
+    vias = def_vias(text, LAYER, scale, lef_vias)
     shapes = []
     for tokens in statements(text, "SPECIALNETS"):
-        shapes += wiring_extents(tokens, args.layer, scale, min_width, vias, special=True)
+        shapes += wiring_extents(tokens, LAYER, scale, min_width, vias, special=True)
     for tokens in statements(text, "NETS"):
         width = min_width
         if "NONDEFAULTRULE" in tokens:
             width = rule_widths.get(tokens[tokens.index("NONDEFAULTRULE") + 1], min_width)
-        shapes += wiring_extents(tokens, args.layer, scale, width, vias, special=False)
+        shapes += wiring_extents(tokens, LAYER, scale, width, vias, special=False)
     for tokens in statements(text, "PINS"):
-        shapes += pin_extents(tokens, args.layer, scale)
+        shapes += pin_extents(tokens, LAYER, scale)
 
     # A track is free where a wire of least width on it keeps its spacing to every shape.
     blocked = set()
@@ -228,16 +228,16 @@ def main():
     reserved = []
     for tokens in statements(text, "BLOCKAGES"):
         joined = " ".join(tokens)
-        if re.search(rf"\bLAYER {args.layer}\b", joined):
+        if re.search(rf"\bLAYER {LAYER}\b", joined):
             for match in re.finditer(r"RECT \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", joined):
                 reserved.append((int(match.group(1)) / scale, int(match.group(2)) / scale))
     channel = [index for index, x in enumerate(tracks) if any(low <= x <= high for low, high in reserved)]
     channel_free = sum(1 for index in channel if index not in blocked)
 
-    print(f"m7_reservation: {len(shapes)} {args.layer} shapes, {free} of {len(tracks)} tracks free over the die, "
-          f"{100 * share:.2f} % (at least {100 * args.share:.2f} %)")
+    print(f"m7_reservation: {len(shapes)} {LAYER} shapes, {free} of {len(tracks)} tracks free over the die, "
+          f"{100 * share:.2f} % (at least {100 * SHARE:.2f} %)")
     print(f"m7_reservation: {channel_free} of {len(channel)} tracks free inside the reserved channels")
-    if share + 1e-9 < args.share:
+    if share + 1e-9 < SHARE:
         print("m7_reservation: FAIL")
         sys.exit(1)
     print("m7_reservation: PASS")

@@ -11,6 +11,8 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 # cells without logic, which have no part in the share
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+LIMIT_PCT = 28.0
+
 
 def fail(message):
     print(f"vt_share: FAIL: {message}")
@@ -20,7 +22,6 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--limit", type=float, default=28.0, help="highest SLVT share in percent")
     args = parser.parse_args()
 
     try:
@@ -48,8 +49,8 @@ def main():
     share = 100.0 * counts["SL"] / total
     print(f"vt_share: {total} cells: {counts['R']} RVT, {counts['L']} LVT, {counts['SL']} SLVT, "
           f"{counts['SRAM']} SRAM")
-    print(f"vt_share: SLVT {share:.2f} % of cells (at most {args.limit:.2f} %)")
-    if share > args.limit:
+    print(f"vt_share: SLVT {share:.2f} % of cells (at most {LIMIT_PCT:.2f} %)")
+    if share > LIMIT_PCT:
         print("vt_share: FAIL")
         sys.exit(1)
     print("vt_share: PASS")

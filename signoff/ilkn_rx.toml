@@ -22,18 +22,31 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # macros with our own models
+# The kit's register-file views carry a placeholder internal power of about
+# 5.5 mW each. The specification counts each macro at 1.5 mW in the power
+# and IR-drop analysis, so sign-off reads a copy of each view without its
+# internal power groups (timing unchanged, made by make macro-views) and
+# adds the 1.5 mW below.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [power]
 mode = "func"
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are 32 bits wide and every register is word aligned, so the two low address bits are ignored, as the interface specification states"
 
 # scan
 [[inserted]]
@@ -57,7 +70,7 @@ reason = "in the test modes the reset synchronizers are bypassed and the ports d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_flush_ctrl.rx_request", "u_flush_ctrl.core_request", "u_flush_ctrl.rx_request_core", "u_flush_ctrl.core_request_rx"]
+from = ["u_flush_ctrl.rx_request", "u_flush_ctrl.core_request", "u_flush_ctrl.u_rx_request_sync.sync_stage[1]", "u_flush_ctrl.u_core_request_sync.sync_stage[1]"]
 reason = "flush requests and their echoes are levels that last many destination cycles, each into a two-flop synchronizer"
 
 [[crossing]]
