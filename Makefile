@@ -54,6 +54,12 @@ clock-report: $(BUILD)/layout/8_route.odb
 	CLOCK_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(BUILD)/layout/clock_report.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/layout/clock_report.log; exit $$status
 
+# netlist of the routed layout, for the scan and reset checks
+$(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
+	DEF=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(BUILD)/layout/final_netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/layout/final_netlist.log; false)
+
+own-checks: CHECK_NETLIST = $(BUILD)/layout/final.v
 own-checks: scan-shift reset-xcheck clock-report route-checks
 
 signoff: signoff-run

@@ -744,9 +744,13 @@ pointer, so it rises a few cycles before the segments are written.
 Sizing by FIFO depth
 --------------------
 
-This table is filled in from synthesis at each depth. Only the depth-64
-figure exists so far, from the first full netlist (``runs/placement.rst``);
-the others are still to be run and are left empty on purpose.
+The table gives the synthesis of the RTL of commit 2e23d6d at each depth
+(``make synth-depths``), with the total area of cells and macros as
+synthesis reports it. All three come out below the planned 48,000 cells,
+and depth 64 comes nearest, so the block keeps ``FIFO_DEPTH`` at 64. The
+first synthesis of an earlier RTL gave 48,810 cells at depth 64; the
+channel-context rework since then removed about 3,300 cells of a priority
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -755,30 +759,35 @@ the others are still to be run and are left empty on purpose.
      - FIFO macros
      - Macro area (um2)
      - Cells after synthesis
-     - Cell area (um2)
+     - Cells and macros (um2)
    * - 32
      - 13 x ``fakeregfile_32x46``
      - 3,575.0
-     - to be filled from synthesis
-     - to be filled from synthesis
+     - 44,527
+     - 9,878.3
    * - 64
      - 9 x ``fakeregfile_64x64``
      - 4,353.9
-     - 48,810
-     - 7,032.3
+     - 45,527
+     - 10,937.9
    * - 128
      - 9 x ``fakeregfile_128x64``
      - 4,775.2
-     - to be filled from synthesis
-     - to be filled from synthesis
+     - 45,268
+     - 11,347.0
 
 The macro area includes the eight context and statistics macros.
 
 Model checking
 --------------
 
-The packet rules and the context pipeline were model-checked in Murphi
-before their RTL was written. ``make model`` runs ``model/murphi/run.sh``,
+The packet rules and the context pipeline were model-checked in Murphi.
+Partial runs of the message model settled the packet rules before the
+channel-context RTL was written, and the final runs of both models came
+while that RTL was being finished. The context-pipeline model checks the
+arrangement described above, with five bypass sources, while the RTL covers
+the closes in flight with an eight-burst history, so the model does not
+prove the RTL's bypass; the bench cases P-1 to P-7 exercise each source. ``make model`` runs ``model/murphi/run.sh``,
 which builds both models with rumur, shows that each rule switch turned off
 gives a counterexample, and then runs the models. The models' own README
 says what each covers and leaves out.

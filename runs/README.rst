@@ -1,0 +1,74 @@
+Runs
+====
+
+Each layout of the block has a row here, with the figures of the last
+stage it reached. Timing is at SS in functional mode unless noted, in ps.
+Rows up to the clock tree rest on placement estimates of the wires, and
+rows that reached sign-off on extracted parasitics. Figures that involve the
+register files rest on their typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - 7cb6f0f
+     - synthesis
+     - -2,092 (estimate)
+     -
+     -
+     -
+     -
+     - 11,298 (48,810 cells)
+     - ``synthesis.rst``
+   * - first placement
+     - 7cb6f0f
+     - detailed placement
+     - -1,417
+     - -393 ns
+     -
+     - 0 (global route trial)
+     -
+     - 8,467
+     - ``floorplan.rst``, ``placement.rst``
+   * - clock-tree trial
+     - working tree of 23:30
+     - clock tree and repair
+     - -334.6
+     - -24.0 ns
+     - +5.1 (FF)
+     -
+     -
+     -
+     - ``cts_trial.rst``
+   * - first route
+     - 7cb6f0f
+     - detailed route
+     - -1,426 (global route)
+     - -396 ns
+     - +6.3
+     - 0
+     - 0 markers (OpenROAD), 688 (laypnr)
+     -
+     - ``routing.rst``
+   * - first whole sign-off
+     - 0bb95e2
+     - sign-off, 24 checks passed, 4 failed
+     - +23.6
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,070 (55,289 placed cells)
+     - ``signoff_1.rst``
+
+``signoff.csv`` holds the figures of the last run made with ``--record``.
