@@ -59,8 +59,8 @@ $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
 	DEF=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(BUILD)/layout/final_netlist.log 2>&1 \
 	  || (tail -20 $(BUILD)/layout/final_netlist.log; false)
 
-own-checks: CHECK_NETLIST = $(BUILD)/layout/final.v
-own-checks: scan-shift reset-xcheck clock-report route-checks
+own-checks: $(BUILD)/layout/final.v clock-report route-checks
+	$(MAKE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
 
 signoff: signoff-run
 	$(MAKE) -k own-checks
