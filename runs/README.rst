@@ -71,4 +71,15 @@ register files rest on their typical-only view and are estimates.
      - 8,070 (55,289 placed cells)
      - ``signoff_1.rst``
 
+   * - second whole sign-off
+     - 27bacf4 (files of 29e9bda)
+     - sign-off, one check failed (crossings, reset rule)
+     - +8.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,233 (56,544 placed cells)
+     - ``signoff_2.rst``
+
 ``signoff.csv`` holds the figures of the last run made with ``--record``.

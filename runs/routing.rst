@@ -166,37 +166,44 @@ flop sits on the failing setup paths, and the repair reports RSZ-0064.
 Current netlist
 ---------------
 
-The netlist after the channel context fix went through the same stages with
-a hold margin of 5 ps, before the margin was raised. It closes timing.
+The two netlists after the channel context fix closed timing. The first of
+them was routed with a hold margin of 5 ps and signed off with hold at
++4.7 ps at FF. On that database a margin of 12 ps added 1,559 hold buffers
+at global route in place of 1,000 and left setup where it was (+26.5 ps),
+so the hold buffers' share rose from 4.68% to 5.27% of the standard-cell
+area. The current netlist was then routed with 12 ps:
 
-.. list-table:: Current netlist
+.. list-table:: Current netlist, hold margin 12 ps
    :header-rows: 1
 
    * - Item
      - Figure
    * - Cells (without fill and taps)
-     - 55,289
+     - 56,544
    * - Global route overflow
-     - none; 28 tracks over the cut capacity on 21 edges, all with free tracks;
-       the tightest spot (102.6, 18.2) um at 108% of what detailed routing fills
+     - none; 32 tracks over the cut capacity on 25 edges, all with free tracks;
+       the tightest spot (107.2, 18.2) um at 107% of what detailed routing fills
    * - Setup WNS on global routes, before and after repair
-     - +25.8 ps, +26.5 ps
+     - +7.1 ps, +14.5 ps
    * - Hold WNS on global routes, before and after repair
-     - -3.3 ps, +6.3 ps, with 1,000 hold buffers added
+     - -15.1 ps, +12.0 ps, with 1,646 hold buffers added
    * - Detailed route (OpenROAD, 8 threads)
-     - 0 markers, 22 min 45 s of routing and 28 min for the stage
+     - 0 markers, 18 min 53 s of routing and 23 min for the stage
    * - Wire length and vias
-     - 446.0 mm, 744,001
+     - 453.1 mm (564.4 mm on the global routes), 755,287
    * - Fillers
-     - 339,664
+     - 334,269
    * - Sign-off setup WNS, SS
-     - +23.6 ps (func), +6.06 ns (capture), +6.18 ns (shift)
+     - +8.9 ps (func), +5.67 ns (capture), +6.19 ns (shift)
    * - Sign-off hold WNS, FF
-     - +6.4 ps (func), +4.7 ps (shift and capture)
+     - +6.0 ps (func), +4.8 ps (shift and capture)
+   * - Sign-off routing, placement, drc, lvs
+     - pass: no router marker, open or short, and the GDS holds every cell,
+       wire and via of the database
 
-On this database a hold margin of 12 ps adds 1,559 hold buffers at global
-route in place of 1,000 and leaves setup at +26.5 ps. All hold buffers
-then take 5.27% of the standard-cell area, against 4.68% with 5 ps.
+Setup read -4.6 ps on the router's own extraction after the detailed route
+and +8.9 ps at sign-off. Hold at FF read +5.9 ps on the router's extraction,
+so the 12 ps margin kept about 6 ps of the global route figure this time.
 
 Own checks
 ----------
@@ -210,15 +217,15 @@ Own checks
      - Target
    * - Hold buffer area
      - 3,980 buffers, 343.2 of 8,583.8 um2, 4.00 %
-     - 4,754 buffers, 377.5 of 8,070.2 um2, 4.68 %
+     - 4,803 buffers, 423.0 of 8,232.6 um2, 5.14 %
      - at most 10 %
    * - SLVT share
      - 10,143 of 59,500 cells, 17.05 %
-     - 3,236 of 55,289 cells, 5.85 %
+     - 2,702 of 56,544 cells, 4.78 %
      - at most 28 %
    * - Free M7 tracks over the die
      - 1,338 of 3,038, 44.04 %
-     - 1,342 of 2,970, 45.19 %
+     - 1,333 of 2,970, 44.88 %
      - at least 1/3
 
 Every M7 track inside the top's channels is free in both. Each check was
@@ -231,6 +238,7 @@ Not checked
 -----------
 
 The GDS merge leaves the two register files as empty cells, since they have
-no layout, and sign-off takes them as black boxes by their LEF pins. The
-hold margin of 12 ps has not yet been seen through a detailed route and
-sign-off.
+no layout, and sign-off takes them as black boxes by their LEF pins. The GDS
+must be streamed again after every route: a sign-off run that read the GDS
+of the previous route failed drc and lvs on cells and wires that differed,
+and passed both once the GDS was streamed from the current DEF.
