@@ -3,8 +3,11 @@ Design review
 
 The architecture plan was reviewed before design work by reading it against
 the requirements and working concrete cases through it. Each row below is a
-fault shown with a failing case, and the plan was fixed before any RTL was
-written. Rows R2-1 to R2-4 come from a second reading of the plan. The
+fault shown with a failing case. Rows DR-1 to DR-12 were fixed in the plan
+before any RTL was written. Rows R2-1 to R2-4 come from a second reading of
+the plan and were fixed in the specification and the RTL while the design
+went on. Row R3-1 is a change of the plan's commit pointer crossing, found
+by the read side's unit bench, and had the same treatment. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -186,3 +189,13 @@ checking".
      - A good SOP opening clears the channel's poison mark (rule 2), so only
        packets open at the bad word are marked.
      - ``+test=crc_errors``; Murphi ``channel_messages.m``
+   * - R3-1
+     - A commit that arrives while the previous commit pointer is still
+       crossing waited up to 6 ``clk_rx`` cycles for the toggle handshake's
+       acknowledge, so a committed segment reached egress up to 12 ns after
+       its commit, against 5 ns when the handshake was idle.
+     - moderate
+     - The commit pointer crosses through an eight-word FIFO of pointer
+       values with Gray write and read pointers, and the read side takes the
+       newest word. Back-to-back commits now reach egress within 5.7 ns.
+     - read-side unit bench; ``+test=workload`` (commit latency 6 cycles)

@@ -141,9 +141,10 @@ We spend them as follows.
 
    * - Step
      - ``clk_core`` cycles
-   * - toggle synchronizer (two flops) and the sampling phase
+   * - pointer FIFO write pointer through its synchronizer (two flops) and
+       the sampling phase
      - 3
-   * - capture of the held commit pointer, compare with the read pointer
+   * - capture of the newest pointer word, compare with the read pointer
      - 1
    * - macro read (data registered inside the macro)
      - 1
@@ -268,16 +269,20 @@ Commit and crossing
 
 The commit pointer counts segments (entry and slot). It moves at E7 to the
 end of the last closed burst, covering any void slots on the way. It jumps
-by a whole burst at a time, so it cannot cross as a Gray code. It crosses to
-``clk_core`` as held data qualified by a toggle synchronizer, a bundled
-handshake that always carries the latest value and takes about six cycles
-per round trip. The read pointer advances by at most one entry per
-``clk_core`` cycle and crosses to ``clk_rx`` as a Gray code, which gives
-the free space and the high-water flag. Both crossings are held to one
-destination period by ``set_max_delay`` in the constraints, with the reason
-written there. The Gray code is only safe if all bits of one read pointer
-value arrive within one ``clk_rx`` period, and the held commit pointer must
-be stable before the toggle that qualifies it is sampled.
+by a whole burst at a time, so it cannot cross as a Gray code itself. It
+crosses to ``clk_core`` through an eight-word FIFO of pointer values:
+``clk_rx`` writes the newest commit pointer into the next word whenever it
+has moved, and the FIFO's 4-bit Gray write and read pointers cross through
+two-flop synchronizers. ``clk_core`` takes the newest word that has arrived
+as its commit pointer. The plan had a toggle handshake here, but a commit
+that found the previous one still crossing waited up to 6 ``clk_rx`` cycles
+for the acknowledge (design review row R3-1). The read pointer advances by
+at most one entry per ``clk_core`` cycle and crosses to ``clk_rx`` as a Gray
+code, which gives the free space and the high-water flag. Every crossing is
+held to one destination period or less by ``set_max_delay`` in the
+constraints, with the reason written there. A Gray pointer is only safe if
+all its bits arrive within one source period of each other, and a pointer
+word must be settled before the write pointer that covers it is sampled.
 
 Owed terminators
 ~~~~~~~~~~~~~~~~
