@@ -534,10 +534,13 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer
-in its own domain.  Each must be held low for at least 40 ns, which covers
-ten ``pclk`` cycles.  The block is ready 16 cycles of the domain's clock
-after the reset's rising edge.
+Each reset can fall at any time, and its domain's clock must run while it is
+low.  The domain's logic enters reset at the second rising edge of its clock
+after the fall, and transfers at the first edge are taken as before the
+reset.  The release goes through a synchronizer in the domain.  Each reset
+must be held low for at least 40 ns, which covers ten ``pclk`` cycles.  The
+block is ready 16 cycles of the domain's clock after the reset's rising
+edge.
 
 .. list-table::
    :header-rows: 1

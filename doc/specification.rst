@@ -526,10 +526,16 @@ does not end on a synchronizer's first stage. The placement record
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a ``reset_sync`` in its domain. Other flops use the
-synchronized reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. In the test modes the synchronized reset follows the
+Each domain has its own active-low reset, which may fall at any time and
+goes through a two-flop ``reset_sync`` in its domain. Its first flop clears
+asynchronously when the port falls. The second is a plain flop, so the
+domain's reset rises at the second clock edge after the port falls and falls
+at the second edge after the port rises, as a release through two clearing
+flops would. Every other flop uses that reset synchronously, because ASAP7
+has no scan flop with an asynchronous reset. The clock gates take the reset
+in their enable, so that the registers behind them clear, and the plain flop
+keeps the raw port away from the latch inside each gate. The clock must run
+while the port is low. In the test modes the domain's reset follows the
 port. Each reset is also synchronized into the other domains that must see
 it, and no port accepts a transfer while the logic behind it is in reset.
 
@@ -564,11 +570,12 @@ Minimum length
 Each reset must be low for at least 40 ns (interface specification, section
 "Resets"). The slowest synchronizer and handshake that a reset must clear
 are on ``pclk``. When ``rst_rx_n`` falls, the APB side must see it through a
-two-flop synchronizer (up to three ``pclk`` cycles with the sampling phase,
-12 ns), end the access in flight and return its request toggle to the reset
+``reset_sync`` (up to two ``clk_rx`` edges) and then through a two-flop
+synchronizer (up to three ``pclk`` cycles with the sampling phase, 13 ns in
+all), end the access in flight and return its request toggle to the reset
 value (one cycle, 4 ns), and that toggle value must reach ``clk_rx``
 (three ``clk_rx`` cycles, 2.8 ns) before ``clk_rx`` leaves reset. That is
-about 19 ns, and 40 ns (ten ``pclk`` cycles) covers it twice. The FIFO flush
+about 20 ns, and 40 ns (ten ``pclk`` cycles) covers it twice. The FIFO flush
 handshake between ``clk_rx`` and ``clk_core`` takes about three cycles each
 way (6 ns), and ``rst_apb_n`` alone needs its own synchronizer (8 ns), so
 both fit well inside the same 40 ns.

@@ -60,7 +60,7 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 scheme = "reset"
 from = ["rst_rx_n", "rst_core_n", "rst_apb_n"]
 modes = ["func"]
-reason = "each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+reason = "each domain's reset clears the first flop of its own two-flop reset synchronizer asynchronously; the second flop is plain, so the logic and the clock gates see the reset change only at clock edges"
 
 [[crossing]]
 scheme = "other"
@@ -86,7 +86,7 @@ reason = "pointer words of the commit pointer FIFO: clk_core loads a word only o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.req_toggle", "u_apb_rx_regs.ack_toggle", "u_rx_reset_sync.release_stage"]
+from = ["u_apb_regs.req_toggle", "u_apb_rx_regs.ack_toggle", "u_rx_reset_sync.released"]
 reason = "APB request and acknowledge toggles, and the clk_rx reset seen by the APB side, each into a two-flop synchronizer"
 
 [[crossing]]
