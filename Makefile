@@ -62,8 +62,9 @@ $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
 own-checks: $(BUILD)/layout/final.v clock-report route-checks
 	$(MAKE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
 
-signoff: signoff-run
-	$(MAKE) -k own-checks
+# The own checks run whatever the command's verdict, and either failing fails.
+signoff:
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff
