@@ -536,8 +536,12 @@ has no scan flop with an asynchronous reset. The clock gates take the reset
 in their enable, so that the registers behind them clear, and the plain flop
 keeps the raw port away from the latch inside each gate. The clock must run
 while the port is low. In the test modes the domain's reset follows the
-port. Each reset is also synchronized into the other domains that must see
-it, and no port accepts a transfer while the logic behind it is in reset.
+port. That bypass is a kit inverter and AOI22 placed in the RTL, because
+synthesis once folded it into the logic behind it as an OA222 that kept the
+port live in functional mode (the crossing check then traced ``rst_rx_n`` to
+555 clock-gate enables). Each reset is also synchronized into the other
+domains that must see it, and no port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,7 @@
 // stage is a plain flop, so the reset that the domain's logic and clock gates
 // see changes only at a rising edge of clk: the logic enters reset at the
 // second rising edge after the port falls, and leaves it at the same edge as
-// with two clearing stages. The raw reset thus reaches flip-flops alone, and
-// never the latch inside a clock gate.
+// with two clearing stages.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
@@ -28,7 +27,24 @@ module reset_sync (
     released <= release_first;
   end
 
-  // Scan drives the reset from the port
-  assign rst = test_mode ? ~rst_n_async : ~released;
+  // Scan drives the reset from the port.
+  // The bypass is built from kit cells so that synthesis cannot fold it into
+  // the logic behind it. A folded version once came out as an OA222 with the
+  // consensus term of the select, whose port input stayed live in functional
+  // mode and carried the raw reset to the clock gates' enables.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AOI22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_async),
+    .B1 (test_mode_n),
+    .B2 (released),
+    .Y  (rst)
+  );
 
 endmodule
