@@ -7,7 +7,8 @@ fault shown with a failing case. Rows DR-1 to DR-12 were fixed in the plan
 before any RTL was written. Rows R2-1 to R2-4 come from a second reading of
 the plan and were fixed in the specification and the RTL while the design
 went on. Row R3-1 is a change of the plan's commit pointer crossing, found
-by the read side's unit bench, and had the same treatment. The
+by the read side's unit bench, and had the same treatment. Row R4-1 was
+found by the crossing check of sign-off and fixed before the RTL freeze. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -199,3 +200,13 @@ checking".
        values with Gray write and read pointers, and the read side takes the
        newest word. Back-to-back commits now reach egress within 5.7 ns.
      - read-side unit bench; ``+test=workload`` (commit latency 6 cycles)
+   * - R4-1
+     - Synthesis folded the test-mode reset bypass into the logic behind it
+       as an OA222 with the select's consensus term, which left
+       ``rst_rx_n`` on a live input in functional mode and carried the raw
+       reset to 555 clock-gate enables.
+     - moderate
+     - The bypass is a kit inverter and AOI22 placed in ``reset_sync``, and
+       its second stage is a plain flop, so the domain's reset changes only
+       at a clock edge.
+     - sign-off, crossings (reset rule); ``+test=resets``
