@@ -168,7 +168,10 @@ module ilkn_rx_tb;
     -> rx_seen;
   end
 
+  int          apb_reset_edges = 0;
+
   always @(posedge pclk) begin
+    apb_reset_edges = rst_apb_n === 1'b1 ? 0 : apb_reset_edges + 1;
     pready_seen = apb_pready;
     pslverr_seen = apb_pslverr;
     prdata_seen = apb_prdata;
@@ -207,6 +210,7 @@ module ilkn_rx_tb;
   logic [7:0]  sent_ctrl = '0;
   int          group_count = 0;
   int          window_groups[$];
+  int          link_reset_edges = 0;
 
   function automatic bit link_quiet();
     return link.queue.size() == 0 && !sent_valid && gap_left == 0;
@@ -256,14 +260,18 @@ module ilkn_rx_tb;
     rx_ctrl = '0;
     forever begin
       @(posedge clk_rx);
+      link_reset_edges = rst_rx_n === 1'b1 ? 0 : link_reset_edges + 1;
 
-      // the group driven after the last edge is taken now, unless the receiver is in reset
-      if (sent_valid && rst_rx_n === 1'b1) begin
+      // The first edge after rst_rx_n falls still takes the group driven before it. The receiver is in reset from
+      // the second edge, and the model resets there.
+      if (sent_valid && link_reset_edges <= 1) begin
         for (int word = 0; word < 8; word++)
           model.push_word(sent_ctrl[word], sent_data[64 * word +: 64], $realtime, group_count);
         group_count++;
       end
       sent_valid = 0;
+      if (link_reset_edges == 2)
+        rx_reset_point();
 
       if (link_garbage) begin
         #0.1;
@@ -337,6 +345,7 @@ module ilkn_rx_tb;
   int      credits = CREDITS;
   bit      core_checks = 0;
   int      core_reset_edges = 0;
+  realtime core_fall = 0;
   bit      in_packet[CHANNELS];
   bit      owed_terminator[CHANNELS];
   expect_t prefix[$];
@@ -445,27 +454,15 @@ module ilkn_rx_tb;
     seg_t seg;
     bit waiting_now;
 
-    if (rst_core_n !== 1'b1) begin
-      core_reset_edges++;
-      if (core_checks && core_reset_edges >= 2 && eg_valid === 1'b1)
+    // Egress enters reset at the second edge after rst_core_n falls. The beat launched at the first edge is
+    // sampled at the second and checked as any other, so beats are forbidden from the third edge.
+    core_reset_edges = rst_core_n === 1'b1 ? 0 : core_reset_edges + 1;
+    if (core_reset_edges >= 3) begin
+      if (core_checks && eg_valid === 1'b1)
         fail("egress beat while rst_core_n is low");
-      if (core_reset_edges == 1 && core_checks && eg_valid === 1'b1)
-        for (int index = 0; index < 4; index++)
-          if (eg_seg_valid[index])
-            take_segment(slot(index), $realtime - CORE_PERIOD);
-      if (core_reset_edges == 1) begin
-        model.exp.delete();
-        prefix.delete();
-        prefix_alive = 0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          in_packet[c] = 0;
-          owed_terminator[c] = 0;
-        end
-      end
       credits = CREDITS;
       rate_waiting = 0;
     end else begin
-      core_reset_edges = 0;
       if (core_checks) begin
         if (eg_valid === 1'b1) begin
           beats++;
@@ -501,6 +498,20 @@ module ilkn_rx_tb;
           credits = CREDITS;
         waiting_now = entries_waiting();
         rate_waiting = waiting_now && credits > 0 && credit_mode == CREDIT_FREE;
+      end
+
+      // flush point of rst_core_n
+      if (core_reset_edges == 2) begin
+        model.core_flush($realtime, core_fall - 24.0);
+        model.exp.delete();
+        prefix.delete();
+        prefix_alive = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          in_packet[c] = 0;
+          owed_terminator[c] = 0;
+        end
+        credits = CREDITS;
+        rate_waiting = 0;
       end
     end
 
@@ -578,11 +589,15 @@ module ilkn_rx_tb;
   int rx_reset_edges = 0;
   int core_reset_rx_edges = 0;
 
+  // The flag register clears at the second clk_rx edge after rst_rx_n falls, so it reads 0 from the third. A
+  // reset of clk_core starts at its second clk_core edge (up to 3 clk_rx edges after the fall) and reaches
+  // clk_rx through a synchronizer of up to 3 edges, so the flag reads 0 from the eighth clk_rx edge.
   always @(posedge clk_rx) begin : high_water_monitor
     rx_reset_edges = rst_rx_n === 1'b1 ? 0 : rx_reset_edges + 1;
     core_reset_rx_edges = rst_core_n === 1'b1 ? 0 : core_reset_rx_edges + 1;
-    if (core_checks && (rx_reset_edges > 3 || core_reset_rx_edges > 6) && fc_high_water !== 1'b0)
-      fail("fc_high_water is not 0 during a reset");
+    if (core_checks && (rx_reset_edges >= 3 || core_reset_rx_edges >= 8) && fc_high_water !== 1'b0)
+      fail($sformatf("fc_high_water is not 0 during a reset (clk_rx edge %0d after rst_rx_n, %0d after rst_core_n)",
+                     rx_reset_edges, core_reset_rx_edges));
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -635,6 +650,7 @@ module ilkn_rx_tb;
   // APB master
 
   int apb_max_waits = 0;
+  int apb_end_reset_edge = 0;
 
   function automatic bit pclk_register(logic [11:0] address);
     case ({address[11:2], 2'b00})
@@ -649,7 +665,9 @@ module ilkn_rx_tb;
     return (word >= A_HW_THRESHOLD && word <= 12'h024) || word == A_STAT_LOW;
   endfunction
 
-  // One access, started right after a pclk edge. abandoned is set when rst_apb_n cuts it short.
+  // One access, started right after a pclk edge. abandoned is set when rst_apb_n cuts it short. The APB side
+  // enters reset at the second pclk edge after the fall, so an answer sampled at that edge was launched before
+  // the reset and ends the access as usual.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output realtime t_start,
                             output realtime t_end, output bit abandoned);
@@ -668,7 +686,7 @@ module ilkn_rx_tb;
     waits = 0;
     forever begin
       @(pclk_seen);
-      if (rst_apb_n !== 1'b1) begin
+      if (apb_reset_edges >= 3) begin
         abandoned = 1;
         break;
       end
@@ -683,6 +701,7 @@ module ilkn_rx_tb;
     rdata = prdata_seen;
     error = pslverr_seen;
     t_end = $realtime;
+    apb_end_reset_edge = apb_reset_edges;
     registers_checked++;
     #0.1;
     apb_psel = 0;
@@ -821,19 +840,24 @@ module ilkn_rx_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // resets
 
-  // Take the link off and assert the chosen resets together.
+  // The receiver's reset point, at the second clk_rx edge after rst_rx_n falls. What egress has not shown yet may
+  // still come out ahead of the flush.
+  function automatic void rx_reset_point();
+    prefix = model.exp;
+    prefix_alive = 1;
+    model.reset_rx($realtime);
+  endfunction
+
+  // Take the link off and assert the chosen resets together. Garbage on the link starts after the first clk_rx
+  // edge, which still takes the last group.
   task automatic assert_resets(bit rx, bit core, bit apb);
     if (rx) begin
-      // what egress has not shown yet may still come out ahead of the flush
-      prefix = model.exp;
-      prefix_alive = 1;
-      model.reset_rx($realtime);
       link.restart();
       link_garbage = 1;
       rst_rx_n = 0;
     end
     if (core) begin
-      model.core_flush($realtime, 24.0);
+      core_fall = $realtime;
       rst_core_n = 0;
       link_blocked = 1;
       if (!rx)
@@ -1738,25 +1762,36 @@ module ilkn_rx_tb;
     expect_read(A_HW_THRESHOLD, 48, where);
   endtask
 
+  // An access that ends at the first or second pclk edge after rst_apb_n falls was answered before the reset, so
+  // it must end as usual with the threshold written before it.
   task automatic reset_apb_case(int step);
     string where;
     logic [31:0] data;
     bit error;
+    bit abandoned;
     realtime t_start;
     realtime t_end;
     where = $sformatf("rst_apb_n %0d pclk cycles into an access", step);
-    $display("%0.1f ns: %s", $realtime, where);
     expect_write(A_SCRATCH, 32'hA5A5_0000 + step, 0, where);
     expect_write(A_STAT_SELECT, 32'h0000_0140 + step, 0, where);
+    expect_write(A_HW_THRESHOLD, 32'(40 + step), 0, where);
     start_traffic(72);
+    @(pclk_seen);
     fork
-      apb_read(12'h018, data, error, t_start, t_end);
+      apb_access(0, A_HW_THRESHOLD, 0, data, error, t_start, t_end, abandoned);
       begin
-        pclk_cycles(1 + step);
+        pclk_cycles(step);
         random_phase(PCLK_PERIOD);
         rst_apb_n = 0;
       end
     join
+    if (abandoned)
+      $display("%0.1f ns: %s, abandoned", t_start, where);
+    else
+      $display("%0.1f ns: %s, ended at pclk edge %0d after the fall", t_start, where, apb_end_reset_edge);
+    if (!abandoned && (error || data !== 32'(40 + step)))
+      fail($sformatf("%s: HW_THRESHOLD read ended at pclk edge %0d after the fall with 0x%08h (PSLVERR %0d), expected %0d",
+                     where, apb_end_reset_edge, data, error, 40 + step));
     #(RESET_HOLD);
     random_phase(PCLK_PERIOD);
     rst_apb_n = 1;
@@ -1766,6 +1801,8 @@ module ilkn_rx_tb;
     check_counter(C_CRC, where);
     check_counter(C_PROTOCOL, where);
     expect_read(A_ID, ID_VALUE, where);
+    expect_read(A_HW_THRESHOLD, 40 + step, where);
+    expect_write(A_HW_THRESHOLD, 48, 0, where);
   endtask
 
   // An access to a clk_rx register in flight when rst_rx_n falls is never carried out after the reset. It ends
@@ -1895,6 +1932,43 @@ module ilkn_rx_tb;
         fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
   endtask
 
+  // A reset falls while fc_high_water is set: 24 entries against 16 credits withheld leave 8 entries, above a
+  // threshold of 2. The flag monitor checks the edge at which it reads 0.
+  task automatic high_water_reset(bit rx, int step);
+    string where;
+    int edge_count;
+    where = $sformatf("%0s with fc_high_water set, %0d", rx ? "rst_rx_n" : "rst_core_n", step);
+    $display("%0.1f ns: %s", $realtime, where);
+    set_credits(CREDIT_FREE);
+    wait_link_quiet();
+    wait_drain();
+    expect_write(A_HW_THRESHOLD, 2, 0, where);
+    set_credits(CREDIT_WITHHOLD);
+    for (int index = 0; index < 6; index++)
+      send_burst(1 + 37 * index, 1, 32, 8);
+    wait_link_quiet();
+    rx_cycles(24 + step);
+    random_phase(rx_period);
+    if (fc_high_water !== 1'b1)
+      fail($sformatf("%s: fc_high_water is %b before the reset, expected 1", where, fc_high_water));
+    assert_resets(rx, !rx, 0);
+    edge_count = 0;
+    do begin
+      @(rx_seen);
+      edge_count++;
+    end while (fc_seen !== 1'b0 && edge_count < 20);
+    $display("%s: fc_high_water reads 0 from clk_rx edge %0d after the fall", where, edge_count);
+    #(RESET_HOLD);
+    random_phase(CORE_PERIOD);
+    release_resets(rx, !rx, 0);
+    rx_cycles(20);
+    set_credits(CREDIT_FREE);
+    if (!rx)
+      expect_write(A_HW_THRESHOLD, 48, 0, where);
+    checkpoint(where);
+    expect_read(A_HW_THRESHOLD, 48, where);
+  endtask
+
   task automatic run_resets();
     watchdog_ns = 120000.0;
     // random start: clocks run with no reset, and nothing is checked until the first reset
@@ -1920,7 +1994,7 @@ module ilkn_rx_tb;
 
     for (int step = 0; step < 4; step++)
       reset_together_case(step);
-    for (int step = 0; step < 4; step++)
+    for (int step = 0; step < 5; step++)
       reset_apb_case(step);
     checkpoint("rst_apb_n cases");
 
@@ -1930,6 +2004,9 @@ module ilkn_rx_tb;
     apb_across_rx_reset(0, 1);
     apb_across_rx_reset(1, 2);
     apb_during_rx_reset();
+
+    for (int step = 0; step < 4; step++)
+      high_water_reset(step % 2 == 0, step);
 
     checkpoint("flush of an open burst");
     for (int step = 0; step < 6; step++)

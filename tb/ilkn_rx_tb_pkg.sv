@@ -238,9 +238,9 @@ package ilkn_rx_tb_pkg;
       end
     endfunction
 
-    // A flush by rst_core_n. Closes that reached the pins within window before it may or may not have been counted.
-    // Expected segments stay for the beat that egress launched before the reset, and egress clears them.
-    function void core_flush(realtime t, realtime window);
+    // A flush by rst_core_n at time t. Closes that reached the pins after since may or may not have been counted.
+    // Expected segments are left to the egress monitor, which clears them at the same edge.
+    function void core_flush(realtime t, realtime since);
       now = t;
       flush_channels();
       recs.delete();
@@ -248,7 +248,7 @@ package ilkn_rx_tb_pkg;
         cur.verdict = V_FLUSHED;
       pending = null;
       foreach (recent[index]) begin
-        if (recent[index].t > t - window) begin
+        if (recent[index].t > since) begin
           lo[recent[index].id] -= recent[index].delta;
           hist[recent[index].id].push_back('{t, lo[recent[index].id], hi[recent[index].id]});
         end
