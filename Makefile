@@ -45,9 +45,11 @@ check-floorplan: $(BUILD)/layout/4_global_place.def
 # and the floorplan check
 ci-flow: global-place equiv early check-floorplan
 
-# whole sign-off from a clean checkout to GDS
+# whole sign-off from a clean checkout to GDS (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures)
+SIGNOFF_FLAGS ?=
 signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner
 clock-report: $(BUILD)/layout/8_route.odb
