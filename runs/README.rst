@@ -5,7 +5,10 @@ Each layout of the block has a row here, with the figures of the last
 stage it reached. Timing is at SS in functional mode unless noted, in ps.
 Rows up to the clock tree rest on placement estimates of the wires, and
 rows that reached sign-off on extracted parasitics. Figures that involve the
-register files rest on their typical-only view and are estimates.
+register files rest on their typical-only view and are estimates. Overflow
+counts tracks over the physical capacity. The router's adjusted capacity,
+which holds back a share of each layer, is exceeded by a few dozen tracks
+on most runs, always on edges with free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -81,5 +84,26 @@ register files rest on their typical-only view and are estimates.
      - 0
      - 8,233 (56,544 placed cells)
      - ``signoff_2.rst``
+   * - plain reset stage
+     - 6d7729a, clean checkout
+     - detailed route, own checks, crossing check alone (failed)
+     - +16.1 (global route)
+     - 0 (global route)
+     - +12.0 (global route)
+     - 0 (59 tracks over the adjusted capacity)
+     - 0 router violations
+     - 8,497 (59,389 placed cells)
+     - ``reset_crossing.rst``
+   * - third whole sign-off
+     - aab438b (files of e2f54ab, clean checkout)
+     - sign-off, SIGNOFF PASS with 28 checks
+     - +20.8
+     - 0
+     - +7.6 (FF)
+     - 0 (39 tracks over the adjusted capacity)
+     - 0
+     - 8,160 (55,242 placed cells)
+     - ``signoff_3.rst``
 
-``signoff.csv`` holds the figures of the last run made with ``--record``.
+``signoff.csv`` holds the figures of the last run made with ``--record``,
+the third whole sign-off.
