@@ -794,6 +794,43 @@ chain.
 
 The macro area includes the eight context and statistics macros.
 
+The reset bypass of commit aab438b changed the mapping around the resets,
+and the RTL at that commit synthesizes at depth 64 to 45,017 cells (45,000
+standard cells and 17 macros, 8,757 of them registers) and 10,924.9 um2,
+of which 4,353.9 um2 are macros and 6,571.0 um2 standard cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aab438b. From there on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit gives that reason. The frozen RTL gives these figures at the
+floorplan, where taps and port buffers join the synthesized cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells after synthesis
+     - 45,000 (6,571.0 um2)
+   * - macros
+     - 17 (4,353.9 um2)
+   * - cells, taps and port buffers at the floorplan
+     - 6,659.5 um2 and 4,875 taps (142.2 um2)
+   * - utilization at the floorplan
+     - 47.9%
+   * - die
+     - 190.08 x 129.60 um
+   * - core
+     - 185.76 x 125.28 um
+
+The floorplan script solves the core as a 1.5:1 rectangle at 48% with an
+estimate of the taps, and rounds each side to a multiple of 2.16 um (eight
+rows and 45 M4 tracks) so that macros flush with the core's edges land on
+rows and pin tracks. The core's sides then stand at 1.48:1 and the die's,
+with its 2.16 um margin, at 1.47:1.
+
 Model checking
 --------------
 
