@@ -142,5 +142,13 @@ passed. Insertion and skew are over every flop and macro clock pin:
    reset xcheck (netlist): PASS
    reset xcheck (RTL): PASS
 
-Not run in this record: the hand-off views (``make handoff``) and the
-Murphi models, which lie outside sign-off.
+Hand-off views
+--------------
+
+``make handoff`` then wrote the views of this layout, one corner a session:
+Liberty and SPEF at SS, TT and FF, the abstract, the netlist and an SDC for
+each mode. Sign-off does not judge them, since they are built and not
+committed. Each corner's view keeps its own delays. The clock-to-output
+arc of ``eg_valid`` at the smallest load reads 404.2 ps at SS, 288.9 ps at
+TT and 226.0 ps at FF. The Murphi models lie outside sign-off and were not
+run for this record.
