@@ -13,9 +13,9 @@ and modes" and "Resets".
 
 The outline, the supply pins, the reserved channels and every pin position
 below are read from the global-placement DEF ``build/layout/4_global_place.def``
-(SHA-256 ``e7a7240edee55c05...``), which ``make global-place`` writes for the
-netlist that synthesis builds from the RTL of commit ``a6a0419`` at
-``FIFO_DEPTH`` 64 (45,527 cells before placement). Pins, supply pins and the
+(SHA-256 ``cdb1427dd27f0ee0...``), which ``make global-place`` writes for the
+netlist that synthesis builds from the frozen RTL of commit ``aab438b`` at
+``FIFO_DEPTH`` 64 (45,017 cells before placement, macros included). Pins, supply pins and the
 channel are fixed by the floorplan and power-grid stages and do not move in
 the later stages, so the routed views carry the same positions for the same
 netlist. The figures are for the block in R0.
@@ -28,7 +28,7 @@ macros fill 48% of it with a width of 1.5 times the height, and rounds both
 sides to 2.16 um. The outline therefore follows the netlist until the
 netlist is frozen. The first netlist had a die of 194.40 x 129.60 um
 (*Floorplan and power grid*, ``runs/floorplan.rst``, section "Outline"), and
-the current one has the die below.
+the frozen one has the die below.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ the current one has the die below.
    * - Core margin
      - 2.16 um on every side
    * - Utilization at the floorplan
-     - 48.0% (cells, 4,875 taps and 17 macros over the core, as the
+     - 47.9% (cells, 4,875 taps and 17 macros over the core, as the
        floorplan stage of the same run reports it)
    * - Routing layers of the block
      - M1 to M7
@@ -369,10 +369,11 @@ Resets
 ~~~~~~
 
 ``rst_rx_n``, ``rst_core_n`` and ``rst_apb_n`` are active low, one to each
-domain. Each is asserted asynchronously and released through a reset
-synchronizer in its own domain, so the top may assert and release it at any
-time with no timing relation to the clock. Each must be held low for at
-least 40 ns, and the domain is ready 16 cycles of its clock after the rising
+domain. Each goes through a reset synchronizer in its own domain, so the
+top may assert and release it at any time with no timing relation to the
+clock. The domain's clock must run while the reset is low, and the logic
+enters reset at the second rising edge of that clock after the fall. Each
+must be held low for at least 40 ns, and the domain is ready 16 cycles of its clock after the rising
 edge (*Interface*, section "Resets"). Ingress groups are taken from the 17th
 ``clk_rx`` cycle after the later of ``rst_rx_n`` and ``rst_core_n`` rises,
 and the first APB access can start in the 3rd ``pclk`` cycle after
