@@ -8,7 +8,9 @@ before any RTL was written. Rows R2-1 to R2-4 come from a second reading of
 the plan and were fixed in the specification and the RTL while the design
 went on. Row R3-1 is a change of the plan's commit pointer crossing, found
 by the read side's unit bench, and had the same treatment. Row R4-1 was
-found by the crossing check of sign-off and fixed before the RTL freeze. The
+found by the crossing check of sign-off and fixed before the RTL freeze.
+Row R4-2 was found by the bench after the freeze and changed the interface
+specification only. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -210,3 +212,13 @@ checking".
        its second stage is a plain flop, so the domain's reset changes only
        at a clock edge.
      - sign-off, crossings (reset rule); ``+test=resets``
+   * - R4-2
+     - A train of groups that each write a rule-1 terminator and four
+       segments outruns the FIFO's write port (four segments a cycle). The
+       RTL refuses such a burst behind a write backlog of more than 16
+       slots, which rule 6 of the interface specification did not list, so
+       the bench expected the seventh burst of an eight-group train.
+     - moderate
+     - Rule 6 now lists the write-backlog refusal and the backlog of 8 at
+       which an owed terminator is written. The RTL is unchanged.
+     - ``+test=protocol`` (terminator trains)

@@ -258,6 +258,13 @@ Burst control word with a good CRC, on channel ``c``:
    with EOP).  If any segment of that packet was written before and no
    terminator has ended it, one terminator segment is written for it when
    there is room, and always before the channel's next admitted burst.
+   A burst that needs a terminator ahead of it (rule 1, or one that its
+   channel is owed) is also refused while more than 16 segments set aside
+   ahead of it are still waiting to be written to the FIFO.  The FIFO takes
+   at most one entry (four segments) a cycle, so only a run of about seven
+   groups in a row that each write a terminator and four segments builds
+   such a backlog.  An owed terminator is written once no more than 8
+   segments are waiting.
 
 Control word with a bad CRC, of either type:
 
@@ -427,7 +434,8 @@ that end in an error change nothing.
      - RO
      - ``clk_rx``
      - 0
-     - bursts refused for want of room (rule 6)
+     - bursts refused by rule 6, for want of room or behind a write
+       backlog
    * - 0x014
      - ``PROTOCOL_ERRORS``
      - RO

@@ -257,6 +257,20 @@ reservation until it closes. A burst longer than BurstMax is cut at 16
 segments and the rest of its words are dropped and counted. At depth 64,
 ``free`` starts at 256 segments.
 
+Terminators can outrun the FIFO's write port. The packer holds a window of
+three entries and writes one entry a cycle, at most four segments, but a
+group can set aside a terminator and four data segments. A run of such
+groups, which only a stream of rule-1 protocol errors makes, therefore
+builds a write backlog of about one segment a group, which the window
+cannot hold for long. A burst that needs a terminator ahead of
+it (rule 1 or an owed terminator) is therefore also refused while more than
+16 slots ahead of it are still waiting to be written, and its terminator is
+owed. An owed terminator is written in a group that opens nothing once at
+most 8 slots are waiting. Bursts without a terminator add at most four
+segments a group and never build a backlog. In the ``+test=protocol`` run,
+a train of eight such groups on channels 160 to 167 has its seventh burst
+refused in this way.
+
 Only the CRC verdicts of the allocating group itself are unknown at E4. A
 burst opened by a word whose CRC then fails has slots for the data words of
 its own group, and possibly a rule-1 terminator slot. Those slots are written
