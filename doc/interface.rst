@@ -260,11 +260,12 @@ Burst control word with a good CRC, on channel ``c``:
    there is room, and always before the channel's next admitted burst.
    A burst that needs a terminator ahead of it (rule 1, or one that its
    channel is owed) is also refused while more than 16 segments set aside
-   ahead of it are still waiting to be written to the FIFO.  The FIFO takes
-   at most one entry (four segments) a cycle, so only a run of about seven
-   groups in a row that each write a terminator and four segments builds
-   such a backlog.  An owed terminator is written once no more than 8
-   segments are waiting.
+   ahead of it (by earlier groups, and by its own group ahead of its
+   opening word) are still waiting to be written to the FIFO.  The FIFO
+   takes at most one entry (four segments) a cycle, so only a run of about
+   seven groups in a row that each write a terminator and four segments
+   builds such a backlog.  An owed terminator is written in a group that
+   opens no burst, once no more than 8 segments are waiting.
 
 Control word with a bad CRC, of either type:
 

@@ -991,11 +991,14 @@ Verification
 ------------
 
 The testbench is written from this specification and the interface
-specification, independently of the RTL, with a Python reference model (``model/ilkn_rx_model.py``). Its runs are ``+test=workload``
-(72% valid with 100%-valid windows sized as above, reporting
-``FIGURE rx_group_rate_pct``, ``FIGURE egress_entry_rate_pct`` and
-``FIGURE commit_latency_max_cycles``), ``+test=crc_errors``,
-``+test=protocol``, ``+test=overflow`` (credits withheld),
-``+test=two_closes``, ``+test=resets`` (each reset alone in mid-traffic, at
-the minimum length, with an access in the first cycle after it) and
-``+test=apb``. Each model finding above is one of their cases.
+specification, independently of the RTL, with a Python reference model
+(``model/ilkn_rx_model.py``). Its runs are ``+test=workload`` (72% valid
+with 100%-valid windows sized as above, reporting ``FIGURE
+rx_group_rate_pct``, ``FIGURE egress_entry_rate_pct`` and ``FIGURE
+commit_latency_max_cycles``), ``+test=crc_errors``, ``+test=protocol``
+(with trains of rule-1 terminator groups that build a write backlog),
+``+test=overflow`` (credits withheld), ``+test=two_closes``,
+``+test=resets`` (each reset alone in mid-traffic, at the minimum length,
+with an access in the first cycle after it, and open packets in every
+egress slot ahead of ``rst_rx_n``) and ``+test=apb``. Each model finding
+above is one of their cases.
