@@ -11,6 +11,12 @@ BURST_MAX_WORDS = 32
 BURST_MAX_SEGMENTS = 16
 CHANNELS = 256
 
+# write backlog of rule 6, in slots, and the cycles from a slot's allocation to its FIFO write
+BACKLOG_LIMIT = 16
+DRAIN_LIMIT = 8
+BACKLOG_BAND = 2
+WRITE_DELAY = 2
+
 IDLE, OPEN, DISCARDING = 0, 1, 2
 
 EOP_NONE = 0b0000
@@ -122,6 +128,13 @@ class Burst:
     extra: int = 0
     code: int = EOP_NONE
     crc_bad: bool = False
+    open_cycle: int = 0
+    close_cycle: int = 0
+    pair_cycles: list = field(default_factory=list)
+
+
+class BacklogBand(Exception):
+    """A terminator burst met a write backlog within the band around the limit, where either ruling is allowed."""
 
 
 class Receiver:
@@ -144,6 +157,11 @@ class Receiver:
         self.stats = {kind: [0] * CHANNELS for kind in STAT_KINDS}
 
     def flush(self):
+        self.owed = [False] * CHANNELS
+        self.slots = {}           # cycle: slots set aside in it
+        self.written = 0
+        self.cycle_done = self.cycle = getattr(self, "cycle", 0)
+        self.last_open = -1
         self.state = [IDLE] * CHANNELS
         self.started = [False] * CHANNELS
         self.errored = [False] * CHANNELS
@@ -157,6 +175,8 @@ class Receiver:
             if self.mode == "open":
                 if len(self.burst.words) < BURST_MAX_WORDS:
                     self.burst.words.append(word)
+                    if len(self.burst.words) % 2 == 0:
+                        self.burst.pair_cycles.append(self.cycle)
                 else:
                     self.burst.extra += 1
             else:
@@ -168,6 +188,7 @@ class Receiver:
         if self.mode == "open":
             self.burst.code = (word >> 57) & 0xF
             self.burst.crc_bad = not good
+            self.burst.close_cycle = self.cycle
             self.close(self.burst)
         self.burst = None
         if not good:
@@ -176,15 +197,53 @@ class Receiver:
             self.mode = "bad"
         elif (word >> 62) & 1:
             self.mode = "open"
-            self.burst = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1)
+            self.burst = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1, open_cycle=self.cycle)
         else:
             self.mode = None
 
     def run(self, items):
+        words = 0
         for item in items:
             if item[0] == "word":
+                if words % 8 == 0:
+                    self.tick()
                 self.push(item[1], item[2])
+                words += 1
+            else:
+                for _ in range(item[1]):
+                    self.tick()
         return self
+
+    # write backlog
+    def tick(self):
+        self.cycle += 1
+        if self.mode != "open":
+            self.advance(self.cycle)
+
+    def through(self, cycle):
+        return sum(count for at, count in self.slots.items() if at <= cycle)
+
+    def waiting(self, cycle):
+        return self.through(cycle) - self.written
+
+    def set_aside(self, cycle, count=1):
+        self.slots[cycle] = self.slots.get(cycle, 0) + count
+
+    def advance(self, cycle):
+        while self.cycle_done < cycle:
+            at = self.cycle_done
+            if at != self.last_open and any(self.owed):
+                chan = self.owed.index(True)
+                if self.waiting(at) < DRAIN_LIMIT - BACKLOG_BAND:
+                    self.segments.append(terminator(chan))
+                    self.owed[chan] = False
+                    self.set_aside(at)
+                elif self.waiting(at) <= DRAIN_LIMIT + BACKLOG_BAND:
+                    raise BacklogBand(f"owed terminator of channel {chan} near the drain limit")
+            ready = self.through(at - WRITE_DELAY)
+            if ready > self.written:
+                self.written = min(ready, (self.written // 4 + 1) * 4)
+            self.cycle_done += 1
 
     # packet rules
     # A dropped burst counts neither a CRC error on its channel nor its words beyond BurstMax. The specification
@@ -195,11 +254,24 @@ class Receiver:
         oversize = burst.extra > 0
         poisoned = False
 
+        self.advance(burst.open_cycle)
+        self.last_open = burst.open_cycle
+        refused = False
         if burst.sop:
+            needs = (self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
             if self.state[chan] != IDLE:
                 self.counters["protocol_errors"] += 1
-                if self.started[chan]:
+            if needs:
+                waiting = self.waiting(burst.open_cycle)
+                if abs(waiting - BACKLOG_LIMIT) <= BACKLOG_BAND:
+                    raise BacklogBand(f"{waiting} slots ahead of the SOP of channel {chan}")
+                refused = waiting > BACKLOG_LIMIT
+                if refused:
+                    self.owed[chan] = True
+                else:
                     self.segments.append(terminator(chan))
+                    self.set_aside(burst.open_cycle)
+                    self.owed[chan] = False
             self.state[chan] = OPEN
             self.started[chan] = False
             self.errored[chan] = False
@@ -217,7 +289,7 @@ class Receiver:
             poisoned = True
             self.poison[chan] = False
 
-        if not self.admit(burst):
+        if refused or not self.admit(burst):
             self.counters["overflow_drops"] += 1
             if self.started[chan]:
                 self.segments.append(terminator(chan))
@@ -240,6 +312,7 @@ class Receiver:
             if eop:
                 if self.started[chan]:
                     self.segments.append(terminator(chan))
+                    self.set_aside(burst.close_cycle)
                     self.counters["protocol_errors"] += 1
                 self.sop_pending[chan] = False
                 self.state[chan] = IDLE
@@ -260,6 +333,7 @@ class Receiver:
             self.segments.append(Segment(chan, int(self.sop_pending[chan] and index == 0), int(segment_eop and last),
                                          int(error), empty, data, int(len(pair) == 1)))
             self.stats["bytes"][chan] += 16 - empty
+            self.set_aside(burst.pair_cycles[index] if len(pair) == 2 else burst.close_cycle)
         self.started[chan] = True
         self.sop_pending[chan] = False
         if segment_eop:
@@ -267,6 +341,7 @@ class Receiver:
         if eop:
             if oversize:
                 self.segments.append(terminator(chan))
+                self.set_aside(burst.close_cycle)
             self.state[chan] = IDLE
 
 
@@ -295,6 +370,28 @@ def self_test():
     bad.control(idle_control(eop_code(8)), crc_flip=1)
     model = Receiver().run(bad.items)
     assert model.counters["crc_errors"] == 1 and model.segments[-1].err == 1
+    # rule 6 write backlog: groups that each write a rule-1 terminator and four segments
+    for groups, band in ((3, False), (8, True)):
+        train = Link()
+        for chan in range(160, 168):
+            train.control(burst_control(chan, sop=True))
+            for index in range(7):
+                train.data(chan * 8 + index)
+        train.control(idle_control())
+        train.pad()
+        train.gap(40)
+        for index in range(groups):
+            train.control(burst_control(160 + index % 8, sop=True))
+            for word in range(7):
+                train.data(index * 8 + word)
+        train.control(idle_control())
+        train.pad()
+        try:
+            model = Receiver().run(train.items)
+        except BacklogBand:
+            assert band, groups
+        else:
+            assert not band and model.counters["overflow_drops"] == 0, groups
     print(f"idle control word CRC example: 0x{idle_crc_example():06X}")
 
 

@@ -264,6 +264,8 @@ module ilkn_rx_tb;
 
       // The first edge after rst_rx_n falls still takes the group driven before it. The receiver is in reset from
       // the second edge, and the model resets there.
+      if (link_reset_edges <= 1)
+        model.tick();
       if (sent_valid && link_reset_edges <= 1) begin
         for (int word = 0; word < 8; word++)
           model.push_word(sent_ctrl[word], sent_data[64 * word +: 64], $realtime, group_count);
@@ -348,6 +350,9 @@ module ilkn_rx_tb;
   realtime core_fall = 0;
   bit      in_packet[CHANNELS];
   bit      owed_terminator[CHANNELS];
+  int      last_slot = 0;
+  logic [3:0] sop_slots[CHANNELS];
+  logic [3:0] eop_slots[CHANNELS];
   expect_t prefix[$];
   bit      prefix_alive = 0;
   longint  beats = 0;
@@ -483,8 +488,14 @@ module ilkn_rx_tb;
         end
         if (eg_valid === 1'b1)
           for (int index = 0; index < 4; index++)
-            if (eg_seg_valid[index])
+            if (eg_seg_valid[index]) begin
               take_segment(slot(index), $realtime - CORE_PERIOD);
+              last_slot = index;
+              if (eg_seg_sop[index])
+                sop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
+              if (eg_seg_eop[index] && !is_terminator(slot(index)))
+                eop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
+            end
 
         // entry rate while committed entries wait and credits are free
         if (rate_enable && rate_waiting) begin
@@ -975,11 +986,21 @@ module ilkn_rx_tb;
   task automatic agree(string file, int number, link_item_t words[$], seg_t expected[$], longint counters[int]);
     rx_model fresh;
     int group;
+    int sent;
     fresh = new;
     group = 0;
-    foreach (words[w])
-      if (words[w].kind != 2)
+    sent = 0;
+    foreach (words[w]) begin
+      if (words[w].kind == 2) begin
+        repeat (int'(words[w].word))
+          fresh.tick();
+      end else begin
+        if (sent % 8 == 0)
+          fresh.tick();
         fresh.push_word(words[w].kind == 1, words[w].word, 0, group);
+        sent++;
+      end
+    end
     if (fresh.exp.size() != expected.size())
       fail($sformatf("%s case %0d: the bench model gives %0d segments, the reference model %0d", file, number,
                      fresh.exp.size(), expected.size()));
@@ -1002,6 +1023,8 @@ module ilkn_rx_tb;
 
   task automatic finish_bench();
     $display("%0d segments and %0d register reads checked, %0d beats", segments_checked, registers_checked, beats);
+    $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d rulings within the band",
+             model.backlog_peak, model.backlog_refusals, model.either_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1032,6 +1055,8 @@ module ilkn_rx_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       in_packet[c] = 0;
       owed_terminator[c] = 0;
+      sop_slots[c] = 0;
+      eop_slots[c] = 0;
     end
     #0;
     #(1.0 + $urandom_range(9));
@@ -1168,6 +1193,55 @@ module ilkn_rx_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // protocol errors
 
+  // Rule-1 terminators at the full group rate: every group opens a 7-word SOP burst on one of eight channels whose
+  // packets have segments written, so each group writes a terminator and four segments. Each train ends with the
+  // link quiet. From about the seventh group the write backlog refuses bursts (rule 6), and the model runs lazy so
+  // that egress can show the rulings that lie within its band.
+  task automatic terminator_trains(string where);
+    int refusals;
+    int rulings;
+    wait_link_quiet();
+    wait_drain();
+    model.lazy = 1;
+    model.lazy_auto = 0;
+    refusals = model.backlog_refusals;
+    rulings = model.either_count;
+    for (int index = 0; index < 8; index++)
+      link.burst(8'(160 + index), 1, 2, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    for (int length = 3; length <= 12; length++) begin
+      $display("%0.1f ns: %s, %0d groups", $realtime, where, length);
+      link_window = 1;
+      for (int index = 0; index < length; index++)
+        link.burst(8'(160 + index % 8), 1, 7, 0);
+      link.idle();
+      link.pad();
+      wait_link_quiet();
+      link_window = 0;
+      wait_drain();
+    end
+    for (int index = 0; index < 8; index++)
+      link.burst(8'(160 + index), 0, 1, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    if (model.exp.size() > 0)
+      fail($sformatf("%s: %0d segments never reached egress, first %s", where, model.exp.size(),
+                     seg_text(model.exp[0].seg)));
+    model.exp.delete();
+    model.lazy = 0;
+    model.lazy_auto = 0;
+    $display("%s: %0d bursts refused behind the write backlog, %0d within the band, largest backlog %0d slots", where,
+             model.backlog_refusals - refusals, model.either_count - rulings, model.backlog_peak);
+    check_counters(where);
+    check_channel_stats(160, where);
+  endtask
+
   task automatic run_protocol();
     int case_channels[9] = '{3, 5, 7, 41, 42, 43, 44, 46, 50};
     int level;
@@ -1197,6 +1271,7 @@ module ilkn_rx_tb;
     check_counters("protocol traffic");
     check_traffic_stats(8, "protocol traffic");
     check_drained_level("protocol traffic", level);
+    terminator_trains("terminator trains");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1572,6 +1647,7 @@ module ilkn_rx_tb;
   task automatic run_overflow();
     reset_all();
     model.lazy = 1;
+    model.lazy_auto = 0;
     model.measure_enable = 0;
     link_valid_pct = 100;
 
@@ -1932,6 +2008,51 @@ module ilkn_rx_tb;
         fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
   endtask
 
+  // The open-packet map of egress, slot by slot. A marker packet on channel 0 shows where the stream stands, and
+  // padding packets then place the one-segment SOP burst of channel c in slot (c + round) % 4. Groups of four
+  // channels close again with one-segment EOP bursts, in the same slots, every other group and in alternate pairs
+  // of rounds. After rst_rx_n egress must end exactly the packets left open.
+  task automatic reset_slot_map(int round);
+    string where;
+    int padding;
+    bit closes;
+    where = $sformatf("rst_rx_n with open packets by slot, round %0d", round);
+    $display("%0.1f ns: %s", $realtime, where);
+    set_credits(CREDIT_FREE);
+    wait_link_quiet();
+    wait_drain();
+    send_burst(0, 1, 1, 8);
+    wait_link_quiet();
+    wait_drain();
+    padding = (round - last_slot - 1 + 8) % 4;
+    for (int index = 0; index < padding; index++)
+      link.burst(0, 1, 1, 8);
+    for (int c = 0; c < CHANNELS; c++)
+      link.burst(8'(c), 1, 1 + c % 2, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (((c / 4) + (round / 4)) % 2 == 0)
+        link.burst(8'(c), 0, 1 + c % 2, 1 + c % 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    for (int c = 0; c < CHANNELS; c++) begin
+      closes = ((c / 4) + (round / 4)) % 2 == 0;
+      if (in_packet[c] == closes)
+        fail($sformatf("%s: packet of channel %0d is %0s at egress before the reset", where, c,
+                       in_packet[c] ? "open" : "closed"));
+    end
+    random_phase(rx_period);
+    assert_resets(1, 0, 0);
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(80);
+    checkpoint(where);
+    for (int c = 0; c < CHANNELS; c++)
+      if (in_packet[c])
+        fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
+  endtask
+
   // A reset falls while fc_high_water is set: 24 entries against 16 credits withheld leave 8 entries, above a
   // threshold of 2. The flag monitor checks the edge at which it reads 0.
   task automatic high_water_reset(bit rx, int step);
@@ -2016,6 +2137,16 @@ module ilkn_rx_tb;
 
     for (int round = 0; round < 4; round++)
       reset_open_map(round);
+    for (int c = 0; c < CHANNELS; c++) begin
+      sop_slots[c] = 0;
+      eop_slots[c] = 0;
+    end
+    for (int round = 0; round < 8; round++)
+      reset_slot_map(round);
+    for (int c = 1; c < CHANNELS; c++)
+      if (sop_slots[c] != 4'hF || eop_slots[c] != 4'hF)
+        fail($sformatf("slot map: channel %0d had SOP in slots %b and EOP in slots %b, not in all four", c,
+                       sop_slots[c], eop_slots[c]));
 
     start_traffic(72);
     rx_cycles(200);

@@ -125,6 +125,9 @@ package ilkn_rx_tb_pkg;
     bit      measure;
     int      group_first;
     int      group_last;
+    longint  seq;
+    bit      loose;
+    longint  early_seq;
   } expect_t;
 
   typedef struct {
@@ -156,7 +159,15 @@ package ilkn_rx_tb_pkg;
     int          phase;
     int          group_first;
     int          group_last;
+    longint      open_cycle;
+    longint      close_cycle;
+    longint      pair_cycles[$];
+    bit          backlog_refused;
+    bit          either;
+    bit          terminator_seen;
   endclass
+
+  typedef enum int {B_ADMIT, B_EITHER, B_REFUSE} backlog_e;
 
   // The block as the link sees it. Admission (rule 6) is the only choice that depends on timing: with lazy set,
   // bursts wait in recs and the egress matcher decides admission from what egress shows.
@@ -172,6 +183,7 @@ package ilkn_rx_tb_pkg;
     bit          sop_pending[CHANNELS];
 
     bit          lazy;
+    bit          lazy_auto;
     burst_rec    recs[$];
     burst_rec    pending;
     expect_t     exp[$];
@@ -190,14 +202,43 @@ package ilkn_rx_tb_pkg;
     real         backlog;
     realtime     backlog_time;
 
+    // Write backlog of rule 6. Slots are stamped with the clk_rx cycle that sets them aside, and the FIFO writes
+    // the oldest entry's slots from write_delay cycles later, at most one entry a cycle.
+    int          backlog_limit;
+    int          drain_limit;
+    int          backlog_band;
+    int          write_delay;
+    longint      cycle;
+    longint      cycle_done;
+    longint      last_open_cycle;
+    longint      folded;
+    longint      written;
+    int          slots_at[longint];
+    bit          owed[CHANNELS];
+    longint      drain_seq[CHANNELS];
+    longint      next_seq;
+    int          backlog_peak;
+    int          either_count;
+    int          backlog_refusals;
+
     int          group_pending[int];
     int          admitted_in_phase[int];
     int          refused_in_phase[int];
     int          refused_phase;
 
     function new();
+      backlog_limit = 16;
+      drain_limit = 8;
+      backlog_band = 2;
+      write_delay = 2;
+      cycle = 0;
+      next_seq = 0;
+      backlog_peak = 0;
+      either_count = 0;
+      backlog_refusals = 0;
       reset_rx(0);
       lazy = 0;
+      lazy_auto = 0;
       measure_enable = 0;
       may_refuse_next = 0;
       phase_next = 0;
@@ -228,6 +269,14 @@ package ilkn_rx_tb_pkg;
       backlog_time = t;
     endfunction
 
+    function void reset_ledger();
+      slots_at.delete();
+      folded = 0;
+      written = 0;
+      cycle_done = cycle;
+      last_open_cycle = -1;
+    endfunction
+
     function void flush_channels();
       for (int c = 0; c < CHANNELS; c++) begin
         state[c] = IDLE;
@@ -235,7 +284,10 @@ package ilkn_rx_tb_pkg;
         errored[c] = 0;
         poisoned[c] = 0;
         sop_pending[c] = 0;
+        owed[c] = 0;
+        drain_seq[c] = -1;
       end
+      reset_ledger();
     endfunction
 
     // A flush by rst_core_n at time t. Closes that reached the pins after since may or may not have been counted.
@@ -254,6 +306,115 @@ package ilkn_rx_tb_pkg;
         end
       end
       recent.delete();
+    endfunction
+
+    // write backlog
+    function void tick();
+      cycle++;
+      if (mode != 1 && recs.size() == 0 && pending == null) begin
+        advance_to(cycle);
+        if (lazy_auto) begin
+          lazy = 0;
+          lazy_auto = 0;
+        end
+      end
+    endfunction
+
+    // Whether the SOP burst opened by rec meets a backlog within the band, where egress has to show the ruling
+    function bit band_ruling(burst_rec rec);
+      int c;
+      int slots;
+      c = rec.chan;
+      if (!rec.sop || !((state[c] != IDLE && started[c]) || owed[c]))
+        return 0;
+      advance_to(rec.open_cycle);
+      slots = waiting(rec.open_cycle);
+      if (owed[c] && drain_seq[c] >= 0 && slots > backlog_limit + backlog_band)
+        return 1;
+      return slots >= backlog_limit - backlog_band && slots <= backlog_limit + backlog_band;
+    endfunction
+
+    function void add_slots(longint at, int count);
+      if (count == 0)
+        return;
+      if (slots_at.exists(at))
+        slots_at[at] += count;
+      else
+        slots_at[at] = count;
+    endfunction
+
+    function longint through(longint at);
+      longint total;
+      total = folded;
+      foreach (slots_at[key])
+        if (key <= at)
+          total += slots_at[key];
+      return total;
+    endfunction
+
+    function int waiting(longint at);
+      int slots;
+      slots = int'(through(at) - written);
+      if (slots > backlog_peak)
+        backlog_peak = slots;
+      return slots;
+    endfunction
+
+    // An owed terminator may be written from the first cycle whose backlog is within the band above the drain limit.
+    // The model writes it once the backlog falls below the band.
+    function void drain_step(longint at);
+      int slots;
+      bit done;
+      slots = waiting(at);
+      done = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!owed[c])
+          continue;
+        if (drain_seq[c] < 0 && slots <= drain_limit + backlog_band)
+          drain_seq[c] = next_seq;
+        if (!done && drain_seq[c] >= 0 && slots < drain_limit - backlog_band) begin
+          push_loose(terminator(8'(c)), drain_seq[c]);
+          owed[c] = 0;
+          drain_seq[c] = -1;
+          add_slots(at, 1);
+          done = 1;
+        end
+      end
+    endfunction
+
+    function void write_step(longint at);
+      longint ready;
+      longint entry_end;
+      ready = through(at - write_delay);
+      entry_end = (written / 4 + 1) * 4;
+      if (ready > written)
+        written = ready < entry_end ? ready : entry_end;
+      foreach (slots_at[key])
+        if (key <= at - write_delay) begin
+          folded += slots_at[key];
+          slots_at.delete(key);
+        end
+    endfunction
+
+    // Cycles before at, once every slot set aside in them is known
+    function void advance_to(longint at);
+      while (cycle_done < at) begin
+        if (cycle_done != last_open_cycle)
+          drain_step(cycle_done);
+        write_step(cycle_done);
+        cycle_done++;
+      end
+    endfunction
+
+    // Rule 6 for a burst that needs a terminator ahead of it
+    function backlog_e backlog_verdict(burst_rec rec);
+      int slots;
+      slots = waiting(rec.open_cycle);
+      if (slots > backlog_limit + backlog_band)
+        return B_REFUSE;
+      if (slots >= backlog_limit - backlog_band)
+        return B_EITHER;
+      return B_ADMIT;
     endfunction
 
     // counters
@@ -303,10 +464,13 @@ package ilkn_rx_tb_pkg;
         crc = crc24_update(crc, word);
         if (mode == 1) begin
           cur.group_last = group;
-          if (cur.words.size() < BURST_MAX_WORDS)
+          if (cur.words.size() < BURST_MAX_WORDS) begin
             cur.words.push_back(word);
-          else
+            if (cur.words.size() % 2 == 0)
+              cur.pair_cycles.push_back(cycle);
+          end else begin
             cur.extra++;
+          end
         end else begin
           count(C_DISC_WORDS, 1);
         end
@@ -319,6 +483,7 @@ package ilkn_rx_tb_pkg;
         cur.code = word[60:57];
         cur.crc_bad = !good;
         cur.t_close = t;
+        cur.close_cycle = cycle;
         submit(cur);
       end
       cur = null;
@@ -334,10 +499,16 @@ package ilkn_rx_tb_pkg;
         cur.chan = word[39:32];
         cur.sop = word[61];
         cur.t_open = t;
+        cur.open_cycle = cycle;
         cur.may_refuse = may_refuse_next;
         cur.phase = phase_next;
         cur.group_first = group;
         cur.group_last = group;
+        // The model follows egress from a ruling within the band until it has caught up with the link.
+        if (!lazy && band_ruling(cur)) begin
+          lazy = 1;
+          lazy_auto = 1;
+        end
         if (!lazy)
           cur.verdict = open_step(cur);
       end else begin
@@ -365,7 +536,7 @@ package ilkn_rx_tb_pkg;
       else if (rec.poison)
         apply_poison();
       else
-        close_step(rec, 1);
+        close_step(rec, !rec.backlog_refused);
     endfunction
 
     // back end: the packet rules
@@ -383,7 +554,55 @@ package ilkn_rx_tb_pkg;
       item.measure = rec.measure;
       item.group_first = last ? rec.group_first : 0;
       item.group_last = last ? rec.group_last : -1;
+      item.seq = next_seq++;
+      item.loose = 0;
+      item.early_seq = 0;
       exp.push_back(item);
+    endfunction
+
+    // owed terminator, which may leave egress as soon as every segment pushed before early_seq has left
+    function void push_loose(seg_t seg, longint early_seq);
+      expect_t item;
+      item.seg = seg;
+      item.t_close = now;
+      item.first = 0;
+      item.last = 0;
+      item.measure = 0;
+      item.group_first = 0;
+      item.group_last = -1;
+      item.seq = next_seq++;
+      item.loose = 1;
+      item.early_seq = early_seq;
+      exp.push_back(item);
+    endfunction
+
+    // An owed terminator seen ahead of its place, within the band of the drain limit
+    function bit take_loose(seg_t actual, output expect_t item);
+      int c;
+      c = actual.chan;
+      if (!is_terminator(actual))
+        return 0;
+      foreach (exp[index]) begin
+        if (exp[index].seg.chan == c) begin
+          if (exp[index].loose && (index == 0 || exp[0].seq >= exp[index].early_seq)) begin
+            item = exp[index];
+            exp.delete(index);
+            return 1;
+          end
+          break;
+        end
+      end
+      if (owed[c] && drain_seq[c] >= 0 && (exp.size() == 0 || exp[0].seq >= drain_seq[c])) begin
+        owed[c] = 0;
+        drain_seq[c] = -1;
+        item.seg = actual;
+        item.first = 0;
+        item.last = 0;
+        item.measure = 0;
+        item.loose = 1;
+        return 1;
+      end
+      return 0;
     endfunction
 
     // A dropped burst closed by a bad CRC may or may not count on its channel, and its words beyond BurstMax may
@@ -403,11 +622,48 @@ package ilkn_rx_tb_pkg;
       c = rec.chan;
       now = rec.t_open;
       if (rec.sop) begin
-        if (state[c] != IDLE) begin
+        bit needs;
+        bit drained;
+        backlog_e ruling;
+        advance_to(rec.open_cycle);
+        last_open_cycle = rec.open_cycle;
+        needs = (state[c] != IDLE && started[c]) || owed[c];
+        // an owed terminator inside its drain band may already be written
+        drained = owed[c] && drain_seq[c] >= 0;
+        if (state[c] != IDLE)
           count(C_PROTOCOL, 1);
-          if (started[c])
-            push_segment(terminator(rec.chan), rec, 0, 0);
+        ruling = needs ? backlog_verdict(rec) : B_ADMIT;
+        if (drained && ruling == B_REFUSE)
+          ruling = B_EITHER;
+        if (ruling == B_EITHER && !lazy) begin
+          fail($sformatf("backlog of %0d slots at the SOP of channel %0d is within the band, outside the lazy model",
+                         waiting(rec.open_cycle), c));
+          ruling = waiting(rec.open_cycle) > backlog_limit ? B_REFUSE : B_ADMIT;
         end
+        case (ruling)
+          B_ADMIT:
+            if (needs) begin
+              if (drained)
+                push_loose(terminator(rec.chan), drain_seq[c]);
+              else
+                push_segment(terminator(rec.chan), rec, 0, 0);
+              add_slots(rec.open_cycle, 1);
+              owed[c] = 0;
+              drain_seq[c] = -1;
+            end
+          B_REFUSE: begin
+            rec.backlog_refused = 1;
+            backlog_refusals++;
+            if (!owed[c])
+              drain_seq[c] = -1;
+            owed[c] = 1;
+          end
+          default: begin
+            rec.either = 1;
+            rec.may_refuse = 1;
+            either_count++;
+          end
+        endcase
         state[c] = OPEN;
         started[c] = 0;
         errored[c] = 0;
@@ -415,6 +671,8 @@ package ilkn_rx_tb_pkg;
         sop_pending[c] = 1;
         return V_ADMIT;
       end
+      advance_to(rec.open_cycle);
+      last_open_cycle = rec.open_cycle;
       if (state[c] == IDLE) begin
         count(C_PROTOCOL, 1);
         return V_DROP;
@@ -472,6 +730,8 @@ package ilkn_rx_tb_pkg;
 
       if (!admit) begin
         count(C_OVERFLOW, 1);
+        if (rec.either)
+          backlog_refusals++;
         if (started[c]) begin
           push_segment(terminator(rec.chan), rec, 0, 0);
           started[c] = 0;
@@ -497,6 +757,7 @@ package ilkn_rx_tb_pkg;
         if (eop) begin
           if (started[c]) begin
             push_segment(terminator(rec.chan), rec, 0, 0);
+            add_slots(rec.close_cycle, 1);
             count(C_PROTOCOL, 1);
           end
           sop_pending[c] = 0;
@@ -527,14 +788,17 @@ package ilkn_rx_tb_pkg;
         end
         count(C_STAT + STAT_BYTES * CHANNELS + c, 16 - seg.empty);
         push_segment(seg, rec, index == 0, last);
+        add_slots(seg.half ? rec.close_cycle : rec.pair_cycles[index], 1);
       end
       started[c] = 1;
       sop_pending[c] = 0;
       if (segment_eop)
         count(C_STAT + STAT_PACKETS * CHANNELS + c, 1);
       if (eop) begin
-        if (oversize)
+        if (oversize) begin
           push_segment(terminator(rec.chan), rec, 0, 0);
+          add_slots(rec.close_cycle, 1);
+        end
         state[c] = IDLE;
       end
     endfunction
@@ -553,12 +817,31 @@ package ilkn_rx_tb_pkg;
       bit admit;
       burst_rec rec;
       forever begin
+        if (take_loose(actual, item))
+          return 1;
         if (exp.size() > 0) begin
           item = exp.pop_front();
           return 1;
         end
+        if (pending != null && pending.either && !pending.terminator_seen) begin
+          // The terminator comes first whether the burst is admitted or its owed terminator is written early, so
+          // the segment after it decides.
+          if (is_terminator(actual) && actual.chan == pending.chan) begin
+            pending.terminator_seen = 1;
+            owed[pending.chan] = 0;
+            drain_seq[pending.chan] = -1;
+            add_slots(pending.open_cycle, 1);
+            push_segment(terminator(pending.chan), pending, 0, 0);
+            continue;
+          end
+          owed[pending.chan] = 1;
+          drain_seq[pending.chan] = -1;
+          close_step(pending, 0);
+          pending = null;
+          continue;
+        end
         if (pending != null) begin
-          admit = !pending.may_refuse || first_matches(pending, actual);
+          admit = !pending.backlog_refused && (!pending.may_refuse || first_matches(pending, actual));
           if (admit && pending.phase != 0 && pending.phase == refused_phase)
             fail($sformatf("burst of channel %0d admitted after a refusal with no read in between", pending.chan));
           if (!admit)
@@ -567,8 +850,13 @@ package ilkn_rx_tb_pkg;
           pending = null;
           continue;
         end
-        if (recs.size() == 0)
+        if (recs.size() == 0) begin
+          if (mode != 1 && cycle_done < cycle) begin
+            advance_to(cycle);
+            continue;
+          end
           return 0;
+        end
         rec = recs.pop_front();
         if (rec.poison) begin
           apply_poison();
@@ -586,7 +874,9 @@ package ilkn_rx_tb_pkg;
     function void settle();
       burst_rec rec;
       if (pending != null) begin
-        close_step(pending, !pending.may_refuse);
+        if (pending.either && !pending.terminator_seen)
+          owed[pending.chan] = 1;
+        close_step(pending, !pending.may_refuse && !pending.backlog_refused);
         pending = null;
       end
       while (recs.size() > 0) begin
@@ -595,9 +885,13 @@ package ilkn_rx_tb_pkg;
           apply_poison();
         end else begin
           rec.verdict = open_step(rec);
-          close_step(rec, !rec.may_refuse);
+          if (rec.either)
+            owed[rec.chan] = 1;
+          close_step(rec, !rec.may_refuse && !rec.backlog_refused);
         end
       end
+      if (mode != 1)
+        advance_to(cycle);
     endfunction
   endclass
 
