@@ -107,3 +107,18 @@ on most runs, always on edges with free tracks.
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
 the third whole sign-off.
+
+Runs of the bench that decided something, with no layout of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - terminator trains, protocol run
+     - 4be32d8 (bench), RTL of aab438b
+     - failed, then passed after rule 6 of the interface specification
+       listed the write-backlog refusal
+     - ``terminator_trains.rst``
