@@ -104,6 +104,16 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,160 (55,242 placed cells)
      - ``signoff_3.rst``
+   * - fourth whole sign-off
+     - aab438b (files of 4be32d8, same layout)
+     - sign-off, SIGNOFF PASS with 29 checks
+     - +20.8
+     - 0
+     - +7.6 (FF)
+     - 0 (39 tracks over the adjusted capacity)
+     - 0
+     - 8,160 (55,242 placed cells)
+     - ``signoff_4.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
 the third whole sign-off.
