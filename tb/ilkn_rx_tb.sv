@@ -1977,6 +1977,19 @@ module ilkn_rx_tb;
     check_counter(C_CRC, where);
   endtask
 
+  // rst_rx_n alone, after which egress must have ended every open packet
+  task automatic reset_rx_closes_all(string where);
+    random_phase(rx_period);
+    assert_resets(1, 0, 0);
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(80);
+    checkpoint(where);
+    for (int c = 0; c < CHANNELS; c++)
+      if (in_packet[c])
+        fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
+  endtask
+
   // After rst_rx_n egress ends exactly the packets that it had started. Round r opens three channels of each
   // group of four, all but channel 4g + (g + r) % 4, so every channel is once the closed one of a busy group.
   task automatic reset_open_map(int round);
@@ -1997,15 +2010,7 @@ module ilkn_rx_tb;
       if (in_packet[c] != (c % 4 != (c / 4 + round) % 4))
         fail($sformatf("%s: packet of channel %0d is %0s at egress before the reset", where, c,
                        in_packet[c] ? "open" : "closed"));
-    random_phase(rx_period);
-    assert_resets(1, 0, 0);
-    #(RESET_HOLD);
-    release_resets(1, 0, 0);
-    rx_cycles(80);
-    checkpoint(where);
-    for (int c = 0; c < CHANNELS; c++)
-      if (in_packet[c])
-        fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
+    reset_rx_closes_all(where);
   endtask
 
   // The open-packet map of egress, slot by slot. A marker packet on channel 0 shows where the stream stands, and
@@ -2042,15 +2047,7 @@ module ilkn_rx_tb;
         fail($sformatf("%s: packet of channel %0d is %0s at egress before the reset", where, c,
                        in_packet[c] ? "open" : "closed"));
     end
-    random_phase(rx_period);
-    assert_resets(1, 0, 0);
-    #(RESET_HOLD);
-    release_resets(1, 0, 0);
-    rx_cycles(80);
-    checkpoint(where);
-    for (int c = 0; c < CHANNELS; c++)
-      if (in_packet[c])
-        fail($sformatf("%s: packet of channel %0d still open at egress after the reset", where, c));
+    reset_rx_closes_all(where);
   endtask
 
   // A reset falls while fc_high_water is set: 24 entries against 16 credits withheld leave 8 entries, above a
