@@ -1196,7 +1196,7 @@ module ilkn_rx_tb;
   // Rule-1 terminators at the full group rate: every group opens a 7-word SOP burst on one of eight channels whose
   // packets have segments written, so each group writes a terminator and four segments. Each train ends with the
   // link quiet. From about the seventh group the write backlog refuses bursts (rule 6), and the model runs lazy so
-  // that egress can show the rulings that lie within its band.
+  // that egress can show the rulings that lie within its band. Commit latency is measured in the trains as well.
   task automatic terminator_trains(string where);
     int refusals;
     int rulings;
@@ -1223,6 +1223,23 @@ module ilkn_rx_tb;
       link_window = 0;
       wait_drain();
     end
+
+    // The same trains closed by a 40-word burst on an idle channel instead of the link going quiet. The train's
+    // last burst closes while its commit targets are still queued, and the next target comes only at the long
+    // burst's close, so a lost target delays that burst's commit by about five groups.
+    for (int length = 5; length <= 12; length++) begin
+      $display("%0.1f ns: %s, %0d groups and a long burst", $realtime, where, length);
+      link_window = 1;
+      for (int index = 0; index < length; index++)
+        link.burst(8'(160 + index % 8), 1, 7, 0);
+      link.burst(8'(170), 1, 40, 8);
+      link.idle();
+      link.pad();
+      wait_link_quiet();
+      link_window = 0;
+      wait_drain();
+    end
+
     for (int index = 0; index < 8; index++)
       link.burst(8'(160 + index), 0, 1, 8);
     link.idle();

@@ -170,7 +170,8 @@ package ilkn_rx_tb_pkg;
   typedef enum int {B_ADMIT, B_EITHER, B_REFUSE} backlog_e;
 
   // The block as the link sees it. Admission (rule 6) is the only choice that depends on timing: with lazy set,
-  // bursts wait in recs and the egress matcher decides admission from what egress shows.
+  // bursts wait in recs and the egress matcher decides admission from what egress shows. Their commit latency is
+  // still measured, because each burst keeps the time of its close.
   class rx_model;
     logic [23:0] crc;
     int          mode;
@@ -525,7 +526,7 @@ package ilkn_rx_tb_pkg;
         if (backlog < 0)
           backlog = 0;
         backlog_time = rec.t_close;
-        rec.measure = measure_enable && !lazy && backlog <= 1.0;
+        rec.measure = measure_enable && backlog <= 1.0;
         backlog += segments / 4.0;
         if (segments > 0)
           for (int group = rec.group_first; group <= rec.group_last; group++)
