@@ -62,6 +62,13 @@ limit set to 12, the protocol run failed with 177 errors, the first at
 
 What the trains leave unchecked: most of their rulings fall inside the
 band, so they check order, terminators and counters rather than each
-ruling, and commit latency is not measured while the model follows egress.
-Terminators owed after a refusal for want of room (overflow run) are still
-expected at once, not after the backlog falls to 8.
+ruling. Terminators owed after a refusal for want of room (overflow run)
+are still expected at once, not after the backlog falls to 8.
+
+Commit latency was at first not measured while the model followed egress.
+Commit b626d50 measures it there too and adds trains closed by a 40-word
+burst on an idle channel. The largest latency in the trains is 6 cycles
+(8 allowed), and with the limit cut to 5 in a scratch copy the protocol
+run failed inside the trains, first at 9526.629 ns. Mutant 23, a lost
+commit target, raises one burst's latency from 5 to 8 cycles in those
+trains and still survives.
