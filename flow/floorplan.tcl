@@ -43,38 +43,28 @@ set fifo_macros [lsort -dictionary $fifo_macros]
 set table_macros [lsort -dictionary $table_macros]
 
 # outline
-# Taps come on top of the netlist, so the core is solved with their estimate.
-# Sides are whole multiples of 2.16 um, which is both 8 rows and 45 M4 tracks,
-# so macros flush with the core edges land on rows and on the M4 pin tracks.
+# The rectangle is fixed in the settings, so a new netlist or an ECO cannot
+# move it; the utilization is checked against it once the taps are in.
+lassign [setting die_area] die_lx die_ly die_ux die_uy
+lassign [setting core_area] core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 set site [setting site]
 set tap_master [[ord::get_db] findMaster [setting tap_master]]
 set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set row_height 0.27
-set grid_step 2.16
-set core_area [expr {($cell_area + $macro_area) / [setting utilization]}]
-for {set round 0} {$round < 4} {incr round} {
-  set core_width [expr {sqrt($core_area * [setting aspect])}]
-  set core_height [expr {$core_width / [setting aspect]}]
-  set taps_per_row [expr {$core_width / (2.0 * [setting tap_distance]) + 4}]
-  set tap_estimate [expr {$core_height / $row_height * $taps_per_row * $tap_area}]
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / [setting utilization]}]
-}
-set core_width [expr {round($core_width / $grid_step) * $grid_step}]
-set core_height [expr {round($core_height / $grid_step) * $grid_step}]
-set margin [setting core_margin]
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
-set die_ux [expr {$core_ux + $margin}]
-set die_uy [expr {$core_uy + $margin}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_ux $die_uy] \
+  -die_area [list $die_lx $die_ly $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, cells %.1f um2, macros %.1f um2" \
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $core_width $core_height $die_ux $die_uy $cell_area $macro_area]
+
+# Macros go on a grid of 2.16 um from the die origin, which is both 8 rows and
+# 45 M4 tracks, so they sit on rows and their M4 pins on tracks. Along x they
+# keep to the placement sites.
+set macro_grid 2.16
+set site_width 0.054
 
 # commit FIFO
 # Columns from the middle eastwards, each a pin channel and then its macros,
@@ -83,7 +73,7 @@ set middle_x [expr {$core_lx + $core_width / 2.0}]
 set fifo_master [[ord::get_db] findMaster [setting fifo_master]]
 set fifo_width [microns [$fifo_master getWidth]]
 set fifo_height [microns [$fifo_master getHeight]]
-set fifo_row_pitch [expr {ceil($fifo_height / 0.048) * 0.048}]
+set fifo_row_pitch [expr {ceil($fifo_height / $macro_grid) * $macro_grid}]
 set row_sizes [setting fifo_row_sizes]
 if {[llength $fifo_macros] != [tcl::mathop::+ {*}$row_sizes]} {
   error "[llength $fifo_macros] FIFO macros for rows of $row_sizes"
@@ -96,13 +86,13 @@ set fifo_channel [expr {min([setting fifo_channel], $fifo_channel)}]
 if {$fifo_channel < [setting fifo_channel_least]} {
   error [format "FIFO pin channels of %.2f um are too narrow" $fifo_channel]
 }
-set fifo_pitch [snap [expr {$fifo_channel + $fifo_width}] 0.054]
+set fifo_pitch [snap [expr {$fifo_channel + $fifo_width}] $site_width]
 set fifo_east [expr {$middle_x + $columns * $fifo_pitch}]
 set index 0
 set row 0
 foreach size $row_sizes {
   for {set column 0} {$column < $size} {incr column} {
-    set x [snap [expr {$middle_x + $column * $fifo_pitch + $fifo_pitch - $fifo_width}] 0.054]
+    set x [snap [expr {$middle_x + $column * $fifo_pitch + $fifo_pitch - $fifo_width}] $site_width]
     set y [expr {$core_ly + $row * $fifo_row_pitch}]
     place_macro -macro_name [lindex $fifo_macros $index] -location [list $x $y] \
       -orientation [setting fifo_orientation] -exact
@@ -129,26 +119,28 @@ set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
 set pair_count [expr {[llength $table_order] / 2}]
 set table_channel [expr {($core_ux - $middle_x - [llength $table_order] * $table_width) / $pair_count}]
-set table_channel [expr {floor($table_channel / 0.054) * 0.054}]
+set table_channel [expr {floor($table_channel / $site_width) * $site_width}]
 if {$table_channel < 3.0} {
   error [format "table pin channels of %.2f um are too narrow" $table_channel]
 }
-set table_y [expr {$core_uy - $table_height}]
-set x [snap [expr {$core_ux - $pair_count * (2 * $table_width + $table_channel)}] 0.001]
+set table_y [expr {floor(($core_uy - $table_height) / $macro_grid + 1e-6) * $macro_grid}]
+set x [expr {$core_ux - $pair_count * (2 * $table_width + $table_channel)}]
+lassign [setting table_orientations] west_orientation east_orientation
 foreach {west_macro east_macro} $table_order {
-  lassign [setting table_orientations] west_orientation east_orientation
-  place_macro -macro_name $west_macro -location [list $x $table_y] -orientation $west_orientation -exact
-  set x [snap [expr {$x + $table_width + $table_channel}] 0.001]
-  place_macro -macro_name $east_macro -location [list $x $table_y] -orientation $east_orientation -exact
-  set x [snap [expr {$x + $table_width}] 0.001]
+  set west_x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  set east_x [expr {floor(($x + $table_width + $table_channel) / $site_width + 1e-6) * $site_width}]
+  place_macro -macro_name $west_macro -location [list $west_x $table_y] -orientation $west_orientation -exact
+  place_macro -macro_name $east_macro -location [list $east_x $table_y] -orientation $east_orientation -exact
+  set x [expr {$x + 2 * $table_width + $table_channel}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
-puts [format "macros: FIFO channels %.2f um, table channels %.2f um, east band %.2f um" \
-  [expr {$fifo_pitch - $fifo_width}] $table_channel [expr {$core_ux - $fifo_east}]]
+puts [format "macros: FIFO channels %.2f um, table channels %.2f um, east band %.2f um, tables %.2f um below the north edge" \
+  [expr {$fifo_pitch - $fifo_width}] $table_channel [expr {$core_ux - $fifo_east}] \
+  [expr {$core_uy - $table_y - $table_height}]]
 
 # rows and taps
 # The halo cuts the rows back from every macro edge, which keeps the pins
@@ -206,6 +198,7 @@ proc free_spot {block width x y} {
   error "no free site near $x $y"
 }
 
+set row_height 0.27
 set clock_x [expr {$middle_x - [llength [setting clock_ports]] * [setting clock_pin_pitch]}]
 set clock_x [expr {$core_lx + [snap [expr {$clock_x - $core_lx}] 0.054]}]
 set row_index 1
@@ -334,9 +327,14 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_total [expr {$taps * $tap_area}]
-set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
-puts [format "utilization: %.1f %% (cells %.1f, taps %d at %.1f, macros %.1f um2, core %.1f um2)" \
-  $utilization $cell_area $taps $tap_total $macro_area [expr {$core_width * $core_height}]]
+set utilization [expr {($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
+puts [format "utilization: %.2f %% (cells %.1f, taps %d at %.1f, macros %.1f um2, core %.1f um2)" \
+  [expr {100.0 * $utilization}] $cell_area $taps $tap_total $macro_area [expr {$core_width * $core_height}]]
+lassign [setting utilization_band] lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  error [format "the netlist fills %.2f %% of the fixed core, outside %.1f to %.1f %%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $lowest}] [expr {100.0 * $highest}]]
+}
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

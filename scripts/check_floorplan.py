@@ -9,9 +9,10 @@ from collections import defaultdict
 
 # targets
 UTILIZATION = 0.48
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.03
+ASPECT_TOLERANCE = 0.01
+ROW_HEIGHT = 0.27
 ROUTING_LAYERS = ("M1", "M7")
 PIN_LAYERS = {"M4", "M5", "M6"}
 M7_SHARE = 1.0 / 3.0
@@ -207,11 +208,24 @@ def pin_side(master, orient):
 
 
 def check_outline(failures, floorplan, masters, settings):
+    die = floorplan["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    failures.check(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE,
+                   f"die aspect {die_width / die_height:.4f}, not {ASPECT}")
     lx, ly, ux, uy = core_of(floorplan)
     width, height = ux - lx, uy - ly
-    aspect = width / height
-    failures.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                   f"core aspect {aspect:.3f}, not {ASPECT}")
+    failures.check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                   f"core aspect {width / height:.4f}, not {ASPECT}")
+
+    # the outline is fixed in the settings, the rows fill its core
+    fixed_die = tuple(float(v) for v in settings["die_area"])
+    fixed_core = tuple(float(v) for v in settings["core_area"])
+    failures.check(all(abs(a - b) < 0.0005 for a, b in zip(die, fixed_die)),
+                   f"die {die} is not the fixed outline {fixed_die}")
+    failures.check(abs(lx - fixed_core[0]) < 0.0005 and abs(ly - fixed_core[1]) < 0.0005
+                   and -0.0005 < fixed_core[2] - ux < 0.054 and -0.0005 < fixed_core[3] - uy < ROW_HEIGHT,
+                   f"rows span {lx:.3f} {ly:.3f} {ux:.3f} {uy:.3f}, not the fixed core {fixed_core}")
+
     area = 0.0
     for component in floorplan["components"].values():
         master = masters.get(component["master"])
@@ -221,11 +235,14 @@ def check_outline(failures, floorplan, masters, settings):
         area += master["width"] * master["height"]
     utilization = area / (width * height)
     failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization at the floorplan {100 * utilization:.1f} %, not {100 * UTILIZATION:.0f} %")
-    failures.check(float(settings["utilization"][0]) == UTILIZATION,
-                   f"settings ask for utilization {settings['utilization'][0]}")
-    failures.check(float(settings["aspect"][0]) == ASPECT, f"settings ask for aspect {settings['aspect'][0]}")
-    return {"core": (lx, ly, ux, uy), "utilization": utilization}
+                   f"utilization at the floorplan {100 * utilization:.2f} %, not {100 * UTILIZATION:.0f} "
+                   f"+/- {100 * UTILIZATION_TOLERANCE:.1f} %")
+    band = [float(v) for v in settings["utilization_band"]]
+    failures.check(abs(band[0] - (UTILIZATION - UTILIZATION_TOLERANCE)) < 1e-6
+                   and abs(band[1] - (UTILIZATION + UTILIZATION_TOLERANCE)) < 1e-6,
+                   f"settings accept utilization {band}")
+    return {"core": (lx, ly, ux, uy), "utilization": utilization,
+            "aspects": (die_width / die_height, width / height)}
 
 
 def check_macros(failures, design, masters, settings, core):
@@ -290,7 +307,8 @@ def check_macros(failures, design, masters, settings, core):
     table = sorted((n for n in boxes if macros[n]["master"] == settings["table_master"][0]),
                    key=lambda n: boxes[n][0])
     for name in table:
-        failures.check(abs(boxes[name][3] - uy) < 0.001, f"table macro {name} is not flush with the north edge")
+        failures.check(-0.001 < uy - boxes[name][3] < ROW_HEIGHT,
+                       f"table macro {name} stands {uy - boxes[name][3]:.3f} um back from the north edge")
     for west, east in zip(table[0::2], table[1::2]):
         west_side = pin_side(masters[macros[west]["master"]], macros[west]["orient"])
         east_side = pin_side(masters[macros[east]["master"]], macros[east]["orient"])
@@ -571,7 +589,10 @@ def main():
         return 1
 
     lx, ly, ux, uy = core
-    print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, utilization at the floorplan {100 * outline['utilization']:.1f} %")
+    die = placed["die"]
+    print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, aspect {outline['aspects'][0]:.4f}; "
+          f"core {ux - lx:.3f} x {uy - ly:.3f} um, aspect {outline['aspects'][1]:.4f}")
+    print(f"utilization at the floorplan {100 * outline['utilization']:.2f} %")
     print(f"M7 tracks reserved for the top: {100 * share:.1f} %")
     lengths = defaultdict(list)
     for _, domain, chain in chains:
