@@ -60,7 +60,7 @@ on most runs, always on edges with free tracks.
      - -396 ns
      - +6.3
      - 0
-     - 0 markers (OpenROAD), 688 (laypnr)
+     - 0 markers (OpenROAD), 688 (router of the other stages)
      -
      - ``routing.rst``
    * - first whole sign-off
