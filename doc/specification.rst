@@ -632,8 +632,8 @@ wiring room. Data flows west to east along the long side.
 * The context and statistics pipelines fill the rows between the two macro
   groups (about 30 um on a 120 um core), and egress and its output
   registers fill the east band.
-* Macros stand flush with the core edge, because rows shorter than 14 um
-  get no taps.
+* Macros stand flush with the core edge, or within a row of it, because
+  rows shorter than 14 um get no taps.
 * The clock pins and the three clock muxes are on the south edge near the
   middle, the APB, flow-control and test pins on the north edge, ingress on
   the west edge and egress on the east edge.
@@ -831,19 +831,65 @@ floorplan, where taps and port buffers join the synthesized cells:
    * - macros
      - 17 (4,353.9 um2)
    * - cells, taps and port buffers at the floorplan
-     - 6,659.5 um2 and 4,875 taps (142.2 um2)
+     - 6,659.5 um2 and 4,859 taps (141.7 um2)
    * - utilization at the floorplan
-     - 47.9%
+     - 47.94% of the fixed core
    * - die
-     - 190.08 x 129.60 um
+     - 192.375 x 128.25 um (24,672 um2)
    * - core
-     - 185.76 x 125.28 um
+     - 186.948 x 124.47 um
 
-The floorplan script solves the core as a 1.5:1 rectangle at 48% with an
-estimate of the taps, and rounds each side to a multiple of 2.16 um (eight
-rows and 45 M4 tracks) so that macros flush with the core's edges land on
-rows and pin tracks. The core's sides then stand at 1.48:1 and the die's,
-with its 2.16 um margin, at 1.47:1.
+From the freeze on the outline is fixed, as the next section derives, and
+the layout settings hold it as numbers. A new synthesis or an ECO cannot
+move it, and the floorplan stage stops if the netlist fills the fixed core
+outside 47.5 to 48.5%.
+
+Outline
+~~~~~~~
+
+The block is 1.5 times as wide as it is tall, at 48% utilization at the
+floorplan. The frozen netlist brings 6,659.5 um2 of cells and port buffers
+and 4,353.9 um2 of macros, and the taps add about 142 um2, so the core needs
+
+  (6,659.5 + 4,353.9 + 142) / 0.48 = 23,240 um2.
+
+Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, so a macro
+whose lower edge is on that grid sits on a row and has its M4 pins on
+tracks. The FIFO row stands on the south edge of the core at y = 2.16 um.
+The 33.6 um table row is placed on the highest grid line below the north
+edge, y = 92.88 um, with its top at 126.48 um. The core ends at the next
+row edge above it, 461 rows from the south edge, so
+
+  core height = 461 x 0.27 = 124.47 um, and the tables stand 0.15 um below
+  the north edge.
+
+The width then follows from the area, 23,240 / 124.47 = 186.7 um. With
+margins of 2.16 um on all sides the die would be 128.79 um tall and 1.5 x
+128.79 x 128.79 = 24,880 um2, more than the 24,700 um2 that the sign-off
+goal allows, so the north margin is cut to 1.62 um (it carries only the
+APB, flow-control and test pins):
+
+  die height = 2.16 + 124.47 + 1.62 = 128.25 um
+  die width = 1.5 x 128.25 = 192.375 um
+
+The west margin is 2.7 um (50 sites), which leaves 3,462 sites for the
+core, 186.948 um, and an east margin of 2.727 um. A west margin of 2.16 um
+would have made the core 1.511:1. The result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 192.375 x 128.25 um, 24,672 um2, aspect 1.5000
+   * - core
+     - (2.7, 2.16) to (189.648, 126.63) um, 186.948 x 124.47 um, aspect 1.502
+   * - utilization at the floorplan
+     - 47.94%
+
+The floorplan check accepts a die and a core aspect of 1.49 to 1.51 and a
+utilization of 47.5 to 48.5%.
 
 Model checking
 --------------
