@@ -14,7 +14,7 @@ CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
 .PHONY: global-route detail-route gds views handoff route-checks \
-	hold-buffer-area vt-share m7-reservation layout-routed-image
+	hold-buffer-area vt-share m7-reservation layout-routed-image layout-outline-image
 
 global-route: $(LAYOUT)/7_global_route.odb
 detail-route: $(LAYOUT)/8_route.odb
@@ -22,6 +22,7 @@ gds: $(LAYOUT)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 handoff: gds views hold-buffer-area
 layout-routed-image: runs/layout_routed.png
+layout-outline-image: runs/layout_outline.png
 
 # global route and repair on the routes
 $(LAYOUT)/7_global_route.stamp: $(LAYOUT)/6_detail_place.odb FORCE
@@ -91,3 +92,13 @@ runs/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
 	DEF=$< PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT)/layout_routed_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_routed_image.log; false)
+
+# outline picture for the README: macros, pin sides and the top's M7 band
+KLAYOUT ?= klayout
+OUTLINE_IMAGE_WIDTH := 720
+
+runs/layout_outline.png: $(LAYOUT)/final.def scripts/outline_image.py flow/floorplan.cfg
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$< -rd lefs="$(MACRO_LEFS)" \
+	  -rd config=flow/floorplan.cfg -rd png=$@ -rd width=$(OUTLINE_IMAGE_WIDTH) \
+	  -r scripts/outline_image.py > $(LAYOUT)/layout_outline_image.log 2>&1 \
+	  || (tail -20 $(LAYOUT)/layout_outline_image.log; false)
