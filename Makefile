@@ -16,6 +16,7 @@ all: ci-flow
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include scripts/handoff.mk
 -include scripts/checks.mk
 
 # register-file views for sign-off's power and IR drop
@@ -28,7 +29,7 @@ $(BUILD)/macros/%.lib: scripts/macro_power_view.py
 
 # protocol models, outside CI
 model:
-	bash model/murphi/run.sh $(BUILD)/model
+	MODEL_BUILD=$(BUILD)/model bash model/murphi/run.sh
 
 # bench on the RTL
 bench: macro-views

@@ -49,6 +49,7 @@ def read_def(path):
         if not name:
             continue
         use = re.search(r"\+\s+USE\s+(\w+)", item)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
         shapes = []
         for port in re.split(r"\+\s+PORT\b", item)[1:] or [item]:
             place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
@@ -63,7 +64,8 @@ def read_def(path):
                 ys = [(origin_y + y) / scale for _, y in corners]
                 shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
         if shapes:
-            pins.append({"name": name.group(1), "use": use.group(1) if use else "SIGNAL", "shapes": shapes})
+            pins.append({"name": name.group(1), "use": use.group(1) if use else "SIGNAL",
+                         "direction": direction.group(1) if direction else "", "shapes": shapes})
     blockages = []
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for item in (section.group(1).split(";") if section else []):
@@ -136,11 +138,38 @@ def group(row):
     return groups
 
 
+def write_edge(path, def_path, design, edge, row, die):
+    """One line a pin of one edge, in the order along it, for the neighbour that faces it."""
+    axis = dict((name, axis) for name, axis, _ in EDGES)[edge]
+    reading = dict((name, reading) for name, _, reading in EDGES)[edge]
+    side = {"west": f"x = {die[0]:.3f}", "east": f"x = {die[2]:.3f}",
+            "south": f"y = {die[1]:.3f}", "north": f"y = {die[3]:.3f}"}[edge]
+    lines = [f"# {design}, {edge} edge ({side} um), {len(row)} pins from {reading}, block in R0",
+             f"# from {def_path}",
+             f"# {'order':>5s}  {'pin':28s} {'direction':9s} {'x (um)':>9s} {'y (um)':>9s}  layer"]
+    for number, pin in enumerate(row, 1):
+        _, lx, ly, ux, uy = pin["shapes"][0]
+        lines.append(f"  {number:5d}  {pin['name']:28s} {pin['direction'].lower():9s} "
+                     f"{(lx + ux) / 2:9.3f} {(ly + uy) / 2:9.3f}  {pin['layer']}")
+    try:
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        fail(f"cannot write {path}: {error}")
+    print(f"pin_order: {edge} edge, {len(row)} pins ({row[0]['name']} to {row[-1]['name']}, "
+          f"{'y' if axis else 'x'} {row[0]['along']:.3f} to {row[-1]['along']:.3f} um) in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the block")
     parser.add_argument("--bits", action="store_true", help="one line a pin, with no ranges")
+    parser.add_argument("--edge", choices=[edge for edge, _, _ in EDGES],
+                        help="write this edge alone, one line a pin, to --out")
+    parser.add_argument("--out", help="file for --edge")
     args = parser.parse_args()
+    if bool(args.edge) != bool(args.out):
+        parser.error("--edge and --out go together")
 
     die, rows, pins, blockages = read_def(args.def_path)
     signal = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
@@ -162,6 +191,18 @@ def main():
         pin["layer"] = shape[0]
         pin["along"] = (shape[1 + axis] + shape[3 + axis]) / 2
         by_edge[edge].append(pin)
+
+    if args.edge:
+        row = sorted(by_edge[args.edge], key=lambda pin: pin["along"])
+        if not row:
+            fail(f"{args.def_path} has no pins on its {args.edge} edge")
+        positions = [pin["along"] for pin in row]
+        if len(set(positions)) != len(positions):
+            fail(f"two pins share a position on the {args.edge} edge")
+        with open(args.def_path) as handle:
+            design = re.search(r"^DESIGN (\S+)", handle.read(1 << 16), re.M)
+        write_edge(args.out, args.def_path, design.group(1) if design else "block", args.edge, row, die)
+        return
     for edge, axis, reading in EDGES:
         row = sorted(by_edge[edge], key=lambda pin: pin["along"])
         coordinate = "y" if axis else "x"
