@@ -55,21 +55,36 @@ foreach mode [lmap item [get_modes] {get_name $item}] {
   set_mode $mode
   set scenes [lmap item [get_scenes -modes $mode] {get_name $item}]
   set table {}
+  set reached {}
   foreach scene $scenes {
     set corner [lindex [split $scene _] end]
     if {$corner ni {ss tt ff}} {
       error "clock report: scene $scene of mode $mode names no corner"
     }
     foreach pin $sinks {
+      set name [get_full_name $pin]
       dict for {clock times} [rising_arrivals $pin $scene] {
         lassign $times early late
-        dict lappend table [list $clock $corner] [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $late]
+        dict lappend table [list $clock $corner] [list $name [expr {($early + $late) / 2.0}] $late]
+        dict set reached $name 1
       }
     }
   }
   if {[dict size $table] == 0} {
     lappend failures "$mode: no clock reaches a sink"
   }
+
+  # A sink that no clock reaches drops out of the figures below, so it fails here.
+  set unclocked {}
+  foreach pin $sinks {
+    if {![dict exists $reached [get_full_name $pin]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    lappend failures "$mode: [llength $unclocked] of [llength $sinks] sinks reached by no clock, first [lindex $unclocked 0]"
+  }
+
   set tt_scene [lsearch -inline -glob $scenes *tt]
   foreach key [lsort [dict keys $table]] {
     lassign $key clock corner
@@ -81,7 +96,7 @@ foreach mode [lmap item [get_modes] {get_name $item}] {
     set middles [lmap entry $entries {lindex $entry 1}]
     set lates [lmap entry $entries {lindex $entry 2}]
     set insertion [tcl::mathfunc::max {*}$lates]
-    set worst_pin [lindex $entries [lsearch -exact $lates $insertion] 0]
+    set worst_pin [lindex $entries [lsearch -exact -real $lates $insertion] 0]
     set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
     set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
     set slew ""

@@ -185,7 +185,9 @@ def main():
     if not units or not die:
         fail(f"{args.def_path} has no units or die area")
     scale = float(units.group(1))
-    die_xs = [int(x) / scale for x in re.findall(r"\(\s*(-?\d+)\s+-?\d+\s*\)", die.group(1))]
+    corners = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    die_xs = [x for x, _ in corners]
+    die_ys = [y for _, y in corners]
 
     # tracks
     tracks = set()
@@ -225,20 +227,40 @@ def main():
     free = len(tracks) - len(blocked)
     share = free / len(tracks)
 
+    # reserved channels: M7 blockages, full height, one third of the tracks, no block metal
     reserved = []
     for tokens in statements(text, "BLOCKAGES"):
         joined = " ".join(tokens)
         if re.search(rf"\bLAYER {LAYER}\b", joined):
-            for match in re.finditer(r"RECT \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", joined):
-                reserved.append((int(match.group(1)) / scale, int(match.group(2)) / scale))
-    channel = [index for index, x in enumerate(tracks) if any(low <= x <= high for low, high in reserved)]
-    channel_free = sum(1 for index in channel if index not in blocked)
+            for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", joined):
+                x1, y1, x2, y2 = (int(value) / scale for value in match.groups())
+                reserved.append((min(x1, x2), max(x1, x2), min(y1, y2), max(y1, y2)))
+    channel = [index for index, x in enumerate(tracks) if any(low <= x <= high for low, high, _, _ in reserved)]
+    channel_used = [index for index in channel if index in blocked]
 
     print(f"m7_reservation: {len(shapes)} {LAYER} shapes, {free} of {len(tracks)} tracks free over the die, "
           f"{100 * share:.2f} % (at least {100 * SHARE:.2f} %)")
-    print(f"m7_reservation: {channel_free} of {len(channel)} tracks free inside the reserved channels")
+    print(f"m7_reservation: {len(channel) - len(channel_used)} of {len(channel)} tracks free inside the "
+          f"reserved channels, which hold {100 * len(channel) / len(tracks):.2f} % of the tracks")
+
+    failures = []
     if share + 1e-9 < SHARE:
-        print("m7_reservation: FAIL")
+        failures.append(f"{100 * share:.2f} % of the tracks free over the die")
+    if not reserved:
+        failures.append(f"no {LAYER} blockage reserves a channel")
+    for low, high, bottom, top in reserved:
+        if bottom > min(die_ys) or top < max(die_ys):
+            failures.append(f"channel x {low:.3f} to {high:.3f} um spans y {bottom:.3f} to {top:.3f} um, "
+                            f"not the die height {min(die_ys):.3f} to {max(die_ys):.3f} um")
+    if reserved and len(channel) + 1e-9 < SHARE * len(tracks):
+        failures.append(f"the reserved channels hold {len(channel)} of {len(tracks)} tracks, "
+                        f"under {100 * SHARE:.2f} %")
+    if channel_used:
+        failures.append(f"{len(channel_used)} tracks inside the reserved channels carry block metal, "
+                        f"the first at x {tracks[channel_used[0]]:.3f} um")
+    for failure in failures:
+        print(f"m7_reservation: FAIL: {failure}")
+    if failures:
         sys.exit(1)
     print("m7_reservation: PASS")
 

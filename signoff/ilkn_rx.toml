@@ -99,3 +99,81 @@ scheme = "qualified"
 from = ["u_apb_rx_regs.ack_data", "u_apb_rx_regs.ack_high", "u_apb_rx_regs.ack_error"]
 reason = "held APB answer: loaded at the edge that flips the acknowledge toggle and stable until the next request, which pclk sends only after synchronizing the toggle"
 
+
+# faults of the own checks
+[[fault]]
+name = "clock_sink_far"
+build = "make -f Makefile -f tests/faults/faults.mk fault-clock-sink"
+command = "make -o build/layout/8_route.odb clock-report"
+says = "clk_core ss: skew"
+needs = ["build/layout/8_route.odb"]
+
+[[fault]]
+name = "clock_buffer_removed"
+build = "make -f Makefile -f tests/faults/faults.mk fault-clock-buffer"
+command = "make -o build/layout/8_route.odb clock-report"
+says = "sinks reached by no clock"
+needs = ["build/layout/8_route.odb"]
+
+[[fault]]
+name = "hold_buffers_repeated"
+build = "make -f Makefile -f tests/faults/faults.mk fault-hold-buffers"
+command = "make -o build/layout/8_route.odb hold-buffer-area"
+says = "hold_buffer_area: FAIL"
+needs = ["build/layout/8_route.odb"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/slvt_buffers.py --def build/layout/final.def --out build/layout/final.def"
+command = "make -o build/layout/final.def vt-share"
+says = "vt_share: FAIL"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "m7_wires_in_band"
+build = "python3 tests/faults/m7_band.py --fault wires --def build/layout/final.def --out build/layout/final.def"
+command = "make -o build/layout/final.def m7-reservation"
+says = "tracks inside the reserved channels carry block metal"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "m7_band_narrow"
+build = "python3 tests/faults/m7_band.py --fault narrow --def build/layout/final.def --out build/layout/final.def"
+command = "make -o build/layout/final.def m7-reservation"
+says = "the reserved channels hold"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/faults/tie_pin.py --netlist build/layout/final.v --out build/layout/final.v --chain build/layout/scan_chains.txt 5 100 --pin SI --value \"1'b0\""
+command = "make -o build/layout/final.v -o build/layout/scan_chains.txt scan-shift CHECK_NETLIST=build/layout/final.v"
+says = "chain 5: broken after"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/tie_pin.py --netlist build/layout/final.v --out build/layout/final.v --chain build/layout/scan_chains.txt 5 100 --pin SE --value \"1'b0\""
+command = "make -o build/layout/final.v -o build/layout/scan_chains.txt scan-shift CHECK_NETLIST=build/layout/final.v"
+says = "scan shift: FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "reset_sync_clear_tied"
+build = "python3 tests/faults/tie_pin.py --netlist build/layout/final.v --out build/layout/final.v --instance 'u_rx_reset_sync.release_first$_DFF_PN0_' --pin RESETN --value \"1'b1\""
+command = "make -o build/layout/final.v reset-xcheck CHECK_NETLIST=build/layout/final.v"
+says = "reset xcheck (netlist): FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "apb_pready_no_reset"
+patch = "tests/faults/apb_pready_no_reset.patch"
+command = "make -o build/layout/final.v reset-xcheck CHECK_NETLIST=build/layout/final.v"
+says = "reset xcheck (RTL): FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "old_outline"
+patch = "tests/faults/old_outline.patch"
+command = "make -o build/layout/4_global_place.def check-floorplan"
+says = "is not the fixed outline"
+needs = ["build/layout/4_global_place.def", "build/layout/1_floorplan.def"]
