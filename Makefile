@@ -49,7 +49,9 @@ ci-flow: global-place equiv early check-floorplan
 # whole sign-off from a clean checkout to GDS (SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures)
 SIGNOFF_FLAGS ?=
-signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
+# The sign-off faults of the scan and reset checks read the routed netlist, so
+# it is written first.
+signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds $(BUILD)/layout/final.v
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner

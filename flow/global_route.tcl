@@ -65,12 +65,15 @@ report_scenes "global routes, before repair"
 # repair on the global routes
 # Hold is repaired at the slow and the fast corner of every mode. The margin
 # covers the 8 to 9 ps by which hold at the fast corner came out worse on the
-# extracted wires than on the global routes, and no more, because every hold
-# buffer counts against the area budget.
-set hold_margin 12
+# extracted wires than on the global routes, and the 4 to 6 ps by which flat
+# timing at the top reads hold inside a block worse than the block alone.
+# Setup keeps 15 ps in hand, since sign-off read up to 2 ps less than the
+# global routes and the worst paths had only 13 ps at SS without it.
+set hold_margin 20
+set setup_margin 15
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
