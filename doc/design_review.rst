@@ -9,8 +9,8 @@ the plan and were fixed in the specification and the RTL while the design
 went on. Row R3-1 is a change of the plan's commit pointer crossing, found
 by the read side's unit bench, and had the same treatment. Row R4-1 was
 found by the crossing check of sign-off and fixed before the RTL freeze.
-Row R4-2 was found by the bench after the freeze and changed the interface
-specification only. The
+Rows R4-2 and R4-3 were found by the bench after the freeze and changed the
+interface specification only. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -222,3 +222,16 @@ checking".
      - Rule 6 now lists the write-backlog refusal and the backlog of 8 at
        which an owed terminator is written. The RTL is unchanged.
      - ``+test=protocol`` (terminator trains)
+   * - R4-3
+     - Rule 6 gave the backlog limits but not how the backlog is counted, so
+       the bench accepted either ruling between 14 and 18 waiting slots, and
+       the commit latency section gave only a bound of 8 cycles, which a
+       burst committed three cycles late still met.
+     - minor
+     - Rule 6 now counts the backlog by ``clk_rx`` cycle (which cycle sets
+       each slot aside, slots not valid included, and a write step of one
+       entry a cycle) and states when an owed terminator is drained. The
+       commit latency section gives the commit edge of each burst. The RTL
+       is unchanged.
+     - ``+test=protocol`` (terminator trains, trains with gaps); every run
+       checks each commit edge

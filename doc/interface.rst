@@ -259,13 +259,58 @@ Burst control word with a good CRC, on channel ``c``:
    terminator has ended it, one terminator segment is written for it when
    there is room, and always before the channel's next admitted burst.
    A burst that needs a terminator ahead of it (rule 1, or one that its
-   channel is owed) is also refused while more than 16 segments set aside
-   ahead of it (by earlier groups, and by its own group ahead of its
-   opening word) are still waiting to be written to the FIFO.  The FIFO
-   takes at most one entry (four segments) a cycle, so only a run of about
-   seven groups in a row that each write a terminator and four segments
-   builds such a backlog.  An owed terminator is written in a group that
-   opens no burst, once no more than 8 segments are waiting.
+   channel is owed) is also refused while more than 16 slots wait to be
+   written to the FIFO (the write backlog below), and its terminator is
+   then owed.
+
+   The write backlog is counted in ``clk_rx`` cycles, where cycle ``n`` is
+   the edge that samples a group at the pins, with ``rx_valid`` 1 or 0.
+   Each cycle sets FIFO slots aside in stream order:
+
+   * a segment of a burst is set aside by the cycle whose group brings the
+     burst's next word, which is the next data word (also one beyond
+     BurstMax) or the closing control word;
+   * a terminator of rules 11 and 12 is set aside by the cycle of the
+     closing control word, one of rule 1 or an owed one taken by a burst
+     by the cycle of its opening word, and a drained one (below) by the
+     cycle that drains it;
+   * slots written not valid: a burst control word with a bad CRC takes
+     the terminator slot and the segment slots that it would take, for the
+     segments set aside in its own cycle and the two after and the one it
+     holds then; and a burst that opens on the same channel as a burst
+     opened in the cycle before also takes the slots that it would take if
+     that burst had failed its CRC (its terminator, and its segments of
+     its own cycle and the next and the one held then), because the
+     verdict of that burst is not known yet.
+
+   The FIFO writes at most one entry a cycle.  The write step of cycle
+   ``n`` writes, in the oldest entry that has slots waiting, the waiting
+   slots up to the end of the entry, as far as cycles up to ``n - 2`` have
+   set them aside.  So a slot of cycle ``n`` is written at the fourth edge
+   after it at the earliest.  The backlog that a burst opened in cycle
+   ``n`` meets is every slot set aside by cycles before ``n`` and by its
+   own group ahead of its opening word, less the slots written by the
+   steps of cycles up to ``n - 1``.  For example, from an empty FIFO a
+   train of groups that each open a 7-word SOP burst on a written channel
+   (a terminator and four segments each) meets backlogs of 0, 5, 10, 11,
+   12 and so on, and its tenth burst, at 17, is refused.
+
+   An owed terminator is drained in a cycle ``n`` whose group holds no
+   burst control word (of either CRC).  The drain sees a channel's owed
+   bit from the fourth cycle after the opening word of the burst that left
+   it owed, and no more from the fourth cycle after the opening word of a
+   burst that takes it or the second cycle after a drain.  In cycle ``n``
+   the drain takes the lowest channel that it saw owing at ``n``, and
+   writes its terminator if it still sees that bit at ``n + 1``, no burst
+   control word of that channel came in cycles ``n - 1`` and ``n - 2``, at
+   most 8 slots wait (counted as above with the slots of cycle ``n``), and
+   a slot is free beyond the 18 kept for an admitted burst that is open
+   across cycle ``n``.  Terminators are therefore drained at most one
+   every other cycle.  Free slots count the entries whose egress beats
+   left before the edge of cycle ``n - 1``.  A beat within about one
+   ``clk_rx`` cycle of that edge may or may not be counted, because the
+   read pointer crosses to ``clk_rx`` through a synchronizer, so a drain
+   that waits only for room can come a cycle earlier or later.
 
 Control word with a bad CRC, of either type:
 
@@ -361,16 +406,28 @@ nothing with no credit.  Returns beyond 16 held credits are ignored.
 Commit latency
 ~~~~~~~~~~~~~~
 
-A burst is committed at most 8 ``clk_rx`` cycles after the edge that
-samples its closing control word at the pins, and all its segments become
-visible to the reader at once.  When credits are free and the reader has
-caught up, the first segment of a commit appears at ``eg_*`` at most 7
-``clk_core`` cycles (7 ns) after the commit.  The bench measures the time
-from the edge that samples the closing control word to the beat that
-carries the burst's first segment, takes off those 7 ns, and reports the
-rest in ``clk_rx`` cycles, rounded up, as the commit latency.  The figure
-therefore bounds the cut-through latency of the block as a whole.  The edge
-of the commit itself is checked by an assertion in the RTL.
+A burst is committed when the ``clk_rx`` commit pointer covers its last
+segment, and all its segments become visible to the reader at once.  The
+commit pointer moves to the end of the slots set aside by the cycle ``n``
+of the burst's closing control word, less those of a burst that cycle
+opens and leaves open.  It moves at the edge after the write step (rule 6)
+that writes the last of those slots, and no sooner than edge ``n + 4``.  A
+burst whose slots are written at the first chance is therefore committed
+at edge ``n + 5``, five cycles after the edge that samples its closing
+control word, and a write backlog delays it.  It must be committed by edge
+``n + 8``, and the backlog limit of rule 6 keeps it there (the runs of the
+bench commit at ``n + 4`` to ``n + 7``).
+
+The first segment of a commit appears at ``eg_*`` no sooner than one
+``clk_rx`` cycle and three ``clk_core`` cycles after the commit edge (the
+pointer crosses through a synchronizer).  When credits are free and the
+reader has caught up, it appears at most 7 ``clk_core`` cycles (7 ns)
+after the commit, and one cycle later for each entry still waiting ahead
+of it.  The bench computes the commit edge of each burst from rule 6 and
+checks the beat that carries its first segment against both limits.  It
+also reports the time from the edge that samples the closing control word
+to that beat, less 7 ns, in ``clk_rx`` cycles rounded up, as the commit
+latency, which bounds the cut-through latency of the block as a whole.
 
 High-water flag
 ~~~~~~~~~~~~~~~

@@ -11,10 +11,9 @@ BURST_MAX_WORDS = 32
 BURST_MAX_SEGMENTS = 16
 CHANNELS = 256
 
-# write backlog of rule 6, in slots, and the cycles from a slot's allocation to its FIFO write
+# write backlog of rule 6, in slots, and the link cycles from a slot's cycle to the write step that can take it
 BACKLOG_LIMIT = 16
 DRAIN_LIMIT = 8
-BACKLOG_BAND = 2
 WRITE_DELAY = 2
 
 IDLE, OPEN, DISCARDING = 0, 1, 2
@@ -130,21 +129,31 @@ class Burst:
     crc_bad: bool = False
     open_cycle: int = 0
     close_cycle: int = 0
-    pair_cycles: list = field(default_factory=list)
+    word_cycles: list = field(default_factory=list)
+    broken: bool = False
 
-
-class BacklogBand(Exception):
-    """A terminator burst met a write backlog within the band around the limit, where either ruling is allowed."""
+    def segment_cycle(self, index):
+        """Cycle that sets segment index aside: the one with the burst's next word, or its closing control word."""
+        if 2 * index + 2 < len(self.word_cycles):
+            return self.word_cycles[2 * index + 2]
+        return self.close_cycle
 
 
 class Receiver:
-    """The block as the link sees it. admit(burst) decides rule 6 and defaults to admitting every burst."""
+    """The block as the link sees it. admit(burst) decides rule 6 for want of room and defaults to admitting.
+
+    Slots are counted per link cycle, the clk_rx edge that samples a group. The FIFO writes the oldest entry's
+    slots, at most one entry a cycle, and the write step of cycle n takes what cycles up to n - 2 set aside, so
+    the backlog that a group meets is what earlier cycles and its own items ahead of the opening word set aside,
+    less what the steps before its cycle wrote.
+    """
 
     def __init__(self, admit=None):
         self.admit = admit or (lambda burst: True)
         self.segments = []
         self.counters = dict.fromkeys(ERROR_COUNTERS, 0)
         self.stats = {kind: [0] * CHANNELS for kind in STAT_KINDS}
+        self.cycle = 0
         self.reset_rx()
 
     # resets
@@ -152,37 +161,46 @@ class Receiver:
         self.crc = CRC_MASK
         self.mode = None          # None, "open" or "bad"
         self.burst = None
+        self.broken = None
         self.flush()
         self.counters = dict.fromkeys(ERROR_COUNTERS, 0)
         self.stats = {kind: [0] * CHANNELS for kind in STAT_KINDS}
 
     def flush(self):
         self.owed = [False] * CHANNELS
+        self.owed_changes = {}    # channel: [(edge, value)] as the drain sees the owed bit
         self.slots = {}           # cycle: slots set aside in it
         self.written = 0
-        self.cycle_done = self.cycle = getattr(self, "cycle", 0)
-        self.last_open = -1
+        self.cycle_done = self.cycle + 1
+        self.opens = {}           # cycle: channel of its first burst control word
+        self.reserved = set()     # cycles with an admitted burst carried open
+        self.last_open = (-10, -1, None)
         self.state = [IDLE] * CHANNELS
         self.started = [False] * CHANNELS
         self.errored = [False] * CHANNELS
         self.poison = [False] * CHANNELS
         self.sop_pending = [False] * CHANNELS
+        self.backlog_refusals = 0
 
     # word stream
     def push(self, ctrl, word):
         if not ctrl:
             self.crc = crc24_update(self.crc, word)
             if self.mode == "open":
+                self.burst.word_cycles.append(self.cycle)
                 if len(self.burst.words) < BURST_MAX_WORDS:
                     self.burst.words.append(word)
-                    if len(self.burst.words) % 2 == 0:
-                        self.burst.pair_cycles.append(self.cycle)
                 else:
                     self.burst.extra += 1
             else:
+                if self.broken:
+                    self.broken.word_cycles.append(self.cycle)
                 self.counters["discarded_words"] += 1
             return
 
+        opener = bool((word >> 62) & 1) and self.cycle not in self.opens
+        if opener:
+            self.opens[self.cycle] = (word >> 32) & 0xFF
         good = control_crc(self.crc, word) == word & CRC_MASK
         self.crc = CRC_MASK
         if self.mode == "open":
@@ -190,11 +208,19 @@ class Receiver:
             self.burst.crc_bad = not good
             self.burst.close_cycle = self.cycle
             self.close(self.burst)
+        if self.broken:
+            self.broken.close_cycle = self.cycle
+            self.broken.code = (word >> 57) & 0xF
+            self.broken_slots(self.broken)
+            self.broken = None
         self.burst = None
         if not good:
             self.counters["crc_errors"] += 1
             self.poison = [True] * CHANNELS
             self.mode = "bad"
+            if opener:
+                self.broken = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1, open_cycle=self.cycle,
+                                    broken=True)
         elif (word >> 62) & 1:
             self.mode = "open"
             self.burst = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1, open_cycle=self.cycle)
@@ -217,7 +243,7 @@ class Receiver:
     # write backlog
     def tick(self):
         self.cycle += 1
-        if self.mode != "open":
+        if self.mode != "open" and self.broken is None:
             self.advance(self.cycle)
 
     def through(self, cycle):
@@ -229,21 +255,90 @@ class Receiver:
     def set_aside(self, cycle, count=1):
         self.slots[cycle] = self.slots.get(cycle, 0) + count
 
+    def owed_seen(self, chan, edge):
+        value = False
+        for at, change in self.owed_changes.get(chan, []):
+            if at <= edge:
+                value = change
+        return value
+
+    def owe(self, chan, cycle):
+        self.owed[chan] = True
+        self.owed_changes.setdefault(chan, []).append((cycle + 4, True))
+
+    def take(self, chan, cycle):
+        self.owed[chan] = False
+        self.owed_changes.setdefault(chan, []).append((cycle + 4, False))
+
+    def drain(self, at):
+        """An owed terminator in a cycle without a burst control word: the lowest channel that the drain saw owing
+        at the edge before, unless it opened a burst in the two cycles before, and while at most DRAIN_LIMIT slots
+        wait. The FIFO is taken to have room."""
+        if at in self.opens:
+            return
+        owing = [chan for chan in sorted(self.owed_changes) if self.owed_seen(chan, at)]
+        if not owing:
+            return
+        chan = owing[0]
+        if not self.owed_seen(chan, at + 1) or chan in (self.opens.get(at - 1), self.opens.get(at - 2)):
+            return
+        if self.waiting(at) > DRAIN_LIMIT:
+            return
+        self.segments.append(terminator(chan))
+        self.owed[chan] = False
+        self.owed_changes[chan].append((at + 2, False))
+        self.set_aside(at)
+
     def advance(self, cycle):
         while self.cycle_done < cycle:
             at = self.cycle_done
-            if at != self.last_open and any(self.owed):
-                chan = self.owed.index(True)
-                if self.waiting(at) < DRAIN_LIMIT - BACKLOG_BAND:
-                    self.segments.append(terminator(chan))
-                    self.owed[chan] = False
-                    self.set_aside(at)
-                elif self.waiting(at) <= DRAIN_LIMIT + BACKLOG_BAND:
-                    raise BacklogBand(f"owed terminator of channel {chan} near the drain limit")
+            self.drain(at)
             ready = self.through(at - WRITE_DELAY)
             if ready > self.written:
                 self.written = min(ready, (self.written // 4 + 1) * 4)
             self.cycle_done += 1
+
+    def backlog_refuses(self, burst):
+        return self.waiting(burst.open_cycle) > BACKLOG_LIMIT
+
+    def void_segments(self, burst, last):
+        """Slots written not valid for a burst taken at its opening that writes nothing: its segments set aside up
+        to cycle last, and the one held there."""
+        self.reserved.update(range(burst.open_cycle + 1, burst.close_cycle))
+        count = (min(len(burst.word_cycles), BURST_MAX_WORDS) + 1) // 2
+        for index in range(count):
+            at = burst.segment_cycle(index)
+            if at > last and burst.word_cycles[2 * index] > last:
+                break
+            self.advance(at)
+            self.set_aside(at)
+            if at > last:
+                break
+
+    def broken_slots(self, burst):
+        """A burst control word with a bad CRC changes nothing, but takes the slots it would take until its verdict."""
+        chan = burst.chan
+        eop = is_eop(burst.code)
+        self.advance(burst.open_cycle)
+        needs = (burst.sop and self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
+        opens = burst.sop or self.state[chan] == OPEN
+        taken = opens and not (needs and self.backlog_refuses(burst))
+        # the other case for a burst opened in the next cycle on this channel: this burst genuine
+        if taken:
+            other = (IDLE if eop else OPEN,
+                     not eop and (bool(burst.word_cycles) or (not burst.sop and self.started[chan])), False)
+        elif opens:
+            other = (IDLE if eop else DISCARDING, False,
+                     self.owed[chan] or (needs if burst.sop else self.started[chan]))
+        else:
+            state = IDLE if self.state[chan] == DISCARDING and eop else self.state[chan]
+            other = (state, self.started[chan], self.owed[chan])
+        self.last_open = (burst.open_cycle, chan, other)
+        if not taken:
+            return
+        if needs:
+            self.set_aside(burst.open_cycle)
+        self.void_segments(burst, burst.open_cycle + 2)
 
     # packet rules
     # A dropped burst counts neither a CRC error on its channel nor its words beyond BurstMax. The specification
@@ -255,23 +350,38 @@ class Receiver:
         poisoned = False
 
         self.advance(burst.open_cycle)
-        self.last_open = burst.open_cycle
+        # slots for the case that the burst opened in the cycle before on this channel had failed its CRC
+        cycle, last_chan, before = self.last_open
+        other = before if cycle == burst.open_cycle - 1 and last_chan == chan else None
+        self.last_open = (burst.open_cycle, chan, (self.state[chan], self.started[chan], self.owed[chan]))
+        shadow = False
+        if other:
+            state, started, owed = other
+            other_needs = (burst.sop and state != IDLE and started) or owed
+            other_admitted = (burst.sop or state == OPEN) and not (other_needs and self.backlog_refuses(burst))
+            needs = (self.state[chan] != IDLE and self.started[chan]) if burst.sop else False
+            needs = needs or self.owed[chan]
+            admitted = (burst.sop or self.state[chan] == OPEN) and not (needs and self.backlog_refuses(burst))
+            if other_admitted and other_needs and not (admitted and needs):
+                self.set_aside(burst.open_cycle)
+            shadow = other_admitted and not admitted
+
         refused = False
         if burst.sop:
             needs = (self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
             if self.state[chan] != IDLE:
                 self.counters["protocol_errors"] += 1
             if needs:
-                waiting = self.waiting(burst.open_cycle)
-                if abs(waiting - BACKLOG_LIMIT) <= BACKLOG_BAND:
-                    raise BacklogBand(f"{waiting} slots ahead of the SOP of channel {chan}")
-                refused = waiting > BACKLOG_LIMIT
+                refused = self.backlog_refuses(burst)
                 if refused:
-                    self.owed[chan] = True
+                    self.backlog_refusals += 1
+                    if not self.owed[chan]:
+                        self.owe(chan, burst.open_cycle)
                 else:
                     self.segments.append(terminator(chan))
                     self.set_aside(burst.open_cycle)
-                    self.owed[chan] = False
+                    if self.owed[chan]:
+                        self.take(chan, burst.open_cycle)
             self.state[chan] = OPEN
             self.started[chan] = False
             self.errored[chan] = False
@@ -279,11 +389,15 @@ class Receiver:
             self.sop_pending[chan] = True
         elif self.state[chan] == IDLE:
             self.counters["protocol_errors"] += 1
+            if shadow:
+                self.void_segments(burst, burst.open_cycle + 1)
             return
         elif self.state[chan] == DISCARDING:
             self.counters["discarded_bursts"] += 1
             if eop:
                 self.state[chan] = IDLE
+            if shadow:
+                self.void_segments(burst, burst.open_cycle + 1)
             return
         elif self.poison[chan]:
             poisoned = True
@@ -291,11 +405,13 @@ class Receiver:
 
         if refused or not self.admit(burst):
             self.counters["overflow_drops"] += 1
-            if self.started[chan]:
-                self.segments.append(terminator(chan))
-                self.started[chan] = False
+            if self.started[chan] and not self.owed[chan]:
+                self.owe(chan, burst.open_cycle)
+            self.started[chan] = False
             self.sop_pending[chan] = False
             self.state[chan] = IDLE if eop else DISCARDING
+            if shadow:
+                self.void_segments(burst, burst.open_cycle + 1)
             return
 
         if oversize:
@@ -306,11 +422,13 @@ class Receiver:
             self.errored[chan] = True
         if burst.crc_bad:
             self.stats["crc_errors"][chan] += 1
+        self.reserved.update(range(burst.open_cycle + 1, burst.close_cycle))
 
         words = burst.words
         if not words:
             if eop:
                 if self.started[chan]:
+                    self.advance(burst.close_cycle)
                     self.segments.append(terminator(chan))
                     self.set_aside(burst.close_cycle)
                     self.counters["protocol_errors"] += 1
@@ -330,16 +448,19 @@ class Receiver:
                     empty += 8 - valid_bytes(burst.code)
             error = last and (burst_error or (segment_eop and self.errored[chan]))
             data = pair[0] | (pair[1] << 64 if len(pair) == 2 else 0)
+            at = burst.segment_cycle(index)
+            self.advance(at)
             self.segments.append(Segment(chan, int(self.sop_pending[chan] and index == 0), int(segment_eop and last),
                                          int(error), empty, data, int(len(pair) == 1)))
             self.stats["bytes"][chan] += 16 - empty
-            self.set_aside(burst.pair_cycles[index] if len(pair) == 2 else burst.close_cycle)
+            self.set_aside(at)
         self.started[chan] = True
         self.sop_pending[chan] = False
         if segment_eop:
             self.stats["packets"][chan] += 1
         if eop:
             if oversize:
+                self.advance(burst.close_cycle)
                 self.segments.append(terminator(chan))
                 self.set_aside(burst.close_cycle)
             self.state[chan] = IDLE
@@ -370,8 +491,10 @@ def self_test():
     bad.control(idle_control(eop_code(8)), crc_flip=1)
     model = Receiver().run(bad.items)
     assert model.counters["crc_errors"] == 1 and model.segments[-1].err == 1
-    # rule 6 write backlog: groups that each write a rule-1 terminator and four segments
-    for groups, band in ((3, False), (8, True)):
+    # rule 6 write backlog: groups that each write a rule-1 terminator and four segments. From an empty FIFO the
+    # backlog at the opening words runs 0, 5, 10, 11, ..., so the tenth burst of a train meets 17 waiting slots and
+    # is refused, and its terminator (channel 161) follows the last burst.
+    for groups, refusals in ((9, 0), (10, 1)):
         train = Link()
         for chan in range(160, 168):
             train.control(burst_control(chan, sop=True))
@@ -386,12 +509,40 @@ def self_test():
                 train.data(index * 8 + word)
         train.control(idle_control())
         train.pad()
-        try:
-            model = Receiver().run(train.items)
-        except BacklogBand:
-            assert band, groups
-        else:
-            assert not band and model.counters["overflow_drops"] == 0, groups
+        train.gap(20)
+        model = Receiver().run(train.items)
+        assert model.counters["overflow_drops"] == refusals, (groups, model.counters)
+        assert model.backlog_refusals == refusals, groups
+        if refusals:
+            assert model.segments[-1] == terminator(161), model.segments[-1]
+    # The same train of ten, then a burst on channel 170 whose groups are one cycle apart: the backlog falls to 8
+    # between its groups, and the owed terminator of channel 161 lands after its seventh segment.
+    train = Link()
+    for chan in range(160, 168):
+        train.control(burst_control(chan, sop=True))
+        for index in range(7):
+            train.data(chan * 8 + index)
+    train.control(idle_control())
+    train.pad()
+    train.gap(40)
+    for index in range(10):
+        train.control(burst_control(160 + index % 8, sop=True))
+        for word in range(7):
+            train.data(index * 8 + word)
+    train.control(burst_control(170, sop=True))
+    for word in range(7):
+        train.data(0x1700 + word)
+    for step in range(3):
+        train.gap(1)
+        for word in range(8):
+            train.data(0x1710 + 8 * step + word)
+    train.control(idle_control(eop_code(8)))
+    train.pad()
+    train.gap(20)
+    segments = Receiver().run(train.items).segments
+    first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
+    drained = [index for index, segment in enumerate(segments) if segment == terminator(161)][-1]
+    assert drained - first == 7, (first, drained)
     print(f"idle control word CRC example: 0x{idle_crc_example():06X}")
 
 

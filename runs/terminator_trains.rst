@@ -72,3 +72,11 @@ burst on an idle channel. The largest latency in the trains is 6 cycles
 run failed inside the trains, first at 9526.629 ns. Mutant 23, a lost
 commit target, raises one burst's latency from 5 to 8 cycles in those
 trains and still survives.
+
+The band is gone. Rule 6 now states how the backlog is counted, the model
+rules on every burst from the link, and the drain of owed terminators and
+the commit edge of each burst are checked as well (record "Write backlog
+and commit cycles").
+With the ledger counted that way, the trains of this record meet backlogs
+of 0, 5, 10, 11 and up from an empty FIFO, and the first refusal comes at
+the tenth group.

@@ -117,6 +117,10 @@ module ilkn_rx_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", rx_period));
     void'($value$plusargs("error_limit=%d", error_limit));
+    commit_trace = $test$plusargs("commit_trace");
+    model.period = rx_period;
+    model.room_known = 1;
+    model.trace = $test$plusargs("model_trace");
     void'($urandom(seed));
     core_phase = $urandom_range(999) / 1000.0;
     pclk_phase = $urandom_range(3999) / 1000.0;
@@ -265,7 +269,7 @@ module ilkn_rx_tb;
       // The first edge after rst_rx_n falls still takes the group driven before it. The receiver is in reset from
       // the second edge, and the model resets there.
       if (link_reset_edges <= 1)
-        model.tick();
+        model.tick($realtime);
       if (sent_valid && link_reset_edges <= 1) begin
         for (int word = 0; word < 8; word++)
           model.push_word(sent_ctrl[word], sent_data[64 * word +: 64], $realtime, group_count);
@@ -384,6 +388,56 @@ module ilkn_rx_tb;
       owed_terminator[c] = in_packet[c];
   endfunction
 
+  // A commit reaches egress no sooner than one clk_rx and three clk_core cycles after the commit edge, and while
+  // credits are free and the reader has caught up, within 7 ns of it. A reader up to one entry behind (the bench's
+  // estimate at the close) takes a clk_core cycle for each entry ahead.
+  int      commit_checked = 0;
+  int      commit_exact = 0;
+  int      commit_cycle_max = 0;
+  bit      commit_trace = 0;
+
+  function automatic void check_commit(expect_t item, realtime appear);
+    longint landing;
+    longint close;
+    realtime delay;
+    realtime allowed;
+    if (!model.commit_at.exists(item.seq)) begin
+      if (item.measure)
+        fail($sformatf("commit cycle of the burst of channel %0d closed at %0.3f ns is not known", item.seg.chan,
+                       item.t_close));
+      return;
+    end
+    landing = model.commit_at[item.seq];
+    close = model.commit_close[item.seq];
+    model.commit_at.delete(item.seq);
+    model.commit_close.delete(item.seq);
+    if (landing < 0) begin
+      if (item.measure)
+        fail($sformatf("commit cycle of the burst of channel %0d closed at %0.3f ns is not known", item.seg.chan,
+                       item.t_close));
+      return;
+    end
+    delay = appear - item.t_close - (landing - close) * rx_period;
+    commit_checked++;
+    if (commit_trace)
+      $display("COMMIT %0.3f chan %0d cycle %0d delay %0.3f measure %0d", item.t_close, item.seg.chan,
+               landing - close, delay, item.measure);
+    if (item.measure && landing - close > commit_cycle_max)
+      commit_cycle_max = int'(landing - close);
+    if (delay < rx_period + 3.0 * CORE_PERIOD - 0.05) begin
+      fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too early",
+                     item.seg.chan, item.t_close, delay, landing - close));
+    end else if (credit_mode == CREDIT_FREE && latency_enable && item.measure) begin
+      allowed = 7.0 * CORE_PERIOD + item.ahead * CORE_PERIOD;
+      commit_exact++;
+      if (commit_trace)
+        $display("COMMITX %0.3f slack %0.3f", item.t_close, allowed - delay);
+      if (delay > allowed + 0.05)
+        fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too late",
+                       item.seg.chan, item.t_close, delay, landing - close));
+    end
+  endfunction
+
   // Commit latency runs from the edge that takes the closing control word to the beat with the burst's first
   // segment, less 7 ns for the reader.
   function automatic void delivered(expect_t item, realtime appear);
@@ -392,6 +446,8 @@ module ilkn_rx_tb;
       for (int group = item.group_first; group <= item.group_last; group++)
         if (model.group_pending.exists(group))
           model.group_pending[group]--;
+    if (item.first)
+      check_commit(item, appear);
     if (item.first && item.measure && latency_enable) begin
       latency = int'($ceil((appear - item.t_close - 7.0) / rx_period));
       if (latency < 0)
@@ -486,6 +542,8 @@ module ilkn_rx_tb;
                              eg_seg_valid[index], eg_valid));
           end
         end
+        if (eg_valid === 1'b1 && eg_seg_valid[3] === 1'b1)
+          model.pass_times.push_back($realtime - CORE_PERIOD);
         if (eg_valid === 1'b1)
           for (int index = 0; index < 4; index++)
             if (eg_seg_valid[index]) begin
@@ -1023,8 +1081,10 @@ module ilkn_rx_tb;
 
   task automatic finish_bench();
     $display("%0d segments and %0d register reads checked, %0d beats", segments_checked, registers_checked, beats);
-    $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d rulings within the band",
-             model.backlog_peak, model.backlog_refusals, model.either_count);
+    $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d owed terminators drained",
+             model.backlog_peak, model.backlog_refusals, model.drains);
+    $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d", commit_checked,
+             commit_exact, commit_cycle_max);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1195,17 +1255,15 @@ module ilkn_rx_tb;
 
   // Rule-1 terminators at the full group rate: every group opens a 7-word SOP burst on one of eight channels whose
   // packets have segments written, so each group writes a terminator and four segments. Each train ends with the
-  // link quiet. From about the seventh group the write backlog refuses bursts (rule 6), and the model runs lazy so
-  // that egress can show the rulings that lie within its band. Commit latency is measured in the trains as well.
+  // link quiet. From the seventh group the write backlog refuses bursts (rule 6), and the model rules on each one
+  // from the link. Commit cycles are checked in the trains as well.
   task automatic terminator_trains(string where);
     int refusals;
-    int rulings;
+    int drained;
     wait_link_quiet();
     wait_drain();
-    model.lazy = 1;
-    model.lazy_auto = 0;
     refusals = model.backlog_refusals;
-    rulings = model.either_count;
+    drained = model.drains;
     for (int index = 0; index < 8; index++)
       link.burst(8'(160 + index), 1, 2, 0);
     link.idle();
@@ -1240,6 +1298,27 @@ module ilkn_rx_tb;
       wait_drain();
     end
 
+    // Trains whose refused bursts owe terminators, then a burst on channel 170 whose groups are one cycle apart.
+    // Each empty cycle lets the FIFO write an entry without new slots, so the backlog falls past the drain limit
+    // of 8 between two groups of the burst, and the owed terminators land among its segments.
+    for (int length = 10; length <= 12; length++) begin
+      $display("%0.1f ns: %s, %0d groups and a burst with gaps", $realtime, where, length);
+      link_window = 1;
+      for (int index = 0; index < length; index++)
+        link.burst(8'(160 + index % 8), 1, 7, 0);
+      link.burst(8'(170), 1, 7, 0);
+      for (int step = 0; step < 3; step++) begin
+        link.gap(1);
+        link.raw_words(8);
+      end
+      link.pending_code = eop_code(8);
+      link.idle();
+      link.pad();
+      wait_link_quiet();
+      link_window = 0;
+      wait_drain();
+    end
+
     for (int index = 0; index < 8; index++)
       link.burst(8'(160 + index), 0, 1, 8);
     link.idle();
@@ -1251,10 +1330,8 @@ module ilkn_rx_tb;
       fail($sformatf("%s: %0d segments never reached egress, first %s", where, model.exp.size(),
                      seg_text(model.exp[0].seg)));
     model.exp.delete();
-    model.lazy = 0;
-    model.lazy_auto = 0;
-    $display("%s: %0d bursts refused behind the write backlog, %0d within the band, largest backlog %0d slots", where,
-             model.backlog_refusals - refusals, model.either_count - rulings, model.backlog_peak);
+    $display("%s: %0d bursts refused behind the write backlog, %0d owed terminators drained, largest backlog %0d slots",
+             where, model.backlog_refusals - refusals, model.drains - drained, model.backlog_peak);
     check_counters(where);
     check_channel_stats(160, where);
   endtask
@@ -1664,7 +1741,6 @@ module ilkn_rx_tb;
   task automatic run_overflow();
     reset_all();
     model.lazy = 1;
-    model.lazy_auto = 0;
     model.measure_enable = 0;
     link_valid_pct = 100;
 

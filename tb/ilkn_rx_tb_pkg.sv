@@ -123,11 +123,10 @@ package ilkn_rx_tb_pkg;
     bit      first;
     bit      last;
     bit      measure;
+    real     ahead;
     int      group_first;
     int      group_last;
     longint  seq;
-    bit      loose;
-    longint  early_seq;
   } expect_t;
 
   typedef struct {
@@ -142,40 +141,48 @@ package ilkn_rx_tb_pkg;
     longint  delta;
   } increment_t;
 
+  typedef struct {
+    longint  seq;
+    longint  cycle;
+  } commit_wait_t;
+
   class burst_rec;
     bit          poison;
+    bit          broken;
+    bit          shadow;
     logic [7:0]  chan;
     bit          sop;
     logic [3:0]  code;
     bit          crc_bad;
     logic [63:0] words[$];
+    longint      word_cycles[$];
+    longint      extra_cycle;
     int          extra;
     bit          hit_poison;
     verdict_e    verdict;
     realtime     t_open;
     realtime     t_close;
     bit          measure;
+    real         ahead;
     bit          may_refuse;
     int          phase;
     int          group_first;
     int          group_last;
     longint      open_cycle;
     longint      close_cycle;
-    longint      pair_cycles[$];
     bit          backlog_refused;
     bit          either;
     bit          terminator_seen;
   endclass
 
-  typedef enum int {B_ADMIT, B_EITHER, B_REFUSE} backlog_e;
-
-  // The block as the link sees it. Admission (rule 6) is the only choice that depends on timing: with lazy set,
-  // bursts wait in recs and the egress matcher decides admission from what egress shows. Their commit latency is
-  // still measured, because each burst keeps the time of its close.
+  // The block as the link sees it. Admission for want of room is the only choice that the model cannot time from
+  // the link alone: with lazy set, bursts wait in recs and the egress matcher decides it from what egress shows.
+  // Everything else, the write backlog of rule 6 included, follows from the link cycle by cycle.
   class rx_model;
     logic [23:0] crc;
     int          mode;
     burst_rec    cur;
+    burst_rec    cur_broken;
 
     chan_state_e state[CHANNELS];
     bit          started[CHANNELS];
@@ -184,7 +191,6 @@ package ilkn_rx_tb_pkg;
     bit          sop_pending[CHANNELS];
 
     bit          lazy;
-    bit          lazy_auto;
     burst_rec    recs[$];
     burst_rec    pending;
     expect_t     exp[$];
@@ -203,24 +209,54 @@ package ilkn_rx_tb_pkg;
     real         backlog;
     realtime     backlog_time;
 
-    // Write backlog of rule 6. Slots are stamped with the clk_rx cycle that sets them aside, and the FIFO writes
-    // the oldest entry's slots from write_delay cycles later, at most one entry a cycle.
+    // Slot ledger of the FIFO write side, by link cycle (the clk_rx edge that samples a group). The FIFO writes
+    // the oldest entry's slots at most one entry a cycle, from the fourth edge after the slots' cycle, so the step
+    // of cycle n writes what cycles up to n - 2 set aside (write_delay). A step is taken once every slot of its
+    // cycle is known.
     int          backlog_limit;
     int          drain_limit;
-    int          backlog_band;
     int          write_delay;
+    int          fifo_slots;
+    int          reserve;
+    real         period;
+    bit          room_known;
+    longint      last_open_cycle;
+    int          last_open_chan;
+    chan_state_e last_state;
+    bit          last_started;
+    bit          last_owed;
+    bit          trace;
     longint      cycle;
     longint      cycle_done;
-    longint      last_open_cycle;
     longint      folded;
     longint      written;
     int          slots_at[longint];
+    longint      written_at[longint];
+    realtime     cycle_time[longint];
+    bit          open_at[longint];
+    logic [7:0]  open_chan_at[longint];
+    bit          reserve_at[longint];
+    int          stay_at[longint];
     bit          owed[CHANNELS];
-    longint      drain_seq[CHANNELS];
     longint      next_seq;
     int          backlog_peak;
-    int          either_count;
     int          backlog_refusals;
+    int          drains;
+
+    // owed bits as the drain sees them: each change lands at a later edge
+    bit          owed_base[CHANNELS];
+    longint      owed_edges[CHANNELS][$];
+    bit          owed_values[CHANNELS][$];
+    bit          owed_chans[int];
+
+    // entries passed by the reader, by the clk_core edge that launched the beat
+    realtime     pass_times[$];
+    int          passes_folded;
+
+    // commit cycle of each burst, by the sequence number of its first segment
+    commit_wait_t commit_wait[$];
+    longint      commit_at[longint];
+    longint      commit_close[longint];
 
     int          group_pending[int];
     int          admitted_in_phase[int];
@@ -230,16 +266,18 @@ package ilkn_rx_tb_pkg;
     function new();
       backlog_limit = 16;
       drain_limit = 8;
-      backlog_band = 2;
       write_delay = 2;
+      fifo_slots = 256;
+      reserve = 18;
+      period = 0.9412;
+      room_known = 0;
       cycle = 0;
       next_seq = 0;
       backlog_peak = 0;
-      either_count = 0;
       backlog_refusals = 0;
+      drains = 0;
       reset_rx(0);
       lazy = 0;
-      lazy_auto = 0;
       measure_enable = 0;
       may_refuse_next = 0;
       phase_next = 0;
@@ -253,6 +291,7 @@ package ilkn_rx_tb_pkg;
       crc = CRC_INIT;
       mode = 0;
       cur = null;
+      cur_broken = null;
       flush_channels();
       recs.delete();
       pending = null;
@@ -272,10 +311,24 @@ package ilkn_rx_tb_pkg;
 
     function void reset_ledger();
       slots_at.delete();
+      written_at.delete();
+      open_at.delete();
+      open_chan_at.delete();
+      reserve_at.delete();
+      stay_at.delete();
+      commit_wait.delete();
+      pass_times.delete();
+      passes_folded = 0;
       folded = 0;
       written = 0;
-      cycle_done = cycle;
-      last_open_cycle = -1;
+      cycle_done = cycle + 1;
+      last_open_cycle = -10;
+      foreach (owed_chans[c]) begin
+        owed_edges[c].delete();
+        owed_values[c].delete();
+        owed_base[c] = 0;
+      end
+      owed_chans.delete();
     endfunction
 
     function void flush_channels();
@@ -286,7 +339,6 @@ package ilkn_rx_tb_pkg;
         poisoned[c] = 0;
         sop_pending[c] = 0;
         owed[c] = 0;
-        drain_seq[c] = -1;
       end
       reset_ledger();
     endfunction
@@ -299,6 +351,7 @@ package ilkn_rx_tb_pkg;
       recs.delete();
       if (mode == 1)
         cur.verdict = V_FLUSHED;
+      cur_broken = null;
       pending = null;
       foreach (recent[index]) begin
         if (recent[index].t > since) begin
@@ -309,30 +362,41 @@ package ilkn_rx_tb_pkg;
       recent.delete();
     endfunction
 
-    // write backlog
-    function void tick();
+    // link cycles
+    function void tick(realtime t = 0);
       cycle++;
-      if (mode != 1 && recs.size() == 0 && pending == null) begin
+      cycle_time[cycle] = t;
+      if (cycle_time.exists(cycle - 400))
+        cycle_time.delete(cycle - 400);
+      if (mode != 1 && cur_broken == null && recs.size() == 0 && pending == null)
         advance_to(cycle);
-        if (lazy_auto) begin
-          lazy = 0;
-          lazy_auto = 0;
-        end
-      end
+      settle_commits();
     endfunction
 
-    // Whether the SOP burst opened by rec meets a backlog within the band, where egress has to show the ruling
-    function bit band_ruling(burst_rec rec);
-      int c;
-      int slots;
-      c = rec.chan;
-      if (!rec.sop || !((state[c] != IDLE && started[c]) || owed[c]))
-        return 0;
-      advance_to(rec.open_cycle);
-      slots = waiting(rec.open_cycle);
-      if (owed[c] && drain_seq[c] >= 0 && slots > backlog_limit + backlog_band)
-        return 1;
-      return slots >= backlog_limit - backlog_band && slots <= backlog_limit + backlog_band;
+    // owed terminators: the logical bit for rulings, and the register that the drain reads
+    function void owed_change(int c, longint change_edge, bit value);
+      owed_chans[c] = 1;
+      owed_edges[c].push_back(change_edge);
+      owed_values[c].push_back(value);
+    endfunction
+
+    function bit owed_seen(int c, longint change_edge);
+      bit value;
+      value = owed_base[c];
+      foreach (owed_edges[c][index])
+        if (owed_edges[c][index] <= change_edge)
+          value = owed_values[c][index];
+      return value;
+    endfunction
+
+    function void owe(int c, longint at);
+      owed[c] = 1;
+      owed_change(c, at + 4, 1);
+    endfunction
+
+    function void take(int c, longint at);
+      owed[c] = 0;
+      owed_change(c, at + 4, 0);
     endfunction
 
     function void add_slots(longint at, int count);
@@ -361,26 +425,48 @@ package ilkn_rx_tb_pkg;
       return slots;
     endfunction
 
-    // An owed terminator may be written from the first cycle whose backlog is within the band above the drain limit.
-    // The model writes it once the backlog falls below the band.
+    // Entries that the clk_rx side counts as read in cycle at: beats launched before the edge at - 1 (two
+    // synchronizer flops and a register).
+    function int read_entries(longint at);
+      int count;
+      count = passes_folded;
+      if (!cycle_time.exists(at - 1))
+        return count + pass_times.size();
+      foreach (pass_times[index])
+        if (pass_times[index] < cycle_time[at - 1])
+          count++;
+      return count;
+    endfunction
+
+    // An owed terminator is written in a cycle that opens no burst, for the lowest channel whose owed bit the
+    // drain saw at the edge before, while the backlog is at most drain_limit and a slot is free beyond the
+    // reservation of an admitted burst that stays open. A channel that opened a burst in one of the two cycles
+    // before waits, and so does every channel in the cycle after a drain or a take of the lowest one.
     function void drain_step(longint at);
-      int slots;
-      bit done;
-      slots = waiting(at);
-      done = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (!owed[c])
-          continue;
-        if (drain_seq[c] < 0 && slots <= drain_limit + backlog_band)
-          drain_seq[c] = next_seq;
-        if (!done && drain_seq[c] >= 0 && slots < drain_limit - backlog_band) begin
-          push_loose(terminator(8'(c)), drain_seq[c]);
-          owed[c] = 0;
-          drain_seq[c] = -1;
-          add_slots(at, 1);
-          done = 1;
+      int pick;
+      longint free;
+      if (open_at.exists(at))
+        return;
+      pick = -1;
+      foreach (owed_chans[c])
+        if (owed_seen(c, at)) begin
+          pick = c;
+          break;
         end
-      end
+      if (pick < 0 || !owed_seen(pick, at + 1))
+        return;
+      if ((open_at.exists(at - 1) && open_chan_at[at - 1] == pick) || (open_at.exists(at - 2) && open_chan_at[at - 2] == pick))
+        return;
+      if (waiting(at) > drain_limit)
+        return;
+      free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
+      if (room_known && free <= 0)
+        return;
+      push_terminator(terminator(8'(pick)));
+      owed[pick] = 0;
+      owed_change(pick, at + 2, 0);
+      add_slots(at, 1);
+      drains++;
     endfunction
 
     function void write_step(longint at);
@@ -390,8 +476,11 @@ package ilkn_rx_tb_pkg;
       entry_end = (written / 4 + 1) * 4;
       if (ready > written)
         written = ready < entry_end ? ready : entry_end;
+      written_at[at] = written;
+      if (written_at.exists(at - 64))
+        written_at.delete(at - 64);
       foreach (slots_at[key])
-        if (key <= at - write_delay) begin
+        if (key <= at - write_delay - 8) begin
           folded += slots_at[key];
           slots_at.delete(key);
         end
@@ -400,22 +489,72 @@ package ilkn_rx_tb_pkg;
     // Cycles before at, once every slot set aside in them is known
     function void advance_to(longint at);
       while (cycle_done < at) begin
-        if (cycle_done != last_open_cycle)
-          drain_step(cycle_done);
+        drain_step(cycle_done);
         write_step(cycle_done);
         cycle_done++;
       end
+      foreach (owed_chans[c]) begin
+        while (owed_edges[c].size() > 0 && owed_edges[c][0] < cycle_done - 4) begin
+          owed_base[c] = owed_values[c].pop_front();
+          void'(owed_edges[c].pop_front());
+        end
+        if (owed_edges[c].size() == 0 && !owed_base[c])
+          owed_chans.delete(c);
+      end
+      foreach (open_at[key])
+        if (key < cycle_done - 8) begin
+          open_at.delete(key);
+          open_chan_at.delete(key);
+        end
+      foreach (reserve_at[key])
+        if (key < cycle_done - 8)
+          reserve_at.delete(key);
+      foreach (stay_at[key])
+        if (key < cycle_done - 16)
+          stay_at.delete(key);
+      while (pass_times.size() > 0 && cycle_time.exists(cycle_done - 8) && pass_times[0] < cycle_time[cycle_done - 8]) begin
+        void'(pass_times.pop_front());
+        passes_folded++;
+      end
     endfunction
 
-    // Rule 6 for a burst that needs a terminator ahead of it
-    function backlog_e backlog_verdict(burst_rec rec);
-      int slots;
-      slots = waiting(rec.open_cycle);
-      if (slots > backlog_limit + backlog_band)
-        return B_REFUSE;
-      if (slots >= backlog_limit - backlog_band)
-        return B_EITHER;
-      return B_ADMIT;
+    // Commit of the bursts that close in cycle at: the commit pointer moves to the end of the cycle's slots (less
+    // those of a burst that it opens and leaves open) at the edge after the one that writes the last of them, and
+    // no earlier than at + 4.
+    function longint commit_cycle(longint at, longint target);
+      longint step;
+      longint done;
+      longint ready;
+      longint entry_end;
+      for (step = at - 8; step < cycle_done; step++)
+        if (written_at.exists(step) && written_at[step] >= target)
+          return step + 3 > at + 4 ? step + 3 : at + 4;
+      done = written;
+      for (step = cycle_done; step < cycle_done + 200; step++) begin
+        ready = through(step - write_delay);
+        if (step - write_delay >= at && ready > target)
+          ready = target;
+        entry_end = (done / 4 + 1) * 4;
+        if (ready > done)
+          done = ready < entry_end ? ready : entry_end;
+        if (done >= target)
+          return step + 3 > at + 4 ? step + 3 : at + 4;
+      end
+      return -1;
+    endfunction
+
+    function void settle_commits();
+      longint at;
+      longint target;
+      while (commit_wait.size() > 0) begin
+        at = commit_wait[0].cycle;
+        if (at >= cycle || !(cycle_done > at || (cycle_done == at && open_at.exists(at))))
+          return;
+        target = through(at) - (stay_at.exists(at) ? stay_at[at] : 0);
+        commit_at[commit_wait[0].seq] = at < cycle_done - 8 ? -1 : commit_cycle(at, target);
+        commit_close[commit_wait[0].seq] = at;
+        void'(commit_wait.pop_front());
+      end
     endfunction
 
     // counters
@@ -459,25 +598,35 @@ package ilkn_rx_tb_pkg;
     // front end: CRC, burst framing and the word counters
     function void push_word(bit ctrl, logic [63:0] word, realtime t, int group);
       bit good;
+      bit opener;
       burst_rec marker;
       now = t;
       if (!ctrl) begin
         crc = crc24_update(crc, word);
         if (mode == 1) begin
           cur.group_last = group;
+          cur.word_cycles.push_back(cycle);
           if (cur.words.size() < BURST_MAX_WORDS) begin
             cur.words.push_back(word);
-            if (cur.words.size() % 2 == 0)
-              cur.pair_cycles.push_back(cycle);
           end else begin
+            if (cur.extra == 0)
+              cur.extra_cycle = cycle;
             cur.extra++;
           end
         end else begin
+          if (cur_broken != null)
+            cur_broken.word_cycles.push_back(cycle);
           count(C_DISC_WORDS, 1);
         end
         return;
       end
 
+      // the first burst control word of a group opens, whatever its CRC
+      opener = word[62] && !open_at.exists(cycle);
+      if (opener) begin
+        open_at[cycle] = 1;
+        open_chan_at[cycle] = word[39:32];
+      end
       good = control_crc(crc, word) == word[23:0];
       crc = CRC_INIT;
       if (mode == 1) begin
@@ -487,6 +636,12 @@ package ilkn_rx_tb_pkg;
         cur.close_cycle = cycle;
         submit(cur);
       end
+      if (cur_broken != null) begin
+        cur_broken.close_cycle = cycle;
+        cur_broken.code = word[60:57];
+        submit(cur_broken);
+        cur_broken = null;
+      end
       cur = null;
       if (!good) begin
         count(C_CRC, 1);
@@ -494,6 +649,15 @@ package ilkn_rx_tb_pkg;
         marker.poison = 1;
         submit(marker);
         mode = 2;
+        // A burst control word with a bad CRC still takes slots, written not valid.
+        if (opener) begin
+          cur_broken = new;
+          cur_broken.broken = 1;
+          cur_broken.chan = word[39:32];
+          cur_broken.sop = word[61];
+          cur_broken.t_open = t;
+          cur_broken.open_cycle = cycle;
+        end
       end else if (word[62]) begin
         mode = 1;
         cur = new;
@@ -505,11 +669,6 @@ package ilkn_rx_tb_pkg;
         cur.phase = phase_next;
         cur.group_first = group;
         cur.group_last = group;
-        // The model follows egress from a ruling within the band until it has caught up with the link.
-        if (!lazy && band_ruling(cur)) begin
-          lazy = 1;
-          lazy_auto = 1;
-        end
         if (!lazy)
           cur.verdict = open_step(cur);
       end else begin
@@ -519,7 +678,7 @@ package ilkn_rx_tb_pkg;
 
     function void submit(burst_rec rec);
       int segments;
-      if (!rec.poison) begin
+      if (!rec.poison && !rec.broken) begin
         last_close = rec.t_close;
         segments = (rec.words.size() + 1) / 2;
         backlog -= (rec.t_close - backlog_time);
@@ -527,6 +686,7 @@ package ilkn_rx_tb_pkg;
           backlog = 0;
         backlog_time = rec.t_close;
         rec.measure = measure_enable && backlog <= 1.0;
+        rec.ahead = backlog;
         backlog += segments / 4.0;
         if (segments > 0)
           for (int group = rec.group_first; group <= rec.group_last; group++)
@@ -536,6 +696,8 @@ package ilkn_rx_tb_pkg;
         recs.push_back(rec);
       else if (rec.poison)
         apply_poison();
+      else if (rec.broken)
+        broken_step(rec);
       else
         close_step(rec, !rec.backlog_refused);
     endfunction
@@ -553,57 +715,34 @@ package ilkn_rx_tb_pkg;
       item.first = first;
       item.last = last;
       item.measure = rec.measure;
+      item.ahead = rec.ahead;
       item.group_first = last ? rec.group_first : 0;
       item.group_last = last ? rec.group_last : -1;
       item.seq = next_seq++;
-      item.loose = 0;
-      item.early_seq = 0;
       exp.push_back(item);
+      if (first)
+        commit_wait.push_back('{item.seq, rec.close_cycle});
     endfunction
 
-    // owed terminator, which may leave egress as soon as every segment pushed before early_seq has left
-    function void push_loose(seg_t seg, longint early_seq);
+    function void push_terminator(seg_t seg);
       expect_t item;
       item.seg = seg;
       item.t_close = now;
       item.first = 0;
       item.last = 0;
       item.measure = 0;
+      item.ahead = 0;
       item.group_first = 0;
       item.group_last = -1;
       item.seq = next_seq++;
-      item.loose = 1;
-      item.early_seq = early_seq;
       exp.push_back(item);
     endfunction
 
-    // An owed terminator seen ahead of its place, within the band of the drain limit
-    function bit take_loose(seg_t actual, output expect_t item);
-      int c;
-      c = actual.chan;
-      if (!is_terminator(actual))
-        return 0;
-      foreach (exp[index]) begin
-        if (exp[index].seg.chan == c) begin
-          if (exp[index].loose && (index == 0 || exp[0].seq >= exp[index].early_seq)) begin
-            item = exp[index];
-            exp.delete(index);
-            return 1;
-          end
-          break;
-        end
-      end
-      if (owed[c] && drain_seq[c] >= 0 && (exp.size() == 0 || exp[0].seq >= drain_seq[c])) begin
-        owed[c] = 0;
-        drain_seq[c] = -1;
-        item.seg = actual;
-        item.first = 0;
-        item.last = 0;
-        item.measure = 0;
-        item.loose = 1;
-        return 1;
-      end
-      return 0;
+    // Cycle that sets a segment aside: the one that brings the burst's next word, or its closing control word
+    function longint segment_cycle(burst_rec rec, int index);
+      if (2 * index + 2 < rec.word_cycles.size())
+        return rec.word_cycles[2 * index + 2];
+      return rec.close_cycle;
     endfunction
 
     // A dropped burst closed by a bad CRC may or may not count on its channel, and its words beyond BurstMax may
@@ -617,54 +756,144 @@ package ilkn_rx_tb_pkg;
       end
     endfunction
 
-    // Rules 1 to 5, at the burst's opening word. A terminator of rule 1 can reach egress before the burst closes.
+    // Rule 6 behind the write backlog: a burst that needs a terminator ahead of it is refused while more than
+    // backlog_limit slots set aside before its opening word wait to be written.
+    function bit backlog_refuses(burst_rec rec);
+      return waiting(rec.open_cycle) > backlog_limit;
+    endfunction
+
+    // A burst opened by a word with a bad CRC: it changes nothing, but it takes the slots that it would have taken,
+    // for the words of its own cycle and the two after (until the verdict is known), and its rule-1 terminator.
+    function void broken_step(burst_rec rec);
+      int c;
+      bit needs;
+      bit taken;
+      bit eop;
+      c = rec.chan;
+      eop = is_eop(rec.code);
+      advance_to(rec.open_cycle);
+      needs = (rec.sop && state[c] != IDLE && started[c]) || owed[c];
+      taken = (rec.sop || state[c] == OPEN) && !(needs && backlog_refuses(rec));
+
+      // the other case for a burst opened in the next cycle on this channel: this burst genuine
+      last_open_cycle = rec.open_cycle;
+      last_open_chan = c;
+      if (taken) begin
+        last_state = eop ? IDLE : OPEN;
+        last_started = !eop && (rec.word_cycles.size() > 0 || (!rec.sop && started[c]));
+        last_owed = 0;
+      end else if (rec.sop || state[c] == OPEN) begin
+        last_state = eop ? IDLE : DISCARDING;
+        last_started = 0;
+        last_owed = owed[c] || (rec.sop ? needs : started[c]);
+      end else begin
+        last_state = (state[c] == DISCARDING && eop) ? IDLE : state[c];
+        last_started = started[c];
+        last_owed = owed[c];
+      end
+
+      if (!taken)
+        return;
+      if (needs) begin
+        add_slots(rec.open_cycle, 1);
+        backlog += 0.25;
+      end
+      void_segments(rec, rec.open_cycle + 2);
+    endfunction
+
+    // Slots not valid for a burst that the writer took at its opening but that writes nothing: its segments set
+    // aside up to cycle last, and the one held there.
+    function void void_segments(burst_rec rec, longint last);
+      int words;
+      int segments;
+      longint at;
+      for (longint d = rec.open_cycle + 1; d < rec.close_cycle; d++)
+        reserve_at[d] = 1;
+      words = rec.word_cycles.size() < BURST_MAX_WORDS ? rec.word_cycles.size() : BURST_MAX_WORDS;
+      segments = (words + 1) / 2;
+      for (int index = 0; index < segments; index++) begin
+        at = segment_cycle(rec, index);
+        if (at > last && rec.word_cycles[2 * index] > last)
+          break;
+        advance_to(at);
+        add_slots(at, 1);
+        backlog += 0.25;
+        if (at == rec.open_cycle && rec.close_cycle > rec.open_cycle)
+          stay_at[at] = stay_at.exists(at) ? stay_at[at] + 1 : 1;
+        if (at > last)
+          break;
+      end
+    endfunction
+
+    // The writer gives out slots before the CRC verdict of the burst opened in the cycle before is known, for
+    // both cases, so a burst on the same channel also takes the slots that it would take if that burst had not
+    // opened. Those that the actual case does not use are written not valid.
     function verdict_e open_step(burst_rec rec);
+      int c;
+      bit other;
+      chan_state_e other_state;
+      bit other_started;
+      bit other_owed;
+      bit other_needs;
+      bit other_admitted;
+      bit admitted;
+      bit ahead;
+      verdict_e verdict;
+      c = rec.chan;
+      advance_to(rec.open_cycle);
+      other = last_open_cycle == rec.open_cycle - 1 && last_open_chan == c;
+      other_state = last_state;
+      other_started = last_started;
+      other_owed = last_owed;
+      last_open_cycle = rec.open_cycle;
+      last_open_chan = c;
+      last_state = state[c];
+      last_started = started[c];
+      last_owed = owed[c];
+      ahead = rec.sop ? (state[c] != IDLE && started[c]) || owed[c] : owed[c];
+      verdict = open_rules(rec);
+      admitted = verdict == V_ADMIT && !rec.backlog_refused;
+      ahead = ahead && admitted;
+      if (other) begin
+        other_needs = (rec.sop && other_state != IDLE && other_started) || other_owed;
+        other_admitted = (rec.sop || other_state == OPEN) && !(other_needs && waiting(rec.open_cycle) > backlog_limit);
+        if (other_admitted && other_needs && !ahead)
+          add_slots(rec.open_cycle, 1);
+        if (other_admitted && !admitted)
+          rec.shadow = 1;
+      end
+      return verdict;
+    endfunction
+
+    // Rules 1 to 5, at the burst's opening word, and the refusal behind the write backlog
+    function verdict_e open_rules(burst_rec rec);
       int c;
       c = rec.chan;
       now = rec.t_open;
+      advance_to(rec.open_cycle);
+      if (trace)
+        $display("MODEL open t=%0.3f chan=%0d waiting=%0d", rec.t_open, c, waiting(rec.open_cycle));
       if (rec.sop) begin
         bit needs;
-        bit drained;
-        backlog_e ruling;
-        advance_to(rec.open_cycle);
-        last_open_cycle = rec.open_cycle;
         needs = (state[c] != IDLE && started[c]) || owed[c];
-        // an owed terminator inside its drain band may already be written
-        drained = owed[c] && drain_seq[c] >= 0;
         if (state[c] != IDLE)
           count(C_PROTOCOL, 1);
-        ruling = needs ? backlog_verdict(rec) : B_ADMIT;
-        if (drained && ruling == B_REFUSE)
-          ruling = B_EITHER;
-        if (ruling == B_EITHER && !lazy) begin
-          fail($sformatf("backlog of %0d slots at the SOP of channel %0d is within the band, outside the lazy model",
-                         waiting(rec.open_cycle), c));
-          ruling = waiting(rec.open_cycle) > backlog_limit ? B_REFUSE : B_ADMIT;
-        end
-        case (ruling)
-          B_ADMIT:
-            if (needs) begin
-              if (drained)
-                push_loose(terminator(rec.chan), drain_seq[c]);
-              else
-                push_segment(terminator(rec.chan), rec, 0, 0);
-              add_slots(rec.open_cycle, 1);
-              owed[c] = 0;
-              drain_seq[c] = -1;
-            end
-          B_REFUSE: begin
+        if (needs) begin
+          if (backlog_refuses(rec)) begin
             rec.backlog_refused = 1;
             backlog_refusals++;
             if (!owed[c])
-              drain_seq[c] = -1;
-            owed[c] = 1;
-          end
-          default: begin
+              owe(c, rec.open_cycle);
+          end else if (rec.may_refuse) begin
+            // refused for want of room, the terminator is owed and written later in the same place
             rec.either = 1;
-            rec.may_refuse = 1;
-            either_count++;
+          end else begin
+            push_segment(terminator(rec.chan), rec, 0, 0);
+            add_slots(rec.open_cycle, 1);
+            if (owed[c])
+              take(c, rec.open_cycle);
           end
-        endcase
+        end
         state[c] = OPEN;
         started[c] = 0;
         errored[c] = 0;
@@ -672,8 +901,6 @@ package ilkn_rx_tb_pkg;
         sop_pending[c] = 1;
         return V_ADMIT;
       end
-      advance_to(rec.open_cycle);
-      last_open_cycle = rec.open_cycle;
       if (state[c] == IDLE) begin
         count(C_PROTOCOL, 1);
         return V_DROP;
@@ -686,12 +913,27 @@ package ilkn_rx_tb_pkg;
         rec.hit_poison = 1;
         poisoned[c] = 0;
       end
+      // a continuation on a channel that owes a terminator writes it first, or is refused behind the backlog
+      if (owed[c]) begin
+        if (backlog_refuses(rec)) begin
+          rec.backlog_refused = 1;
+          backlog_refusals++;
+        end else if (rec.may_refuse) begin
+          rec.either = 1;
+        end else begin
+          push_segment(terminator(rec.chan), rec, 0, 0);
+          add_slots(rec.open_cycle, 1);
+          take(c, rec.open_cycle);
+        end
+      end
       return V_ADMIT;
     endfunction
 
     // The burst's close: a dropped burst ends the discarding at EOP, an admitted one writes its segments.
     function void close_step(burst_rec rec, bit admit);
       now = rec.t_close;
+      if (rec.shadow && (rec.verdict != V_ADMIT || !admit))
+        void_segments(rec, rec.open_cycle + 1);
       case (rec.verdict)
         V_ADMIT:
           finish_step(rec, admit);
@@ -716,6 +958,7 @@ package ilkn_rx_tb_pkg;
       bit oversize;
       bit burst_error;
       bit segment_eop;
+      longint at;
       seg_t seg;
 
       c = rec.chan;
@@ -731,12 +974,10 @@ package ilkn_rx_tb_pkg;
 
       if (!admit) begin
         count(C_OVERFLOW, 1);
-        if (rec.either)
-          backlog_refusals++;
-        if (started[c]) begin
-          push_segment(terminator(rec.chan), rec, 0, 0);
-          started[c] = 0;
-        end
+        // the packet's terminator is owed, and the drain writes it (M-4: never a second one)
+        if ((started[c] || (rec.either && !rec.terminator_seen)) && !owed[c])
+          owe(c, rec.open_cycle);
+        started[c] = 0;
         sop_pending[c] = 0;
         state[c] = eop ? IDLE : DISCARDING;
         drop_crc(rec);
@@ -752,11 +993,14 @@ package ilkn_rx_tb_pkg;
         errored[c] = 1;
       if (rec.crc_bad)
         count(C_STAT + STAT_CRC * CHANNELS + c, 1);
+      for (longint d = rec.open_cycle + 1; d < rec.close_cycle; d++)
+        reserve_at[d] = 1;
 
       words = rec.words.size();
       if (words == 0) begin
         if (eop) begin
           if (started[c]) begin
+            advance_to(rec.close_cycle);
             push_segment(terminator(rec.chan), rec, 0, 0);
             add_slots(rec.close_cycle, 1);
             count(C_PROTOCOL, 1);
@@ -788,8 +1032,12 @@ package ilkn_rx_tb_pkg;
           seg.err = burst_error || (segment_eop && errored[c]);
         end
         count(C_STAT + STAT_BYTES * CHANNELS + c, 16 - seg.empty);
+        at = segment_cycle(rec, index);
+        advance_to(at);
         push_segment(seg, rec, index == 0, last);
-        add_slots(seg.half ? rec.close_cycle : rec.pair_cycles[index], 1);
+        add_slots(at, 1);
+        if (at == rec.open_cycle && rec.close_cycle > rec.open_cycle)
+          stay_at[at] = stay_at.exists(at) ? stay_at[at] + 1 : 1;
       end
       started[c] = 1;
       sop_pending[c] = 0;
@@ -797,6 +1045,7 @@ package ilkn_rx_tb_pkg;
         count(C_STAT + STAT_PACKETS * CHANNELS + c, 1);
       if (eop) begin
         if (oversize) begin
+          advance_to(rec.close_cycle);
           push_segment(terminator(rec.chan), rec, 0, 0);
           add_slots(rec.close_cycle, 1);
         end
@@ -818,28 +1067,21 @@ package ilkn_rx_tb_pkg;
       bit admit;
       burst_rec rec;
       forever begin
-        if (take_loose(actual, item))
-          return 1;
         if (exp.size() > 0) begin
           item = exp.pop_front();
           return 1;
         end
         if (pending != null && pending.either && !pending.terminator_seen) begin
-          // The terminator comes first whether the burst is admitted or its owed terminator is written early, so
-          // the segment after it decides.
+          // An admitted burst writes the terminator ahead of itself, and a refused one owes it, which the drain
+          // writes in the same place when the link is quiet, so the segment after it decides.
           if (is_terminator(actual) && actual.chan == pending.chan) begin
             pending.terminator_seen = 1;
-            owed[pending.chan] = 0;
-            drain_seq[pending.chan] = -1;
+            if (owed[pending.chan])
+              take(pending.chan, pending.open_cycle);
             add_slots(pending.open_cycle, 1);
             push_segment(terminator(pending.chan), pending, 0, 0);
             continue;
           end
-          owed[pending.chan] = 1;
-          drain_seq[pending.chan] = -1;
-          close_step(pending, 0);
-          pending = null;
-          continue;
         end
         if (pending != null) begin
           admit = !pending.backlog_refused && (!pending.may_refuse || first_matches(pending, actual));
@@ -852,7 +1094,7 @@ package ilkn_rx_tb_pkg;
           continue;
         end
         if (recs.size() == 0) begin
-          if (mode != 1 && cycle_done < cycle) begin
+          if (mode != 1 && cur_broken == null && cycle_done < cycle) begin
             advance_to(cycle);
             continue;
           end
@@ -861,6 +1103,8 @@ package ilkn_rx_tb_pkg;
         rec = recs.pop_front();
         if (rec.poison) begin
           apply_poison();
+        end else if (rec.broken) begin
+          broken_step(rec);
         end else begin
           rec.verdict = open_step(rec);
           if (rec.verdict == V_ADMIT)
@@ -875,8 +1119,6 @@ package ilkn_rx_tb_pkg;
     function void settle();
       burst_rec rec;
       if (pending != null) begin
-        if (pending.either && !pending.terminator_seen)
-          owed[pending.chan] = 1;
         close_step(pending, !pending.may_refuse && !pending.backlog_refused);
         pending = null;
       end
@@ -884,14 +1126,14 @@ package ilkn_rx_tb_pkg;
         rec = recs.pop_front();
         if (rec.poison) begin
           apply_poison();
+        end else if (rec.broken) begin
+          broken_step(rec);
         end else begin
           rec.verdict = open_step(rec);
-          if (rec.either)
-            owed[rec.chan] = 1;
           close_step(rec, !rec.may_refuse && !rec.backlog_refused);
         end
       end
-      if (mode != 1)
+      if (mode != 1 && cur_broken == null)
         advance_to(cycle);
     endfunction
   endclass
@@ -999,6 +1241,14 @@ package ilkn_rx_tb_pkg;
       if (item.kind != 2)
         queued_words--;
       return item;
+    endfunction
+
+    // data words of the open burst, with no control word
+    function void raw_words(int count);
+      repeat (count) begin
+        data({$urandom, $urandom});
+        since_burst++;
+      end
     endfunction
 
     function void gap(int cycles);
