@@ -55,3 +55,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 
 # simulator runs of the scan and reset checks: {top} is the testbench, {args} its argument file
 SIMULATOR_RUN := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --top {top} -f {args}
+
+# equivalence of the surviving mutants with the RTL, outside CI (an hour or more)
+.PHONY: mutant-equiv
+mutant-equiv:
+	python3 tools/mutant_equiv.py $(BUILD)/mutant_equiv --threads $(THREADS)
