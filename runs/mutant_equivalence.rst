@@ -1,0 +1,243 @@
+Mutant equivalence
+==================
+
+Three mutants survive the sign-off's mutant check, and earlier records
+only guessed that they change nothing at the ports. The sign-off's own proof
+of each (from a start of zeros, 20 s of CPU) left an empty log, so it had
+timed out. All three sit in ``u_rx_pipeline``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 30 (main draw)
+     - ``segment_packer.sv:450``
+     - ``2'(s) >= head_ptr[1:0]`` stuck at 1 for slot 2 only, so slot 2 of
+       the head entry is staged whenever it is pending, also when
+       ``head_ptr[1:0]`` is 3
+   * - 91 (control draw)
+     - ``channel_context.sv:680``
+     - bit 0 of ``hist_age[3] + 2'd1`` stuck at 0 in ``next_age[3]``
+   * - 97 (control draw)
+     - ``channel_context.sv:719``
+     - Q of ``hist_age`` bit 10 (``hist_age[5][0]``) reads 0 everywhere, the
+       flop itself stays
+
+The slot of 30 and the entries of 91 and 97 were read off the sign-off's
+mutated netlist, where each mutant is one select bit (``_06916_[30]`` on
+``2'h2 >= head_ptr[1:0]``, ``[91]`` on bit 0 of ``hist_age[3] + 1``,
+``[97]`` on Q bit 0 of the register that holds ``hist_age[11:10]``).
+
+Why they look harmless
+----------------------
+
+An entry of the burst history ages 0, 1, 2 and then stays at 2, one step a
+cycle, and moves down one place at each opened burst. A valid entry at place
+2 or lower has therefore always reached age 2, whose bit 0 is 0, so 91 and
+97 only change the age of entries that are not valid. The age has no reset,
+though, so before the first reset edge any entry may hold any age.
+
+For 30, ``head_ptr[1:0] = 3`` means slots 0 to 2 of the head entry have been
+staged and slot 3 has not been placed. Slot 2 of that entry can only be
+placed again after the window of three entries wraps, which the backlog
+limit of the context step is meant to prevent. Both arguments need an
+invariant that holds only in reachable states, so neither can be settled by
+pairing registers.
+
+How the proofs are run
+----------------------
+
+``python3 tools/mutant_equiv.py FOLDER`` copies ``rtl/`` once for each
+mutant, applies exactly the change above by text (it stops if the text is not
+found exactly once) and proves the copy against the frozen RTL, first with
+the equivalence checker and, where the checker gives no answer, with Yosys
+and ABC (``tools/README.rst`` names the programs and the settings).
+
+Both proofs compare the module ``rx_pipeline``, not the top. On the whole
+top, with the sign-off's netlist of the unchanged design as the second
+design, the checker gave no answer in 600 s (that netlist has lost the
+register names), while it proves the unchanged ``rx_pipeline`` in 8 s. Every mutant lies inside
+``u_rx_pipeline``, and its only way to the block's ports is through the
+ports of ``rx_pipeline``, so outputs of ``rx_pipeline`` that are equal in
+every cycle for every input give equal block outputs. The smaller module
+``channel_context`` is no such level (see below).
+
+The proofs assume the following, which is how the block runs in functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of ``rx_pipeline``
+     - Proof
+     - In the block
+   * - ``clk``
+     - the one clock, one step a cycle
+     - ``clk_rx`` through ``u_clk_rx_mux`` with ``test_mode`` at 0, so
+       ``scan_clk``, ``clk_core`` and ``pclk`` reach none of its flops
+   * - ``rst``
+     - high at the first two edges, free after that
+     - ``rx_reset``, high for every edge while ``rst_rx_n`` is low, which is
+       at least 40 ns (42 edges) by the interface specification
+   * - ``test_en``
+     - 0
+     - ``scan_en``, 0 outside scan shift
+   * - ``flush``, ``rx_*``, ``read_ptr``, ``hw_threshold``
+     - free in every cycle
+     - driven by ``flush_ctrl``, the PCS and the read-pointer synchronizer
+
+Holding the reset for two edges and leaving ``flush`` and ``read_ptr`` free
+is weaker than what the block guarantees, so a proof under these
+assumptions covers the block. ``test_mode`` at 1 (scan) is not covered. The
+clock gates are taken as enables of the flops behind them, because their
+latch holds the enable of the cycle before the edge. Registers without a
+reset start from the same unknown value in both designs. Outputs are compared
+from the third edge on, and every output counts in every cycle, with one
+exception in the open-tool proof: ``fifo_wr_data`` counts only in the
+segments that ``fifo_wr_seg_en`` writes while ``fifo_wr_en`` is high, and
+``fifo_wr_addr`` only while ``fifo_wr_en`` is high, because the register
+files ignore both otherwise. The register files inside ``channel_context``
+are compared at their pins by the checker and are modelled as memories in the
+open-tool proof.
+
+Results
+-------
+
+Commands, from the checkout with the RTL of commit 1884930, four threads at
+most in all:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq_m3/run1/checks --only control caught102 caught90 --threads 1 --wall 300 --pdr-seconds 300
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq_m3/run1/m30 --only mutant30 --threads 1 --wall 300 --pdr-seconds 300
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq_m3/run1/m91 --only mutant91 mutant97 --threads 1 --wall 300 --pdr-seconds 300
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq_m3/run1/m30b --only mutant30 --threads 1 --wall 120 --pdr-seconds 300   # masked write data
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq_m3/run1/checks2 --only caught2 --threads 1 --wall 300 --pdr-seconds 300
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Equivalence checker
+     - Yosys and ABC
+     - Verdict
+   * - control (no change)
+     - equal, 8 s
+     - not run
+     - proved equal
+   * - mutant 30
+     - no answer, 272 s of 300, and 110 s of 120 in the second run
+     - not equal at a port that reaches no block port (see below), and with the
+       write data masked no answer, 300 s (frame 8)
+     - undecided
+   * - mutant 91
+     - no answer, 265 s of 300
+     - no answer, 300 s of property search (frame 8)
+     - undecided
+   * - mutant 97
+     - no answer, 259 s of 300
+     - no answer, 300 s (frame 8)
+     - undecided
+   * - caught 90 (check)
+     - not equal, 20 s
+     - not equal, 117 s
+     - not equal, as it should be
+   * - caught 2 (check)
+     - no answer, 261 s of 300
+     - no answer, 300 s (frame 10)
+     - undecided, so no use as a check
+
+None of the three survivors is proved equal, and none is shown to differ at
+the block's ports. They stay survivors, undecided.
+
+On all three the checker ended with no answer because its budget ran out
+before it found a relation between the registers of the two designs (its
+log excerpts are in ``tools/README.rst``). ABC's end on 91 is typical:
+
+.. code-block:: text
+
+   proof : i/o =15228/    1  lat =14695  and = 329934  lev =384
+   proof : i/o =15228/    1  lat =12325  and = 239270  lev =384
+   Reached timeout (300 seconds) in frame 8.
+   Property UNDECIDED.  Time =   300.19 sec
+
+Register correspondence merges only 2,370 of 14,695 flops, and the
+property search then works on the rest. The open-tool runs of 91 and 97 compared the write data
+in every cycle (the mask was added for the second run of 30), which asks
+more than needed but does not change an answer of no answer.
+
+Longer runs during the set-up gave no more. On mutant 97 the checker ran
+600 s on ``rx_pipeline`` and ABC's property search 600 s (frame 8), both
+with no answer.
+
+Mutant 30 and the FIFO write data
+---------------------------------
+
+The first open-tool run of 30 compared every output in every cycle and
+found a difference in 0.4 s, in the first cycle after the reset with all
+inputs at 0:
+
+.. code-block:: text
+
+   outputs that part
+   cycle 1: fifo_wr_data original 0000...0001000...0, mutant 0000...0
+
+The start state has ``head_ptr[1:0] = 3`` and slot 2 pending, which only a
+power-up can give. At the first reset edge the mutant stages and the
+original does not, so the unreset ``fifo_wr_data`` differs after the reset.
+``fifo_wr_en`` is 0 then, and the next staging loads all four segments, so
+the register files never take the value. This is a difference at a port of
+``rx_pipeline`` that does not reach the block's ports, hence the masked
+comparison of the write data above.
+
+Mutant 97 at ``channel_context``
+--------------------------------
+
+Compared at the ports of ``channel_context`` with a one-edge reset, the
+checker gave no answer in 300 s, and also with the start values of unreset
+registers taken as chosen after the reset or as coupled between the designs
+(150 s each). The same holds for 91 (300 s). With a two-edge reset ABC found
+a difference for 97:
+
+.. code-block:: text
+
+   start: hist_valid[5] = 1, hist_age[5] = 1
+   reset cycle 0: e2_valid = 1, e2_open = 1 (a burst opens as the reset acts)
+   cycle 2: open_error differs (crc_ok = 8'h01)
+
+``open_error`` is qualified by ``open_valid`` where the packer uses it, so
+this difference also needs a power-up state and does not show at the block's
+ports by itself. From a start of zeros the same comparison was undecided
+after 300 s. ``channel_context`` is therefore not a level at which 97 is
+equal, which is why all proofs use ``rx_pipeline``.
+
+Checks that the proofs can fail
+-------------------------------
+
+Caught mutant 90 (``hist_age[0] == 2'd2`` inverted in ``carry_alloc``) runs
+through both proofs of the same script. The checker reports the designs
+not equal, first at ``fifo_level[0]``, and ABC finds ``fifo_level`` at 3 in the original and 0 in the mutant seven
+cycles after the reset, after one burst (``rx_valid`` for two cycles with
+``rx_ctrl = 8'h80``). The script writes each such trace to
+``difference.txt`` and ``difference.vcd`` in the run's folder.
+
+Caught mutant 102 (``stage_any`` stuck at 0) was the first choice for the
+packer. The checker found it (15 s), but the open-tool set-up refused it,
+because the stage clock gate's enable is then constant and its latch stays.
+The script stops in that case instead of passing, and caught mutant 2
+(``window_first`` stuck at 1), which the bench catches, was tried in its
+place. Neither tool found its difference within 300 s, so it shows only that
+an answer of no answer is common here, and it was dropped from the script.
+Caught mutant 90 remains the check of both proofs.
+
+Not done
+--------
+
+The proofs were not run with ``test_mode`` at 1, nor at the level of the
+whole block, where the checker could not prove even the unchanged design in
+600 s. No invariant was given to either tool. An induction strengthened by
+the age invariant of 91 and 97 and the window invariant of 30 is the next
+step. The bench can also try to reach the states above, although they need
+a power-up state.
