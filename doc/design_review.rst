@@ -10,7 +10,9 @@ went on. Row R3-1 is a change of the plan's commit pointer crossing, found
 by the read side's unit bench, and had the same treatment. Row R4-1 was
 found by the crossing check of sign-off and fixed before the RTL freeze.
 Rows R4-2 and R4-3 were found by the bench after the freeze and changed the
-interface specification only. The
+interface specification only. Rows R4-4 and R4-5 came from a reading of the
+signed-off layout and its checks after the freeze, and changed the
+floorplan and two of the project's own checks. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -235,3 +237,26 @@ checking".
        is unchanged.
      - ``+test=protocol`` (terminator trains, trains with gaps); every run
        checks each commit edge
+   * - R4-4
+     - The die of the signed-off layout was 190.08 x 129.60 um, 1.467:1,
+       and its core 1.483:1, because the floorplan solved the core from the
+       netlist and rounded each side to 2.16 um. A new synthesis or an ECO
+       could also move the outline.
+     - moderate
+     - The outline is fixed in the layout settings at 192.375 x 128.25 um
+       (1.5:1, 47.94% at the floorplan) and derived in the specification,
+       section "Outline". The macros snap to the 2.16 um grid instead, and
+       the floorplan stage fails outside 47.5 to 48.5%.
+     - ``make check-floorplan`` (die and core aspect, fixed outline); the
+       sign-off fault ``old_outline``
+   * - R4-5
+     - Two own checks passed planted faults. The clock report dropped a sink
+       that no clock reached from its table, and the M7 check asked only for
+       a third of the M7 tracks free over the whole die, which the block met
+       with wires inside the reserved band.
+     - moderate
+     - The clock report fails every sink that no clock reaches, and the M7
+       check asks for full-height channels holding a third of the tracks
+       with no block metal in them.
+     - sign-off faults ``clock_buffer_removed``, ``m7_wires_in_band`` and
+       ``m7_band_narrow``
