@@ -175,6 +175,56 @@ Each change was run once with a bad value in a scratch copy of the bench
 A drain limit of 9 passed every run. No case drains at a backlog of
 exactly 9, so that value is not told apart from 8.
 
+Owed terminator taken at the room limit
+---------------------------------------
+
+Mutant 22 drops the room check's correction for a burst, opened two
+cycles before, that took an owed terminator and whose verdict is still in
+flight, in the case where the burst in between failed its CRC. The owed
+count register still holds that terminator then, so the mutant asks for
+one segment more than rule 6. The overflow run has a new case for it.
+From an aligned FIFO with 72 segments free and credits withheld, a train
+of 7-word SOP bursts on channels 160 to 169 (each packet already has
+segments) meets a backlog of 17 at channel 169, which is refused and owed.
+The next group opens 169 again and takes that terminator, the group after
+it opens a burst whose control word has a bad CRC, and the next opens
+channel 21. Every group holds a burst control word, so nothing is drained.
+Channel 21 finds 72 - 9 x 5 - 5 - 4 = 18 segments free and no terminator
+waiting, and is admitted. The same case from 71 free segments refuses it,
+which shows that the boundary sits exactly there.
+
+The bench model's check that nothing is admitted after a refusal for want
+of room with no read in between also fired on the burst that took the
+terminator. It now ignores refusals behind the write backlog, which say
+nothing of room.
+
+Overflow drops across a flush
+-----------------------------
+
+Mutant 0 keeps the counter increments of the context step (``OVERFLOW_DROPS``
+among them) from being cleared at an edge with reset or flush. In the RTL
+the group whose verdict step falls on the first edge of a flush loses its
+increments, and in the mutant they are counted one edge later. We looked at
+both resets:
+
+* ``rst_rx_n``: the error counters of ``clk_rx`` are held at zero while the
+  domain is in reset, and the reset must stay low for 40 ns (42 ``clk_rx``
+  cycles). The increment that the mutant keeps reaches the counter at the
+  third edge, still inside the reset, so ``OVERFLOW_DROPS`` reads 0 after
+  the reset in both. The interface specification already says so.
+* ``rst_core_n``: the counters are kept. The flush reaches ``clk_rx``
+  through the two-flop synchronizer of the core's reset request, so the
+  context first sees it at the third ``clk_rx`` edge after the request
+  rises, or at the fourth if the first stage resolves late. The mutant
+  moves the last counted group by one edge, which is what the RTL does
+  when the first stage resolves late.
+
+Whether a refusal in the last cycle before a core flush is counted
+therefore cannot be stated exactly at the pins, and the interface
+specification is left as it is. Mutant 0 stays a listed miss. A test
+could tell it apart only by relying on the simulator's fixed timing of the
+synchronizer, which the interface does not promise.
+
 Mutants
 -------
 
@@ -186,34 +236,39 @@ Mutants
      - After
    * - 0, ``inc_overflow_drop`` not cleared by a flush
      - survived
-     - survived
+     - survived, cannot be told apart from a late synchronizer
    * - 22, in-flight take of an owed terminator at the room limit
      - survived
-     - survived
+     - caught, ``+test=overflow``
    * - 23, lost commit target during a write backlog
      - survived
      - caught, ``+test=protocol``
 
-The sign-off mutant run (``/var/cache/ilkn_rx/h_bench_m3/mutants``, same
-draw, 301 s) catches mutant 23 in the protocol run's trains:
+The sign-off mutant run (``/var/cache/ilkn_rx/h_bench_m3b/mutants``, same
+draw, 292 s) catches mutant 22 in the overflow run, 93.3% of the draw
+(28 of 30) and 90% of the control draw:
 
 .. code-block:: text
 
-   ERROR 10120.629 ns: burst of channel 160 closed at 10105.914 ns reached egress 8.068 ns after its commit in cycle 6, too late
+   ERROR 17983.629 ns: owed terminator taken, 72 free: 10 admitted and 2 refused, expected 11 admitted
 
-Its survivors are 0, 22, 30, 91 and 97. Mutants 30, 91 and 97 are being
-proved with the equivalence checker separately.
+A scratch copy of the RTL with the same change fails at the same line. The
+survivors are now 0, 30, 91 and 97.
+
+The sign-off bench (``/var/cache/ilkn_rx/h_bench_m3b/bench``) passes every
+run. The overflow run now takes 0.65 s, refuses 2 bursts behind the
+backlog and drains 23 owed terminators, and the bench item took 75 s with
+its build.
 
 What is still unchecked
 -----------------------
 
-* Mutant 0 needs a refusal whose counter increment lands in the cycle of a
-  flush. The bench takes counter updates from closes within 24 ns of a fall
-  of ``rst_core_n`` either way, so a test must first pin that timing in the
-  interface specification.
-* Mutant 22 needs a burst at exactly ``18 + owed`` free segments two
-  cycles after a burst that took an owed terminator, with the FIFO full
-  and no drain in between. No such case was written.
+* Mutant 0 survives, for the reason given above.
+* The admission of channel 21 in the new case is checked against counts
+  fixed in the case from rule 6. The model itself still follows egress for
+  room rulings, so its ledger does not predict them.
+* The new case takes the correction only with a bad CRC in the group
+  between. The same correction with a good CRC there has no directed case.
 * The upper limit on a commit's egress time rests on the bench's estimate
   of the reader's backlog. With seed 4 the CRC run exceeds it once (7.9 ns
   against 7 ns and the estimate), so the limit is not proven for other

@@ -1617,27 +1617,9 @@ module ilkn_rx_tb;
     level = int'(data);
   endtask
 
-  function automatic int phase_count(int phase, bit admitted);
-    if (admitted)
-      return model.admitted_in_phase.exists(phase) ? model.admitted_in_phase[phase] : 0;
-    return model.refused_in_phase.exists(phase) ? model.refused_in_phase[phase] : 0;
-  endfunction
-
-  // M-2: with 18 + k segments free, channel 9 (a packet with segments written) sends either a new SOP burst,
-  // whose rule-1 terminator takes one of them (admitted only for k >= 1), or a 40-word burst of the same packet
-  // (admitted for k >= 0, cut at 16 segments and ended by a terminator).
-  task automatic reserve_boundary(int k, bit continued, string where);
+  // Bring FIFO_LEVEL to target with credits withheld.
+  task automatic fill_level(int target, string where);
     int level;
-    int target;
-    int phase;
-    bit expected;
-    phase = 40 + 2 * (k + 1) + continued;
-    target = 4 * FIFO_ENTRIES - ADMIT_ROOM - k;
-    align_fifo(where);
-    send_burst(9, 1, 8, 0);
-    wait_link_quiet();
-    wait_drain();
-
     set_credits(CREDIT_WITHHOLD);
     link_window = 1;
     level = 0;
@@ -1662,6 +1644,28 @@ module ilkn_rx_tb;
     end
     if (level != target)
       fail($sformatf("%s: FIFO_LEVEL reached %0d, not %0d", where, level, target));
+  endtask
+
+  function automatic int phase_count(int phase, bit admitted);
+    if (admitted)
+      return model.admitted_in_phase.exists(phase) ? model.admitted_in_phase[phase] : 0;
+    return model.refused_in_phase.exists(phase) ? model.refused_in_phase[phase] : 0;
+  endfunction
+
+  // M-2: with 18 + k segments free, channel 9 (a packet with segments written) sends either a new SOP burst,
+  // whose rule-1 terminator takes one of them (admitted only for k >= 1), or a 40-word burst of the same packet
+  // (admitted for k >= 0, cut at 16 segments and ended by a terminator).
+  task automatic reserve_boundary(int k, bit continued, string where);
+    int target;
+    int phase;
+    bit expected;
+    phase = 40 + 2 * (k + 1) + continued;
+    target = 4 * FIFO_ENTRIES - ADMIT_ROOM - k;
+    align_fifo(where);
+    send_burst(9, 1, 8, 0);
+    wait_link_quiet();
+    wait_drain();
+    fill_level(target, where);
 
     model.may_refuse_next = 1;
     model.phase_next = phase;
@@ -1738,6 +1742,49 @@ module ilkn_rx_tb;
     check_channel_stats(2, where);
   endtask
 
+
+  // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, is refused behind the write
+  // backlog at 169, which is then owed. The next group's burst on 169 takes that terminator while its verdict is
+  // still in flight, a burst control word with a bad CRC follows, and then channel 21 opens. With 72 segments free
+  // at the start, channel 21 finds 72 - 9 * 5 - 5 - 4 = 18 free and no terminator waiting, so it is admitted, and
+  // with 71 free it is refused. Every group holds a burst control word, so nothing is drained in between.
+  task automatic owed_take_at_limit(int free_before, string where);
+    int phase;
+    int admitted;
+    admitted = free_before >= 72 ? 11 : 10;
+    phase = free_before;
+    align_fifo(where);
+    for (int chan = 160; chan < 170; chan++)
+      send_burst(chan, 1, 8, 0);
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+
+    fill_level(4 * FIFO_ENTRIES - free_before, where);
+    model.may_refuse_next = 1;
+    model.phase_next = phase;
+    for (int chan = 160; chan < 170; chan++)
+      link.burst(8'(chan), 1, 7, 8);
+    link.burst(169, 1, 7, 8);
+    link.burst(20, 1, 7, 8, 0, 24'h000001);
+    link.burst(21, 1, 7, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+    rx_cycles(40);
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    if (phase_count(phase, 1) != admitted || phase_count(phase, 0) != 12 - admitted)
+      fail($sformatf("%s: %0d admitted and %0d refused, expected %0d admitted", where, phase_count(phase, 1),
+                     phase_count(phase, 0), admitted));
+    check_counters(where);
+    check_channel_stats(21, where);
+  endtask
+
   task automatic run_overflow();
     reset_all();
     model.lazy = 1;
@@ -1791,6 +1838,8 @@ module ilkn_rx_tb;
       reserve_boundary(k, 1, $sformatf("40-word burst with %0d free segments", ADMIT_ROOM + k));
     end
     owed_terminators("owed terminators");
+    owed_take_at_limit(72, "owed terminator taken, 72 free");
+    owed_take_at_limit(71, "owed terminator taken, 71 free");
     align_fifo("end");
     check_counters("end");
   endtask

@@ -1087,7 +1087,8 @@ package ilkn_rx_tb_pkg;
           admit = !pending.backlog_refused && (!pending.may_refuse || first_matches(pending, actual));
           if (admit && pending.phase != 0 && pending.phase == refused_phase)
             fail($sformatf("burst of channel %0d admitted after a refusal with no read in between", pending.chan));
-          if (!admit)
+          // a refusal behind the write backlog says nothing of room
+          if (!admit && !pending.backlog_refused)
             refused_phase = pending.phase;
           close_step(pending, admit);
           pending = null;
