@@ -114,9 +114,29 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,160 (55,242 placed cells)
      - ``signoff_4.rst``
+   * - fifth whole sign-off, fixed outline, first run
+     - aab438b (layout files of e13609d, clean checkout; files of d8b103f)
+     - sign-off, 28 checks passed, faults failed (netlist not yet written)
+     - +13.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,194 (55,745 placed cells)
+     - ``signoff_5.rst``
+   * - fifth whole sign-off, fixed outline
+     - aab438b (layout from global route at eb70a8a; files of eec84a3)
+     - sign-off, SIGNOFF PASS with 29 checks
+     - +11.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,252 (56,792 placed cells)
+     - ``signoff_5.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
-the third whole sign-off.
+the fifth whole sign-off.
 
 Runs of the bench that decided something, with no layout of their own:
 
@@ -132,3 +152,24 @@ Runs of the bench that decided something, with no layout of their own:
      - failed, then passed after rule 6 of the interface specification
        listed the write-backlog refusal
      - ``terminator_trains.rst``
+   * - exact write-backlog rule, mutants 0, 22 and 23
+     - eec84a3 and 15a4de1 (bench), RTL of aab438b
+     - every ruling and commit edge checked, mutants 22 and 23 caught,
+       0 survives
+     - ``write_backlog.rst``
+   * - equivalence proofs of mutants 30, 91 and 97
+     - 70966a8
+     - undecided
+     - ``mutant_equivalence.rst``
+   * - own checks on planted faults
+     - d8b103f
+     - every check fails on its fault; two fixed
+     - ``own_checks.rst``
+   * - hand-off views read back
+     - 1589658, previous outline
+     - every read-back passed
+     - ``handoff.rst``
+   * - protocol models
+     - 2825100
+     - both models pass
+     - ``protocol_models.rst``
