@@ -300,3 +300,39 @@ budgets had to be taken from the clock port. Mirrored instances, antenna
 data in the abstract, and the pin order against the neighbours' own pin
 files were not checked. DRC and LVS of the GDS belong to sign-off. The new
 outline has not been read back yet.
+
+On the fixed outline
+--------------------
+
+``make handoff`` was run again on the layout of the fifth whole sign-off
+run (fixed 1.5:1 outline, checkout at commit 220fcac, layout files of
+eb70a8a), with ``-o`` on the routed DEF, database and GDS so that make took
+them as built. It wrote every view, read each back and ended with the list
+of files and exit 0. Every read-back passed:
+
+.. code-block:: text
+
+   handoff_flat: func, 1214 of 1222 ports timed, 0 with a register file on the path
+   handoff_flat: mode shift, 1214 ports with a late and an early path on scan_clk, 32 of 32 scan ports
+   handoff_flat: PASS                                    (each of SS, TT and FF)
+   handoff_check: ss, 1222 Liberty pins, 1222 abstract signal pins, 0 missing, 0 extra, 0 of another direction
+   handoff_check: clock pin clk_rx   insertion SS 220.0, TT 167.3, FF 139.8 ps
+   handoff_check: 0 figures out of corner order, 0 ports marked as estimates
+   handoff_check: PASS
+   gds_check: outline (0,0;192.375,128.25), extent (0,0;192.375,128.25), abstract SIZE 192.375 BY 128.25
+   gds_check: 1224 abstract pins, 1224 labels, 0 pins without a label, 0 labels off their pin, 0 labels of no pin
+   gds_check: PASS
+   netlist_check: build/views/ilkn_rx.v, 395436 instances; build/layout/final.def, 395436 components,
+                  338627 of them fillers and taps, 56809 cells and macros
+   netlist_check: PASS
+   abstract_check: macro ilkn_rx: 887 M7 obstructions, 0 of them in the band; 0 pins with a M7 shape in the band
+   abstract_check: VDD: 11 M7 straps in the DEF, 11 M7 pin shapes in the abstract (10 west and 1 east of the band)
+   abstract_check: VSS: 12 M7 straps in the DEF, 12 M7 pin shapes in the abstract (11 west and 1 east of the band)
+   abstract_check: PASS
+
+The clock insertion that the Liberty views carry at the clock pins is the
+tree's mean arrival at the timing model's registers, so it is lower than the
+largest insertion of the clock report (306.6 ps for ``clk_rx`` at SS). The
+functional SDC still names pins inside the block, so at a top that uses the
+Liberty model it was read with its 2,362 reference pins taken at the clock
+port and 18 commands left to the model, as before.
