@@ -134,6 +134,16 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,252 (56,792 placed cells)
      - ``signoff_5.rst``
+   * - release 1.0
+     - aab438b (layout of the fifth run; files of 220fcac)
+     - sign-off with the release bars, SIGNOFF PASS with 30 checks
+     - +11.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,252 (56,792 placed cells)
+     - ``release_1_0.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
 the fifth whole sign-off.
