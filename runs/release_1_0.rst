@@ -9,7 +9,7 @@ date by content and rebuilt nothing):
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--release      # 28 minutes, own checks included
+   make signoff SIGNOFF_FLAGS=--release      # 25 minutes, own checks included
    make handoff                               # views written and read back
 
 The layout itself was built from a clean checkout of commit e13609d and
@@ -27,9 +27,11 @@ taken about 75 minutes more than the session had.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ilkn_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The own checks passed again: floorplan check, clock report, hold-buffer area
-5.45%, SLVT 4.67%, M7 reservation, scan shift through all 16 chains, and
-the four-state reset check on the netlist and the RTL. ``make handoff`` on
+The own checks that ``make signoff`` runs passed again: clock report,
+hold-buffer area 5.45%, SLVT 4.67%, M7 reservation, scan shift through all 16 chains, and
+the four-state reset check on the netlist and the RTL. The floorplan check,
+which CI runs, was run by hand on the same layout and passed (die 1.5000,
+core 1.5020, 47.94%). ``make handoff`` on
 the same layout wrote every view and every read-back passed
 (``handoff.rst``, section "On the fixed outline").
 
