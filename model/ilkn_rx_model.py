@@ -316,13 +316,24 @@ class Receiver:
                 break
 
     def broken_slots(self, burst):
-        """A burst control word with a bad CRC changes nothing, but takes the slots it would take until its verdict."""
+        """A burst control word with a bad CRC changes nothing, but takes the slots it would take until its verdict,
+        and the terminator of rules 11 and 12 at its close. Right after a burst of the same channel these include the
+        slots it would take if that burst had failed."""
         chan = burst.chan
         eop = is_eop(burst.code)
         self.advance(burst.open_cycle)
         needs = (burst.sop and self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
         opens = burst.sop or self.state[chan] == OPEN
         taken = opens and not (needs and self.backlog_refuses(burst))
+        empty_end = eop and not burst.sop and not burst.word_cycles
+        cut = eop and len(burst.word_cycles) > BURST_MAX_WORDS
+        cycle, last_chan, before = self.last_open
+        other_needs = other_taken = other_empty_end = False
+        if cycle == burst.open_cycle - 1 and last_chan == chan:
+            state, started, owed = before
+            other_needs = (burst.sop and state != IDLE and started) or owed
+            other_taken = (burst.sop or state == OPEN) and not (other_needs and self.backlog_refuses(burst))
+            other_empty_end = other_taken and empty_end and started and burst.close_cycle == burst.open_cycle
         # the other case for a burst opened in the next cycle on this channel: this burst genuine
         if taken:
             other = (IDLE if eop else OPEN,
@@ -334,11 +345,15 @@ class Receiver:
             state = IDLE if self.state[chan] == DISCARDING and eop else self.state[chan]
             other = (state, self.started[chan], self.owed[chan])
         self.last_open = (burst.open_cycle, chan, other)
-        if not taken:
-            return
-        if needs:
+        if (taken and needs) or (other_taken and other_needs):
             self.set_aside(burst.open_cycle)
-        self.void_segments(burst, burst.open_cycle + 2)
+        if taken:
+            self.void_segments(burst, burst.open_cycle + 2)
+        elif other_taken:
+            self.void_segments(burst, burst.open_cycle + 1)
+        if (taken and (cut or (empty_end and self.started[chan]))) or other_empty_end:
+            self.advance(burst.close_cycle)
+            self.set_aside(burst.close_cycle)
 
     # packet rules
     # A dropped burst counts neither a CRC error on its channel nor its words beyond BurstMax. The specification
@@ -543,6 +558,80 @@ def self_test():
     first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
     drained = [index for index, segment in enumerate(segments) if segment == terminator(161)][-1]
     assert drained - first == 7, (first, drained)
+
+    # From an aligned FIFO, a train of eleven refuses channel 161, and channel 170 follows with two empty cycles, two
+    # groups of data and one more empty cycle. The backlog stands at 9 for three cycles and at 8 in the fourth, so
+    # the terminator of 161 lands eleven segments into the burst of 170 (after the third with a drain limit of 9).
+    train = Link()
+    for chan in range(160, 168):
+        train.control(burst_control(chan, sop=True))
+        for index in range(7):
+            train.data(chan * 8 + index)
+    train.control(idle_control())
+    train.pad()
+    train.gap(40)
+    for index in range(11):
+        train.control(burst_control(160 + index % 8, sop=True))
+        for word in range(7):
+            train.data(index * 8 + word)
+    train.control(burst_control(170, sop=True))
+    for word in range(7):
+        train.data(0x1700 + word)
+    train.gap(2)
+    for word in range(16):
+        train.data(0x1710 + word)
+    train.gap(1)
+    train.control(idle_control(eop_code(8)))
+    train.pad()
+    train.gap(20)
+    segments = Receiver().run(train.items).segments
+    first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
+    drained = [index for index, segment in enumerate(segments) if segment == terminator(161)][-1]
+    assert drained - first == 11, (first, drained)
+
+    # A rule-1 SOP burst on channel 220, closed with EOP early in the next group, where a burst control word with a
+    # bad CRC opens 220 again. Had the first burst failed, that word would need a rule-1 terminator, so its cycle
+    # sets one aside (written not valid) besides the first burst's last segment.
+    link = Link()
+    link.control(burst_control(220, sop=True))
+    for index in range(7):
+        link.data(index)
+    link.control(idle_control())
+    link.pad()
+    link.gap(40)
+    link.control(burst_control(220, sop=True))
+    for index in range(7):
+        link.data(0x100 + index)
+    link.control(idle_control(eop_code(8)))
+    link.control(idle_control())
+    link.control(burst_control(220, sop=True), crc_flip=1)
+    link.control(idle_control(eop_code(8)))
+    link.pad()
+    link.gap(20)
+    model = Receiver().run(link.items)
+    bad_cycle = max(model.opens)
+    assert model.slots.get(bad_cycle) == 2, model.slots
+
+    # A burst control word with a bad CRC on a packet with segments, empty or over BurstMax, also sets aside the
+    # terminator of rule 12 or 11 (written not valid) when it is closed with EOP.
+    for words in (0, 36):
+        totals = []
+        for code in (eop_code(8), EOP_NONE):
+            link = Link()
+            link.control(burst_control(24, sop=True))
+            for index in range(7):
+                link.data(index)
+            link.control(idle_control())
+            link.pad()
+            link.gap(40)
+            link.control(burst_control(24), crc_flip=1)
+            for index in range(words):
+                link.data(index)
+            link.control(idle_control(code))
+            link.pad()
+            link.gap(20)
+            totals.append(sum(Receiver().run(link.items).slots.values()))
+        assert totals[0] == totals[1] + 1, (words, totals)
     print(f"idle control word CRC example: 0x{idle_crc_example():06X}")
 
 

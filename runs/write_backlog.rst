@@ -280,3 +280,299 @@ What is still unchecked
   drain that waits only for room can move by a cycle, as rule 6 says.
 * Commit cycles are not checked in the overflow run, where the model
   follows egress for room rulings.
+
+Bad CRC slots, unseen entries and the drain limit
+-------------------------------------------------
+
+The scratch disagreement of the CRC run with seed 5 (the simulator's
+``--seed``) is a model error. In cycle 12698 (11992.079 ns) a good SOP
+burst on channel 220 takes a rule-1 terminator. The next group
+(11993.020 ns) closes it with EOP, and two words later a burst control word
+with SOP on channel 220 and a bad CRC opens nothing. The context step gives
+out that group's slots before the verdict of the burst of cycle 12698 is
+known. Had that burst failed, channel 220 would still hold its old packet
+with segments written, and the word would need a terminator of its own. So
+the RTL sets one aside (written not valid), and the probe shows 4 slots in
+that cycle where the model had 3:
+
+.. code-block:: text
+
+   PROBE open t=11992.079 chan=220 backlog=13 cterm=0 cemit=3 take=1 term=1 needs=11 owed=00
+   PROBE open t=11993.020 chan=220 backlog=13 cterm=0 cemit=2 take=1 term=1 needs=01 owed=00
+   ERROR 12011.465 ns: burst of channel 244 closed at 12001.491 ns reached egress 3.327 ns after its commit in cycle 6, too early
+
+Rule 6 of the interface specification says that a burst control word with a
+bad CRC takes the slots that it would take, and that a burst opening on the
+channel of the burst opened in the cycle before also takes the slots of the
+case where that burst failed. The RTL applies both, so it follows rule 6.
+The two models applied the second clause only to words with a good CRC.
+They now take the terminator when either case needs one, the segments up to
+two cycles on when the actual case would admit the burst, and up to one
+cycle on when only the other case would. The rule does not say in so many
+words that its second clause covers a word with a bad CRC, which opens
+nothing, nor how the slots of the two cases combine.
+
+Scratch runs of the CRC traffic with empty and over-BurstMax bursts added
+(8 seeds) found a second miss of the same kind. A burst control word with a
+bad CRC also sets aside the terminator of rule 11 or 12 that it would need
+at its close (a cut burst, or an empty burst on a packet with segments,
+closed with EOP), in the cycle of the closing word however late that is.
+The models now do the same. Rule 6 speaks of "the terminator slot" of such a
+word and leaves open whether the terminators of rules 11 and 12 count and
+in which cycle. With both fixes the slot ledger agrees with the RTL at every
+cycle of the CRC run for seeds 1 to 10 and of the 8 harsher scratch runs.
+The models of the last round disagreed at 2 to 6 cycles in each of the four
+harsher runs tried. Four directed cases of the CRC run now cover the three
+patterns, each followed by a burst whose segments move by one slot if the
+void slot is missed.
+
+The upper limit of a commit's egress time no longer rests on an estimate.
+Each expected segment now carries its FIFO slot from the ledger, and egress
+must show it in that slot of its entry. The reader takes one entry a cycle,
+and entries whose slots are all written not valid pass without a beat. With
+seed 4 the reader passed three such entries, left by a burst control word
+with a bad CRC, before the entry of the burst of channel 160, which is why
+it arrived 7.904 ns after its commit. The first segment of each burst must
+now appear within 7 ns of the commit or in the cycle after the beat before
+it, whichever is later, plus one cycle for each entry after the one holding
+the last segment shown in an earlier beat (and that entry again if it ends
+in slots not valid). This is checked for every burst whose commit falls
+while credits are free, no longer only where the estimate said the reader
+had caught up.
+
+The protocol run has a new case at the drain limit. From an aligned FIFO a
+train of eleven 7-word SOP bursts refuses channel 161, and channel 170 opens
+a 7-word burst followed by two empty cycles, two groups of its data and one
+more empty cycle. The backlog stands at 9 for three cycles, where the owed
+terminator is held, and at 8 in the fourth, where it is drained eleven
+segments into the burst of 170. The case fails if the model held nothing at
+9 or drained nothing at 8.
+
+The overflow run now checks commit edges. There the model rules on a burst
+only when egress shows it, so the check waits for the commit cycle and runs
+at the next ``clk_core`` edge. It is known for 522 of the 746 bursts, and
+62 of them fall while credits are free and meet the upper limit too. The
+run fails if none does.
+
+Sign-off bench, Verilator, seed 1, in ``/var/cache/ilkn_rx/h_bench_r1/signoff/bench``.
+Wall times are of the run alone, and the latest commit now covers every
+checked burst, not only the timed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time (s)
+     - Refused behind the backlog
+     - Terminators drained
+     - Commits checked before (upper limit)
+     - Commits checked now (upper limit)
+     - Latest commit (cycles)
+   * - workload
+     - 0.34
+     - 0
+     - 0
+     - 2,813 (953)
+     - 2,813 (2,813)
+     - 7
+   * - crc_errors
+     - 0.42
+     - 0
+     - 0
+     - 1,321 (929)
+     - 1,320 (1,320)
+     - 6
+   * - protocol
+     - 0.32
+     - 12
+     - 12
+     - 1,414 (221)
+     - 1,441 (267)
+     - 7
+   * - overflow
+     - 0.43
+     - 2
+     - 23
+     - 0
+     - 522 (62)
+     - 7
+   * - two_closes
+     - 0.83
+     - 0
+     - 0
+     - 12,837 (11,610)
+     - 12,837 (12,837)
+     - 6
+   * - resets
+     - 0.70
+     - 0
+     - 0
+     - 5,515 (4,407)
+     - 5,515 (5,110)
+     - 6
+   * - apb
+     - 0.20
+     - 0
+     - 0
+     - 1,773 (1,134)
+     - 1,773 (1,773)
+     - 6
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        13 of 13 items passed, 83 s
+   figures: bench_rx_group_rate_pct=100 bench_egress_entry_rate_pct=100 bench_commit_latency_max_cycles=6
+
+The CRC run in the simulator, with the directed cases of this round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Errors injected (bursts)
+     - Commits checked (upper limit)
+     - Latest commit (cycles)
+     - Ledger cycles that differ from the RTL
+     - Result
+   * - 1
+     - 148 (1,592)
+     - 1,304 (1,304)
+     - 6
+     - 0 of 4,243
+     - pass
+   * - 2
+     - 162 (1,633)
+     - 1,339 (1,339)
+     - 7
+     - 0 of 4,326
+     - pass
+   * - 3
+     - 172 (1,603)
+     - 1,285 (1,285)
+     - 7
+     - 0 of 4,257
+     - pass
+   * - 4
+     - 152 (1,593)
+     - 1,297 (1,297)
+     - 6
+     - 0 of 4,260
+     - pass
+   * - 5
+     - 160 (1,566)
+     - 1,291 (1,291)
+     - 6
+     - 0 of 4,263
+     - pass
+   * - 6
+     - 173 (1,592)
+     - 1,291 (1,291)
+     - 6
+     - 0 of 4,245
+     - pass
+   * - 7
+     - 180 (1,652)
+     - 1,324 (1,324)
+     - 7
+     - 0 of 4,251
+     - pass
+   * - 8
+     - 169 (1,631)
+     - 1,321 (1,321)
+     - 6
+     - 0 of 4,184
+     - pass
+   * - 9
+     - 171 (1,606)
+     - 1,295 (1,295)
+     - 7
+     - 0 of 4,198
+     - pass
+   * - 10
+     - 155 (1,616)
+     - 1,331 (1,331)
+     - 6
+     - 0 of 4,254
+     - pass
+
+The new cases shift the random traffic, so seeds 4 and 5 no longer meet the
+two bursts above. With the old cases and the new bench both pass, and the
+ledger agrees at every cycle (4,290 and 4,226). The burst of channel 160 of
+seed 4 now has 3 unseen entries and 2.1 ns to spare, and the burst of
+channel 244 of seed 5 commits in cycle 5 and reaches egress 4.268 ns later.
+Each run takes under 1.1 s.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each was run once with a bad value in a scratch copy (simulator, seed 1
+unless given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First failing line
+   * - no slots of the other case for a bad CRC
+     - crc_errors
+     - ``ERROR 243.465 ns: segment in slot 1, expected in slot 0 (FIFO slot 236): chan 23 sop 1 ...``
+   * - no rule 11 or 12 slot for a bad CRC
+     - crc_errors
+     - ``ERROR 254.465 ns: segment in slot 2, expected in slot 1 (FIFO slot 245): chan 25 sop 1 ...``
+   * - no rule 11 slot for a bad CRC
+     - crc_errors
+     - ``ERROR 286.465 ns: segment in slot 2, expected in slot 1 (FIFO slot 277): chan 29 sop 1 ...``
+   * - FIFO slot one too high
+     - crc_errors
+     - ``ERROR 82.465 ns: segment in slot 0, expected in slot 1 (FIFO slot 1): chan 10 sop 1 ...``
+   * - unseen entries not counted
+     - crc_errors (7 of seeds 1 to 10)
+     - ``ERROR 10268.465 ns: burst of channel 88 closed at 10254.624 ns reached egress 7.194 ns after its commit in cycle 6, too late (7.000 ns allowed)``
+   * - limit from the beat before, without its cycle
+     - workload
+     - ``ERROR 86.465 ns: burst of channel 176 closed at 71.781 ns reached egress 8.037 ns after its commit in cycle 6, too late (7.037 ns allowed)``
+   * - drain limit 9
+     - protocol
+     - ``ERROR 11172.465 ns: segment mismatch`` (terminator of 161
+       expected, segment of 170 seen)
+   * - overflow commits judged before the model knows them
+     - overflow
+     - ``ERROR 20000.826 ns: overflow: 0 commit cycles checked with credits free, 0 still waiting``
+   * - commit cycle one later
+     - overflow
+     - ``ERROR 1993.465 ns: burst of channel 60 closed at 1982.417 ns reached egress 3.401 ns after its commit in cycle 6, too early``
+   * - reference model, no slots of the other case
+     - self test
+     - ``AssertionError: {1: 3, 2: 1, 43: 4, 44: 1}``
+   * - reference model, no rule 11 or 12 slot
+     - self test
+     - ``AssertionError: (0, [4, 4])``
+   * - reference model, drain limit 9
+     - self test
+     - ``AssertionError: (82, 85)``
+
+Still open
+~~~~~~~~~~
+
+* A commit one cycle later than rule 6 gives (the model's commit cycle one
+  earlier) passes all seven runs. An idle reader needs at most 5.94 ns
+  after the commit (the latency note of ``commit_fifo_rd``), so the 7 ns of
+  the interface specification leave room for one more ``clk_rx`` cycle, and
+  a 6 ns limit also passes the workload and CRC runs. The old check caught
+  this only through its estimate, which was wrong for seed 4.
+* In the overflow run the model rules on 224 bursts only after its ledger
+  has moved more than 8 cycles past their close, and their commit cycle is
+  not checked.
+* The owed terminator of channel 9 in the case with 17 free segments is
+  placed at its opening word (7321.845 ns) in the model and drained four
+  cycles later by the RTL (7325.609 ns). No commit falls in between, so no
+  check sees it.
+* In the resets run the ledger stops at the reset point, so 44 cycles just
+  before a reset hold RTL slots that the model drops. Both sides restart
+  from zero, so no check depends on them.
+* The random CRC traffic has no empty or over-BurstMax bursts. The rule 11
+  and 12 slots of a bad CRC are covered by the directed cases only.
+* Mutants and coverage were not run in this round.

@@ -389,18 +389,67 @@ module ilkn_rx_tb;
   endfunction
 
   // A commit reaches egress no sooner than one clk_rx and three clk_core cycles after the commit edge, and while
-  // credits are free and the reader has caught up, within 7 ns of it. A reader up to one entry behind (the bench's
-  // estimate at the close) takes a clk_core cycle for each entry ahead.
+  // credits are free, within 7 ns of it and one cycle later for each entry still waiting ahead. The reader takes
+  // one entry a cycle, so the entries ahead that egress shows end with the beat before this one, and those that
+  // hold no valid slot pass unseen, one cycle each. Those are the entries after the one with the last segment
+  // shown in an earlier beat, and that entry once more if it was sent before its last slots were committed.
   int      commit_checked = 0;
   int      commit_exact = 0;
   int      commit_cycle_max = 0;
   bit      commit_trace = 0;
+  realtime credit_free_since = 0;
+  realtime beat_launch = -100.0;
+  realtime previous_launch = -100.0;
+  longint  shown_before_beat = -1;
+
+  function automatic longint unseen_entries(longint shown, longint slot);
+    if (shown < 0)
+      return slot / 4;
+    if (shown / 4 == slot / 4)
+      return 0;
+    return slot / 4 - shown / 4 - (shown % 4 == 3 ? 1 : 0);
+  endfunction
+
+  // what egress showed around a burst's first segment
+  typedef struct {
+    expect_t item;
+    realtime appear;
+    realtime previous;
+    longint  shown;
+    bit      free;
+  } commit_seen_t;
+
+  // In the overflow run the model rules on a burst only when egress shows it, so its commit cycle is known a few
+  // clk_rx cycles after the segment, and the check waits for it.
+  commit_seen_t commit_later[$];
 
   function automatic void check_commit(expect_t item, realtime appear);
+    commit_seen_t seen;
+    seen.item = item;
+    seen.appear = appear;
+    seen.previous = previous_launch;
+    seen.shown = shown_before_beat;
+    seen.free = credit_mode == CREDIT_FREE && latency_enable;
+    if (model.lazy && !model.commit_at.exists(item.seq))
+      commit_later.push_back(seen);
+    else
+      judge_commit(seen);
+  endfunction
+
+  function automatic void settle_commit_checks();
+    while (commit_later.size() > 0 && model.commit_at.exists(commit_later[0].item.seq))
+      judge_commit(commit_later.pop_front());
+  endfunction
+
+  function automatic void judge_commit(commit_seen_t seen);
+    expect_t item;
     longint landing;
     longint close;
+    longint unseen;
+    realtime commit_time;
     realtime delay;
     realtime allowed;
+    item = seen.item;
     if (!model.commit_at.exists(item.seq)) begin
       if (item.measure)
         fail($sformatf("commit cycle of the burst of channel %0d closed at %0.3f ns is not known", item.seg.chan,
@@ -417,24 +466,29 @@ module ilkn_rx_tb;
                        item.t_close));
       return;
     end
-    delay = appear - item.t_close - (landing - close) * rx_period;
+    commit_time = item.t_close + (landing - close) * rx_period;
+    delay = seen.appear - commit_time;
     commit_checked++;
     if (commit_trace)
       $display("COMMIT %0.3f chan %0d cycle %0d delay %0.3f measure %0d", item.t_close, item.seg.chan,
                landing - close, delay, item.measure);
-    if (item.measure && landing - close > commit_cycle_max)
+    if (landing - close > commit_cycle_max)
       commit_cycle_max = int'(landing - close);
     if (delay < rx_period + 3.0 * CORE_PERIOD - 0.05) begin
       fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too early",
                      item.seg.chan, item.t_close, delay, landing - close));
-    end else if (credit_mode == CREDIT_FREE && latency_enable && item.measure) begin
-      allowed = 7.0 * CORE_PERIOD + item.ahead * CORE_PERIOD;
+    end else if (seen.free && credit_free_since < commit_time) begin
+      unseen = unseen_entries(seen.shown, item.slot);
+      allowed = 7.0 * CORE_PERIOD;
+      if (seen.previous + CORE_PERIOD - commit_time > allowed)
+        allowed = seen.previous + CORE_PERIOD - commit_time;
+      allowed += unseen * CORE_PERIOD;
       commit_exact++;
       if (commit_trace)
-        $display("COMMITX %0.3f slack %0.3f", item.t_close, allowed - delay);
+        $display("COMMITX %0.3f slack %0.3f unseen %0d", item.t_close, allowed - delay, unseen);
       if (delay > allowed + 0.05)
-        fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too late",
-                       item.seg.chan, item.t_close, delay, landing - close));
+        fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too late (%0.3f ns allowed)",
+                       item.seg.chan, item.t_close, delay, landing - close, allowed));
     end
   endfunction
 
@@ -461,7 +515,7 @@ module ilkn_rx_tb;
     end
   endfunction
 
-  function automatic void take_segment(seg_t actual, realtime appear);
+  function automatic void take_segment(seg_t actual, realtime appear, int index);
     expect_t item;
 
     // after a flush by rst_rx_n: what was committed before it, then terminators of the packets left open
@@ -487,7 +541,11 @@ module ilkn_rx_tb;
       fail($sformatf("segment mismatch\n    expected %s\n    seen     %s", seg_text(item.seg), seg_text(actual)));
     end else begin
       segments_checked++;
+      if (item.slot % 4 != index)
+        fail($sformatf("segment in slot %0d, expected in slot %0d (FIFO slot %0d): %s", index, item.slot % 4,
+                       item.slot, seg_text(actual)));
       delivered(item, appear);
+      model.shown_slot = item.slot;
     end
     pair_check(actual);
   endfunction
@@ -515,6 +573,8 @@ module ilkn_rx_tb;
     seg_t seg;
     bit waiting_now;
 
+    settle_commit_checks();
+
     // Egress enters reset at the second edge after rst_core_n falls. The beat launched at the first edge is
     // sampled at the second and checked as any other, so beats are forbidden from the third edge.
     core_reset_edges = rst_core_n === 1'b1 ? 0 : core_reset_edges + 1;
@@ -528,6 +588,9 @@ module ilkn_rx_tb;
         if (eg_valid === 1'b1) begin
           beats++;
           last_beat = $realtime;
+          previous_launch = beat_launch;
+          beat_launch = $realtime - CORE_PERIOD;
+          shown_before_beat = model.shown_slot;
           if (credits == 0)
             fail("egress beat without credit");
           if (eg_seg_valid == 0)
@@ -547,7 +610,7 @@ module ilkn_rx_tb;
         if (eg_valid === 1'b1)
           for (int index = 0; index < 4; index++)
             if (eg_seg_valid[index]) begin
-              take_segment(slot(index), $realtime - CORE_PERIOD);
+              take_segment(slot(index), $realtime - CORE_PERIOD, index);
               last_slot = index;
               if (eg_seg_sop[index])
                 sop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
@@ -572,6 +635,7 @@ module ilkn_rx_tb;
       // flush point of rst_core_n
       if (core_reset_edges == 2) begin
         model.core_flush($realtime, core_fall - 24.0);
+        commit_later.delete();
         model.exp.delete();
         prefix.delete();
         prefix_alive = 0;
@@ -600,6 +664,8 @@ module ilkn_rx_tb;
   bit latency_wanted = 0;
 
   function automatic void set_credits(credit_mode_e mode);
+    if (mode == CREDIT_FREE && credit_mode != CREDIT_FREE)
+      credit_free_since = $realtime;
     credit_mode = mode;
     if (mode != CREDIT_FREE)
       model.measure_enable = 0;
@@ -914,6 +980,7 @@ module ilkn_rx_tb;
   function automatic void rx_reset_point();
     prefix = model.exp;
     prefix_alive = 1;
+    commit_later.delete();
     model.reset_rx($realtime);
   endfunction
 
@@ -1336,6 +1403,58 @@ module ilkn_rx_tb;
     check_channel_stats(160, where);
   endtask
 
+  // An owed terminator at the drain limit. From an aligned FIFO, channels 160 to 167 open packets of four segments,
+  // and a train of eleven SOP bursts on them refuses the tenth (channel 161) behind the write backlog. Channel 170
+  // then opens a 7-word burst, followed by two empty cycles, two groups of its data and one more empty cycle. The
+  // backlog stands at 9 for three cycles, where the terminator of 161 is held, and at 8 in the fourth, where it is
+  // drained, eleven segments into the burst of 170. A drain limit of 9 would place it after the third.
+  task automatic drain_limit_edge(string where);
+    int held;
+    int drained;
+    align_fifo(where);
+    for (int chan = 160; chan < 168; chan++)
+      link.burst(8'(chan), 1, 7, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    held = model.drains_held.exists(9) ? model.drains_held[9] : 0;
+    drained = model.drains_at.exists(8) ? model.drains_at[8] : 0;
+
+    link_window = 1;
+    for (int index = 0; index < 11; index++)
+      link.burst(8'(160 + index % 8), 1, 7, 0);
+    link.burst(170, 1, 7, 0);
+    link.gap(2);
+    link.raw_words(16);
+    link.gap(1);
+    link.pending_code = eop_code(8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    wait_drain();
+    if (!model.drains_held.exists(9) || model.drains_held[9] == held)
+      fail($sformatf("%s: no owed terminator held at a backlog of 9", where));
+    if (!model.drains_at.exists(8) || model.drains_at[8] == drained)
+      fail($sformatf("%s: no owed terminator drained at a backlog of 8", where));
+
+    for (int chan = 160; chan < 168; chan++)
+      link.burst(8'(chan), 0, 1, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    if (model.exp.size() > 0)
+      fail($sformatf("%s: %0d segments never reached egress, first %s", where, model.exp.size(),
+                     seg_text(model.exp[0].seg)));
+    model.exp.delete();
+    check_counters(where);
+    check_channel_stats(161, where);
+    check_channel_stats(170, where);
+  endtask
+
   task automatic run_protocol();
     int case_channels[9] = '{3, 5, 7, 41, 42, 43, 44, 46, 50};
     int level;
@@ -1366,6 +1485,7 @@ module ilkn_rx_tb;
     check_traffic_stats(8, "protocol traffic");
     check_drained_level("protocol traffic", level);
     terminator_trains("terminator trains");
+    drain_limit_edge("drain limit");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1842,6 +1962,9 @@ module ilkn_rx_tb;
     owed_take_at_limit(71, "owed terminator taken, 71 free");
     align_fifo("end");
     check_counters("end");
+    if (commit_exact == 0 || commit_later.size() > 0)
+      fail($sformatf("overflow: %0d commit cycles checked with credits free, %0d still waiting", commit_exact,
+                     commit_later.size()));
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------

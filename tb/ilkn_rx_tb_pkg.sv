@@ -123,7 +123,7 @@ package ilkn_rx_tb_pkg;
     bit      first;
     bit      last;
     bit      measure;
-    real     ahead;
+    longint  slot;
     int      group_first;
     int      group_last;
     longint  seq;
@@ -163,7 +163,6 @@ package ilkn_rx_tb_pkg;
     realtime     t_open;
     realtime     t_close;
     bit          measure;
-    real         ahead;
     bit          may_refuse;
     int          phase;
     int          group_first;
@@ -242,6 +241,11 @@ package ilkn_rx_tb_pkg;
     int          backlog_peak;
     int          backlog_refusals;
     int          drains;
+    int          drains_held[int];
+    int          drains_at[int];
+
+    // FIFO slot of the last segment that egress showed, from the last flush
+    longint      shown_slot;
 
     // owed bits as the drain sees them: each change lands at a later edge
     bit          owed_base[CHANNELS];
@@ -319,6 +323,7 @@ package ilkn_rx_tb_pkg;
       commit_wait.delete();
       pass_times.delete();
       passes_folded = 0;
+      shown_slot = -1;
       folded = 0;
       written = 0;
       cycle_done = cycle + 1;
@@ -457,12 +462,15 @@ package ilkn_rx_tb_pkg;
         return;
       if ((open_at.exists(at - 1) && open_chan_at[at - 1] == pick) || (open_at.exists(at - 2) && open_chan_at[at - 2] == pick))
         return;
-      if (waiting(at) > drain_limit)
+      if (waiting(at) > drain_limit) begin
+        drains_held[waiting(at)] = drains_held.exists(waiting(at)) ? drains_held[waiting(at)] + 1 : 1;
         return;
+      end
       free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
       if (room_known && free <= 0)
         return;
-      push_terminator(terminator(8'(pick)));
+      drains_at[waiting(at)] = drains_at.exists(waiting(at)) ? drains_at[waiting(at)] + 1 : 1;
+      push_terminator(terminator(8'(pick)), at);
       owed[pick] = 0;
       owed_change(pick, at + 2, 0);
       add_slots(at, 1);
@@ -686,7 +694,6 @@ package ilkn_rx_tb_pkg;
           backlog = 0;
         backlog_time = rec.t_close;
         rec.measure = measure_enable && backlog <= 1.0;
-        rec.ahead = backlog;
         backlog += segments / 4.0;
         if (segments > 0)
           for (int group = rec.group_first; group <= rec.group_last; group++)
@@ -708,14 +715,16 @@ package ilkn_rx_tb_pkg;
         poisoned[c] = 1;
     endfunction
 
-    function void push_segment(seg_t seg, burst_rec rec, bit first, bit last);
+    // Each item takes the next slot of its cycle, so its place in the FIFO is the count of slots through that cycle
+    // so far, from the last flush.
+    function void push_segment(seg_t seg, burst_rec rec, bit first, bit last, longint at);
       expect_t item;
       item.seg = seg;
       item.t_close = rec.t_close > 0 ? rec.t_close : rec.t_open;
       item.first = first;
       item.last = last;
       item.measure = rec.measure;
-      item.ahead = rec.ahead;
+      item.slot = through(at);
       item.group_first = last ? rec.group_first : 0;
       item.group_last = last ? rec.group_last : -1;
       item.seq = next_seq++;
@@ -724,14 +733,14 @@ package ilkn_rx_tb_pkg;
         commit_wait.push_back('{item.seq, rec.close_cycle});
     endfunction
 
-    function void push_terminator(seg_t seg);
+    function void push_terminator(seg_t seg, longint at);
       expect_t item;
       item.seg = seg;
       item.t_close = now;
       item.first = 0;
       item.last = 0;
       item.measure = 0;
-      item.ahead = 0;
+      item.slot = through(at);
       item.group_first = 0;
       item.group_last = -1;
       item.seq = next_seq++;
@@ -763,17 +772,31 @@ package ilkn_rx_tb_pkg;
     endfunction
 
     // A burst opened by a word with a bad CRC: it changes nothing, but it takes the slots that it would have taken,
-    // for the words of its own cycle and the two after (until the verdict is known), and its rule-1 terminator.
+    // for the words of its own cycle and the two after (until the verdict is known), its rule-1 terminator, and the
+    // terminator of rules 11 and 12 at its close. Right after a burst of the same channel it also takes the slots
+    // that it would take if that burst had failed, as a burst with a good CRC does.
     function void broken_step(burst_rec rec);
       int c;
       bit needs;
       bit taken;
       bit eop;
+      bit empty_end;
+      bit cut;
+      bit other;
+      bit other_needs;
+      bit other_taken;
+      bit other_empty_end;
       c = rec.chan;
       eop = is_eop(rec.code);
       advance_to(rec.open_cycle);
       needs = (rec.sop && state[c] != IDLE && started[c]) || owed[c];
       taken = (rec.sop || state[c] == OPEN) && !(needs && backlog_refuses(rec));
+      empty_end = eop && !rec.sop && rec.word_cycles.size() == 0;
+      cut = eop && rec.word_cycles.size() > BURST_MAX_WORDS;
+      other = last_open_cycle == rec.open_cycle - 1 && last_open_chan == c;
+      other_needs = other && ((rec.sop && last_state != IDLE && last_started) || last_owed);
+      other_taken = other && (rec.sop || last_state == OPEN) && !(other_needs && backlog_refuses(rec));
+      other_empty_end = other_taken && empty_end && last_started && rec.close_cycle == rec.open_cycle;
 
       // the other case for a burst opened in the next cycle on this channel: this burst genuine
       last_open_cycle = rec.open_cycle;
@@ -792,13 +815,19 @@ package ilkn_rx_tb_pkg;
         last_owed = owed[c];
       end
 
-      if (!taken)
-        return;
-      if (needs) begin
+      if ((taken && needs) || (other_taken && other_needs)) begin
         add_slots(rec.open_cycle, 1);
         backlog += 0.25;
       end
-      void_segments(rec, rec.open_cycle + 2);
+      if (taken)
+        void_segments(rec, rec.open_cycle + 2);
+      else if (other_taken)
+        void_segments(rec, rec.open_cycle + 1);
+      if ((taken && (cut || (empty_end && started[c]))) || other_empty_end) begin
+        advance_to(rec.close_cycle);
+        add_slots(rec.close_cycle, 1);
+        backlog += 0.25;
+      end
     endfunction
 
     // Slots not valid for a burst that the writer took at its opening but that writes nothing: its segments set
@@ -888,7 +917,7 @@ package ilkn_rx_tb_pkg;
             // refused for want of room, the terminator is owed and written later in the same place
             rec.either = 1;
           end else begin
-            push_segment(terminator(rec.chan), rec, 0, 0);
+            push_segment(terminator(rec.chan), rec, 0, 0, rec.open_cycle);
             add_slots(rec.open_cycle, 1);
             if (owed[c])
               take(c, rec.open_cycle);
@@ -921,7 +950,7 @@ package ilkn_rx_tb_pkg;
         end else if (rec.may_refuse) begin
           rec.either = 1;
         end else begin
-          push_segment(terminator(rec.chan), rec, 0, 0);
+          push_segment(terminator(rec.chan), rec, 0, 0, rec.open_cycle);
           add_slots(rec.open_cycle, 1);
           take(c, rec.open_cycle);
         end
@@ -1001,7 +1030,7 @@ package ilkn_rx_tb_pkg;
         if (eop) begin
           if (started[c]) begin
             advance_to(rec.close_cycle);
-            push_segment(terminator(rec.chan), rec, 0, 0);
+            push_segment(terminator(rec.chan), rec, 0, 0, rec.close_cycle);
             add_slots(rec.close_cycle, 1);
             count(C_PROTOCOL, 1);
           end
@@ -1034,7 +1063,7 @@ package ilkn_rx_tb_pkg;
         count(C_STAT + STAT_BYTES * CHANNELS + c, 16 - seg.empty);
         at = segment_cycle(rec, index);
         advance_to(at);
-        push_segment(seg, rec, index == 0, last);
+        push_segment(seg, rec, index == 0, last, at);
         add_slots(at, 1);
         if (at == rec.open_cycle && rec.close_cycle > rec.open_cycle)
           stay_at[at] = stay_at.exists(at) ? stay_at[at] + 1 : 1;
@@ -1046,7 +1075,7 @@ package ilkn_rx_tb_pkg;
       if (eop) begin
         if (oversize) begin
           advance_to(rec.close_cycle);
-          push_segment(terminator(rec.chan), rec, 0, 0);
+          push_segment(terminator(rec.chan), rec, 0, 0, rec.close_cycle);
           add_slots(rec.close_cycle, 1);
         end
         state[c] = IDLE;
@@ -1078,8 +1107,8 @@ package ilkn_rx_tb_pkg;
             pending.terminator_seen = 1;
             if (owed[pending.chan])
               take(pending.chan, pending.open_cycle);
+            push_segment(terminator(pending.chan), pending, 0, 0, pending.open_cycle);
             add_slots(pending.open_cycle, 1);
-            push_segment(terminator(pending.chan), pending, 0, 0);
             continue;
           end
         end
