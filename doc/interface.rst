@@ -283,6 +283,24 @@ Burst control word with a good CRC, on channel ``c``:
      its own cycle and the next and the one held then), because the
      verdict of that burst is not known yet.
 
+   The terminator slot of a burst control word with a bad CRC is that of
+   rule 1 or an owed one, set aside by the cycle of the word, and that of
+   rule 11 or 12 that the burst would need at its close, set aside by the
+   cycle of its closing control word, however late that comes.  The
+   same-channel clause also covers a word with a bad CRC, although it opens
+   nothing.  Where both cases apply, the word takes a terminator slot if
+   either case needs one.  It takes the segment slots of the actual case
+   (up to two cycles on for a bad CRC) if that case would take the burst,
+   and otherwise those of the other case (its own cycle and the next) if
+   that case would.  In the other case a bad-CRC word also takes the
+   terminator of rule 12 if its burst is closed with EOP in its own cycle.
+   For example, a good SOP burst on channel 220 takes a rule-1 terminator,
+   the next group closes it with an idle control word with EOP, and two
+   words later a burst control word with SOP on channel 220 and a bad CRC
+   opens nothing.  Had the burst before failed, channel 220 would still
+   hold its old packet, so the word sets aside a terminator slot, which is
+   written not valid.
+
    The FIFO writes at most one entry a cycle.  The write step of cycle
    ``n`` writes, in the oldest entry that has slots waiting, the waiting
    slots up to the end of the entry, as far as cycles up to ``n - 2`` have
@@ -423,9 +441,12 @@ The first segment of a commit appears at ``eg_*`` no sooner than one
 pointer crosses through a synchronizer).  When credits are free and the
 reader has caught up, it appears at most 7 ``clk_core`` cycles (7 ns)
 after the commit, and one cycle later for each entry still waiting ahead
-of it.  The bench computes the commit edge of each burst from rule 6 and
-checks the beat that carries its first segment against both limits.  It
-also reports the time from the edge that samples the closing control word
+of it.  The 7 ns allow for a first synchronizer stage that resolves late.
+The bench computes the commit edge of each burst from rule 6 and checks
+the beat that carries its first segment against the lower limit and, while
+credits are free, against a tighter upper limit of one ``clk_rx`` cycle and
+four ``clk_core`` cycles (4.94 ns), since simulated flops never resolve
+late.  It also reports the time from the edge that samples the closing control word
 to that beat, less 7 ns, in ``clk_rx`` cycles rounded up, as the commit
 latency, which bounds the cut-through latency of the block as a whole.
 

@@ -554,18 +554,265 @@ unless given):
      - self test
      - ``AssertionError: (82, 85)``
 
+Commit edges at egress
+----------------------
+
+A design that commits one ``clk_rx`` cycle after the commit edge of rule 6
+passed every run, because the upper limit on a commit's egress time was the
+7 ns of the interface specification. We now bound it from the read side.
+The commit pointer moves at the commit edge, and the pointer word and the
+Gray write pointer of the pointer FIFO follow at the next ``clk_rx`` edge
+(0.9412 ns). The first synchronizer stage takes them at the first
+``clk_core`` edge after that, at most one period (1 ns) later. It waits the
+full period when the two edges coincide, because the stage then samples the
+old value. The second stage, the capture of the pointer with its entry read,
+and the egress registers take three more edges. An idle reader therefore
+shows the first segment within 0.9412 + 4 x 1.0 = 4.9412 ns of the commit
+edge, and no sooner than 3.9412 ns. A busy reader shows it one ``clk_core``
+cycle after the beat before. Both limits grow by a cycle for each entry
+that passes unseen, as before.
+
+The bench starts ``clk_core`` at a random phase on the 1 ps grid, so the
+worst case is met in every run. The largest idle delay seen is 4.941 ns in
+the simulator and 4.942 ns in Verilator. The clock edges are rounded to the
+1 ps step of the timescale while the bench computes the commit edge from the
+ideal period, which explains the extra picosecond, so the check allows
+2 ps over the bound (it allowed 50 ps before). The interface keeps 7 ns,
+which leaves room for a first stage that resolves late (5.94 ns). The
+simulated flops never do, so the bench holds the RTL to the tighter limit.
+
+The 224 bursts of the overflow run that got no commit cycle were a bench
+fault. The model settled commits only at the link tick. In the overflow run
+the egress matcher rules on bursts as egress shows them, and one matcher
+step can move the ledger through many cycles of dropped bursts and idle
+groups. By the next tick those closes lay more than 8 cycles behind, where
+the ledger has already folded later slots into its total. Each ledger step
+now settles the closes behind it, while a close in the cycle being stepped
+still waits for the tick. The other runs check the same commits as before.
+All 746 bursts now have a commit cycle, 85 of them fall while
+credits are free (62 before), and a run fails if any burst's commit cycle
+is not known.
+
+Rule 6 of the interface specification now says that its same-channel clause
+covers a burst control word with a bad CRC, how the slots of the two cases
+combine, and which terminators a bad-CRC word sets aside, and in which
+cycle.
+
+Sign-off bench, Verilator, seed 1, in ``/var/cache/ilkn_rx/h_bench_r2/signoff/bench``.
+Wall times are of the run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time (s)
+     - Commits checked before (upper limit)
+     - Commits checked now (upper limit)
+     - Least slack to the upper limit (ns)
+     - Latest commit (cycles)
+   * - workload
+     - 0.40
+     - 2,813 (2,813)
+     - 2,813 (2,813)
+     - -0.001
+     - 7
+   * - crc_errors
+     - 0.61
+     - 1,320 (1,320)
+     - 1,320 (1,320)
+     - 0.000
+     - 6
+   * - protocol
+     - 0.31
+     - 1,441 (267)
+     - 1,441 (267)
+     - 0.000
+     - 7
+   * - overflow
+     - 0.84
+     - 522 (62)
+     - 746 (85)
+     - 0.008
+     - 7
+   * - two_closes
+     - 1.25
+     - 12,837 (12,837)
+     - 12,837 (12,837)
+     - -0.001
+     - 6
+   * - resets
+     - 1.37
+     - 5,515 (5,110)
+     - 5,515 (5,110)
+     - 0.000
+     - 6
+   * - apb
+     - 0.35
+     - 1,773 (1,773)
+     - 1,773 (1,773)
+     - 0.000
+     - 6
+
+A slack of zero is a busy reader that sends its beats back to back.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        13 of 13 items passed, 78 s
+   figures: bench_rx_group_rate_pct=100 bench_egress_entry_rate_pct=100 bench_commit_latency_max_cycles=6
+
+The CRC run with seeds 1 to 10 (``+seed``), in the Verilator build of the
+sign-off bench and in the simulator (where ``--seed`` was also given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Verilator: errors injected (bursts)
+     - Verilator: commits checked
+     - Verilator: least slack (ns)
+     - Simulator: errors injected (bursts)
+     - Simulator: commits checked
+     - Result
+   * - 1
+     - 153 (1,587)
+     - 1,320
+     - 0.000
+     - 148 (1,592)
+     - 1,304
+     - pass
+   * - 2
+     - 180 (1,594)
+     - 1,276
+     - 0.000
+     - 174 (1,603)
+     - 1,278
+     - pass
+   * - 3
+     - 172 (1,615)
+     - 1,292
+     - 0.000
+     - 155 (1,615)
+     - 1,372
+     - pass
+   * - 4
+     - 168 (1,620)
+     - 1,351
+     - 0.000
+     - 196 (1,645)
+     - 1,312
+     - pass
+   * - 5
+     - 178 (1,602)
+     - 1,259
+     - 0.000
+     - 197 (1,600)
+     - 1,276
+     - pass
+   * - 6
+     - 183 (1,621)
+     - 1,293
+     - -0.001
+     - 179 (1,616)
+     - 1,291
+     - pass
+   * - 7
+     - 136 (1,636)
+     - 1,376
+     - 0.000
+     - 195 (1,610)
+     - 1,258
+     - pass
+   * - 8
+     - 173 (1,619)
+     - 1,315
+     - 0.000
+     - 168 (1,584)
+     - 1,279
+     - pass
+   * - 9
+     - 196 (1,641)
+     - 1,338
+     - 0.000
+     - 190 (1,617)
+     - 1,296
+     - pass
+   * - 10
+     - 161 (1,629)
+     - 1,338
+     - 0.000
+     - 181 (1,588)
+     - 1,293
+     - pass
+
+Every commit checked is also checked against the upper limit in these runs,
+and none has a commit cycle that is not known. Each run takes under 0.9 s.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each was run once with a bad input in a scratch copy (simulator, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First failing line
+   * - RTL commit one ``clk_rx`` cycle late (a register on the commit
+       pointer ahead of the pointer FIFO)
+     - workload (all seven runs fail)
+     - ``ERROR 83.465 ns: burst of channel 96 closed at 71.781 ns reached
+       egress 5.037 ns after its commit in cycle 6, too late (4.941 ns
+       allowed)``
+   * - the same
+     - overflow (49 errors, 37 before the overflow fix)
+     - ``ERROR 1994.465 ns: burst of channel 60 closed at 1982.417 ns
+       reached egress 5.342 ns after its commit in cycle 5, too late
+       (4.941 ns allowed)``
+   * - model's commit cycle one earlier
+     - workload (all seven runs fail)
+     - ``ERROR 82.465 ns: burst of channel 96 closed at 71.781 ns reached
+       egress 4.978 ns after its commit in cycle 5, too late (4.941 ns
+       allowed)``
+   * - upper limit 5 ps below the bound
+     - workload
+     - ``ERROR 1538.465 ns: burst of channel 168 closed at 1527.818 ns
+       reached egress 4.941 ns after its commit in cycle 5, too late
+       (4.936 ns allowed)``
+   * - the same
+     - crc_errors
+     - ``ERROR 13399.465 ns: burst of channel 112 closed at 13388.820 ns
+       reached egress 4.939 ns after its commit in cycle 5, too late
+       (4.936 ns allowed)``
+   * - closes settled at the tick only (the old model)
+     - overflow
+     - ``ERROR 20000.826 ns: commit cycle not known for 224 bursts``
+   * - commit cycle one later on the bursts the old model missed (160 of
+       them)
+     - overflow
+     - ``ERROR 141.465 ns: burst of channel 112 closed at 130.136 ns
+       reached egress 3.682 ns after its commit in cycle 6, too early``
+
+The limit 5 ps below the bound fails on the unchanged RTL, so the bound is
+met and not only approached.
+
 Still open
 ~~~~~~~~~~
 
-* A commit one cycle later than rule 6 gives (the model's commit cycle one
-  earlier) passes all seven runs. An idle reader needs at most 5.94 ns
-  after the commit (the latency note of ``commit_fifo_rd``), so the 7 ns of
-  the interface specification leave room for one more ``clk_rx`` cycle, and
-  a 6 ns limit also passes the workload and CRC runs. The old check caught
-  this only through its estimate, which was wrong for seed 4.
-* In the overflow run the model rules on 224 bursts only after its ledger
-  has moved more than 8 cycles past their close, and their commit cycle is
-  not checked.
+* The upper limit applies only while credits are free. Elsewhere only the
+  lower limit holds, so a late commit passes unseen in 661 of the 746
+  bursts of the overflow run, 1,174 of 1,441 in the protocol run and 405 of
+  5,515 in the resets run. Moving the commit cycle
+  of the 160 newly covered overflow bursts one earlier in the model passes.
+* The bound rests on the simulated synchronizer. The interface promises
+  7 ns, and a gate-level or silicon first stage that resolves late would
+  fail the bench's 4.94 ns.
+* In the other case a bad-CRC word takes the terminator of rule 12 only
+  when its empty burst is closed with EOP in its own cycle. No directed case
+  closes such a burst in the next cycle, so rule 6 and the models state
+  only the close in its own cycle.
 * The owed terminator of channel 9 in the case with 17 free segments is
   placed at its opening word (7321.845 ns) in the model and drained four
   cycles later by the RTL (7325.609 ns). No commit falls in between, so no
@@ -575,4 +822,4 @@ Still open
   from zero, so no check depends on them.
 * The random CRC traffic has no empty or over-BurstMax bursts. The rule 11
   and 12 slots of a bad CRC are covered by the directed cases only.
-* Mutants and coverage were not run in this round.
+* Mutants and coverage were not run in this round or the one before.

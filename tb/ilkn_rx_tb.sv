@@ -388,13 +388,18 @@ module ilkn_rx_tb;
       owed_terminator[c] = in_packet[c];
   endfunction
 
-  // A commit reaches egress no sooner than one clk_rx and three clk_core cycles after the commit edge, and while
-  // credits are free, within 7 ns of it and one cycle later for each entry still waiting ahead. The reader takes
-  // one entry a cycle, so the entries ahead that egress shows end with the beat before this one, and those that
-  // hold no valid slot pass unseen, one cycle each. Those are the entries after the one with the last segment
-  // shown in an earlier beat, and that entry once more if it was sent before its last slots were committed.
+  // A commit reaches egress no sooner than one clk_rx and three clk_core cycles after the commit edge. While credits
+  // are free, an idle reader shows it within one clk_rx and four clk_core cycles (4.94 ns): the pointer word moves
+  // at the next clk_rx edge, waits up to a full clk_core period for the first synchronizer stage (a full one when
+  // the edges coincide), and the second stage, the capture with its read and the egress registers take three more
+  // edges. We hold to this rather than the 7 ns of the interface, which leaves room for a first stage that resolves
+  // late, because a simulated flop never does. A busy reader shows it one clk_core cycle after the beat before.
+  // Either way the reader takes one entry a cycle, and those that hold no valid slot pass unseen, one cycle each.
+  // Those are the entries after the one with the last segment shown in an earlier beat, and that entry once more
+  // if it was sent before its last slots were committed.
   int      commit_checked = 0;
   int      commit_exact = 0;
+  int      commit_unknown = 0;
   int      commit_cycle_max = 0;
   bit      commit_trace = 0;
   realtime credit_free_since = 0;
@@ -451,6 +456,7 @@ module ilkn_rx_tb;
     realtime allowed;
     item = seen.item;
     if (!model.commit_at.exists(item.seq)) begin
+      commit_unknown++;
       if (item.measure)
         fail($sformatf("commit cycle of the burst of channel %0d closed at %0.3f ns is not known", item.seg.chan,
                        item.t_close));
@@ -461,6 +467,7 @@ module ilkn_rx_tb;
     model.commit_at.delete(item.seq);
     model.commit_close.delete(item.seq);
     if (landing < 0) begin
+      commit_unknown++;
       if (item.measure)
         fail($sformatf("commit cycle of the burst of channel %0d closed at %0.3f ns is not known", item.seg.chan,
                        item.t_close));
@@ -479,14 +486,15 @@ module ilkn_rx_tb;
                      item.seg.chan, item.t_close, delay, landing - close));
     end else if (seen.free && credit_free_since < commit_time) begin
       unseen = unseen_entries(seen.shown, item.slot);
-      allowed = 7.0 * CORE_PERIOD;
+      allowed = rx_period + 4.0 * CORE_PERIOD;
       if (seen.previous + CORE_PERIOD - commit_time > allowed)
         allowed = seen.previous + CORE_PERIOD - commit_time;
       allowed += unseen * CORE_PERIOD;
       commit_exact++;
       if (commit_trace)
         $display("COMMITX %0.3f slack %0.3f unseen %0d", item.t_close, allowed - delay, unseen);
-      if (delay > allowed + 0.05)
+      // edges fall on the 1 ps grid of the timescale, the commit edge is computed from the ideal period
+      if (delay > allowed + 0.002)
         fail($sformatf("burst of channel %0d closed at %0.3f ns reached egress %0.3f ns after its commit in cycle %0d, too late (%0.3f ns allowed)",
                        item.seg.chan, item.t_close, delay, landing - close, allowed));
     end
@@ -1150,8 +1158,10 @@ module ilkn_rx_tb;
     $display("%0d segments and %0d register reads checked, %0d beats", segments_checked, registers_checked, beats);
     $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d owed terminators drained",
              model.backlog_peak, model.backlog_refusals, model.drains);
-    $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d", commit_checked,
-             commit_exact, commit_cycle_max);
+    $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d, %0d not known",
+             commit_checked, commit_exact, commit_cycle_max, commit_unknown);
+    if (commit_unknown > 0)
+      fail($sformatf("commit cycle not known for %0d bursts", commit_unknown));
     if (error_count == 0)
       $display("BENCH PASS");
     else

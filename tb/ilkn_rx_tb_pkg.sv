@@ -500,6 +500,7 @@ package ilkn_rx_tb_pkg;
         drain_step(cycle_done);
         write_step(cycle_done);
         cycle_done++;
+        settle_commits(1);
       end
       foreach (owed_chans[c]) begin
         while (owed_edges[c].size() > 0 && owed_edges[c][0] < cycle_done - 4) begin
@@ -551,12 +552,15 @@ package ilkn_rx_tb_pkg;
       return -1;
     endfunction
 
-    function void settle_commits();
+    // One step of the egress matcher can move the ledger many cycles, beyond those that through() still tells
+    // apart, so each ledger step settles the closes behind it. With done_only set, a close in the cycle being
+    // stepped waits for the link tick, which knows whether that cycle is complete.
+    function void settle_commits(bit done_only = 0);
       longint at;
       longint target;
       while (commit_wait.size() > 0) begin
         at = commit_wait[0].cycle;
-        if (at >= cycle || !(cycle_done > at || (cycle_done == at && open_at.exists(at))))
+        if (at >= cycle || !(cycle_done > at || (!done_only && cycle_done == at && open_at.exists(at))))
           return;
         target = through(at) - (stay_at.exists(at) ? stay_at[at] : 0);
         commit_at[commit_wait[0].seq] = at < cycle_done - 8 ? -1 : commit_cycle(at, target);
