@@ -14,7 +14,10 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 ROW_HEIGHT = 0.27
 ROUTING_LAYERS = ("M1", "M7")
-PIN_LAYERS = {"M4", "M5", "M6"}
+# An instance mirrored north to south keeps its west and east pins on the
+# M4 tracks only if no pin there uses M6: no mirror line maps the M4 and M6
+# track sets onto themselves at once.
+PIN_LAYERS = {"west": {"M4"}, "east": {"M4"}, "north": {"M5"}, "south": {"M5"}}
 M7_SHARE = 1.0 / 3.0
 SCAN_CHAINS = 16
 CLOCK_PORTS = ("clk_rx", "clk_core", "pclk", "scan_clk")
@@ -349,7 +352,7 @@ def check_pins(failures, design, core, fifo_boxes, masters):
         wanted = next((side for pattern, side in EDGE_OF_PORT if re.fullmatch(pattern, name)), None)
         failures.check(wanted is not None, f"port {name} belongs to no interface")
         failures.check(edge == wanted, f"port {name} is on the {edge} edge, not the {wanted}")
-        failures.check(pin["layer"] in PIN_LAYERS, f"port {name} is on {pin['layer']}")
+        failures.check(pin["layer"] in PIN_LAYERS[edge], f"port {name} is on {pin['layer']}")
         along = pin["y"] if edge in ("west", "east") else pin["x"]
         by_layer_edge[(edge, pin["layer"])].append((along, name))
     for (edge, layer), pins in by_layer_edge.items():

@@ -6,6 +6,12 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,func shift capture,$(VIEWS)/$(TOP)_$(mode).sdc)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# trial placements in a top, orientation:x:y of the lower left corner (um)
+# R0 sits on the common grid of the sites, the rows and the M4, M5 and M7
+# tracks (1.728 um in x, 2.16 um in y). MX stands 0.27 um above that grid,
+# which puts its mirrored M4 pins back on the M4 tracks.
+TRIAL_PLACEMENTS := R0:17.28:17.28 MX:17.28:17.55
+
 .PHONY: pin-order handoff-check handoff-list
 
 # make handoff builds, checks and then lists every view. flow/route.mk gives
@@ -44,6 +50,15 @@ handoff-check: views gds $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(VIEWS)
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 scripts/abstract_check.py --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def --config flow/floorplan.cfg \
 	  --tech-lef $(TECH_LEF) 2>&1 | tee $(HANDOFF_CHECKS)/abstract.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for placement in $(TRIAL_PLACEMENTS); do \
+	  IFS=: read orientation x y <<< "$$placement"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) VIEWS_DIR=$(VIEWS) CHECK_DIR=$(HANDOFF_CHECKS) \
+	    ORIENTATION=$$orientation ORIGIN="$$x $$y" \
+	    $(ROUTER) $(ROUTER_OPTS) scripts/handoff_mirror.tcl > $(HANDOFF_CHECKS)/placement_$$orientation.log 2>&1 || status=1; \
+	  grep '^handoff_mirror:' $(HANDOFF_CHECKS)/placement_$$orientation.log; \
+	  grep -q '^handoff_mirror: PASS' $(HANDOFF_CHECKS)/placement_$$orientation.log \
+	    || { echo "handoff_mirror: FAIL: $$orientation, see $(HANDOFF_CHECKS)/placement_$$orientation.log"; status=1; }; \
+	done; \
 	exit $$status
 
 # where each view is
