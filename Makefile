@@ -49,9 +49,10 @@ ci-flow: global-place equiv early check-floorplan
 # whole sign-off from a clean checkout to GDS (SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures)
 SIGNOFF_FLAGS ?=
-# The sign-off faults of the scan and reset checks read the routed netlist, so
-# it is written first.
-signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds $(BUILD)/layout/final.v
+# The sign-off faults of the own checks read the routed netlist and the routed
+# database, so both are written first.
+signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds $(BUILD)/layout/final.v \
+  $(BUILD)/layout/8_route.odb
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner
