@@ -17,6 +17,28 @@ if {$channels == 0} {
 }
 set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
 
+# keep-out along the die edges
+# Block wires on the outermost M4 and M6 tracks over the north edge's M5 pins
+# left OpenROAD's router no access point to those pins from a top. Each edge
+# therefore gets a 0.1 um band on the two layers beside its pin layer, and
+# the pins' own layer stays open.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set band [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set die_lx [$die xMin]
+set die_ly [$die yMin]
+set die_ux [$die xMax]
+set die_uy [$die yMax]
+foreach {layers lx ly ux uy} [list \
+    {M4 M6} $die_lx [expr {$die_uy - $band}] $die_ux $die_uy \
+    {M4 M6} $die_lx $die_ly $die_ux [expr {$die_ly + $band}] \
+    {M3 M5} $die_lx $die_ly [expr {$die_lx + $band}] $die_uy \
+    {M3 M5} [expr {$die_ux - $band}] $die_ly $die_ux $die_uy] {
+  foreach layer $layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $lx $ly $ux $uy
+  }
+}
+
 # M2 and M3 reach the cell pins and lose most tracks to the rails and pin
 # access, so they give up more capacity than the upper layers. That spreads
 # the shifter's wiring before detailed routing has to.

@@ -54,13 +54,12 @@ if {$corner ne "tt"} {
 }
 
 # abstract and netlist
-# The top's M7 channels carry an obstruction that keeps the block's own
-# router out. The abstract would turn it into a blockage for the top, so it
-# is taken out of this session's design first, and only the metal remains.
+# The top's M7 channels and the bands along the die edges carry obstructions
+# that keep the block's own router out. The abstract would turn them into
+# blockages for the top, so they are taken out of this session's design
+# first, and only the metal remains.
 foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
-    odb::dbObstruction_destroy $obstruction
-  }
+  odb::dbObstruction_destroy $obstruction
 }
 write_abstract_lef $views_dir/$design.lef
 write_verilog $views_dir/$design.v

@@ -137,15 +137,16 @@ set_routing_layers -signal M2-M7
 global_route
 set drc_report $check_dir/mirror_${orientation}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 0
-# The report is empty on a clean route. Any line in it counts against the
-# route, whether or not it names a violation type.
+# The report is empty on a clean route. Each violation starts a line and
+# its details follow indented, so every other line that starts flush
+# counts against the route too.
 if {![file exists $drc_report]} {
   fail "$orientation: the router wrote no violation report"
 }
 set violations 0
 set handle [open $drc_report]
 foreach line [split [read $handle] \n] {
-  if {[string trim $line] ne "" && ![string match "  *" $line]} {
+  if {[string trim $line] ne "" && ![regexp {^\s} $line]} {
     incr violations
   }
 }
