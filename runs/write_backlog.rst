@@ -822,4 +822,7 @@ Still open
   from zero, so no check depends on them.
 * The random CRC traffic has no empty or over-BurstMax bursts. The rule 11
   and 12 slots of a bad CRC are covered by the directed cases only.
-* Mutants and coverage were not run in this round or the one before.
+* Mutants and coverage were not run by these two rounds themselves. The
+  sixth whole sign-off run, with this bench, caught 93.3% / 90% of the
+  mutants with the same four survivors (0, 30, 91 and 97) and measured
+  99.7% / 99.1% coverage (``signoff_6.rst``).
