@@ -11,13 +11,12 @@ the reasons behind the floorplan, clocks and resets are in the
 specification, sections "Floorplan", "Outline", "Clocks and modes" and
 "Resets".
 
-Every figure below comes from the routed block of the fifth whole sign-off
-run (record *Fifth whole sign-off run: the fixed 1.5:1 outline*, RTL of
-commit aab438b, layout files of commit
-eb70a8a), in the R0 orientation, with the
-origin at the lower left corner of the die. Pins, supply pins and the M7
-band are fixed at the floorplan and power-grid stages, so they are the same
-for any netlist that fits the fixed outline.
+Every figure below comes from the routed block of the release 1.0 run
+(record *Release 1.0 sign-off run*, RTL of commit aab438b, built from a
+clean checkout of commit 087df1d), in the R0 orientation, with the origin
+at the lower left corner of the die. Pins, supply pins and the M7 band are
+fixed at the floorplan and power-grid stages, so they are the same for any
+netlist that fits the fixed outline.
 
 Outline and placement
 ---------------------
@@ -45,30 +44,42 @@ north edge. The clock pins and the three clock muxes sit on the south edge
 just west of the middle.
 
 Place each instance so that its pins land on the top's routing tracks. With
-the kit's standard track offsets, an R0 instance needs its origin on a
-multiple of 1.728 um in x and of 8.64 um in y, the common multiples of the
-sites (0.054 um), rows (0.27 um) and the M4 to M7 track pitches.
+the kit's standard track offsets, an R0 instance needs the lower left corner
+of its die on a multiple of 1.728 um in x and of 2.16 um in y, the common
+multiples of the sites (0.054 um), the rows (0.27 um) and the pitches of
+the M4, M5 and M7 tracks.
 
-The four instances are meant to be placed in R0 or mirrored north to south
-(MX), so that every PCS stays on the west and every packet buffer on the
-east. An MX instance has its APB, flow-control and test pins on the south
-edge and its clock pins on the north edge, and its M7 band keeps its x
-range. The die height of 128.25 um is a whole number of rows but not of the
-M4 (0.048 um) or M6 (0.064 um) track pitch, and no origin puts the mirrored
-M4 and M6 pins on the standard tracks at once. Put an MX instance's origin
-at y = 0.27 + 2.16 k um, which keeps its M4 pins and its rows on the grid,
-and let the top's router reach the M6 pins off track, or give the M6 tracks
-over that instance an offset of their own. This was worked out from the
-track grid and has not been tried in a top. An instance mirrored east to
-west would turn the PCS side to the east and is not supported.
+The four instances are placed in R0 or mirrored north to south (MX), so
+that every PCS stays on the west and every packet buffer on the east. An MX
+instance has its APB, flow-control and test pins on the south edge and its
+clock pins on the north edge, and its M7 band keeps its x range. Its lower
+left corner goes on the same x grid and at y = 0.27 + 2.16 k um, which puts
+the mirrored M4 pins back on the M4 tracks and the die's 475 rows on the
+top's rows. The west and east pins are all on M4 for this reason. No mirror
+line maps the M4 and the M6 track sets onto themselves at once, so with M6
+pins an MX instance always has one of the two layers off track. An earlier
+layout that alternated M4 and M6 had 550 M6 pins off the tracks in MX, and
+the router found no access to 424 of them.
+
+``make handoff`` places the abstract in a trivial top, in R0 at (17.28,
+17.28) um and in MX at (17.28, 17.55) um, checks that every pin stands on
+a track of the top and routes every pin to the top's edge. Both
+placements pass with laypnr's router. OpenROAD's router routes the R0
+placement clean but leaves 68 end-of-line violations in MX, two at each of
+the 34 test pins, against the obstructions that the abstract writes for
+the pins' own wires. A top routed by OpenROAD with an MX instance must
+check those pins. An instance mirrored east to west would turn the PCS side
+to the east and is not supported.
 
 Pins
 ----
 
 Pins stand one to a track at an even spread along their edge, in bus order.
-The west and east edges alternate M4 and M6 pin by pin, and the north and
-south edges use M5. M4 pins are 84 x 24 nm, M6 pins 70 x 32 nm and M5 pins
-24 x 84 nm, each touching the die edge. ``make handoff`` writes the order
+The west and east edges use M4 and the north and south edges M5. M4 pins
+are 84 x 24 nm and M5 pins 24 x 84 nm, each touching the die edge. Within
+0.1 um of the edge the block routes no wire on the two layers beside the
+edge's pin layer (M4 and M6 on the north and south edges, M3 and M5 on the
+west and east), so the top's wires can reach the pins from outside. ``make handoff`` writes the order
 that each neighbour must follow, one line a pin with its position and
 layer, from the routed DEF:
 
@@ -87,8 +98,7 @@ layer, from the routed DEF:
 
 The tables below summarize them. A range ``name[a:b]`` lists the bits in the
 order in which they stand, bit ``a`` first, and the positions are the
-centres of the first and the last pin of the run. A layer entry ``M4/M6``
-means that the two layers alternate, starting with the first one named.
+centres of the first and the last pin of the run.
 
 West edge, PCS side (x = 0, 522 pins, positions are y from south to north).
 The pitch is about 0.23 um, and each word's control bit stands just south
@@ -98,23 +108,23 @@ of its 64 data bits.
 Pins, in order       Count From (um) To (um)   Layers
 ==================== ===== ========= ========= ======
 ``rx_valid``             1     2.796     2.796 M4
-``rx_ctrl[0]``           1     3.024     3.024 M6
-``rx_data[0:63]``       64     3.228    18.128 M4/M6
+``rx_ctrl[0]``           1     3.036     3.036 M4
+``rx_data[0:63]``       64     3.228    18.156 M4
 ``rx_ctrl[1]``           1    18.396    18.396 M4
-``rx_data[64:127]``     64    18.640    33.516 M6/M4
-``rx_ctrl[2]``           1    33.744    33.744 M6
-``rx_data[128:191]``    64    33.996    48.912 M4/M6
+``rx_data[64:127]``     64    18.636    33.516 M4
+``rx_ctrl[2]``           1    33.756    33.756 M4
+``rx_data[128:191]``    64    33.996    48.924 M4
 ``rx_ctrl[3]``           1    49.116    49.116 M4
-``rx_data[192:255]``    64    49.360    64.284 M6/M4
-``rst_rx_n``             1    64.528    64.528 M6
+``rx_data[192:255]``    64    49.356    64.284 M4
+``rst_rx_n``             1    64.524    64.524 M4
 ``rx_ctrl[4]``           1    64.764    64.764 M4
-``rx_data[256:319]``    64    64.976    79.884 M6/M4
-``rx_ctrl[5]``           1    80.144    80.144 M6
-``rx_data[320:383]``    64    80.364    95.248 M4/M6
+``rx_data[256:319]``    64    65.004    79.884 M4
+``rx_ctrl[5]``           1    80.124    80.124 M4
+``rx_data[320:383]``    64    80.364    95.244 M4
 ``rx_ctrl[6]``           1    95.484    95.484 M4
-``rx_data[384:447]``    64    95.760   110.652 M6/M4
-``rx_ctrl[7]``           1   110.864   110.864 M6
-``rx_data[448:511]``    64   111.132   126.032 M4/M6
+``rx_data[384:447]``    64    95.724   110.652 M4
+``rx_ctrl[7]``           1   110.892   110.892 M4
+``rx_data[448:511]``    64   111.132   126.012 M4
 ==================== ===== ========= ========= ======
 
 East edge, packet-buffer side (x = 192.375 um, 579 pins, positions are y
@@ -125,37 +135,37 @@ context and statistics macros, segment by segment, at a pitch of about
 ======================== ===== ========= ========= ======
 Pins, in order           Count From (um) To (um)   Layers
 ======================== ===== ========= ========= ======
-``eg_data[0:127]``         128     2.748    22.288 M4/M6
+``eg_data[0:127]``         128     2.748    22.284 M4
 ``eg_seg_valid[0]``          1    22.476    22.476 M4
-``eg_seg_sop[0]``            1    22.608    22.608 M6
+``eg_seg_sop[0]``            1    22.620    22.620 M4
 ``eg_seg_eop[0]``            1    22.764    22.764 M4
-``eg_seg_err[0]``            1    22.928    22.928 M6
-``eg_seg_empty[0:3]``        4    23.100    23.568 M4/M6
-``eg_seg_chan[0:7]``         8    23.676    24.784 M4/M6
-``eg_data[128:255]``       128    24.924    44.496 M4/M6
+``eg_seg_err[0]``            1    22.908    22.908 M4
+``eg_seg_empty[0:3]``        4    23.100    23.532 M4
+``eg_seg_chan[0:7]``         8    23.676    24.780 M4
+``eg_data[128:255]``       128    24.924    44.508 M4
 ``eg_seg_valid[1]``          1    44.652    44.652 M4
-``eg_seg_sop[1]``            1    44.816    44.816 M6
+``eg_seg_sop[1]``            1    44.796    44.796 M4
 ``eg_seg_eop[1]``            1    44.940    44.940 M4
-``eg_seg_err[1]``            1    45.136    45.136 M6
-``eg_seg_empty[4:7]``        4    45.276    45.712 M4/M6
-``eg_seg_chan[8:15]``        8    45.900    46.992 M4/M6
+``eg_seg_err[1]``            1    45.132    45.132 M4
+``eg_seg_empty[4:7]``        4    45.276    45.708 M4
+``eg_seg_chan[8:15]``        8    45.900    46.956 M4
 ``eg_valid``                 1    47.100    47.100 M4
-``eg_credit``                1    47.248    47.248 M6
+``eg_credit``                1    47.292    47.292 M4
 ``rst_core_n``               1    47.436    47.436 M4
-``eg_data[256:383]``       128    47.568    67.164 M6/M4
-``eg_seg_valid[2]``          1    67.280    67.280 M6
+``eg_data[256:383]``       128    47.580    67.164 M4
+``eg_seg_valid[2]``          1    67.308    67.308 M4
 ``eg_seg_sop[2]``            1    67.452    67.452 M4
-``eg_seg_eop[2]``            1    67.600    67.600 M6
+``eg_seg_eop[2]``            1    67.596    67.596 M4
 ``eg_seg_err[2]``            1    67.788    67.788 M4
-``eg_seg_empty[8:11]``       4    67.920    68.364 M6/M4
-``eg_seg_chan[16:23]``       8    68.560    69.612 M6/M4
-``eg_data[384:511]``       128    69.776    89.340 M6/M4
-``eg_seg_valid[3]``          1    89.488    89.488 M6
+``eg_seg_empty[8:11]``       4    67.932    68.364 M4
+``eg_seg_chan[16:23]``       8    68.556    69.612 M4
+``eg_data[384:511]``       128    69.756    89.340 M4
+``eg_seg_valid[3]``          1    89.484    89.484 M4
 ``eg_seg_sop[3]``            1    89.628    89.628 M4
-``eg_seg_eop[3]``            1    89.808    89.808 M6
+``eg_seg_eop[3]``            1    89.820    89.820 M4
 ``eg_seg_err[3]``            1    89.964    89.964 M4
-``eg_seg_empty[12:15]``      4    90.128    90.588 M6/M4
-``eg_seg_chan[24:31]``       8    90.704    91.788 M6/M4
+``eg_seg_empty[12:15]``      4    90.108    90.588 M4
+``eg_seg_chan[24:31]``       8    90.732    91.788 M4
 ======================== ===== ========= ========= ======
 
 North edge, APB, flow control and test (y = 128.25 um, 117 pins, positions
@@ -229,8 +239,9 @@ straps on both sides of it.
 
 The static IR-drop limit of 3% per rail (21 mV) covers the whole path from
 the chip's supply to every cell. Sign-off measured the block's own part at
-2.65% (18.5 mV) from its M7 pins with the pins held at the supply, at the workload's
-power, which leaves the top 2.5 mV at the M7 pins of each instance.
+2.69% (18.8 mV) from its M7 pins with the pins held at the supply, at the
+workload's power, which leaves the top 2.2 mV at the M7 pins of each
+instance.
 
 Reserved M7 band
 ----------------
@@ -308,24 +319,24 @@ have these insertion delays and skews (limits 350 ps and 80 ps):
      - Skew, SS (ps)
    * - ``clk_rx``
      - 7,769
-     - 306.6 / 232.5 / 197.4
-     - 264.2
-     - 27.8
+     - 301.3 / 229.0 / 192.2
+     - 262.6
+     - 31.4
    * - ``clk_core``
      - 907
-     - 271.1 / 211.4 / 179.3
-     - 235.1
-     - 37.6
+     - 274.3 / 206.9 / 171.0
+     - 247.6
+     - 39.4
    * - ``pclk``
      - 132
-     - 223.9 / 169.1 / 140.9
-     - 205.0
-     - 2.2
+     - 219.5 / 168.6 / 141.5
+     - 199.7
+     - 4.6
    * - ``scan_clk`` (shift and capture)
      - 8,808
-     - 314.3 / 239.7 / 198.2
-     - 267.6
-     - 37.6
+     - 305.7 / 229.2 / 189.5
+     - 265.4
+     - 46.2
 
 The top's latency budget for each clock is the clock period less the port
 budgets below, counted from the clock pin of the block. The top balances
@@ -487,8 +498,9 @@ Hand-off files
 ``make handoff`` builds every file below from the routed block, reads each
 back as the top would (the Liberty corners with the abstract in a trivial
 top, the netlist with the SPEF and the SDC of each mode, the GDS against the
-abstract, the netlist against the DEF, and the M7 band and supply pins of
-the abstract), and prints where each file is.
+abstract, the netlist against the DEF, the M7 band and supply pins of
+the abstract, and the abstract placed in R0 and in MX with its pins routed
+to the edge of a trivial top), and prints where each file is.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +558,9 @@ What was not checked
 * The hand-off SDC files were not read with the Liberty model, since they
   name pins inside the block, and the slack of a top through the Liberty
   model was not judged.
-* No top was built. The mirrored placement, the top's grid over the
-  block, and hold across the boundary in flat timing (which may read 4 to
-  6 ps worse than the block alone) are untried.
+* No top was built beyond the trivial top of ``make handoff``, which
+  places one instance in R0 or in MX and routes its pins to the top's
+  edge. The top's grid over the block and hold across the boundary in
+  flat timing (which may read 4 to 6 ps worse than the block alone) are
+  untried.
 * The pin-order files were not compared with the neighbours' own pin files.

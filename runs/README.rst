@@ -134,9 +134,10 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,252 (56,792 placed cells)
      - ``signoff_5.rst``
-   * - release 1.0
+   * - first release run, withdrawn
      - aab438b (layout of the fifth run; files of 220fcac)
-     - sign-off with the release bars, SIGNOFF PASS with 30 checks
+     - sign-off with the release bars, SIGNOFF PASS with 30 checks, not
+       rebuilt from that commit
      - +11.8
      - 0
      - +9.7 (FF)
@@ -145,8 +146,50 @@ on most runs, always on edges with free tracks.
      - 8,252 (56,792 placed cells)
      - ``release_1_0.rst``
 
+   * - rebuild of 1765351 from a clean checkout
+     - aab438b (clean checkout of 1765351)
+     - sign-off, 29 checks passed, faults failed (routed database not yet
+       built); own checks passed
+     - +11.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,252 (56,792 placed cells)
+     - ``release_1_0.rst``
+   * - sixth whole sign-off, M4 pins
+     - aab438b (clean clone, pins of ae7e0c4; files of 84c3ac8)
+     - sign-off, SIGNOFF PASS with 29 checks
+     - +27.4
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 8,260 (57,028 placed cells)
+     - ``signoff_6.rst``
+   * - sixth whole sign-off, edge band
+     - aab438b (from global route, flow of 087df1d)
+     - sign-off, SIGNOFF PASS with 29 checks
+     - +26.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,262 (57,114 placed cells)
+     - ``signoff_6.rst``
+   * - release 1.0
+     - aab438b (clean checkout of 087df1d)
+     - sign-off with the release bars, SIGNOFF PASS with 30 checks
+     - +26.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,262 (57,114 placed cells)
+     - ``release_1_0.rst``
+
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
-the fifth whole sign-off.
+the second run of the sixth whole sign-off.
 
 Runs of the bench that decided something, with no layout of their own:
 
@@ -167,6 +210,21 @@ Runs of the bench that decided something, with no layout of their own:
      - every ruling and commit edge checked, mutants 22 and 23 caught,
        0 survives
      - ``write_backlog.rst``
+   * - bad-CRC slots, exact egress limit, drain at 8 against 9
+     - 06266fa (bench), RTL of aab438b
+     - the model was wrong on bad-CRC slots and was fixed; CRC seeds 1 to
+       10 pass
+     - ``write_backlog.rst``
+   * - commit edges at egress
+     - 01724e1 (bench), RTL of aab438b
+     - a commit one cycle late fails every run; all overflow bursts
+       checked
+     - ``write_backlog.rst``
+   * - placement in R0 and MX in a trivial top
+     - ae7e0c4 and 087df1d
+     - M6 pins cannot be mirrored on track; M4 pins and the edge band
+       pass with laypnr, OpenROAD leaves 68 violations in MX
+     - ``mirror_placement.rst``
    * - equivalence proofs of mutants 30, 91 and 97
      - 70966a8
      - undecided

@@ -136,7 +136,7 @@ Hold is met in all three modes at both corners with 3,260 hold buffers,
 260.6 um2 or 3.1 % of the standard-cell area (the budget is 10 %). SLVT cells
 are 8.6 % of 57,355 cells.
 
-clk_rx misses the milestone target of -47 ps by far. The failing endpoints
+clk_rx misses the target of -47 ps set for this stage by far. The failing endpoints
 all lie behind the channel context's drain and admission logic and the CRC
 verdict:
 

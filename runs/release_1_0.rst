@@ -1,62 +1,119 @@
 Release 1.0 sign-off run
 ========================
 
-The release run applied the sign-off command's release bars to the layout of
-the fifth whole sign-off run, in the checkout moved to commit 220fcac (the
-bench of commit 15a4de1, the integration notes and the records; no file
-that the layout reads changed since eb70a8a, so make found every stage up to
-date by content and rebuilt nothing):
+Release 1.0 was built and signed off from a clean checkout of commit
+087df1d, with an empty build folder, so that every stage from synthesis to
+GDS ran from committed files:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--release      # 25 minutes, own checks included
-   make handoff                               # views written and read back
+   git clone <repository> && cd <clone> && git checkout 087df1d
+   make signoff SIGNOFF_FLAGS=--release    # 57 minutes, own checks included
+   make handoff                            # 1 minute
 
-The layout itself was built from a clean checkout of commit e13609d and
-redone from global routing at commit eb70a8a. A build from a clean
-checkout of the release commit itself was not run, because it would have
-taken about 75 minutes more than the session had.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (minutes)
+   * - synthesis, floorplan, placement, clock tree, global route
+     - 7
+   * - detailed route, GDS and the routed database
+     - 29
+   * - ``signoff run signoff/ilkn_rx.toml --release``
+     - 20
+   * - own checks
+     - 1
+   * - ``make handoff``
+     - 1
 
 .. code-block:: text
 
-   PASS  bench        13 of 13 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  slack        69 of 69 items passed
-   PASS  faults       11 of 11 items passed, 92 s
+   PASS  bench        13 of 13 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  slack        69 of 69 items passed, 444 s
+   PASS  drc          3 of 3 items passed, 601 s
+   PASS  mutants      2 of 2 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 862 s
+   PASS  clocks       21 of 21 items passed, 1146 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 65 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ilkn_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The own checks that ``make signoff`` runs passed again: clock report,
-hold-buffer area 5.45%, SLVT 4.67%, M7 reservation, scan shift through all 16 chains, and
-the four-state reset check on the netlist and the RTL. The floorplan check,
-which CI runs, was run by hand on the same layout and passed (die 1.5000,
-core 1.5020, 47.94%). ``make handoff`` on
-the same layout wrote every view and every read-back passed
-(``handoff.rst``, section "On the fixed outline").
+Nothing is pending, and the record check found all 18 recorded figures
+within their bounds of the second run of the sixth whole sign-off, whose
+layout this run rebuilt exactly (same slack, cell area, clock report and
+own-check figures to the last digit). The own checks that ``make signoff``
+runs all passed:
+
+.. code-block:: text
+
+   hold_buffer_area: 5710 hold buffers, 458.2 um2 of 8262.3 um2 standard-cell area, 5.55 % (at most 10.0 %)
+   vt_share: SLVT 5.35 % of cells (at most 28.00 %)
+   m7_reservation: 1002 of 1002 tracks free inside the reserved channels, which hold 33.33 % of the tracks
+   scan shift: PASS
+   reset xcheck (netlist): PASS
+   reset xcheck (RTL): PASS
+
+The clock report passed, and the floorplan check, which CI runs, passed on
+the same build (die 1.5000, core 1.5020, 47.94%, every west and east pin
+on M4). ``make handoff`` wrote every view, and every read-back passed:
+the three flat sessions, the Liberty and abstract check, the GDS, the
+netlist against the DEF, the abstract's M7 band and supply pins, and the
+abstract placed in R0 and in MX in a trivial top with every pin on a track
+and routed to the top's edge. CI (``bash .ci/run``) passed at the same
+commit in a fresh clone with an empty HOME in 458 s.
+
+Comparison with the fifth whole sign-off run
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Fifth whole sign-off (milestone layout)
+     - Fifth whole sign-off
      - Release run
-   * - setup, func SS / hold, func FF (ps)
+   * - west and east pin layers
+     - M4 and M6, alternating
+     - M4
+   * - setup, func SS / hold, worst mode FF (ps)
      - +11.8 / +9.7
-     - +11.8 / +9.7
+     - +26.5 / +9.8
+   * - hold buffers, SLVT share
+     - 5.45%, 4.67%
+     - 5.55%, 5.35%
+   * - placed cells, cell area (um2)
+     - 56,792, 8,251.6
+     - 57,114, 8,262.3
+   * - clock-pin slew at TT
+     - 49.8 ps
+     - 45.3 ps
+   * - power, IR drop
+     - 50.5 mW, 2.65%
+     - 50.5 mW, 2.69%
    * - mutants caught, all / control
      - 90% / 90%
      - 93.3% / 90%
    * - coverage, lines / branches
      - 99.3% / 98.7%
      - 99.7% / 99.1%
-   * - power, IR drop
-     - 50.5 mW, 2.65%
-     - 50.5 mW, 2.65%
-   * - record check
-     - written (16 figures)
-     - 18 of 18 within 2%
+   * - mirrored placement in a trivial top
+     - 550 pins off track
+     - every pin on track, routed
 
-Only the bench changed between the two runs, which raised the mutant and
-coverage figures. Mutants 0, 30, 91 and 97 survive (``write_backlog.rst``,
-``mutant_equivalence.rst``).
+The logic is the same. The pins, the edge band and the new placement
+moved the physical figures, and the bench of commits 06266fa and 01724e1
+moved the mutant and coverage figures, with the same four survivors.
+
+Earlier attempts
+----------------
+
+A first release run applied the release bars to the fifth run's layout in
+a checkout moved to commit 220fcac, with no stage rebuilt. A rebuild of
+commit 1765351 from a clean checkout then passed 29 checks but failed the
+faults: three planted faults of the own checks (clock report, hold-buffer
+area) read ``build/layout/8_route.odb``, which nothing had built before the
+sign-off command ran. Commit 84c3ac8 makes ``make signoff`` build it
+first. That rebuild also reproduced the fifth run's figures exactly (record
+18 of 18).
