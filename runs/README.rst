@@ -187,6 +187,16 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,262 (57,114 placed cells)
      - ``release_1_0.rst``
+   * - release 1.0, rebuilt on a new machine
+     - aab438b (clean checkout of 920c185, layout files of 087df1d)
+     - sign-off with the release bars, SIGNOFF PASS with 30 checks
+     - +26.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,262 (57,114 placed cells)
+     - ``release_1_0.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``,
 the second run of the sixth whole sign-off.
@@ -228,6 +238,10 @@ Runs of the bench that decided something, with no layout of their own:
    * - equivalence proofs of mutants 30, 91 and 97
      - 70966a8
      - undecided
+     - ``mutant_equivalence.rst``
+   * - proofs of mutants 30, 91 and 97 with invariants
+     - 046d94a, RTL of aab438b
+     - 91 and 97 proved equal at ``rx_pipeline``, 30 undecided
      - ``mutant_equivalence.rst``
    * - own checks on planted faults
      - d8b103f

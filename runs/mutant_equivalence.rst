@@ -241,3 +241,238 @@ whole block, where the checker could not prove even the unchanged design in
 the age invariant of 91 and 97 and the window invariant of 30 is the next
 step. The bench can also try to reach the states above, although they need
 a power-up state.
+
+Proofs with invariants
+----------------------
+
+We followed the last paragraph up with an induction that knows which states
+can be reached. It runs as the third step of ``tools/mutant_equiv.py``, on
+one AIGER model of both designs at the level of ``rx_pipeline``, with exactly
+the assumptions and the masked write data of the open-tool proof above. The
+model has two outputs: ``bad`` (an output differs from the third edge on) and
+``broken`` (an invariant fails).
+
+The argument has two steps:
+
+1. ABC's ``pdr`` proves that ``broken`` is never 1. It covers the invariant of
+   both designs, so it is the same proof as one on each design alone, from the
+   same start values, reset and inputs. ``broken`` also holds the miter's
+   reset counter to 0, 1 and 2.
+2. An induction on a relation between the registers of the two designs. Every
+   register of the mutant equals the original's register of the same name,
+   except the bits that the relation names, which are free or equal only where
+   a guard bit of the original is 1. The relation may also hold facts about the
+   original's registers (a set of bit values implies another bit value). The
+   base takes the shared start state and shows the relation one edge later.
+   The step takes any state after the first edge (counter not 0) that meets
+   the relation and the invariant of step 1, and shows that ``bad`` is 0 and
+   that the relation holds after the next edge. Each is one combinational
+   problem for ABC's ``iprove``.
+
+The step assumes nothing that step 1 did not prove for the same model. Every
+state after the first edge has the counter at 1 or 2, and the counter is 0
+only in the start state, which the base covers. By induction the relation
+holds in every reachable state after the first edge, and ``bad`` is 0 in
+every cycle. ``bad`` is 0 at the first two edges anyway, because the
+comparison starts at the third. Before each step the script also asks whether
+its assumptions can be met at all (they can, in every run below), since an
+assumption that no state meets would prove anything.
+
+The invariants are read off ``channel_context.sv`` and ``segment_packer.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Rule, in both designs
+     - Used for
+   * - ``ages``
+     - for every entry i, ``hist_valid[i]`` implies that ``hist_age[i]`` is
+       not 3 and at least min(i, 2)
+     - 91, 97, the control, caught 90
+   * - ``head_slot2``
+     - ``head_ptr[1:0] == 3`` implies that slot 2 of the head entry is not
+       pending
+     - 30
+   * - ``ages_wrong`` (check)
+     - for every entry i from 1 on, ``hist_valid[i]`` implies
+       ``hist_age[i] == 2``
+     - wrong 91
+
+``ages`` holds because an entry is valid from its opening (place 0, age 0)
+until the next reset or flush, its age rises by one a cycle and stops at 2,
+and its place rises by at most one a cycle. So a valid entry at place 2 or
+lower has age 2 in both designs, and every read of ``hist_age[i]`` for i of 2
+or more is guarded by ``hist_valid[i]``.
+
+For 91 the relation frees ``hist_age`` of entries 3 to 7 and keeps every other
+register equal. The mutant changes only the age of an entry at place 3 that
+is not valid, and that age moves only to higher places.
+
+Mutant 97 needs more, because its read of ``hist_age[5]`` also acts before the
+first reset edge, when ``hist_valid`` and ``hist_age`` hold start values. The
+bypass of the context step can then pick another entry, and the step writes
+other values into the fields of entry 0 and into the E3 registers of the
+packer and the writer. The reset clears ``hist_valid`` but none of these, so
+the two designs leave the reset with different values in entries that are not
+valid and in E3 registers that are rewritten before they are read. The base
+of the first attempt found exactly that (``hist_refused[0]``,
+``hist_rule4[0]``, then ``e3_open_terminator``). The relation for 97 is
+therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers of the mutant
+     - Equal to the original's where
+   * - ``hist_age`` of entries 5 to 7
+     - never (free)
+   * - the 15 history fields that the context step and the verdict write
+       (``take``, ``admitted``, ``refused``, ``owe``, ``took``, ``ahead``,
+       ``empty_end``, ``rule1``, ``rule3``, ``rule4``, ``state``,
+       ``started``, ``error``, ``after_errored``, ``errored``)
+     - ``hist_valid`` of the same entry
+   * - packer ``e3_open_terminator``, ``e3_open_take``, ``e3_open_emit``,
+       ``e3_close_terminator``, ``e3_open_last``, ``e3_open_half``,
+       ``e3_open_chan``
+     - ``e3_valid`` or ``e3_drain`` of the packer
+   * - writer ``e3_open_items``, ``e3_open_stays``
+     - ``e3_target_move``
+   * - every other register
+     - always
+
+with 84 facts about the original's registers, proved in the same induction.
+They say that every entry which E2, E3 and E4 read through the carried or the
+opened burst is valid. For example, ``e4_opened`` implies that entry
+``e3_opened`` is valid, ``e4_valid`` and ``e4_carry_open`` imply that entry
+``e3_opened + e4_opened`` is valid, and the decoder's ``burst_open`` with
+entry 0 not valid implies ``e2_valid`` and ``e2_open`` (the burst that set it
+is at E2). We found the relation by running the induction by hand with the
+script's functions and reading its failures (those runs were not kept). With
+``hist_chan`` and the other fields of the burst guarded as well, the step
+failed at ``close_chan``, which is compared in every cycle. With fewer facts
+it failed at ``poison[87]``, ``window_side[11]``, ``queue_data[3]`` and at
+the fact on ``e2_carry_open``. A guard or a fact that is not true can only
+make the base or the step fail, because both are proved, not assumed.
+
+Commands, from the checkout of commit 920c185, whose RTL is the same as in
+the runs above, one thread each and three runs at most side by side:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq4/final/a --only control mutant91 mutant97 caught90 wrong91 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 600
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq4/final/short97 --only short97 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 300
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq4/final/m30 --only mutant30 --steps invariant --threads 1 --invariant-seconds 600 --pdr-seconds 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step 1 (``pdr``)
+     - Base (``iprove``)
+     - Step (``iprove``)
+     - Verdict
+   * - control (no change)
+     - ``ages`` proved, 0.09 s
+     - unsatisfiable, 0.08 s
+     - unsatisfiable, 0.07 s
+     - proved equal
+   * - mutant 91
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.09 s
+     - unsatisfiable, 0.07 s
+     - proved equal
+   * - mutant 97
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.08 s
+     - unsatisfiable, 69 s
+     - proved equal
+   * - mutant 30
+     - ``head_slot2`` undecided, 600 s (frame 8)
+     - not run
+     - not run
+     - undecided
+   * - caught 90 (check)
+     - ``ages`` proved, 0.09 s
+     - satisfiable, 2.9 s (relation of equal registers)
+     - not run, ``bmc3`` trace in frame 7, 7 s
+     - not equal, as it should be
+   * - wrong 91 (check)
+     - ``ages_wrong`` fails in frame 6, 0.06 s
+     - not run
+     - not run
+     - invariant refuted, as it should be
+   * - short 97 (check)
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.06 s
+     - satisfiable, 1.6 s, and ``bmc3`` no trace in 8 frames, 300 s
+     - undecided, as it should be
+
+Each run also spends about two minutes reading the designs and building the
+model. After the last change to the script (an error message) 91 and 97 were
+run once more, with the same verdicts and 73 s for the step of 97:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq4/final/recheck --only mutant91 mutant97 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 600
+
+Mutants 91 and 97 are therefore proved equal to the frozen RTL at the ports of
+``rx_pipeline`` under the assumptions of the first table, and so at the ports
+of the block in functional mode. The short times of 91 and the control are
+expected, because the two designs share their registers in the step and ABC
+merges all logic but the part around the mutant (4,962 AND gates are left for
+91, none for the control, and 197,056 for 97).
+
+Checks that the new step can fail
+---------------------------------
+
+Three runs of the same script show that each part of the new step can fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bad input
+     - What failed
+   * - wrong 91
+     - the invariant ``ages_wrong``
+     - ``pdr`` found a trace in frame 6. Two bursts open in
+       consecutive cycles, and entry 1 is valid at age 1.
+   * - caught 90
+     - caught mutant 90 with no register freed
+     - the base, at ``e3_open_take`` and ``e3_open_terminator`` of the
+       packer. ``bmc3`` then found the real difference (``fifo_level`` 5 in
+       the original and 4 in the mutant, seven cycles after the reset),
+       written to ``difference.txt``.
+   * - short 97
+     - mutant 97 without the two facts on ``burst_open``
+     - the step, at the fact that ``e2_valid`` and ``e2_carry_open`` imply a
+       valid entry 0, so the verdict is undecided
+
+The traces and the failing registers are written to ``difference.txt`` and
+``base_failure.txt`` or ``step_failure.txt`` in the run's folder.
+
+Mutant 30
+---------
+
+``pdr`` did not prove ``head_slot2`` in 600 s (frame 8). Its cone is far larger
+(5,333 flops against 89 for ``ages``), and a proof would probably need the
+allocation pointer of the writer, the head pointer of the packer and the
+pending slots of the window tied together, which rests on the backlog limit.
+We gave no such invariant and tried no relation for 30, so it stays a
+survivor, undecided.
+
+Weak points
+-----------
+
+The induction circuits are built by the script from the AIGER model, not by a
+verification tool, so an error there could hide a difference. The checks
+above, the met assumptions and the registers named in each failure are what
+speaks for them. The proofs keep every limit of the earlier ones: only
+``rx_pipeline`` is compared, ``test_mode`` is 0, the clock gates are enables,
+the register files are memories, both designs start from the same values, and
+the write data counts only where it is written.
+
+``make mutant-equiv`` runs all three steps for every entry, including the
+equivalence checker and ABC's property search on each mutant, which takes
+more than an hour, so the runs above chose the new step with ``--steps``.

@@ -106,6 +106,47 @@ The logic is the same. The pins, the edge band and the new placement
 moved the physical figures, and the bench of commits 06266fa and 01724e1
 moved the mutant and coverage figures, with the same four survivors.
 
+Rebuild on a new machine
+------------------------
+
+The machine was replaced after the release run. On the new one (15 cores
+of 2.0 GHz, 47 GB), a clean clone of commit 920c185, which holds the
+release commit's layout files unchanged and adds only records, ran the
+same two commands into an empty build folder:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release    # 124 minutes, own checks included
+   make handoff                            # 3 minutes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (minutes)
+   * - synthesis, floorplan, placement, clock tree, global route
+     - 12
+   * - detailed route, GDS and the routed database
+     - 63
+   * - ``signoff run signoff/ilkn_rx.toml --release``
+     - 46
+   * - own checks
+     - 3
+   * - ``make handoff``
+     - 3
+
+It ended ``SIGNOFF PASS ilkn_rx: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with record 18 of 18 and faults 11 of 11. The
+layout came out the same as the release run's: setup +26.5 ps at SS, hold
++9.8 ps at FF, 57,114 cells of 8,262.3 um2, 5,710 hold buffers (5.55%),
+SLVT 5.35%, the same clock report and 50.5 mW. Detailed routing reached
+0 violations in its ninth iteration (27,803 after the first). Every own check and every
+read-back of ``make handoff`` passed, both placements of the trivial top
+with 0 violations. The steps took about twice as long as on the first
+machine. CI ran beside the first 13 minutes and the mutant proofs (three
+threads) beside most of detailed routing and sign-off. CI (``bash .ci/run`` with an empty HOME and a
+minimal PATH) passed at commit 920c185 in a fresh clone in 13 minutes.
+
 Earlier attempts
 ----------------
 
