@@ -17,13 +17,16 @@ PLATFORM = "/opt/orfs/flow/platforms/asap7"
 # the proof compares, and "expect" is "equal" for the survivors and the control,
 # "differ" for the caught mutants that show that the proofs can fail. wrong91
 # and short97 show the same for the proof with invariants, with an invariant
-# that is false and with a relation that lacks two of its facts.
+# that is false and with a relation that lacks two of its facts. Mutant 30
+# differs after an overflow of the packer's window, which its stimulus gives.
+# control30 (no change) and short30 (without the group that overflows) show
+# that the search for that trace can come back empty.
 MUTANTS = [
     {"name": "control", "file": None, "level": "rx_pipeline", "expect": "equal", "invariant": "ages"},
-    {"name": "mutant30", "file": "segment_packer.sv", "level": "rx_pipeline", "expect": "equal",
+    {"name": "mutant30", "file": "segment_packer.sv", "level": "rx_pipeline", "expect": "differ",
      "old": "stage_mask[s] = head_pending[s] && 2'(s) >= head_ptr[1:0];",
      "new": "stage_mask[s] = head_pending[s] && ((s == 2) ? 1'b1 : 2'(s) >= head_ptr[1:0]);",
-     "invariant": "head_slot2"},
+     "invariant": "head_slot2", "stimulus": "window_overflow"},
     {"name": "mutant91", "file": "channel_context.sv", "level": "rx_pipeline", "expect": "equal",
      "old": "next_age[i]           = (hist_age[i] == 2'd2) ? 2'd2 : hist_age[i] + 2'd1;",
      "new": "next_age[i]           = (hist_age[i] == 2'd2) ? 2'd2 : (hist_age[i] + 2'd1) & ((i == 3) ? 2'b10 : 2'b11);",
@@ -40,6 +43,12 @@ MUTANTS = [
      "invariant": "ages_wrong", "steps": ["invariant"]},
     {"name": "short97", "file": "channel_context.sv", "level": "rx_pipeline", "expect": "undecided",
      "edit": "age_q_bit10", "invariant": "ages", "relation": "stale_entries_short", "steps": ["invariant"]},
+    {"name": "control30", "file": None, "level": "rx_pipeline", "expect": "undecided",
+     "invariant": "head_slot2", "stimulus": "window_overflow", "steps": ["invariant"]},
+    {"name": "short30", "file": "segment_packer.sv", "level": "rx_pipeline", "expect": "undecided",
+     "old": "stage_mask[s] = head_pending[s] && 2'(s) >= head_ptr[1:0];",
+     "new": "stage_mask[s] = head_pending[s] && ((s == 2) ? 1'b1 : 2'(s) >= head_ptr[1:0]);",
+     "invariant": "head_slot2", "stimulus": "window_overflow_short", "steps": ["invariant"]},
 ]
 
 STEPS = ["checker", "open", "invariant"]
@@ -121,6 +130,41 @@ RELATIONS = {
     "stale_entries_short": {"pairs": stale_entries()["pairs"],
                             "facts": [fact for fact in stale_entries()["facts"]
                                       if fact[0][0][0] != "u_decoder.burst_open"]},
+}
+
+# Input sequences for a trace search, one line a cycle from the start, word 0
+# first. A data word is ".", a control word is "b" (burst) or "i" (idle), "s"
+# for SOP, the EOP format in hex and "@" with the channel. Only these fields,
+# rx_valid and rx_ctrl are fixed, and the other bits of rx_data stay free. The
+# reset acts at the first edges as in every proof, and after that rst, flush and
+# read_ptr stay 0 and rx_valid is 0 past the last line.
+#
+# "window_overflow" came from bmc3 on the original alone. Mid-packet SOPs on
+# channel 120 take an open terminator ahead of each burst while the backlog is
+# at most 16, so the stager falls 12 slots behind. The group of cycle 10 then
+# opens and closes an empty burst on channel 240 with EOP, whose terminator
+# (rule 12) is not held back by the backlog limit, and the window overflows.
+# After that the head pointer and the pending slots no longer agree.
+OVERFLOW = [
+    "idle",
+    ". . . . . . . .",
+    "bs6@120 . . . . . . .",
+    ". . bs7@120 . . . . .",
+    ". . is7@202 bs6@120 . . . .",
+    ". . . bs6@120 . . . .",
+    ". bs0@120 . . . . . .",
+    ". bs0@120 . . . . . b1@0",
+    "bs1@240 . . . . . . .",
+    "bs6@240 . . . . . . .",
+    ". . . . . . b5@240 bsb@137",
+    "idle",
+    "idle",
+    "bs0@24 . . . . . . .",
+    ". . . . bs0@24 . b0@142 .",
+]
+STIMULI = {
+    "window_overflow": OVERFLOW,
+    "window_overflow_short": OVERFLOW[:10] + ["idle"] + OVERFLOW[11:],
 }
 
 ICG_AND_MACROS = """\
@@ -356,9 +400,10 @@ def partner_name(name):
     return None
 
 
-def share_start_values(aag, amap, target):
+def share_start_values(aag, amap, target, kept=None):
     """Give each register of the mutant the start value of the register of the
-    same name in the original, and write binary AIGER for ABC."""
+    same name in the original, and write binary AIGER for ABC with the outputs
+    numbered in kept (all by default)."""
     lines = open(aag).read().split("\n")
     header = lines[0].split()
     count, inputs_n, latches_n, outputs_n, ands_n = map(int, header[1:6])
@@ -379,12 +424,13 @@ def share_start_values(aag, amap, target):
         return swap[base] | (literal & 1) if base in swap else literal
 
     rows = [line.split() for line in lines[1:] if line.split() and line.split()[0].isdigit()]
+    kept = range(outputs_n) if kept is None else kept
     with open(target, "wb") as handle:
-        handle.write(f"aig {count} {inputs_n} {latches_n} {outputs_n} {ands_n}\n".encode())
+        handle.write(f"aig {count} {inputs_n} {latches_n} {len(kept)} {ands_n}\n".encode())
         for row in rows[inputs_n:inputs_n + latches_n]:
             handle.write(f"{fix(int(row[1]))}\n".encode())
-        for row in rows[inputs_n + latches_n:inputs_n + latches_n + outputs_n]:
-            handle.write(f"{fix(int(row[0]))}\n".encode())
+        for number in kept:
+            handle.write(f"{fix(int(rows[inputs_n + latches_n + number][0]))}\n".encode())
         for number, row in enumerate(rows[inputs_n + latches_n + outputs_n:]):
             lhs = int(row[0])
             if lhs != 2 * (inputs_n + latches_n + 1 + number):
@@ -774,16 +820,55 @@ def sat_check(circuit, failure, work, stem, seconds):
 # assumes that invariant in the state before each edge. Where step 2 fails,
 # bmc3 looks for a trace of the miter as it is.
 
-def invariant_wrapper(gold_rtlil, path, reset_cycles, invariant):
+def stimulus_lines(cycles):
+    """The inputs that a stimulus drives, as Verilog, and their names."""
+    lines = ["  reg [7:0] cycle = 8'd0;",
+             "  always @(posedge clk) if (cycle != 8'd255) cycle <= cycle + 8'd1;",
+             "  wire rst = 1'b0;", "  wire flush = 1'b0;", "  wire [6:0] read_ptr = 7'd0;",
+             "  reg rx_valid;", "  reg [7:0] rx_ctrl;", "  reg [511:0] rx_data;",
+             "  always @* begin", "    rx_valid = 1'b0;", "    rx_ctrl = 8'h00;", "    rx_data = rx_free;",
+             "    case (cycle)"]
+    for number, text in enumerate(cycles):
+        if text == "idle":
+            continue
+        words = text.split()
+        if len(words) != 8:
+            sys.exit(f"mutant_equiv: cycle {number} of the stimulus has {len(words)} words")
+        control, mask, value = 0, 0, 0
+        for word, token in enumerate(words):
+            if token == ".":
+                continue
+            match = re.fullmatch(r"([bi])(s?)([0-9a-f])@(\d+)", token)
+            if not match or int(match.group(4)) > 255:
+                sys.exit(f"mutant_equiv: cycle {number} of the stimulus has the word {token}")
+            control |= 1 << word
+            fields = ((62, 1, int(match.group(1) == "b")), (61, 1, int(bool(match.group(2)))),
+                      (57, 4, int(match.group(3), 16)), (32, 8, int(match.group(4))))
+            for low, width, field in fields:
+                mask |= ((1 << width) - 1) << (64 * word + low)
+                value |= field << (64 * word + low)
+        lines.append(f"      8'd{number}: begin rx_valid = 1'b1; rx_ctrl = 8'h{control:02x}; "
+                     f"rx_data = (rx_free & ~512'h{mask:x}) | 512'h{value:x}; end")
+    lines += ["      default: ;", "    endcase", "  end"]
+    return {"rst", "flush", "read_ptr", "rx_valid", "rx_ctrl", "rx_data"}, lines
+
+
+def invariant_wrapper(gold_rtlil, path, reset_cycles, invariant, stimulus=None):
     ports = read_ports(gold_rtlil, "\\gold")
     inputs = [(name, width) for name, kind, width in ports if kind == "input" and name != "test_en"]
     outputs = [(name, width) for name, kind, width in ports if kind == "output" and not name.startswith("probe_")]
+    driven, driving = stimulus_lines(stimulus) if stimulus else (set(), [])
+    if driven - {name for name, _ in inputs}:
+        sys.exit(f"mutant_equiv: the stimulus drives inputs that {gold_rtlil} lacks")
     lines = ["module invariant_proof("]
-    lines += [f"  input {f'[{width - 1}:0] ' if width > 1 else ''}{name}," for name, width in inputs]
+    lines += [f"  input {f'[{width - 1}:0] ' if width > 1 else ''}{name}," for name, width in inputs
+              if name not in driven]
+    lines += ["  input [511:0] rx_free,"] if stimulus else []
     lines += ["  output bad,", "  output broken", ");",
               "  reg [3:0] count = 4'd0;",
               f"  wire started = count == 4'd{reset_cycles};",
               "  always @(posedge clk) if (!started) count <= count + 4'd1;"]
+    lines += driving
     for name, width in outputs:
         lines.append(f"  wire [{width - 1}:0] gold_{name}, gate_{name};")
     for name, (_, width) in invariant["probes"].items():
@@ -826,8 +911,9 @@ def invariant_proof(mutant, folder, args):
     os.makedirs(work)
     invariant = INVARIANTS[mutant["invariant"]]
     read_designs(mutant, folder, work, invariant["probes"])
+    stimulus = STIMULI[mutant["stimulus"]] if "stimulus" in mutant else None
     invariant_wrapper(os.path.join(work, "gold.il"), os.path.join(work, "invariant_proof.v"),
-                      args.reset_cycles, invariant)
+                      args.reset_cycles, invariant, stimulus)
 
     # one model, and a copy of it that keeps only the invariant
     script = os.path.join(work, "build.ys")
@@ -854,6 +940,8 @@ def invariant_proof(mutant, folder, args):
     if outputs != ["bad", "broken"] or [line.split()[3] for line in open(os.path.join(work, "holds.map"))
                                         if line.startswith("output ")] != ["broken"]:
         sys.exit(f"mutant_equiv: unexpected outputs of the model of {mutant['name']}: {outputs}")
+    if stimulus:
+        return stimulus_trace(work, len(stimulus), args)
     steps = []
 
     # step 1, the invariant of both designs
@@ -920,6 +1008,36 @@ def invariant_proof(mutant, folder, args):
     return "undecided", seconds, os.path.join(work, "trace.log"), steps
 
 
+def stimulus_trace(work, length, args):
+    """bmc3 under the stimulus, first for a failure of the invariant, then for
+    a difference at the outputs. Only the second decides, and no trace within
+    the frames is no answer."""
+    frames = length + 10
+    steps = []
+    searches = (("invariant trace", os.path.join(work, "holds"), "holds", [0]),
+                ("trace", work, "proof", [0]))
+    for part, place, stem, kept in searches:
+        os.makedirs(place, exist_ok=True)
+        if place != work:
+            for name in (f"{stem}.il", f"{stem}.ywmap"):
+                shutil.copy(os.path.join(work, name), place)
+        swap, start = share_start_values(os.path.join(work, f"{stem}.aag"), os.path.join(work, f"{stem}.map"),
+                                         os.path.join(place, f"{stem}.aig"), kept)
+        abc = f"read_aiger {stem}.aig; print_stats; bmc3 -F {frames} -T {args.pdr_seconds}; write_cex -a cex.aiw"
+        code, seconds = run(["yosys-abc", "-c", abc], os.path.join(place, "trace.log"), cwd=place,
+                            timeout=args.pdr_seconds + 300)
+        log = open(os.path.join(place, "trace.log")).read()
+        answer = abc_verdict(log) if code == 0 else f"failed ({code})"
+        steps.append((part, answer, seconds))
+        if answer == "fails":
+            if place == work:
+                first_differences(place, swap, start)
+            else:
+                first_differences(place, swap, start, f"{stem}.ywmap", f"{stem}.il")
+    verdict = "differ" if steps[-1][1] == "fails" else "undecided"
+    return verdict, sum(seconds for _, _, seconds in steps), os.path.join(work, "trace.log"), steps
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", default=os.path.join(ROOT, "build", "mutant_equiv"))
@@ -979,6 +1097,9 @@ def main():
             verdict = decided.pop()
         elif mutant["expect"] == "equal" and not decided:
             verdict = "undecided"
+        elif "stimulus" in mutant and decided == {"differ"}:
+            # a trace of the miter itself, which no answer elsewhere contradicts
+            verdict = "differ"
         else:
             verdict = ", ".join(f"{step} {answer}" for step, answer in answers)
         results.append((mutant, verdict))
