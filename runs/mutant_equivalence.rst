@@ -30,6 +30,11 @@ mutated netlist, where each mutant is one select bit (``_06916_[30]`` on
 ``2'h2 >= head_ptr[1:0]``, ``[91]`` on bit 0 of ``hist_age[3] + 1``,
 ``[97]`` on Q bit 0 of the register that holds ``hist_age[11:10]``).
 
+The later sections prove 91 and 97 equal at the ports of ``rx_pipeline`` and
+show that 30 differs, though only after the packer's window has overflowed
+(sections "Proofs with invariants" and "Mutant 30"). The results before them
+are kept as they were run.
+
 Why they look harmless
 ----------------------
 
@@ -455,12 +460,227 @@ The traces and the failing registers are written to ``difference.txt`` and
 Mutant 30
 ---------
 
-``pdr`` did not prove ``head_slot2`` in 600 s (frame 8). Its cone is far larger
-(5,333 flops against 89 for ``ages``), and a proof would probably need the
-allocation pointer of the writer, the head pointer of the packer and the
-pending slots of the window tied together, which rests on the backlog limit.
-We gave no such invariant and tried no relation for 30, so it stays a
-survivor, undecided.
+In the first run ``pdr`` did not prove ``head_slot2`` in 600 s (frame 8). Its
+cone is far larger (5,333 flops against 89 for ``ages``), and a proof would
+probably need the allocation pointer of the writer, the head pointer of the
+packer and the pending slots of the window tied together, which rests on the
+backlog limit. We gave no such invariant and tried no relation for 30 then.
+
+The invariant is false
+~~~~~~~~~~~~~~~~~~~~~~
+
+We followed that up on the original alone (2,672 flops, the same reset and
+inputs as above) and looked at the write backlog, ``alloc - head_ptr``. While
+the pending slots are exactly the slots from ``head_ptr`` up to ``alloc``,
+``head_ptr[1:0] = 3`` means that the stager stopped at ``alloc`` one cycle
+before, so the backlog is at most one group (7 items) and slot 2 is free. We
+gave ``pdr`` that argument as one invariant (pending slots, the two bank
+counters, the placement of the group at E3, a backlog of at most 12, and at
+most 7 where ``head_ptr[1:0]`` is 3), and it was undecided after 600 s
+(frame 8). The reason is that the backlog does not stay within the window.
+
+The stager takes at most one entry (four slots) a cycle. Rule 6 holds back a
+burst that needs a terminator ahead while the backlog and the close
+terminator exceed 16 slots, but the segments, the close terminator and the
+terminator of rule 12 (an empty burst that ends a started packet with EOP)
+are placed without that check. ``bmc3`` on the backlog gave the answers
+below. Each group of rows is one run over all its searches, with the time
+from its start. These searches, and the ``pdr`` run above, used scratch
+wrappers around the script's functions, with the writer's ``alloc`` and
+``e3_items`` and the packer's ``head_ptr``, ``head_bank``,
+``window_pending`` and ``place`` as probes, and were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search (original alone)
+     - Inputs
+     - Answer
+   * - backlog 11
+     - free
+     - frame 10, 107 s
+   * - backlog 12 (the whole window)
+     - free
+     - frame 11, 219 s
+   * - backlog 13
+     - free
+     - no answer in frame 12, stopped at 1,300 s with the searches above
+   * - backlog 13
+     - the first eight cycles of the trace of 12
+     - frame 14, under 6 s
+   * - ``head_slot2`` fails
+     - the same
+     - frame 18, 121 s for both searches
+
+In cycle 13 of the trace with a backlog of 13 all 12 slots are pending and
+the stager takes the four of the head entry, while the group at E3 places
+five items, so slot 1.0 is overwritten before it was staged. The packer's own assertion reports
+exactly that in simulation. From then on the pending bits no longer follow
+``head_ptr``. The overwritten slot is staged with the entry that bank 1 held
+before, so when bank 1 is the head again its slot 0 is no longer pending. The
+stager takes slots 1 to 3 as three slots, and ``head_ptr`` ends at 43 (slot 3
+of its entry) with head bank 2, whose slots 0 to 2 are pending. That is the
+state that ``head_slot2`` excludes, and there the mutant also stages slot 2.
+So no invariant can prove 30 equal, and we searched for the difference
+instead.
+
+Difference at the ports of ``rx_pipeline``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stimulus ``window_overflow`` in ``tools/mutant_equiv.py`` is the trace of
+the last row cut down to its control words: groups in cycles 1 to 14 with
+mid-packet SOPs on channel 120, each of which takes a terminator ahead while
+the backlog is at most 16, then in cycle 10 an empty burst on channel 240
+that the next control word closes with EOP (format ``1011``). The third step now runs ``bmc3`` on
+the model of both designs with that stimulus, ``rst``, ``flush`` and
+``read_ptr`` at 0 after the reset, ``hw_threshold`` and the other bits of
+``rx_data`` free, and writes the trace to ``difference.txt``:
+
+.. code-block:: text
+
+   outputs that part
+   cycle 19: fifo_wr_seg_en original 1000, mutant 1100
+   cycle 19: probe_pending original 011100000001, mutant 001100000001
+   cycle 19: probe_pointer original 000101100, mutant 000101101
+
+The mutant also writes segment 2 of FIFO entry 10, and its ``head_ptr`` moves
+to 45 where the original's moves to 44 (the two probe lines are the packer's
+registers, not ports). ``fifo_wr_seg_en`` counts in every cycle, so the mask
+on the write data plays no part. Commands, from the checkout of commit
+34b224c with the script of commit 438c0e5, one thread each and three runs side
+by side:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq5/run1/mutant30 --only mutant30 --steps invariant --threads 1 --pdr-seconds 600
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq5/run1/control30 --only control30 --steps invariant --threads 1 --pdr-seconds 600
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq5/run1/short30 --only short30 --steps invariant --threads 1 --pdr-seconds 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``head_slot2`` under the stimulus
+     - Outputs under the stimulus (25 frames)
+     - Verdict
+   * - mutant 30
+     - fails in frame 18, 1 s
+     - differ in frame 19, 133 s
+     - not equal
+   * - control 30 (no change, check)
+     - fails in frame 18, 1 s
+     - no trace, 160 s
+     - undecided, as it should be
+   * - short 30 (check)
+     - no trace, 1 s
+     - no trace, 61 s
+     - undecided, as it should be
+
+All three steps on mutant 30 together, with the checker's and the property
+search's budgets cut down, end as they should:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py /var/cache/ilkn_rx/h_eq5/run2/all30 --only mutant30 --threads 1 --wall 120 --pdr-seconds 300
+
+   mutant30: equivalence checker undecided in 120 s
+   mutant30: open tools undecided in 474 s
+   mutant30: head_slot2 invariant trace fails in 1 s
+   mutant30: head_slot2 trace fails in 146 s
+   mutant30   expected differ got differ
+
+Control 30 runs the same stimulus on the unchanged design, so the
+difference comes from the mutant and not from the model, while the
+invariant fails in the original all the same. Short 30 is mutant 30 with
+cycle 10 of the stimulus idle. Without the empty burst the window does not
+overflow, and neither search finds a trace. Both are in the script's table.
+
+Reach to the block's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO write is not yet a block output, so we took a longer trace (``bmc3``
+on the miter with cycles 0 to 18 fixed, free inputs after them and only
+``commit_ptr`` compared: it parts in frame 27, 94 s, where the original
+commits to slot 55 and the mutant stays at 49) into a simulation of the whole
+block. The testbench was a scratch one and is not kept: clk_rx and clk_core
+at 1 ns, 60 reset cycles, ``eg_credit`` held at 1, the CRC fields of the
+control words recomputed with the reference model's ``Link`` so that the
+bursts are taken, and two-state random start values (seeds 1 and 2). Both
+designs report the overwrite (``window slot 1.0 overwritten before it was
+staged``, then 2.0) and ``commit later than E8``. The egress beats are equal
+up to 149.75 ns of simulated time, and then ``eg_data``, ``eg_seg_valid``, ``eg_seg_sop``,
+``eg_seg_empty`` and ``eg_seg_chan`` differ in three beats with both seeds,
+for example:
+
+.. code-block:: text
+
+   EG 150750 seg=1111 sop=0011 eop=0000 err=0000 empty=0008 chan=f1f1f118   (original)
+   EG 150750 seg=1110 sop=0010 eop=0000 err=0000 empty=0000 chan=f1f1f100   (mutant)
+
+With four-state start values the reader and the egress went to X after the
+overwrite in both designs and showed no beat there, so that run decides
+nothing.
+
+Before the first overwrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We gave ``pdr`` the invariant that was undecided above once more, on the
+original alone, with a flag that is set at the first edge where a slot is
+placed while it is pending and not staged (the condition of the packer's
+assertion, here also counted in reset cycles). "Flag set or invariant holds"
+was proved in every state after the first edge, in 285 s on one thread
+(2,673 flops, frame count not kept), once with the invariant written by hand
+and once with the text that the step below assumes. A stronger form that
+also ties the packer's E3 registers to ``alloc`` and ``e3_items`` was proved
+the same way in 282 s. So until the first overwrite the pending slots are
+exactly those from ``head_ptr`` to ``alloc``, the backlog is at most 12, and
+at most 7 where ``head_ptr[1:0]`` is 3. That leaves slot 2 of the head entry
+free, and there the mutant stages the same slots as the original.
+
+We then ran step 2 of the script on mutant 30 with that invariant assumed
+and a relation in which every register is equal except ``fifo_wr_data`` and
+``fifo_wr_addr``, which are equal where ``fifo_wr_en`` is 1. The first edge
+already makes them equal, because the reset clears every register that the
+staged slots reach but these two. The base was unsatisfiable (0.4 s), the
+assumptions were met, and the step was unsatisfiable (1.1 s). The step also
+assumes the invariant of the mutant, which the relation makes the same as
+the original's, since it reads only registers that the relation pairs. The
+``pdr`` runs and the step used scratch wrappers around the script's
+functions, which are not kept. Together they show that the outputs of the
+two designs are equal in every cycle up to the first overwrite of a pending
+slot in the original.
+
+Verdict
+~~~~~~~
+
+Mutant 30 is not equal to the frozen RTL. The difference reaches the
+block's ports in functional mode, but only after the packer's window has
+overflowed, when the original itself already overwrites a slot that was not
+written to the FIFO and its own assertions fail. By the paragraph above, a
+testbench case that kills mutant 30 must first overflow the window and so
+make the original fail.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The overflow is a fault of the frozen RTL, reached from reset by link
+  input with protocol errors (mid-packet SOPs and an empty EOP burst). Rule 6
+  does not bound the items that it does not check, so the window of three
+  entries can be passed. It is recorded here and not mended yet. A repair
+  is an RTL change under the freeze, with this record as its reason, and
+  needs a new layout and sign-off.
+- That 30 equals the original until the first overwrite was shown with two
+  scratch runs, not with the script. The invariant with the flag is not in
+  its table, because step 1 and step 2 of the script take an invariant that
+  holds in every state. The flag also counts reset cycles, which only makes
+  the proved statement weaker.
+- The stimulus fixes only the control-word fields, and ``bmc3`` picks the
+  other bits of ``rx_data`` (the CRC fields among them). The block
+  simulation used the longer trace's bits with recomputed CRC fields, not
+  the bits of the script's run, and it depends on two-state start values.
+- ``make mutant-equiv`` still runs the checker and the open-tool proof on
+  30, which give no answer. The script takes the trace as the verdict,
+  because no answer does not contradict it.
 
 Weak points
 -----------
