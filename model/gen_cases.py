@@ -461,7 +461,51 @@ def two_close_cases(rng):
     return cases
 
 
-SETS = {"crc_errors": crc_cases, "protocol": protocol_cases, "two_closes": two_close_cases}
+# packer window
+def write_groups(s, rows):
+    """Groups word by word: "." is a data word, "i" an idle control word, "b" a burst control word and "bs" one with
+    SOP, each with an optional EOP format in hex and, for a burst, "@" and the channel."""
+    for row in rows:
+        for token in row.split():
+            if token == ".":
+                s.data(s.rng.getrandbits(64))
+                continue
+            kind, _, chan = token.partition("@")
+            sop = kind.startswith("bs")
+            code = kind[2 if sop else 1:]
+            code = int(code, 16) if code else EOP_NONE
+            if kind.startswith("b"):
+                s.control(burst_control(int(chan), sop, code))
+            else:
+                s.control(idle_control(code))
+
+
+def window_overflow_cases(rng):
+    # Mid-packet SOPs on channel 120 each take a rule-1 terminator while the backlog stays within the limit of rule
+    # 6, and the close of channel 240 by the idle word of format 1011 places the terminator of rule 12 on top. The
+    # burst control words of the fifth and seventh groups come 6 and 7 words after the one before, closer than
+    # BurstShort allows.
+    s = Stream(rng)
+    write_groups(s, [
+        "bs@120 . . . . . . .",
+        ". . bs@120 . . . . .",
+        ". . i bs@120 . . . .",
+        ". . . bs@120 . . . .",
+        ". bs@120 . . . . . .",
+        ". bs@120 . . . . . .",
+        "bs1@240 . . . . . . .",
+        "bs@240 . . . . . . .",
+        ". . . . . . b@240 ib",
+        "i i i i i i i i",
+        "bs@24 . . . . . . .",
+        ". . . . bs@24 . . .",
+        "i",
+    ])
+    return [("mid-packet SOPs on channel 120, then an empty burst of channel 240 closed with EOP", s)]
+
+
+SETS = {"crc_errors": crc_cases, "protocol": protocol_cases, "two_closes": two_close_cases,
+        "window_overflow": window_overflow_cases}
 
 
 def main():

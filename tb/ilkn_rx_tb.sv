@@ -1204,6 +1204,7 @@ module ilkn_rx_tb;
       "protocol":   run_protocol();
       "overflow":   run_overflow();
       "two_closes": run_two_closes();
+      "window_overflow": run_window_overflow();
       "resets":     run_resets();
       "apb":        run_apb();
       default:      fail($sformatf("unknown test %s", test));
@@ -1561,6 +1562,25 @@ module ilkn_rx_tb;
 
     two_closes_every_other_group(5000, 2, "two closes every other group, 2 channels");
     two_closes_every_other_group(5000, 256, "two closes every other group, 256 channels");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // packer window
+
+  // The case is played at the full group rate, as written. Gaps of rx_valid low would let the FIFO write catch up
+  // and hide the backlog that it builds.
+  task automatic run_window_overflow();
+    int case_channels[3] = '{24, 120, 240};
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    link_window = 1;
+    play_cases("tests/cases/window_overflow.hex");
+    link_window = 0;
+    checkpoint("window overflow case");
+    check_counters("window overflow case");
+    foreach (case_channels[index])
+      check_channel_stats(case_channels[index], "window overflow case");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
