@@ -544,6 +544,19 @@ netlist, the SPEF and the SDC of the mode. The GDS holds the register files
 as empty cells, since the kit ships no layout for them. The netlist holds
 the fill and tap cells, which a top's timer links as cells without arcs.
 
+Known fault
+-----------
+
+The RTL of this release has a fault that was found after its sign-off.
+The segment packer's window of three FIFO entries can overflow on link
+input with protocol errors (mid-packet SOPs on one channel, burst control
+words closer than BurstShort, and an empty burst closed with EOP), 13
+cycles after a reset, and egress then sends wrong segments and stops
+draining. A chip must not rely on this release with a link that can
+carry such errors. A repair changes the netlist and the layout, while the
+outline, the pins and the supply pins are fixed at the floorplan and need
+not change.
+
 What was not checked
 --------------------
 

@@ -255,3 +255,7 @@ Runs of the bench that decided something, with no layout of their own:
      - 2825100
      - both models pass
      - ``protocol_models.rst``
+   * - packer window overflow, a known miss
+     - 82a4c2a (bench), RTL of aab438b
+     - fails on the frozen RTL, as it must while the fault stands
+     - ``window_overflow.rst``
