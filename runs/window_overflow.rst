@@ -120,6 +120,8 @@ Not checked
 - The run is in the simulator only, in four states. Verilator linted the
   testbench without errors, but our build of it there had not finished
   after 20 minutes and was stopped, so the case was not run in Verilator.
+  CI at commit 252b934 built the testbench with this run in it for the
+  sign-off's bench check, which passed 13 of 13 items in a fresh clone.
 - Seeds 1 to 3 only, and no mutant was run against the case. Mutant 30
   cannot be told apart by it, because the original fails first.
 - The model has no window, so its answer is that of rule 6 as the
