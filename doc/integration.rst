@@ -64,8 +64,8 @@ the router found no access to 424 of them.
 ``make handoff`` places the abstract in a trivial top, in R0 at (17.28,
 17.28) um and in MX at (17.28, 17.55) um, checks that every pin stands on
 a track of the top and routes every pin to the top's edge. Both
-placements pass with laypnr's router. OpenROAD's router routes the R0
-placement clean but leaves 68 end-of-line violations in MX, two at each of
+placements pass with the router (``ROUTER`` in ``tools/tools.mk``).
+OpenROAD's router routes the R0 placement clean but leaves 68 end-of-line violations in MX, two at each of
 the 34 test pins, against the obstructions that the abstract writes for
 the pins' own wires. A top routed by OpenROAD with an MX instance must
 check those pins. An instance mirrored east to west would turn the PCS side

@@ -233,7 +233,7 @@ Runs of the bench that decided something, with no layout of their own:
    * - placement in R0 and MX in a trivial top
      - ae7e0c4 and 087df1d
      - M6 pins cannot be mirrored on track; M4 pins and the edge band
-       pass with laypnr, OpenROAD leaves 68 violations in MX
+       pass with the router, OpenROAD's leaves 68 violations in MX
      - ``mirror_placement.rst``
    * - equivalence proofs of mutants 30, 91 and 97
      - 70966a8

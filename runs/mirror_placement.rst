@@ -79,7 +79,7 @@ off (``signoff_6.rst``, second run). On it:
      - R0
      - MX
    * - fifth run (M4 and M6 pins)
-     - laypnr
+     - the router
      - pass
      - 550 pins off track, no access to 424
    * - fifth run
@@ -87,7 +87,7 @@ off (``signoff_6.rst``, second run). On it:
      - no access (``scan_in[0]``)
      - no access (``eg_data[107]``, M6)
    * - sixth run, first (M4 pins)
-     - laypnr
+     - the router
      - pass
      - pass
    * - sixth run, first
@@ -95,7 +95,7 @@ off (``signoff_6.rst``, second run). On it:
      - no access (``scan_in[10]``)
      - no access (``scan_in[10]``)
    * - sixth run, second (M4 pins, edge band)
-     - laypnr
+     - the router
      - pass
      - pass
    * - sixth run, second
@@ -116,7 +116,7 @@ routed with no violation, so the rule is met by the metal and broken only
 against the abstract's own-wire obstructions. This stays open: a top that
 OpenROAD routes with an MX instance needs those obstructions trimmed, or
 its test pins checked by hand. ``make handoff`` runs the trial with
-laypnr, which passes both placements.
+the router, which passes both placements.
 
 Checks seen to fail
 -------------------
@@ -139,7 +139,7 @@ Checks seen to fail
 
 The violation count first read 204 on that report, counting the indented
 detail lines, which start with a tab, and was fixed before the layout was
-committed. No clean top with a violation was made for laypnr's router,
+committed. No clean top with a violation was made for the router,
 whose report on a clean route is empty.
 
 Not checked
