@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/route.mk
 include scripts/handoff.mk
 -include scripts/checks.mk
+include formal/formal.mk
 
 # register-file views for sign-off's power and IR drop
 MACRO_VIEWS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
