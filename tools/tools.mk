@@ -16,9 +16,9 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/func.sdc
 LEAK_PRICE ?= 0.04
 
-# $(call synthesize,FOLDER,FIFO_DEPTH)
+# $(call synthesize,FOLDER,FIFO_DEPTH[,RTL files other than the design's])
 synthesize = mkdir -p $(1) && rm -rf $(1)/stages && \
-	TOP=$(TOP) FIFO_DEPTH=$(2) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" \
+	TOP=$(TOP) FIFO_DEPTH=$(2) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(or $(3),$(RTL_FILES))" \
 	SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) LEAK_PRICE=$(LEAK_PRICE) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; false)
 
