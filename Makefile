@@ -19,6 +19,7 @@ include flow/route.mk
 include scripts/handoff.mk
 -include scripts/checks.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # register-file views for sign-off's power and IR drop
 MACRO_VIEWS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
@@ -57,9 +58,9 @@ signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds $(B
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner
-clock-report: $(BUILD)/layout/8_route.odb
-	CLOCK_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(BUILD)/layout/clock_report.log 2>&1; \
-	  status=$$?; tail -40 $(BUILD)/layout/clock_report.log; exit $$status
+clock-report: $(CHECK_LAYOUT)/8_route.odb
+	CLOCK_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(CHECK_LAYOUT)/clock_report.log 2>&1; \
+	  status=$$?; tail -40 $(CHECK_LAYOUT)/clock_report.log; exit $$status
 
 # netlist of the routed layout, for the scan and reset checks
 $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl

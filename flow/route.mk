@@ -73,18 +73,21 @@ $(VIEWS)/$(TOP)_capture.sdc: $(VIEWS)/$(TOP)_tt.lib
 	@test -f $@ || (echo "$@ was not written with $<"; false)
 
 # own checks of the routed design, run after sign-off
+# CHECK_LAYOUT names another routed layout folder, such as the ECO's.
+CHECK_LAYOUT ?= $(LAYOUT)
+
 route-checks: hold-buffer-area vt-share m7-reservation
 
-hold-buffer-area: $(LAYOUT)/8_route.odb
+hold-buffer-area: $(CHECK_LAYOUT)/8_route.odb
 	@mkdir -p $(VIEWS)
 	@ROUTED_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/hold_buffer_area.tcl > $(VIEWS)/hold_buffer_area.log 2>&1; \
 	  status=$$?; grep '^hold_buffer_area' $(VIEWS)/hold_buffer_area.log | tee $(VIEWS)/hold_buffer_area.rpt; \
 	  exit $$status
 
-vt-share: $(LAYOUT)/final.def
+vt-share: $(CHECK_LAYOUT)/final.def
 	python3 scripts/vt_share.py --def $<
 
-m7-reservation: $(LAYOUT)/final.def
+m7-reservation: $(CHECK_LAYOUT)/final.def
 	python3 scripts/m7_reservation.py --def $< --lef $(TECH_LEF)
 
 # picture of the routed block

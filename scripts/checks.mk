@@ -20,12 +20,14 @@ scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	  --folder $(CHECK_DIR)/scan_shift --simulator '$(SIMULATOR_RUN)'
 
 # netlist and RTL, both reported before the target fails
+CHECK_RTL_FILES ?= $(RTL_FILES)
+
 reset-xcheck: $(CHECK_NETLIST)
 	$(need_simulator)
 	@status=0; \
 	python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/reset_netlist --simulator '$(SIMULATOR_RUN)' || status=1; \
-	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) $(CHECK_MODELS) \
+	python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/reset_rtl --simulator '$(SIMULATOR_RUN)' || status=1; \
 	exit $$status
 
