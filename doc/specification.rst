@@ -1044,7 +1044,28 @@ rx_group_rate_pct``, ``FIGURE egress_entry_rate_pct`` and ``FIGURE
 commit_latency_max_cycles``), ``+test=crc_errors``, ``+test=protocol``
 (with trains of rule-1 terminator groups that build a write backlog),
 ``+test=overflow`` (credits withheld), ``+test=two_closes``,
-``+test=resets`` (each reset alone in mid-traffic, at the minimum length,
-with an access in the first cycle after it, and open packets in every
-egress slot ahead of ``rst_rx_n``) and ``+test=apb``. Each model finding
-above is one of their cases.
+``+test=window_overflow`` (the cases of the run records "Packer window
+overflow" and "Bench mutants of release 1.1" at the full group rate), ``+test=second_opener`` (later burst
+control words in a group, with the counters read after every case),
+``+test=protocol_random``, ``+test=flush_drop``, ``+test=resets`` (each
+reset alone in mid-traffic, at the minimum length, with an access in the
+first cycle after it, and open packets in every egress slot ahead of
+``rst_rx_n``) and ``+test=apb``. Each model finding above is one of their
+cases.
+
+The run ``+test=protocol_random`` sends random protocol errors at the full
+group rate on four channels: burst control words closer than BurstShort,
+also two in one group, mid-packet SOPs, missing SOPs, empty bursts closed
+with EOP, bad CRCs and bursts over BurstMax. It plays one round from reset
+for each of three seeds from ``+seed`` on (``+seeds=N`` sets the count),
+and fails if a round has no refusal behind the write backlog or no later
+burst control word. The bench model also fails a run in which more than 16
+slots wait after a write step, which the packer's window cannot hold.
+
+The run ``+test=flush_drop`` asserts ``rst_core_n`` while a burst refused
+behind the write backlog is in flight, with the flush reaching the
+``clk_rx`` logic 3 to 8 cycles after the edge that samples the refused
+group, and expects ``OVERFLOW_DROPS`` to count it from a lag of 5. That
+lag holds because simulated flops never resolve late. A first synchronizer
+stage that resolves late would count it from a lag of 4, which the
+interface allows, so the run checks the RTL rather than the interface.
