@@ -80,17 +80,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=crc_errors",
-      "+test=protocol",
-      "+test=overflow",
-      "+test=two_closes",
-      "+test=window_overflow",
-      "+test=second_opener",
-      "+test=protocol_random +seeds=3",
-      "+test=flush_drop",
-      "+test=resets",
-      "+test=apb"
+      "+test=workload +case_dir=build/eco/src/tests/cases",
+      "+test=crc_errors +case_dir=build/eco/src/tests/cases",
+      "+test=protocol +case_dir=build/eco/src/tests/cases",
+      "+test=overflow +case_dir=build/eco/src/tests/cases",
+      "+test=two_closes +case_dir=build/eco/src/tests/cases",
+      "+test=window_overflow +case_dir=build/eco/src/tests/cases",
+      "+test=second_opener +case_dir=build/eco/src/tests/cases",
+      "+test=protocol_random +seeds=3 +case_dir=build/eco/src/tests/cases",
+      "+test=flush_drop +case_dir=build/eco/src/tests/cases",
+      "+test=resets +case_dir=build/eco/src/tests/cases",
+      "+test=apb +case_dir=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
