@@ -15,3 +15,19 @@ ilkn_rx,setup_slack_ns,0.02647
 ilkn_rx,synth_cells,45000
 ilkn_rx,timed_endpoints,68606
 ilkn_rx,wire_length_um,462437
+ilkn_rx_eco1,bench_commit_latency_max_cycles,6
+ilkn_rx_eco1,bench_egress_entry_rate_pct,100
+ilkn_rx_eco1,bench_rx_group_rate_pct,100
+ilkn_rx_eco1,cell_area_um2,8331.48
+ilkn_rx_eco1,core_area_um2,23269.4
+ilkn_rx_eco1,die_area_um2,24672.1
+ilkn_rx_eco1,excepted_endpoints,378
+ilkn_rx_eco1,exceptions,36
+ilkn_rx_eco1,hold_slack_ns,0.009812
+ilkn_rx_eco1,max_delays_ns,1.9412
+ilkn_rx_eco1,period_ns,0.9412
+ilkn_rx_eco1,power_mw,50.5656
+ilkn_rx_eco1,setup_slack_ns,0.024016
+ilkn_rx_eco1,synth_cells,45688
+ilkn_rx_eco1,timed_endpoints,68627
+ilkn_rx_eco1,wire_length_um,471249
