@@ -12,7 +12,14 @@ found by the crossing check of sign-off and fixed before the RTL freeze.
 Rows R4-2 and R4-3 were found by the bench after the freeze and changed the
 interface specification only. Rows R4-4 and R4-5 came from a reading of the
 signed-off layout and its checks after the freeze, and changed the
-floorplan and two of the project's own checks. The
+floorplan and two of the project's own checks. Rows R5-1 to R5-9 come from
+two readings of the change to rule 6 for release 1.1, each by a reviewer
+who had only the requirements, the specification and the proposed change,
+and who worked cases through it on a copy of the reference model with a
+window measure of their own (no RTL was read). The first reading
+rejected a test on every burst at 16 slots. The second reviewed a limit
+of 12 with at most one opening burst control word a group, and its
+fixes are in release 1.1's patch. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -260,3 +267,88 @@ checking".
        with no block metal in them.
      - sign-off faults ``clock_buffer_removed``, ``m7_wires_in_band`` and
        ``m7_band_narrow``
+   * - R5-1
+     - First proposal (every burst tested at 16 slots): a packet of two
+       7-word bursts on one channel at the full group rate sets aside a
+       not-valid terminator slot for each new packet (the same-channel
+       clause of rule 6), so the eleventh group meets 17 waiting slots and
+       a burst of legal traffic is dropped.
+     - major
+     - Proposal withdrawn. The test stays on bursts that need a
+       terminator ahead, which legal traffic never does.
+     - ``+test=workload`` and the other full-rate runs (no backlog
+       refusal)
+   * - R5-2
+     - First proposal: a burst admitted at 16 can still set aside its
+       terminator and three segments in its own group, and the write step
+       lags two cycles and stops at an entry boundary, so the window
+       measure reached 18 against 16 (four groups of ``bs@1`` every two
+       words, in the reviewer's model where every burst control word
+       opens).
+     - major
+     - The limit is 12, which leaves the entry being written for what
+       the group adds after the test. The bound is proved on the RTL
+       rather than counted by hand.
+     - the window proof on ``rx_pipeline``; ``+test=protocol_random``
+   * - R5-3
+     - First proposal: after a cut burst closed with EOP, a SOP burst on
+       an idle channel is refused at 17 although only the untested rule-11
+       terminator added to the window.
+     - minor
+     - Withdrawn with R5-1.
+     - none
+   * - R5-4
+     - Second proposal (limit 12): a single mid-packet SOP in otherwise
+       legal full-rate traffic on four channels meets 16 waiting slots and
+       is refused, and the good packet that it starts is dropped. The
+       reviewer's streams refused 45 of 107 such single errors, against
+       none at 16.
+     - moderate
+     - Accepted as a cost of the simpler rule: only a link with a protocol
+       error loses a packet, and it is counted in ``OVERFLOW_DROPS``. A
+       test of the FIFO's own lag would refuse fewer, but is harder to state
+       and to check.
+     - ``+test=protocol_random`` counts refusals; not a pass criterion
+   * - R5-5
+     - Second proposal, one opening burst control word a group: ``bs@20``
+       and ``i`` groups, then ``b@30 . . . bs@20 . . .`` and
+       ``b8@20 . . . . . . .``. The ignored ``bs@20`` starts a packet
+       after a lost EOP, the next burst continues the old packet, and
+       egress shows one clean packet. Release 1.0 behaves so.
+     - major
+     - A group with a later burst control word counts 1 in
+       ``PROTOCOL_ERRORS`` and gives every channel the poison mark, so the
+       merged packet ends errored. An RTL change of release 1.1.
+     - ``+test=second_opener``
+   * - R5-6
+     - Second proposal: "first burst control word" did not say whether a
+       bad CRC counts, what a later word with a bad CRC does, whether it
+       takes a slot, or what two words across a group boundary do.
+     - minor
+     - Section "Bursts" states each: first by type bit as received, rules
+       7 to 10 also apply, no slot, and two words in different groups
+       open a burst each.
+     - ``+test=second_opener``
+   * - R5-7
+     - Second proposal: the argument for 12 (four slots a cycle once
+       behind, one terminator and three segments after the test) does not
+       add up, because a partial entry write takes fewer slots.
+     - minor
+     - The specification gives the reason for the limit and rests the
+       bound on the proof.
+     - the window proof on ``rx_pipeline``
+   * - R5-8
+     - Rule 6 and the reset table did not say that ``rst_core_n`` empties
+       the write backlog, clears owed terminators and ends an open burst.
+     - minor
+     - The reset table says so. The reference model keeps a burst open
+       across a flush, which the RTL does not (listed as open).
+     - ``+test=resets`` (no burst open across the flush)
+   * - R5-9
+     - First proposal's alternative: keep 16 and owe the terminators of
+       rules 11 and 12 while more than 12 slots wait. The second reviewer
+       found that it fills the window measure to 12 with no margin.
+     - remark
+     - Not taken. Owing a close terminator would also need a new owed
+       path at the close in the RTL.
+     - none

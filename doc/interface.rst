@@ -221,6 +221,21 @@ one and opens a short one that an idle control word with EOP closes in the
 same group.  The block accepts any sequence of words.  A sequence that
 breaks these rules is handled by the error rules below.
 
+A group opens at most one burst, with its first burst control word (first
+by its type bit as received, whatever its CRC).  A later burst control word
+in the same group closes the open burst, if any, as an idle control word
+would, with its EOP format and CRC, and opens nothing.  Its SOP and channel
+are ignored, and the data words after it up to the next control word are
+discarded and counted in ``DISCARDED_WORDS``.  Because the packet that it
+may have started is lost, the group counts 1 in ``PROTOCOL_ERRORS`` however
+many such words it holds, and every channel gets the poison mark, as after
+a bad CRC (rule 8).  Its CRC is checked as for any control word, and with a
+bad CRC rules 7 to 10 apply as well.  Such a word sets no FIFO slot aside.
+Two burst control words closer than BurstShort in different groups open a
+burst each.  Release 1.0 ignored a later burst control word without a
+count or a mark, so a packet could lose its start and be merged into the
+packet before it with no error.
+
 Packets and channels
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -259,9 +274,15 @@ Burst control word with a good CRC, on channel ``c``:
    terminator has ended it, one terminator segment is written for it when
    there is room, and always before the channel's next admitted burst.
    A burst that needs a terminator ahead of it (rule 1, or one that its
-   channel is owed) is also refused while more than 16 slots wait to be
+   channel is owed) is also refused while more than 12 slots wait to be
    written to the FIFO (the write backlog below), and its terminator is
-   then owed.
+   then owed.  The limit leaves the packer's window of three entries room
+   for what the group adds after the test and for a terminator of rule 11
+   or 12, which is never tested.  Release 1.0 set it at 16, and a link with
+   protocol errors could then overflow the window (run record "Packer
+   window overflow").  That the limit of 12 keeps the window from
+   overflowing for every input is not proved: a bounded search from reset
+   found no overflow in 19 cycles (run record "Window and commit bounds").
 
    The write backlog is counted in ``clk_rx`` cycles, where cycle ``n`` is
    the edge that samples a group at the pins, with ``rx_valid`` 1 or 0.
@@ -311,7 +332,7 @@ Burst control word with a good CRC, on channel ``c``:
    steps of cycles up to ``n - 1``.  For example, from an empty FIFO a
    train of groups that each open a 7-word SOP burst on a written channel
    (a terminator and four segments each) meets backlogs of 0, 5, 10, 11,
-   12 and so on, and its tenth burst, at 17, is refused.
+   12 and so on, and its sixth burst, at 13, is refused.
 
    An owed terminator is drained in a cycle ``n`` whose group holds no
    burst control word (of either CRC).  The drain sees a channel's owed
@@ -520,7 +541,7 @@ that end in an error change nothing.
      - RO
      - ``clk_rx``
      - 0
-     - rules 1, 3 and 12
+     - rules 1, 3 and 12, and groups with a second burst control word
    * - 0x018
      - ``CRC_ERRORS``
      - RO
@@ -643,7 +664,9 @@ edge.
    * - ``rst_core_n``
      - egress sends nothing and returns to 16 credits; the FIFO is flushed
        on both sides and every channel becomes idle, so each waits for SOP;
-       counters are kept
+       the write backlog is emptied, owed terminators are cleared and an
+       open burst ends, so the rest of its words are discarded; counters
+       are kept
    * - ``rst_apb_n``
      - ``SCRATCH`` and ``STAT_SELECT`` and ``STAT_HIGH`` clear; an access in
        progress is abandoned; nothing else changes
