@@ -287,9 +287,11 @@ checking".
        opens).
      - major
      - The limit is 12, which leaves the entry being written for what
-       the group adds after the test. The bound is proved on the RTL
-       rather than counted by hand.
-     - the window proof on ``rx_pipeline``; ``+test=protocol_random``
+       the group adds after the test. The bound is to rest on a proof on
+       the RTL rather than on a count by hand, and that proof is still
+       undecided (BMC clean to 19 cycles; listed as open).
+     - the window proof on ``rx_pipeline`` (undecided);
+       ``+test=protocol_random`` and the bench model's window check
    * - R5-3
      - First proposal: after a cut burst closed with EOP, a SOP burst on
        an idle channel is refused at 17 although only the untested rule-11
@@ -334,9 +336,9 @@ checking".
        behind, one terminator and three segments after the test) does not
        add up, because a partial entry write takes fewer slots.
      - minor
-     - The specification gives the reason for the limit and rests the
-       bound on the proof.
-     - the window proof on ``rx_pipeline``
+     - The specification gives the reason for the limit and says that the
+       bound is not proved.
+     - the window proof on ``rx_pipeline`` (undecided)
    * - R5-8
      - Rule 6 and the reset table did not say that ``rst_core_n`` empties
        the write backlog, clears owed terminators and ends an open burst.

@@ -175,10 +175,11 @@ needs = ["build/eco/layout/final.v"]
 # the ECO keeps what the top has placed
 # The patch adds 1,364 cells and removes 901: the rule-6 limit and the flag
 # of a later burst control word change the poison logic of all 256 channels
-# and the context's admission. Repair adds a few hundred buffers, and fill
-# goes back around the new cells, so 4,000 cells added and 6,000 removed
-# (fill included) bound the change, and no cell of release 1.0 may move or
-# change its size.
+# and the context's admission. Repair adds a few hundred buffers, so 4,000
+# cells added and 6,000 removed bound the change with room for a second
+# round of repair, and no cell of release 1.0 may move or change its size.
+# The check counts no fill (the first run: 1,530 added, 901 removed, 3,626
+# nets rerouted).
 [[goal]]
 figure = "cells_added"
 max = 4000
