@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
-.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run own-checks clean FORCE
+.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run signoff-eco-run own-checks clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -70,11 +70,19 @@ $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
 own-checks: $(BUILD)/layout/final.v clock-report route-checks
 	$(MAKE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
 
-# The own checks run whatever the command's verdict, and either failing fails.
+# release 1.1: the ECO of release 1.0's routed database, signed off on its own
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco1.toml
+
+signoff-eco-run: macro-views eco-layout
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(BUILD)/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS)
+
+# Release 1.0 first, then its ECO, one whole sign-off at a time. The own
+# checks run whatever the command's verdict, and any failure fails.
 signoff:
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco-run || status=1; $(MAKE) -k eco-own-checks || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/eco
 
 FORCE:
