@@ -11,12 +11,16 @@ the reasons behind the floorplan, clocks and resets are in the
 specification, sections "Floorplan", "Outline", "Clocks and modes" and
 "Resets".
 
-Every figure below comes from the routed block of the release 1.0 run
-(record *Release 1.0 sign-off run*, RTL of commit aab438b, built from a
-clean checkout of commit 087df1d), in the R0 orientation, with the origin
-at the lower left corner of the die. Pins, supply pins and the M7 band are
-fixed at the floorplan and power-grid stages, so they are the same for any
-netlist that fits the fixed outline.
+Release 1.1 is a functional ECO of release 1.0's routed block, and a chip
+takes release 1.1 (section "Release 1.1"). Its outline, pins, pin order,
+supply pins and M7 band are release 1.0's, so a top that has placed the
+release 1.0 abstract keeps its floorplan and swaps the views. Every figure
+below comes from the routed block of the release 1.0 run (record *Release
+1.0 sign-off run*, RTL of commit aab438b, built from a clean checkout of
+commit 087df1d), in the R0 orientation, with the origin at the lower left
+corner of the die, unless it names release 1.1. Pins, supply pins and the
+M7 band are fixed at the floorplan and power-grid stages, so they are the
+same for any netlist that fits the fixed outline.
 
 Outline and placement
 ---------------------
@@ -495,7 +499,10 @@ top's own SDC defines the four clocks at its sources.
 Hand-off files
 --------------
 
-``make handoff`` builds every file below from the routed block, reads each
+``make handoff`` builds every file below from release 1.0's routed block,
+and ``make eco-handoff`` builds the same files of release 1.1 from the ECO's
+routed block, under ``build/eco/`` (``build/eco/layout/`` for the database,
+DEF and GDS, ``build/eco/views/`` for the views). Each reads every file
 back as the top would (the Liberty corners with the abstract in a trivial
 top, the netlist with the SPEF and the SDC of each mode, the GDS against the
 abstract, the netlist against the DEF, the M7 band and supply pins of
@@ -544,18 +551,42 @@ netlist, the SPEF and the SDC of the mode. The GDS holds the register files
 as empty cells, since the kit ships no layout for them. The netlist holds
 the fill and tap cells, which a top's timer links as cells without arcs.
 
-Known fault
+Release 1.1
 -----------
 
-The RTL of this release has a fault that was found after its sign-off.
-The segment packer's window of three FIFO entries can overflow on link
-input with protocol errors (mid-packet SOPs on one channel, burst control
-words closer than BurstShort, and an empty burst closed with EOP), 13
-cycles after a reset, and egress then sends wrong segments and stops
-draining. A chip must not rely on this release with a link that can
-carry such errors. A repair changes the netlist and the layout, while the
-outline, the pins and the supply pins are fixed at the floorplan and need
-not change.
+Release 1.0 carries a fault found after its sign-off: the segment packer's
+window of three FIFO entries can overflow on link input with protocol
+errors (mid-packet SOPs, burst control words closer than BurstShort, an
+empty burst closed with EOP), and egress then sends wrong segments and
+stops draining. A chip must not use release 1.0 with a link that can carry
+such errors. Release 1.1 mends it.
+
+What changes for the top:
+
+* Function. A burst that needs a terminator ahead of it is refused while
+  more than 12 slots wait to be written (16 in release 1.0), and a group
+  with a burst control word after its first one counts 1 in
+  ``PROTOCOL_ERRORS`` and marks every open packet errored (interface
+  specification, sections "Bursts" and "Packets and channels", rule 6).
+  Traffic that keeps the link's rules gives the same segments and
+  counters as before, although its not-valid slots can fall elsewhere in
+  the FIFO entries.
+* Timing views. The Liberty, netlist, SPEF and SDC files are rewritten from
+  the ECO's layout. Against release 1.0 the functional port arcs move by at
+  most 0.27 ps (``rst_rx_n`` setup at SS) and 0.13 ps on the PCS side
+  (``rx_valid``), the egress and APB arcs by 0.03 ps or less, and the
+  clock-pin insertion delays by 0.01 ps. The minimum period of ``clk_rx``
+  at FF rises from 540.5 to 544.0 ps. The scan ports' arcs move by up to
+  22.3 ps (``scan_out[12]`` at SS), where the ECO's repair buffers changed
+  nets on the scan paths. The comparison is that of the two ``liberty_arcs.tsv`` files of
+  the hand-off read-back (record "Release 1.1 sign-off run").
+* The register count rises by three, all on ``clk_rx`` and in the scan
+  chains, so two chains are one or two flops longer.
+
+What does not change: the outline, every pin shape and layer, the pin
+order of both edges, the supply pins and grid, and the M7 band. The
+abstracts of the two releases have the same size and the same 1,224 pin
+blocks, and the pin-order files are the same line for line.
 
 What was not checked
 --------------------

@@ -197,9 +197,43 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,262 (57,114 placed cells)
      - ``release_1_0.rst``
+   * - release 1.0, again before release 1.1
+     - aab438b (build of the clean clone of 920c185, checkout of 0bf1197)
+     - sign-off with the release bars, SIGNOFF PASS with 30 checks
+     - +26.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,262 (57,114 placed cells)
+     - ``release_1_1.rst``
+   * - release 1.1 ECO, first run, on an unproved patch of a withdrawn
+       trial rule
+     - aab438b with the trial change, on release 1.0's routed database
+     - ECO layout and own checks, not signed off
+     - -793.6 (router's extraction)
+     - -11.1 ns
+     - +15.7 (FF)
+     -
+     - 9, all in release 1.0
+     - 8,297 (57,514 placed cells)
+     - ``eco_layout.rst``
+   * - release 1.1 ECO
+     - aab438b with the release 1.1 patch, on release 1.0's routed database
+     - ECO layout, own checks and hand-off; the record run of
+       ``ilkn_rx_eco1`` passed 29 checks and failed frozen on a fill
+       exception
+     - +24.0
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,331 (57,743 placed cells)
+     - ``eco_layout.rst``, ``release_1_1.rst``
 
-``signoff.csv`` holds the figures of the last run made with ``--record``,
-the second run of the sixth whole sign-off.
+``signoff.csv`` holds the figures of the last run made with ``--record``
+for each configuration: the second run of the sixth whole sign-off for
+``ilkn_rx``, and the record run of release 1.1 for ``ilkn_rx_eco1``.
 
 Runs of the bench that decided something, with no layout of their own:
 
@@ -259,3 +293,13 @@ Runs of the bench that decided something, with no layout of their own:
      - 82a4c2a (bench), RTL of aab438b
      - fails on the frozen RTL, as it must while the fault stands
      - ``window_overflow.rst``
+   * - window and commit bounds on ``rx_pipeline``
+     - 312a12a, RTL of aab438b and of the release 1.1 patch
+     - fails on release 1.0 (12 cycles); undecided on release 1.1 (BMC
+       clean to 19 cycles)
+     - ``window_proof.rst``
+   * - release 1.1 bench, mutants 22, 23 and 30, rule 12 in the other case
+     - 64b125f, RTL of aab438b with the release 1.1 patch
+     - mutants 22 and 23 caught (29 of 30), 30 survives without a stream
+       that reaches it
+     - ``bench_mutants_1_1.rst``

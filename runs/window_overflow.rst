@@ -132,3 +132,20 @@ Not checked
   followed at the next word by a SOP on channel 240 left
   ``PROTOCOL_ERRORS`` one below the model (7 against 8) with no overflow.
   That input is not in the case and was not followed up.
+
+Release 1.1
+-----------
+
+Release 1.1 mends the fault at its cause, with rule 6's backlog limit at 12
+slots and a later burst control word counted and marked (interface
+specification, rule 6 and section "Bursts"; design review, rows R5-1 to
+R5-9). Its patch gives this case the expected output of the new rules: the
+fifth SOP on channel 120 meets 15 waiting slots and is refused, so the
+model expects 45 segments, 8 protocol errors and 1 overflow drop. The run
+``+test=window_overflow`` is in release 1.1's bench list, with two more
+cases in its set (record "Bench mutants of release 1.1"). It fails on the
+frozen RTL, with the packer's assertion as above, and passes on the
+patched copy in the simulator (seeds 1 to 5) and in the sign-off's bench.
+The record above stays as it was run on release 1.0, and ``make
+known-miss-window-overflow`` still plays release 1.0's case on the frozen
+RTL.

@@ -1,0 +1,202 @@
+Release 1.1 sign-off run
+========================
+
+Release 1.1 is release 1.0's routed block with a functional ECO that mends
+the packer's window overflow (record "Packer window overflow"): rule 6's
+backlog limit at 12 slots, and a later burst control word of a group
+counted and marked. The patch is ``eco/ilkn_rx_1_1.patch``, the ECO stage
+is ``make eco-layout`` (record "ECO layout"), and the sign-off
+configuration is ``signoff/ilkn_rx_eco1.toml``. The runs below were made in
+the working checkout, with release 1.0's build rebuilt earlier from a clean
+clone of commit 920c185 (the same layout files as 087df1d and this
+commit), and its stages up to date.
+
+.. code-block:: text
+
+   signoff run signoff/ilkn_rx.toml --release              # release 1.0 again
+   make eco-layout eco-own-checks eco-handoff
+   signoff run signoff/ilkn_rx_eco1.toml --record          # writes the record
+   signoff run signoff/ilkn_rx_eco1.toml --release
+
+Release 1.0's configuration passed again: SIGNOFF PASS with 30 checks
+(record 18 of 18, faults 11 of 11), with the figures of its release run to
+the last digit (setup +26.47 ps, hold +9.82 ps, 8,262.3 um2).
+
+The first whole run of the release 1.1 configuration wrote the record. It
+passed 29 checks, among them faults 10 of 10, goals 9 of 9, slack 69 of 69,
+equivalence 6 of 6, DRC 3 of 3 and LVS 7 of 7. It failed the frozen check
+on one item only, an exception for release 1.0's fill (``FILLER_*``),
+which the check does not count as a change; the exception was taken out.
+An earlier run had stopped with the coverage run of ``window_overflow``
+failing, because the bench read release 1.0's case files from the
+project's root; the bench now takes the patched copy's folder
+(``+case_dir``).
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 245 s
+   PASS  coverage     3 of 3 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 404 s
+   FAIL  frozen       5 of 6 items passed, 456 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+           note: placement: frozen.except allows 901 changes
+   PASS  slack        69 of 69 items passed, 875 s
+   PASS  gatesim      22 of 22 items passed, 1183 s
+   PASS  drc          3 of 3 items passed, 1246 s
+   PASS  routing      6 of 6 items passed, 1302 s
+   PASS  mutants      2 of 2 items passed, 1313 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 193 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ilkn_rx_eco1 (not signed off): 29 passed; failed: frozen
+
+The release run's verdict is in section "Release run" below.
+
+Figures
+-------
+
+Release 1.0 from its release run of this session, release 1.1 from the
+recording run. Slack is the worst of every clock at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup, func SS / TT / FF (ps)
+     - +26.5 / +273.8 / +339.1
+     - +24.0 / +272.3 / +339.1
+   * - hold, func SS / TT / FF (ps)
+     - +46.9 / +30.3 / +15.3
+     - +45.0 / +30.3 / +15.3
+   * - setup, shift and capture SS (ps)
+     - +5,931.6 / +5,628.2
+     - +5,932.3 / +5,624.7
+   * - hold, shift and capture FF (ps)
+     - +9.8 / +9.8
+     - +9.8 / +9.8
+   * - placed cells, cell area
+     - 57,114, 8,262.3 um2
+     - 57,743, 8,331.5 um2
+   * - registers
+     - 8,757
+     - 8,760
+   * - wire length, vias
+     - 462,437 um, 762,101
+     - 471,249 um, 773,153
+   * - power (workload), leakage
+     - 50.52 mW, 2.25 mW
+     - 50.57 mW, 2.26 mW
+   * - static IR drop
+     - 2.69 % (18.8 mV)
+     - 2.69 % (18.8 mV)
+   * - clock skew, latency, clock-pin slew at TT
+     - 37.6 ps, 261.5 ps, 45.3 ps
+     - 37.6 ps, 261.5 ps, 45.3 ps
+   * - coverage, lines / branches
+     - 99.7 % / 99.1 %
+     - 99.7 % / 99.1 %
+   * - mutants caught, main / control
+     - 93.3 % / 90 %
+     - 96.7 % / 90 %
+   * - cells added, removed, resized, moved (frozen)
+     - 
+     - 1,530, 901, 0, 0
+   * - nets rerouted (frozen)
+     - 
+     - 3,626
+
+The own checks on the ECO layout (``make eco-own-checks``) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - insertion, clk_rx / clk_core / scan_clk at SS (ps)
+     - 301.3 / 274.3 / 305.7
+     - 301.3 / 274.3 / 305.7
+   * - skew, clk_rx / clk_core / scan_clk at SS (ps)
+     - 31.4 / 39.4 / 46.2
+     - 31.4 / 39.4 / 46.2
+   * - clk_rx sinks
+     - 7,769
+     - 7,772
+   * - hold-buffer area
+     - 5.55 % (5,710)
+     - 5.50 % (5,714)
+   * - SLVT share
+     - 5.35 %
+     - 6.42 %
+   * - M7 band tracks free
+     - 1,002 of 1,002
+     - 1,002 of 1,002
+   * - scan shift, reset check (netlist and RTL)
+     - pass
+     - pass
+
+Hand-off
+--------
+
+``make eco-handoff`` wrote every view from the ECO's routed database and
+read each back as for release 1.0. Every read-back passed: the flat timing
+sessions of the three corners, the Liberty check (1,222 pins each), the
+GDS against the abstract, the netlist against the DEF and the SPEF, the
+abstract's M7 band and supply pins, and both trial placements (R0 and MX)
+routed clean in a trivial top.
+
+The first hand-off failed its MX trial with two M5 spacing faults next to
+``apb_pwdata[16]`` and ``[20]``: the ECO's router had drawn every port's
+stub to the outer edge of its pin, and the abstract writes those wires as
+obstructions. The stage now puts release 1.0's stubs back (record "ECO
+layout", section "Pin stubs"), and the trial passes.
+
+The abstracts of the two releases have the same size (192.375 by 128.25
+um) and the same 1,224 pin blocks, character for character, and the
+pin-order files of both edges are the same but for the line that names the
+source DEF. Of the 3,698 arcs of the Liberty check's table, the largest
+changes between the releases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Largest change
+     - Where
+   * - PCS side (``rx_*``, ``fc_high_water``)
+     - 0.13 ps
+     - ``rx_valid`` window, SS
+   * - egress
+     - 0.03 ps
+     - ``eg_data[509]`` clock to output, SS
+   * - APB
+     - 0.01 ps
+     - ``apb_pready``, ``apb_paddr[10]``
+   * - resets
+     - 0.27 ps
+     - ``rst_rx_n`` setup, SS
+   * - clock pins, insertion and width
+     - 0.02 ps
+     - ``clk_rx``
+   * - clock pins, minimum period
+     - 3.47 ps
+     - ``clk_rx`` at FF, 540.5 to 544.0 ps
+   * - scan ports
+     - 22.3 ps
+     - ``scan_out[12]`` clock to output, SS
+
+Not checked
+-----------
+
+- These runs were made in the working checkout with release 1.0's build
+  taken from an earlier clean rebuild, not in a clean clone of this
+  commit. ``make signoff`` from a clean checkout, which builds release 1.0
+  and then the ECO (the netlist patch alone takes about 30 minutes), was
+  not run.
+- The window bound of rule 6 at 12 slots is not proved (record "Window and
+  commit bounds").
+- Mutant 30 of the main draw and mutants 91 and 97 of the control draw
+  survive. 91 and 97 were proved equal on release 1.0's RTL, not on
+  release 1.1's.
