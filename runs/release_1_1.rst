@@ -187,6 +187,66 @@ changes between the releases are:
      - 22.3 ps
      - ``scan_out[12]`` clock to output, SS
 
+The new runs on the frozen RTL
+------------------------------
+
+Every new run of release 1.1's bench was played in the simulator on the
+patched copy and on the frozen RTL with the release 1.1 bench, seeds 1 to
+3. On the patched copy all 11 runs pass. On the frozen RTL every run fails
+on every seed, except ``resets`` (seed 2) and ``apb`` (seeds 2 and 3),
+which pass. The legal-traffic runs fail on FIFO slot positions, which we
+take to be the limit of 12 moving the not-valid slots of the same-channel
+clause; that was not traced. The runs that were written to find the
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, seed
+     - First failure on the frozen RTL
+   * - ``protocol_random``, 1
+     - ``ERROR 94.465 ns: segment in slot 3, expected in slot 2 (FIFO slot
+       54): chan 77``, and later ``segment_packer.sv:544: window slot 2.0
+       overwritten before it was staged``
+   * - ``protocol_random``, 2
+     - a segment of channel 24 at 103.873 ns without the error mark of a
+       later burst control word
+   * - ``protocol_random``, 3
+     - a segment of channel 120 at 85.615 ns with wrong data
+   * - ``window_overflow``, 1 to 3
+     - the packer's window assertion
+   * - ``second_opener``, 1 to 3
+     - 40 errors, cases 0 to 19 (cases 20 to 22, two burst control words
+       in different groups, pass on both)
+   * - ``flush_drop``, 1 to 3
+     - 4 errors, since the limit of 16 refuses nothing in its train
+
+The packer's assertion fires in every seed of ``protocol_random`` on the
+frozen RTL. With the frozen RTL's own rule in the bench model, the bench's
+window check (more than 16 slots waiting after a write step) fires two
+``clk_rx`` cycles ahead of the RTL's assertion, at 975.333 ns in seed 1.
+
+PROTOCOL_ERRORS 7 against 8
+---------------------------
+
+The formal search of mutant 30 had left ``PROTOCOL_ERRORS`` one below the
+model on an input with a burst control word without SOP on an idle channel
+followed at the next word by one with SOP on another channel. The RTL opens
+at most one burst a group, with its first burst control word, because it
+reads one channel context a group; the later word only closed the open
+burst and counted nothing. The model opened both bursts, as the interface
+specification's section "Bursts" could be read, and counted rule 1 for the
+second. Neither matched the other, and the specification did not say. The
+RTL's silence was the fault: the ignored word may start a packet, whose
+next burst then continues the old packet, so two packets reached egress as
+one clean packet (design review, row R5-5). Release 1.1 counts a group with
+a later burst control word once in ``PROTOCOL_ERRORS`` and poisons every
+channel, and the model and the specification say so. Case 0 of
+``+test=second_opener`` is that input, rebuilt from its description (the
+search's exact stream was not kept): the frozen RTL reads
+``PROTOCOL_ERRORS`` 1 against 2 and misses the error mark of channel 5's
+EOP segment, and the patched copy passes.
+
 Not checked
 -----------
 
