@@ -50,7 +50,40 @@ project's root; the bench now takes the patched copy's folder
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL ilkn_rx_eco1 (not signed off): 29 passed; failed: frozen
 
-The release run's verdict is in section "Release run" below.
+Release run
+-----------
+
+The release run, ``signoff run signoff/ilkn_rx_eco1.toml --release``, was
+made after the record was written and the fill exception taken out, with
+the files of commit bf22984 (the later commits up to 21a7352 change a
+comment of the configuration, the documents, the make target ``signoff``
+and CI, and nothing that the run reads as a design or layout input). It
+took 47 minutes, beside a CI run, and gave SIGNOFF PASS with nothing open:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 301 s
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  frozen       6 of 6 items passed, 368 s
+   PASS  lvs          7 of 7 items passed, 564 s
+   PASS  slack        69 of 69 items passed, 843 s
+   PASS  rtl          7 of 7 items passed, 1120 s
+   PASS  gatesim      22 of 22 items passed, 1131 s
+   PASS  drc          3 of 3 items passed, 1135 s
+   PASS  mutants      2 of 2 items passed, 1231 s
+   PASS  routing      6 of 6 items passed, 1269 s
+   PASS  ir           2 of 2 items passed, 1591 s
+   PASS  clocks       21 of 21 items passed, 2614 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 216 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ilkn_rx_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal the recording run's (setup +24.0 ps, hold +9.8 ps, 8,331.5
+um2, 50.57 mW). CI (``bash .ci/run`` with an empty HOME, in a clean clone of
+commit 21a7352) passed in 24.8 minutes, while the release run took most of
+the machine: both bench sign-offs, the flow through global placement, its
+equivalence, the early sign-off and the floorplan check.
 
 Figures
 -------
