@@ -264,12 +264,18 @@ groups, which only a stream of rule-1 protocol errors makes, therefore
 builds a write backlog of about one segment a group, which the window
 cannot hold for long. A burst that needs a terminator ahead of
 it (rule 1 or an owed terminator) is therefore also refused while more than
-16 slots ahead of it are still waiting to be written, and its terminator is
+12 slots ahead of it are still waiting to be written, and its terminator is
 owed. An owed terminator is written in a group that opens nothing once at
 most 8 slots are waiting. Bursts without a terminator add at most four
-segments a group and never build a backlog. In the ``+test=protocol`` run,
-a train of eight such groups on channels 160 to 167 has its seventh burst
-refused in this way.
+segments a group, which the FIFO writes as fast, so only terminators and
+not-valid slots build a backlog. The limit of 12 leaves the entry being
+written for what a tested group adds after the test (its terminator and up
+to three segments) and for the terminators of rules 11 and 12 at a close,
+which are not tested. Release 1.0 set the limit at 16, which let a link
+with protocol errors overflow the window (record "Packer window
+overflow"). That 12 is enough for every input is not proved (record
+"Window and commit bounds"). In the ``+test=protocol`` run, trains of such
+groups on channels 160 and up have bursts refused in this way.
 
 Only the CRC verdicts of the allocating group itself are unknown at E4. A
 burst opened by a word whose CRC then fails has slots for the data words of
