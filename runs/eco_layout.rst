@@ -76,8 +76,10 @@ adds 1,364 cells, among them the three new registers
      - 2,242, named ``ECO_FILLER_*``
    * - Nets routed again
      - 2,419 with changed pins (1,530 new, 889 of release 1.0); the DEF
-       wiring differs on 2,500 of the 59,800 nets that both layouts have,
-       because the router also moved or patched wires of neighbours
+       wiring differed on 2,500 of the 59,800 nets that both layouts have,
+       because the router also moved or patched wires of neighbours, and on
+       1,281 once release 1.0's pin stubs were back. The sign-off's frozen
+       check counts 3,626 nets rerouted, by its own measure
    * - Router markers
      - 9, all present in release 1.0 (see below)
    * - Standard-cell area
