@@ -286,8 +286,11 @@ Not checked
 - These runs were made in the working checkout with release 1.0's build
   taken from an earlier clean rebuild, not in a clean clone of this
   commit. ``make signoff`` from a clean checkout, which builds release 1.0
-  and then the ECO (the netlist patch alone takes about 30 minutes), was
-  not run.
+  and then the ECO, was not run end to end. A fresh clone of commit
+  3b8e99b, given that release 1.0 build, ran ``make eco-layout
+  eco-own-checks`` in 31.9 minutes (the netlist patch took 26 of them,
+  four rounds of its proof). Its final DEF equals the signed-off one byte
+  for byte, and every own check passed.
 - The window bound of rule 6 at 12 slots is not proved (record "Window and
   commit bounds").
 - Mutant 30 of the main draw and mutants 91 and 97 of the control draw
