@@ -287,10 +287,10 @@ checking".
        opens).
      - major
      - The limit is 12, which leaves the entry being written for what
-       the group adds after the test. The bound is to rest on a proof on
-       the RTL rather than on a count by hand, and that proof is still
-       undecided (BMC clean to 19 cycles; listed as open).
-     - the window proof on ``rx_pipeline`` (undecided);
+       the group adds after the test. The bound rests on a proof on the
+       RTL rather than on a count by hand: k-induction on ``rx_pipeline``
+       proves the window, target and commit-by-E8 checks.
+     - the window proof on ``rx_pipeline`` (proved);
        ``+test=protocol_random`` and the bench model's window check
    * - R5-3
      - First proposal: after a cut burst closed with EOP, a SOP burst on
@@ -336,9 +336,9 @@ checking".
        behind, one terminator and three segments after the test) does not
        add up, because a partial entry write takes fewer slots.
      - minor
-     - The specification gives the reason for the limit and says that the
-       bound is not proved.
-     - the window proof on ``rx_pipeline`` (undecided)
+     - The specification gives the reason for the limit, and the bound is
+       proved on the RTL with a count in half slots.
+     - the window proof on ``rx_pipeline`` (proved)
    * - R5-8
      - Rule 6 and the reset table did not say that ``rst_core_n`` empties
        the write backlog, clears owed terminators and ends an open burst.

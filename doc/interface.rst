@@ -280,9 +280,10 @@ Burst control word with a good CRC, on channel ``c``:
    for what the group adds after the test and for a terminator of rule 11
    or 12, which is never tested.  Release 1.0 set it at 16, and a link with
    protocol errors could then overflow the window (run record "Packer
-   window overflow").  That the limit of 12 keeps the window from
-   overflowing for every input is not proved: a bounded search from reset
-   found no overflow in 19 cycles (run record "Window and commit bounds").
+   window overflow").  With the limit of 12 the window cannot overflow
+   for any input, and every admitted burst commits by edge ``n + 8``: both
+   are proved by induction on ``rx_pipeline`` with free link input (run
+   record "Window and commit bounds").
 
    The write backlog is counted in ``clk_rx`` cycles, where cycle ``n`` is
    the edge that samples a group at the pins, with ``rx_valid`` 1 or 0.

@@ -273,8 +273,9 @@ written for what a tested group adds after the test (its terminator and up
 to three segments) and for the terminators of rules 11 and 12 at a close,
 which are not tested. Release 1.0 set the limit at 16, which let a link
 with protocol errors overflow the window (record "Packer window
-overflow"). That 12 is enough for every input is not proved (record
-"Window and commit bounds"). In the ``+test=protocol`` run, trains of such
+overflow"). That 12 is enough for every input is proved by induction on
+``rx_pipeline``, counting the window in half slots (record "Window and
+commit bounds", section "Release 1.1"). In the ``+test=protocol`` run, trains of such
 groups on channels 160 and up have bursts refused in this way.
 
 Only the CRC verdicts of the allocating group itself are unknown at E4. A

@@ -2,8 +2,8 @@
 
 .PHONY: window-proof
 
-# The frozen RTL fails the proof and the release 1.1 sources do not pass it
-# yet, so the target stays out of CI. WINDOW_PROOF_FILES takes a patched copy.
+# The frozen RTL fails the proof. The release 1.1 copy passes it, and CI runs
+# it there as make eco-window-proof.
 WINDOW_PROOF_FILES ?= $(RTL_FILES)
 WINDOW_PROOF_FLAGS ?=
 

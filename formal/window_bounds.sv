@@ -119,6 +119,14 @@ module window_bounds (
   // entries, also after the group at E3 is placed. A target that the stager has
   // not reached is no further ahead of the head entry than four slots for each
   // cycle left before it turns four cycles old.
+  //
+  // The placement bound needs a potential in half slots: twice the fill and the
+  // items at E3, plus what an admitted burst that is still open can add beyond
+  // its words. That is its held words and what groups without a tested
+  // terminator can still gain through it (a rounding and a terminator of rule
+  // 11 or 12), 2 halves with none or one word held and 4 with two. Other groups
+  // bring no more halves than they have words, and a burst tested at a backlog
+  // of 12 leaves at most 32.
 
   function automatic logic [1:0] bank_step(input logic [1:0] bank, input logic [6:0] step);
     logic [2:0] sum;
@@ -131,6 +139,13 @@ module window_bounds (
   logic [8:0] target_ahead;
   logic [8:0] target_behind;
   logic [8:0] target_passed;
+  logic [1:0] hold;
+  logic       carried;
+  logic [9:0] potential;
+
+  assign hold      = u_pipeline.u_packer.hold_fill;
+  assign carried   = u_pipeline.carry_admitted;
+  assign potential = 10'(2 * (fill + 9'(e3_items))) + (!carried ? 10'd0 : hold == 2'd2 ? 10'd4 : 10'd2);
 
   always_comb begin
     if (started) begin
@@ -138,11 +153,14 @@ module window_bounds (
       assert (fill <= 9'd12 && fill >= 9'(head[1:0]));
       assert (alloc_bank == bank_step(head_bank, entries));
       assert (fill + 9'(e3_items) <= 9'd16);
+      assert (hold != 2'd3);
+      assert (potential <= 10'd32);
       for (int b = 0; b < 3; b++) begin
         distance = 2'(b) >= head_bank ? 2'(b) - head_bank : 2'(b) + 2'd3 - head_bank;
         for (int s = 0; s < 4; s++) begin
           position = {distance, 2'(s)};
           assert (pending[b][s] == (position >= 4'(head[1:0]) && 9'(position) < fill));
+          assert (!(2'(b) == head_bank && 2'(s) < head[1:0] && pending[b][s]));
         end
       end
       for (int i = 0; i < 4; i++) begin

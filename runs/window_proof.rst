@@ -10,16 +10,17 @@ induction, so the answer holds for every input and every length of run. The
 frozen RTL fails the proof, as the record "Packer window overflow" leads us to
 expect. On the release 1.1 RTL (rule 6's backlog test kept on bursts that
 need a terminator ahead of them, with the limit lowered to 12, and a later
-burst control word in a group flagged as a protocol error) the proof is not
-decided yet: the induction fails on the placement invariant, and no trace
-of a failing check has been found. Release 1.1 is not proved by this record.
+burst control word in a group flagged as a protocol error) the three checks
+are proved, by the induction over 12 cycles with a potential in half slots
+among its invariants. So the window of release 1.1 cannot overflow for any
+link input (``FIFO_DEPTH`` 64, mission mode).
 
 The set-up
 ----------
 
 ``make window-proof`` proves the checks on the RTL files that
-``WINDOW_PROOF_FILES`` lists (``rtl/`` by default), so the same target runs on
-a patched copy. It builds the design with Yosys under a small harness and runs
+``WINDOW_PROOF_FILES`` lists (``rtl/`` by default), and ``make
+eco-window-proof`` on the patched copy of release 1.1, which CI runs. It builds the design with Yosys under a small harness and runs
 four SymbiYosys jobs side by side, one process each:
 
 .. list-table::
@@ -124,6 +125,13 @@ a slot's position counts from that first slot through the banks in order.
    * - pending
      - A window slot is pending exactly when its position lies from the head
        up to the allocation pointer.
+   * - head entry
+     - No slot of the head entry below the head is pending. It follows from
+       the pending invariant and is stated on its own for mutant 30 (below).
+   * - potential
+     - Twice the fill and the items at E3, plus 2 when the carried burst is
+       admitted (``carry_admitted``) and 2 more when it holds a full segment
+       (``hold_fill`` 2), is at most 32. ``hold_fill`` is never 3.
    * - targets
      - A queued target is younger than four cycles and at most 16 slots below
        the allocation pointer. Unless the head has reached it, it lies at
@@ -134,9 +142,12 @@ a slot's position counts from that first slot through the banks in order.
 Results
 -------
 
-Every run is on this machine, one process a job, while other jobs kept the
-load between 10 and 13 (Yosys 0.69+post, SBY 0.68, Yices 2.7.0). The 1.1
-rows use a copy of the 1.1 sources given through ``WINDOW_PROOF_FILES``.
+Every run is on this machine with the harness as described here, one
+process a job, while other jobs shared the machine (Yosys 0.69+post, SBY
+0.68, Yices 2.7.0). The load column gives the load average over the run. The
+1.1 rows use a copy of the 1.1 sources given through
+``WINDOW_PROOF_FILES``, and the limit-14 row a scratch copy of it with
+``BACKLOG_LIMIT`` set to 14.
 
 .. list-table::
    :header-rows: 1
@@ -145,68 +156,82 @@ rows use a copy of the 1.1 sources given through ``WINDOW_PROOF_FILES``.
      - Result
      - Deciding job
      - Wall time
-   * - frozen (commit aab438b)
-     - fails, window check at step 11, all covers reached
-     - ``bmc``, 40 s
-     - 0.9 min
+     - Load
    * - release 1.1, limit 12
-     - undecided (exit 2)
-     - none, ``kind`` fails on the placement invariant
-     - 1 min
+     - proved (exit 0), all covers reached
+     - ``kind``, 12 cycles, 40 s
+     - 0.9 min
+     - 16 to 19
    * - release 1.1, limit 14
-     - not run
-     -
-     -
+     - undecided (exit 2, time-out)
+     - none. ``kind`` fails on the potential in the induction step, its
+       base case is clean to step 11, ``pdr`` reached frame 19 and ``bmc``
+       frame 16
+     - 30.2 min
+     - 10 to 17
+   * - frozen (commit aab438b)
+     - fails (exit 1), window check at step 11, all covers reached
+     - ``bmc``, 45 s
+     - 1.0 min
+     - 17 to 18
 
-The frozen row was run again after the 1.1 runs, with the script and harness
-as described here, and ``make window-proof`` stopped with exit 1.
+In the frozen run the script exited 1, so ``make window-proof`` stopped on
+it with Error 1.
 
 Release 1.1
 -----------
 
-On the 1.1 RTL with the limit at 12, the ``kind`` job's base case finds no
-failure up to step 11, and the induction step fails on the placement
-invariant (the fill plus the items at E3 is at most 16) over 12 cycles. The
-BMC job alone (``--engines bmc --bmc-depth 20``, search model) found no
-failure through 17 cycles, which took 32 minutes, and we stopped it in cycle
-18. A BMC of the same model whose first six cycles were fixed to the inputs
-of the reset trace below found none through 19 cycles in 18 minutes. PDR
-alone was still undecided at frame 21 after 33 minutes, when we stopped it.
+We count the window in half slots, because a data word fills half a segment.
+The stager takes one entry (8 halves) a cycle while the fill is at least 4,
+and a group brings 8 words. Each data word of an admitted burst takes one
+half. A burst that closes on an odd count of halves is rounded up by one,
+and the control word that closes it takes no half, so it pays for the
+rounding. A group therefore adds no more halves than the stager removes
+unless it places a terminator (2 halves). Terminators ahead of a burst are
+tested against the backlog. The ones that are not tested are the close
+terminators of rules 11 and 12 and the rule-12 terminator of an empty burst
+closed in its own group, and each of them gains one half over the control
+word that closes its burst.
 
-The induction traces all start with the window at its bound and then feed
-groups that rule 6 never tests (no terminator ahead of the burst). Such
-groups bring four slots a cycle, which the stager matches, so the window
-stays full for the whole trace. The last group adds one slot more than the
-stager writes, either through the rounding of a burst that closes with an
-odd word count (held half segment plus the group's words) or through a
-terminator of rule 12 after an empty burst. The two steady patterns of that
-kind that we worked out by hand (a burst of 14 or of 13 words, then an empty
-burst closed with EOP) come out at exactly four slots a cycle, so the surplus
-looks like a transient. Whether a transient can follow a full
-window in a reachable state is the open question. A full window is reachable:
-in the base case of the proof model the window reaches its bound 8 cycles
-after reset (notation as in the frozen trace below).
+A group opens at most one burst, since a later burst control word only
+closes. So an untested terminator needs one of two layouts, each gaining
+one half:
 
-.. code-block:: text
+* the group closes a carried burst without words (opened at word 7 of the
+  group before) or one cut at BurstMax with EOP at word 0 and opens a burst
+  of 7 words, which holds one word back, or
+* the carried burst holds one word, the group adds 6, and word 6 opens an
+  empty burst that word 7 closes with EOP.
 
-   step  group                    head  alloc  items at E3
-     1   i0 bs0@254 . . . . . .   0     0      0
-     2   . . . . . . . b0@254     0     0      0
-     3   bs8@254 . . . . . . .    0     0      0
-     4   bs0@126 . . . . . . .    0     0      3
-     5   . . . . . . b0@126 i8    0     3      6
-     6   . . . . . . . i0         3     9      5
-     7   -                        4     14     5
-     8   -                        8     19     5
+We went through the 6561 layouts of a group (data word, idle control word or
+burst control word at each position, with and without EOP at the closing
+words) for every state of the carried burst, in a scratch script outside the
+project. With an admitted burst open, the held halves and what untested
+groups can still gain through it (the two layouts above, one after the
+other) come to 2 when it holds no word or one (0 + 2 or 1 + 1) and to 4 when
+it holds two (2 + 2). Without one they gain nothing. That gives the potential
+of the invariants table. An untested group never raises it while the fill is
+at least 4, and with a smaller fill the window is far from its bound.
 
-In cycle 8 the fill is 11 and the group at E3 holds 5 items, 16 in all, so
-the placement invariant holds with no slot to spare. The context saw a
-backlog of 12 in cycle 6, which passed the test, and 19 in cycle 7, where the
-group (an empty burst closed with EOP, rule 12) is not tested.
+A burst tested at the limit has a backlog plus close terminator of at most 12
+slots from the head, so after the stager has taken the head entry the window
+from the next entry holds at most 9 slots plus the head's slot in its entry
+(at most 3) ahead of the burst's own items. The terminator is one of those 9.
+The burst's segments, its held words and its 2 halves of credit come to at
+most 8 halves (7 words, or 6 words held as a full segment). The potential
+after a tested burst is therefore at most 2 (9 + 3) + 8 = 32, and with it
+the fill plus the items at E3 stays within 16. A drain is tested at 8 and
+stays far below.
 
-Before writing invariants for the 1.1 rule we tried these statements in
-scratch copies of the harness, each with the ``kind`` job alone. None of them
-is in the harness, because none made the induction pass. Here ``W`` is the
+The bound is reached. With the potential bound lowered to 31 (a scratch copy
+of the harness), the base case fails at step 7: a burst tested at a backlog
+of 12 while the head was at slot 3 of its entry leaves a fill of 10, 4 items
+at E3 and an admitted burst with a full held segment, 28 + 4 = 32 halves. The
+induction needs 7 cycles. With ``--depth 7`` the ``kind`` job proves the
+checks in 25 s, and with ``--depth 5`` its induction fails on the potential.
+
+The earlier statements below, tried in scratch copies of the harness with
+the ``kind`` job alone, each missed part of this count. Here ``W`` is the
 allocation pointer plus the items at E3 less the head, and ``h`` is the
 packer's held word count.
 
@@ -220,7 +245,7 @@ packer's held word count.
      - fails at step 7
      - not reached
    * - ``W`` at most 14, or at most 15
-     - fails at step 7, or at step 8 (the trace above)
+     - fails at step 7, or at step 8 (the trace below)
      - not reached
    * - the E2 decode is consistent: ``h`` at most 2, the carried words at
        most 8 and not past the opening word, the opening position plus the
@@ -236,14 +261,41 @@ packer's held word count.
      - holds to step 11
      - fails on the statement or on the placement invariant
 
-The traces of the last two rows keep the potential at its bound with untested
-groups and then add one half slot in a group that closes an empty burst with
-EOP and opens a 7-word burst. A bound that survives this has to count, in
-half slots and across E2, the held words, the words of the open burst and
-the terminators of rules 11 and 12 still pending in the context's history.
-We did not get there. Without a counterexample we also did not look for the
-largest limit that keeps the window, and the limit-14 copy was not run,
-since its run only measures the margin of a working 12 proof.
+The window reaches its bound 8 cycles after reset in the base case
+(notation as in the frozen trace below).
+
+.. code-block:: text
+
+   step  group                    head  alloc  items at E3
+     1   i0 bs0@254 . . . . . .   0     0      0
+     2   . . . . . . . b0@254     0     0      0
+     3   bs8@254 . . . . . . .    0     0      0
+     4   bs0@126 . . . . . . .    0     0      3
+     5   . . . . . . b0@126 i8    0     3      6
+     6   . . . . . . . i0         3     9      5
+     7   -                        4     14     5
+     8   -                        8     19     5
+
+In cycle 8 the fill is 11 and the group at E3 holds 5 items, 16 in all, with
+no burst open, so the potential is 32 there too. The context saw a backlog of
+12 in cycle 6, which passed the test, and 19 in cycle 7, where the group (an
+empty burst closed with EOP, rule 12) is not tested.
+
+Mutant 30 sets ``2'(s) >= head_ptr[1:0]`` to 1 in the packer's
+``stage_mask``, which changes the design only while a slot of the head entry
+below the head is pending. The head entry invariant excludes that in every
+reachable state, so the proof shows the mutant equal to the RTL. A scratch
+copy of the 1.1 sources with the mutant passes the proof too (``kind``, 12
+cycles, 45 s, 1.0 min wall time, all covers reached). The invariant fails on
+a bad input: in a scratch copy whose stager never clears a staged slot 0,
+the ``kind`` base case fails at step 5 on it and on the pending invariant.
+
+With the limit at 14 the tested burst can leave more than the potential
+allows. The induction trace admits a burst at a backlog of 14 and reaches a
+fill of 10, 5 items at E3 and a held full segment, 34 halves. The base case
+finds no failure to step 11, and neither ``pdr`` nor ``bmc`` decided within
+the 30 minutes, so the margin above 12 is not known. We did not look for the
+largest limit that keeps the window.
 
 Frozen RTL and trial patch
 --------------------------
@@ -253,10 +305,12 @@ admit is refused while more than 16 slots wait) passed the proof, in the
 ``kind`` job over 12 cycles in 60 s (1.2 min wall time), with all covers
 reached. It is not the rule of release 1.1.
 
-On the frozen RTL the induction's base case fails too, on the placement
-invariant at step 9, and in an earlier run that waited for it the ``pdr`` job
-was still undecided at frame 19 after 28 minutes. On the trial patch
-the induction also passes over 8 cycles, in 30 s. With the fill bound
+On the frozen RTL the induction's base case fails too, on the potential at
+step 8 (on the placement invariant at step 9 before the potential was
+added), and in an earlier run that waited for it the ``pdr`` job was still
+undecided at frame 19 after 28 minutes. The trial patch runs used the
+harness before the potential was added and were not repeated. On the trial
+patch the induction also passes over 8 cycles, in 30 s. With the fill bound
 lowered to 11, or the target bound to 4 (2 - age), the base case fails on
 that invariant at step 9 or 6 (a scratch copy of the harness), so both bounds
 are reached. PDR alone did not prove it. We
@@ -315,8 +369,7 @@ Not checked
   We did not play it in the simulator, and its CRC fields were not worked
   out. The case ``window_overflow`` of the bench shows the same fault on the
   whole design.
-* The window, target and E8 checks are not proved on the release 1.1 RTL
-  (above), and no trace was played in the simulator for it.
-* The proof runs in about a minute, so it fits the CI budget, but it fails on
-  ``rtl/`` and therefore stays out of CI until the 1.1 sources replace it
-  and the proof passes on them.
+* The potential is derived for the limit of 12. At 14 the proof is
+  undecided (above).
+* ``rtl/`` fails the proof, as it must, so CI runs it on the release 1.1
+  copy only (``make eco-window-proof``, about a minute).
