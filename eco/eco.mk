@@ -9,7 +9,7 @@ ECO_SOURCE_DIRS := rtl tb model tests models
 ECO_SOURCES := $(sort $(shell find $(ECO_SOURCE_DIRS) -type f -not -path '*/__pycache__/*'))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-own-checks
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-own-checks eco-window-proof
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -115,6 +115,10 @@ eco-own-checks: eco-layout $(ECO_SRC)/applied
 	$(MAKE) -k clock-report route-checks scan-shift reset-xcheck CHECK_LAYOUT=$(ECO_LAYOUT) \
 	  VIEWS=$(ECO)/checks CHECK_DIR=$(ECO)/checks CHECK_NETLIST=$(ECO_LAYOUT)/final.v \
 	  SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt CHECK_RTL_FILES="$(ECO_RTL_FILES)"
+
+# window and commit bounds of the patched RTL (runs/window_proof.rst)
+eco-window-proof: $(ECO_SRC)/applied
+	python3 formal/window_proof.py --folder $(ECO)/window_proof $(ECO_RTL_FILES)
 
 # one own check on the ECO layout, as the sign-off's faults call it; the
 # layout files are taken as they stand, so a planted fault stays in them
