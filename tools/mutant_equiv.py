@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of the surviving mutants with the frozen RTL."""
+"""Sequential equivalence of the surviving mutants with the frozen RTL, or with another copy of it."""
 import argparse
 import glob
 import json
@@ -12,6 +12,9 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
+
+# RTL that the mutants change and are compared with, rtl/ unless --rtl names another folder
+RTL = os.path.join(ROOT, "rtl")
 
 # Each mutant is the RTL with one exact text change. "level" is the module that
 # the proof compares, and "expect" is "equal" for the survivors and the control,
@@ -228,7 +231,7 @@ def libraries():
 def make_copy(mutant, folder):
     """The RTL with exactly the change of the draw."""
     shutil.rmtree(folder, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), folder)
+    shutil.copytree(RTL, folder)
     if mutant["file"] is None:
         return
     path = os.path.join(folder, mutant["file"])
@@ -522,7 +525,7 @@ def read_designs(mutant, folder, work, probes=None):
     extra = ""
     for name, (wire, width) in (probes or {}).items():
         extra += f"add -output probe_{name} {width}\nconnect -set probe_{name} {wire}\n"
-    for side, source in (("gold", os.path.join(ROOT, "rtl")), ("gate", os.path.join(folder, "rtl"))):
+    for side, source in (("gold", RTL), ("gate", os.path.join(folder, "rtl"))):
         files = " ".join(os.path.join(source, name) for name in rtl_files())
         script = os.path.join(work, f"read_{side}.ys")
         with open(script, "w") as handle:
@@ -1039,6 +1042,7 @@ def stimulus_trace(work, length, args):
 
 
 def main():
+    global RTL
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", default=os.path.join(ROOT, "build", "mutant_equiv"))
     parser.add_argument("--only", nargs="*", help="names from the table, all by default")
@@ -1049,7 +1053,13 @@ def main():
     parser.add_argument("--invariant-seconds", type=int, default=300, help="pdr budget of the invariant")
     parser.add_argument("--bmc-frames", type=int, default=16, help="depth of the search for a trace")
     parser.add_argument("--reset-cycles", type=int, default=2)
+    parser.add_argument("--rtl", default=RTL, help="RTL folder with the files of design.json, rtl/ by default")
     args = parser.parse_args()
+
+    RTL = os.path.realpath(args.rtl)
+    missing = [name for name in rtl_files() if not os.path.isfile(os.path.join(RTL, name))]
+    if missing:
+        sys.exit(f"mutant_equiv: {RTL} lacks {', '.join(missing)}")
 
     folder = os.path.realpath(args.folder)
     os.makedirs(folder, exist_ok=True)
@@ -1068,7 +1078,7 @@ def main():
             top = mutant["level"]
             if top not in goldens:
                 golden = os.path.join(folder, f"golden_{top}.v")
-                reference(os.path.join(ROOT, "rtl"), top, golden, golden + ".log", args.threads)
+                reference(RTL, top, golden, golden + ".log", args.threads)
                 goldens[top] = golden
             checker, checker_seconds, checker_log = eqcheck(mutant, work, goldens[top], args)
             print(f"{mutant['name']}: equivalence checker {checker} in {checker_seconds:.0f} s ({checker_log})",
@@ -1106,6 +1116,8 @@ def main():
 
     failed = False
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
+        print(f"RTL: {RTL}")
+        handle.write(f"RTL: {RTL}\n")
         for mutant, verdict in results:
             good = verdict == mutant["expect"]
             failed |= not good
