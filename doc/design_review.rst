@@ -343,9 +343,11 @@ checking".
      - Rule 6 and the reset table did not say that ``rst_core_n`` empties
        the write backlog, clears owed terminators and ends an open burst.
      - minor
-     - The reset table says so. The reference model keeps a burst open
-       across a flush, which the RTL does not (listed as open).
-     - ``+test=resets`` (no burst open across the flush)
+     - The reset table says so. The reference model kept a burst open
+       across a flush, which the RTL does not. Both models now end it
+       (the bench's model had counted none of its later words).
+     - ``+test=resets``, and cases 18 and 19 of ``+test=protocol`` (a
+       burst open across the flush)
    * - R5-9
      - First proposal's alternative: keep 16 and owe the terminators of
        rules 11 and 12 while more than 12 slots wait. The second reviewer

@@ -298,6 +298,11 @@ Runs of the bench that decided something, with no layout of their own:
      - fails on release 1.0 (12 cycles); undecided on release 1.1 (BMC
        clean to 19 cycles)
      - ``window_proof.rst``
+   * - window and commit bounds with a potential in half slots
+     - a9729d1, RTL of the release 1.1 patch
+     - proved on release 1.1 (k-induction, 12 cycles, about a minute),
+       mutant 30 proved equal; fails on release 1.0; limit 14 undecided
+     - ``window_proof.rst``
    * - release 1.1 bench, mutants 22, 23 and 30, rule 12 in the other case
      - 64b125f, RTL of aab438b with the release 1.1 patch
      - mutants 22 and 23 caught (29 of 30), 30 survives without a stream

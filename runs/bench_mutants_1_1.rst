@@ -110,7 +110,15 @@ cycle, so the head stays inside an entry only while that entry still waits
 for a slot, and in these runs the allocation never ran 13 slots ahead in
 that time. The random protocol run with seeds 4 to 11 gave the same figures
 (9 and 0), and the hand-made mutant passed it. We found no stream that
-catches mutant 30 and did not show that none exists.
+catches mutant 30.
+
+None exists. The window proof on ``rx_pipeline`` (record "Window and commit
+bounds", section "Release 1.1") holds, in every reachable state of the 1.1
+RTL, that no slot of the head entry below ``head_ptr`` is pending, which is
+the only state in which the mutant's ``stage_mask`` differs. So mutant 30
+is equal to the 1.1 RTL, and a scratch copy with the mutant passes the same
+proof. It stays a survivor in the sign-off's mutant check, which does not
+read the proof.
 
 Results
 -------
@@ -140,11 +148,87 @@ with seeds 1 to 3 (the overflow run with seeds 1 to 4). Mutants 22 and 23
 were first made by hand in scratch copies of the RTL and fail there in the
 same runs.
 
+Mutants 91 and 97 on the 1.1 RTL
+--------------------------------
+
+Both control survivors change the age of burst history entries in
+``channel_context``, and they were proved equal on release 1.0's RTL only
+(record "Mutant equivalence", section "Proofs with invariants"). The 1.1
+patch adds the ``e2_extra_open`` input and the ``e3_extra_open`` and
+``e4_extra_open`` registers to that module and lowers the backlog limit,
+but it leaves the history and its ages alone. Each mutant's text occurs
+exactly once in the patched copy (91 now at line 687). The proof script
+takes the RTL folder as ``--rtl`` (``rtl/`` by default), and we ran its
+invariant proof on the copy that ``make eco-src`` writes, with the budgets
+of that record, one thread each and two runs side by side:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py build/m11/a --rtl build/eco/src/rtl --only control mutant91 mutant97 caught90 wrong91 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 600
+   python3 tools/mutant_equiv.py build/m11/short97 --rtl build/eco/src/rtl --only short97 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 300
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step 1 (``pdr``)
+     - Base (``iprove``)
+     - Step (``iprove``)
+     - Verdict
+   * - control (no change)
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.07 s
+     - unsatisfiable, 0.07 s
+     - equal, as expected
+   * - mutant 91
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.07 s
+     - unsatisfiable, 0.08 s
+     - equal
+   * - mutant 97
+     - ``ages`` proved, 0.12 s
+     - unsatisfiable, 0.08 s
+     - unsatisfiable, 45.9 s
+     - equal
+   * - caught 90 (check)
+     - ``ages`` proved, 0.08 s
+     - satisfiable, 0.56 s
+     - not run, ``bmc3`` trace in frame 7, 6.9 s
+     - differ, as expected
+   * - wrong 91 (check)
+     - ``ages_wrong`` fails in frame 6, 0.03 s
+     - not run
+     - not run
+     - invariant refuted, as expected
+   * - short 97 (check)
+     - ``ages`` proved, 0.08 s
+     - unsatisfiable, 0.07 s
+     - satisfiable, 1.4 s, and ``bmc3`` no trace in 8 frames, 300.7 s
+     - undecided, as expected
+
+The first command took 16.7 minutes and the second 8.4, most of it in
+reading the designs and building the models. The trace of caught 90 ends
+with ``fifo_level`` at 216 in the original and 215 in the mutant in cycle
+7, and short 97 fails its step at the fact that ``e2_valid`` and
+``e2_carry_open`` imply a valid entry 0, as on release 1.0. Both summaries
+name ``build/eco/src/rtl`` as the RTL. The control run again without
+``--rtl`` read ``rtl/`` and gave equal (3.3 minutes).
+
+Mutants 91 and 97 are therefore proved equal to the 1.1 RTL at the ports of
+``rx_pipeline``, under the assumptions of the record "Mutant equivalence",
+and so at the ports of the block in functional mode. They still count as
+survivors in the sign-off's mutant check, which does not read these proofs.
+
 Not checked
 -----------
 
-- Control survivors 91 and 97 (``hist_age`` in ``channel_context``) were
-  not looked at.
+- On the 1.1 RTL only the invariant proof was run for 91 and 97. The
+  script's other two steps (the equivalence checker, and Yosys with ABC
+  without invariants) were not, and on release 1.0 neither gave an answer.
+  The script's entries for mutant 30 were not run on the 1.1 RTL; the
+  window proof settles it there.
+- The sign-off's mutant check was not run again after cases 18 and 19 of
+  ``protocol`` (a burst open across a ``rst_core_n`` flush) were added.
 - The probe figures of mutant 30 are for seed 1 of each run only.
 - The admission of channel 21 is checked against counts fixed in the
   sequence. The model still follows egress for room rulings.

@@ -83,7 +83,9 @@ Its figures equal the recording run's (setup +24.0 ps, hold +9.8 ps, 8,331.5
 um2, 50.57 mW). CI (``bash .ci/run`` with an empty HOME, in a clean clone of
 commit 21a7352) passed in 24.8 minutes, while the release run took most of
 the machine: both bench sign-offs, the flow through global placement, its
-equivalence, the early sign-off and the floorplan check.
+equivalence, the early sign-off and the floorplan check. On the landing of
+commit 6cd12f7, which runs ``.ci/run`` on its own machine, CI passed in 850 s
+(14.2 minutes).
 
 Figures
 -------
@@ -280,6 +282,86 @@ search's exact stream was not kept): the frozen RTL reads
 ``PROTOCOL_ERRORS`` 1 against 2 and misses the error mark of channel 5's
 EOP segment, and the patched copy passes.
 
+Flush of an open burst
+----------------------
+
+After the release run the patch's model, bench and case files changed,
+and its RTL part did not. A flush by ``rst_core_n`` ends an open burst, so
+the rest of its words are discarded (interface specification, section
+"Resets"), and the RTL does so because the decoder clears ``burst_open`` on
+the flush. The reference model kept the burst open instead. The words after
+the flush joined it, and its close wrote them, with the words from before
+the flush, as a packet on a channel that the flush had made idle. The
+bench's model wrote nothing for the burst, but it still took the rest of
+its words into it and counted none of them in ``DISCARDED_WORDS``. No case
+sent words of a burst after its flush, so neither fault showed (design
+review, row R5-8). Both models now end the burst at the flush and keep the
+CRC register, which runs on across ``rst_core_n``.
+
+A case file can now hold a ``rst_core_n`` flush (record tag 7). The bench
+plays the words ahead of it, waits until the link is quiet and egress has
+drained, holds ``rst_core_n`` low for 40 ns and then plays the rest. The
+reference model takes every segment that it wrote before the flush to have
+left egress. Two cases at the end of the ``protocol`` set use it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stream
+     - Expected
+   * - 18
+     - SOP burst on channel 54, flushed after 7 data words, then 6 more
+       words, a burst without SOP on 54 closed with EOP, and an SOP burst
+       on 54 with 6 words
+     - one packet of 3 segments (43 bytes), ``PROTOCOL_ERRORS`` 1,
+       ``DISCARDED_WORDS`` 6
+   * - 19
+     - a packet on channel 55 with 4 segments written, its next burst
+       flushed after 7 words, then 3 more words, an idle control word with
+       EOP, and an SOP burst on 55 with 4 words
+     - the 4 segments before the flush, no terminator, then a packet of 2
+       segments, ``DISCARDED_WORDS`` 3, no protocol error
+
+The other case sets came out of ``model/gen_cases.py`` unchanged. With the
+patched copy remade by ``make eco-src``, the bench of the release
+configuration passed:
+
+.. code-block:: text
+
+   signoff run signoff/ilkn_rx_eco1.toml --only lock,design,bench -j 4 --out build/s_bench
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        17 of 17 items passed, 136 s
+   SIGNOFF PARTIAL ilkn_rx_eco1 (not signed off): 2 passed; not applicable: lock; not run: ...
+
+The lock group had no locked copy to compare in that working folder. All 11 runs gave BENCH PASS, and ``protocol`` played 20 cases. It passed
+with seeds 2 and 3 as well. The same streams with the old reference
+model's results, its ``flush`` taken at the new record, fail that run:
+
+.. code-block:: text
+
+   ERROR 214.844 ns: build/oldmodel/cases/protocol.hex case 18: the bench model gives 3 segments, the reference model 12
+   ERROR 214.844 ns: build/oldmodel/cases/protocol.hex case 18: DISCARDED_WORDS is 6 in the bench model, 0 in the reference model
+   ERROR 324.023 ns: build/oldmodel/cases/protocol.hex case 19: PROTOCOL_ERRORS is 0 in the bench model, 1 in the reference model
+   BENCH FAIL: 7 errors
+
+The new cases with the old bench model (a scratch build of the bench with
+only its ``core_flush`` as it was) fail as well, and the counter that the RTL
+reads shows that it discards the 9 words after the two flushes:
+
+.. code-block:: text
+
+   ERROR 214.844 ns: eco/src/tests/cases/protocol.hex case 18: DISCARDED_WORDS is 0 in the bench model, 6 in the reference model
+   ERROR 324.023 ns: eco/src/tests/cases/protocol.hex case 19: DISCARDED_WORDS is 0 in the bench model, 3 in the reference model
+   ERROR 556.959 ns: protocol cases: DISCARDED_WORDS reads 33, expected 24
+   BENCH FAIL: 3 errors
+
+The patch was made again as ``diff -ruN`` of release 1.0's sources against
+the mended copy. Applied with ``patch -F0`` to a fresh copy of ``rtl/``,
+``tb/``, ``model/``, ``tests/`` and ``models/``, it gives the 22 RTL files
+of the released copy byte for byte.
+
 Not checked
 -----------
 
@@ -291,8 +373,14 @@ Not checked
   eco-own-checks`` in 31.9 minutes (the netlist patch took 26 of them,
   four rounds of its proof). Its final DEF equals the signed-off one byte
   for byte, and every own check passed.
-- The window bound of rule 6 at 12 slots is not proved (record "Window and
-  commit bounds").
+- The window bound of rule 6 at 12 slots was not proved at the release.
+  It was proved afterwards, with the same RTL, by induction with a
+  potential in half slots (record "Window and commit bounds", section
+  "Release 1.1").
 - Mutant 30 of the main draw and mutants 91 and 97 of the control draw
-  survive. 91 and 97 were proved equal on release 1.0's RTL, not on
-  release 1.1's.
+  survive the bench. 91 and 97 are proved equal on the RTL of both
+  releases (record "Bench mutants of release 1.1"), and 30 on release
+  1.1's by the window proof.
+- After the flush cases were added, only the design and bench checks of
+  the sign-off were run. Coverage, the mutant check and the gate-level
+  runs, which also play the bench, were not run again.
