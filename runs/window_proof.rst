@@ -230,6 +230,14 @@ at E3 and an admitted burst with a full held segment, 28 + 4 = 32 halves. The
 induction needs 7 cycles. With ``--depth 7`` the ``kind`` job proves the
 checks in 25 s, and with ``--depth 5`` its induction fails on the potential.
 
+The model has no adder wider than 32 bits (Yosys ``stat -width`` after the
+script's passes), so no 64-bit sum is in the cone, and Yices serves. We ran
+the same job on z3 as well, from the model that ``make eco-window-proof``
+wrote, since it is the slower but safer solver. With 7 cycles it proved the
+checks (base case 21 s, induction 4.2 minutes). With 12 cycles its
+induction step passed in 8.1 minutes, and we stopped its base case in step
+11 after 50 minutes, so that run alone decided nothing.
+
 The earlier statements below, tried in scratch copies of the harness with
 the ``kind`` job alone, each missed part of this count. Here ``W`` is the
 allocation pointer plus the items at E3 less the head, and ``h`` is the
