@@ -545,7 +545,10 @@ to the edge of a trivial top), and prints where each file is.
 
 Each Liberty corner is written in a session that reads only that corner's
 cell libraries, because with several corners loaded a timing model took the
-slow corner's clock-to-output into the fast view. The Liberty views model
+slow corner's clock-to-output into the fast view. In release 1.1's views
+the 1,256 clock-to-output rise tables of the output pins run from 308 to
+487 ps at FF, 418 to 658 ps at TT and 620 to 970 ps at SS (largest value of
+each table), so each view carries its own corner's delays. The Liberty views model
 the functional mode only, and the test modes are timed at the top from the
 netlist, the SPEF and the SDC of the mode. The GDS holds the register files
 as empty cells, since the kit ships no layout for them. The netlist holds
