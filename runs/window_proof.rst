@@ -305,6 +305,54 @@ finds no failure to step 11, and neither ``pdr`` nor ``bmc`` decided within
 the 30 minutes, so the margin above 12 is not known. We did not look for the
 largest limit that keeps the window.
 
+Engines without invariants
+--------------------------
+
+Beside the work on the potential we ran ABC's engines alone (yosys-abc of
+Yosys 0.69+post) on the AIGER that SymbiYosys writes for the ``pdr`` job,
+with the assumptions folded into the outputs. After signal correspondence
+(``&scorr``) the proof model of the 1.1 RTL has 535 latches and 8,232 AND
+nodes, and only the control fields of the link words reach the checks. In
+scratch builds three further cuts are sound for these checks: the E1
+registers (a copy of the free link input), ``room_base`` with the owed count
+(they reach only the room tests, and the read pointer's assumption then
+matters to the allocation check alone), and the channels of the history.
+With all three the model has 333 latches, and on the frozen RTL it still
+fails in frame 9.
+
+None of these runs decided the 1.1 proof, and none found a failing check.
+Each was stopped, so each gives a bound only, one process a run at a load
+of 6 to 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine and model
+     - Reached
+     - Wall time
+   * - ``bmc3``, search model (1,084 latches)
+     - no failure in 17 cycles
+     - 43 min
+   * - ``pdr -n -c``, proof model, all checks
+     - frame 24
+     - 24 min
+   * - ``pdr -n -c``, three more cuts, window check alone (270 latches)
+     - frame 45
+     - 53 min
+   * - ``pdr -n -c``, two more cuts, target and E8 checks (368 latches)
+     - frame 29
+     - 65 min
+   * - ``dprove``, ``&gla`` then ``pdr``, ``pdr -t``, ``int``
+     - undecided
+     - 3 to 48 min
+   * - ``&vta``
+     - ABC stopped on an internal assertion
+     - 1 min
+
+PDR's clause counts kept growing in every run. So the script's ``pdr`` job
+is kept as a second opinion, and the ``kind`` job with the invariants is
+what decides.
+
 Frozen RTL and trial patch
 --------------------------
 
