@@ -573,7 +573,10 @@ What changes for the top:
   specification, sections "Bursts" and "Packets and channels", rule 6).
   Traffic that keeps the link's rules gives the same segments and
   counters as before, although its not-valid slots can fall elsewhere in
-  the FIFO entries.
+  the FIFO entries. That the packer's window cannot overflow and that
+  every admitted burst commits by edge ``n + 8``, for any input at the
+  link pins, is proved on release 1.1's RTL (run record "Window and commit
+  bounds").
 * Timing views. The Liberty, netlist, SPEF and SDC files are rewritten from
   the ECO's layout. Against release 1.0 the functional port arcs move by at
   most 0.27 ps (``rst_rx_n`` setup at SS) and 0.13 ps on the PCS side

@@ -85,7 +85,10 @@ commit 21a7352) passed in 24.8 minutes, while the release run took most of
 the machine: both bench sign-offs, the flow through global placement, its
 equivalence, the early sign-off and the floorplan check. On the landing of
 commit 6cd12f7, which runs ``.ci/run`` on its own machine, CI passed in 850 s
-(14.2 minutes).
+(14.2 minutes). With the window proof of release 1.1 added, CI passed in a
+clean clone of commit e98c89f with an empty HOME in 1,016 s (16.9 minutes),
+while the netlist patch of a clean-checkout ``make signoff`` ran beside it
+(40 s of it for the proof).
 
 Figures
 -------
