@@ -303,6 +303,11 @@ Runs of the bench that decided something, with no layout of their own:
      - proved on release 1.1 (k-induction, 12 cycles, about a minute),
        mutant 30 proved equal; fails on release 1.0; limit 14 undecided
      - ``window_proof.rst``
+   * - ``make signoff`` from a clean checkout, both releases
+     - 6cd12f7, moved to 6c9243e before the ECO stage
+     - SIGNOFF PASS for 1.0 (29) and the ECO (31), own checks pass, both
+       final DEFs equal to the released ones, 213 min
+     - ``release_1_1.rst``
    * - release 1.1 bench, mutants 22, 23 and 30, rule 12 in the other case
      - 64b125f, RTL of aab438b with the release 1.1 patch
      - mutants 22 and 23 caught (29 of 30), 30 survives without a stream

@@ -365,17 +365,65 @@ the mended copy. Applied with ``patch -F0`` to a fresh copy of ``rtl/``,
 ``tb/``, ``model/``, ``tests/`` and ``models/``, it gives the 22 RTL files
 of the released copy byte for byte.
 
+Clean-checkout ``make signoff``
+------------------------------
+
+``make signoff`` ran end to end in a clone of commit 6cd12f7 with an empty
+``build/`` and an empty HOME, on this machine, with the formal and bench
+work of this record's later sections beside it. It built release 1.0 from
+synthesis to GDS, ran its sign-off and own checks, then made the ECO from
+that database and ran the ECO configuration's sign-off and own checks. The
+clone was moved forward to commit 6c9243e during release 1.0's sign-off,
+before the ECO stage began. The commits between touch none of release
+1.0's inputs (the patch's model, bench and cases, the window proof, CI, a
+tools script and documents), and the ECO stage and its sign-off ran on
+6c9243e's files, flush cases included. Make exited 0 after 213 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - End
+     - Result
+   * - release 1.0 layout to GDS
+     - 77 min
+     - final DEF equal byte for byte to release 1.0's
+   * - release 1.0 sign-off and own checks
+     - 132 min
+     - SIGNOFF PASS, 29 checks; every own check passed
+   * - ECO synthesis, netlist patch and layout
+     - 165 min
+     - final DEF equal byte for byte to release 1.1's
+   * - ECO sign-off and own checks
+     - 213 min
+     - SIGNOFF PASS, 31 checks; every own check passed
+
+.. code-block:: text
+
+   SIGNOFF PASS ilkn_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ilkn_rx_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   hold_buffer_area: 5714 hold buffers, 458.5 um2 of 8331.5 um2 standard-cell area, 5.50 % (at most 10.0 %)
+   vt_share: SLVT 6.42 % of cells (at most 28.00 %)
+   m7_reservation: 1002 of 1002 tracks free inside the reserved channels, which hold 33.33 % of the tracks
+   scan shift: PASS
+   reset xcheck (netlist): PASS
+   reset xcheck (RTL): PASS
+
+Every figure of both runs equals the records (release 1.0: setup +26.5
+ps, hold +9.8 ps, 8,262.3 um2, 50.52 mW; release 1.1: setup +24.0 ps,
+hold +9.8 ps, 8,331.5 um2, 50.57 mW, IR drop 2.69 %, 1,530 cells added and
+901 removed). Release 1.0's lock check had no locked copy beside the clone
+to compare (N/A). Before the ECO's sign-off we gave the clone one, and that
+check passed. The ECO's bench, coverage and mutant checks ran with cases 18
+and 19 of ``protocol`` (bench 17 of 17, coverage 3 of 3, mutants 2 of 2,
+gate-level runs 22 of 22).
+
 Not checked
 -----------
 
-- These runs were made in the working checkout with release 1.0's build
-  taken from an earlier clean rebuild, not in a clean clone of this
-  commit. ``make signoff`` from a clean checkout, which builds release 1.0
-  and then the ECO, was not run end to end. A fresh clone of commit
-  3b8e99b, given that release 1.0 build, ran ``make eco-layout
-  eco-own-checks`` in 31.9 minutes (the netlist patch took 26 of them,
-  four rounds of its proof). Its final DEF equals the signed-off one byte
-  for byte, and every own check passed.
+- The release run was made in the working checkout with release 1.0's
+  build taken from an earlier clean rebuild. ``make signoff`` from a clean
+  checkout ran later (section above).
 - The window bound of rule 6 at 12 slots was not proved at the release.
   It was proved afterwards, with the same RTL, by induction with a
   potential in half slots (record "Window and commit bounds", section
@@ -384,6 +432,5 @@ Not checked
   survive the bench. 91 and 97 are proved equal on the RTL of both
   releases (record "Bench mutants of release 1.1"), and 30 on release
   1.1's by the window proof.
-- After the flush cases were added, only the design and bench checks of
-  the sign-off were run. Coverage, the mutant check and the gate-level
-  runs, which also play the bench, were not run again.
+- After the flush cases were added, the whole ECO sign-off ran in the
+  clean checkout (section above), but not yet with ``--release``.
