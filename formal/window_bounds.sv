@@ -180,6 +180,131 @@ module window_bounds (
       end
     end
   end
+
+`ifdef ALLOC_INVARIANTS
+  // Room for the allocation check
+  // Rule 6 admits a burst only with 18 slots free beyond the items ahead of it
+  // and the owed terminators, so the admitted burst that is open always finds
+  // the slots that it can still take: 17 less the segments it has written while
+  // it takes slots, and its held segment and a close terminator after that. The
+  // owed count must then cover the terminators taken in flight. The model keeps
+  // the owed flags for this, because a free flag lets a burst take a terminator
+  // that no count holds.
+
+  logic [8:0]   read_slot;
+  logic [9:0]   used;
+  logic [4:0]   reserve;
+  logic         carry_open;
+  logic [5:0]   kept;
+  logic [6:0]   kept_total;
+  logic [5:0]   burst_kept;
+  logic [3:0]   group_keep;
+  logic [8:0]   owed_ones;
+  logic [255:0] owed_view;
+  logic         in_flight;
+  logic         view_key;
+  logic [7:0]   channel;
+
+  assign read_slot  = cleared ? 9'd0 : {read_before, 2'b00};
+  assign used       = 10'(9'(alloc - read_slot)) + 10'(e3_items);
+  assign carry_open = u_pipeline.u_context.hist_valid[0] & !u_pipeline.u_context.hist_closed[0];
+  assign kept       = u_pipeline.u_context.hist_kept[0];
+  assign group_keep = u_pipeline.e2_valid ? u_pipeline.e2_carry_keep : 4'd0;
+  assign kept_total = 7'(kept) + 7'(group_keep);
+  assign burst_kept = u_pipeline.u_decoder.burst_words > 6'd32 ? 6'd32 : u_pipeline.u_decoder.burst_words;
+
+  always_comb begin
+    reserve = 5'd0;
+    if (carried) begin
+      reserve = u_pipeline.carry_alloc ? 5'd17 - 5'((kept - 6'(hold)) >> 1) : 5'(hold != 2'd0) + 5'd1;
+    end
+  end
+
+  always_comb begin
+    owed_ones = 9'd0;
+    for (int c = 0; c < 256; c++) begin
+      owed_ones = owed_ones + 9'(u_pipeline.u_context.owed[c]);
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      // read pointer, commit pointer, targets and allocation in stream order
+      assert (9'(alloc - commit_ptr) <= 9'(alloc - read_slot));
+      assert (used + 10'(reserve) <= 10'd256);
+      for (int i = 0; i < 4; i++) begin
+        if (queue_valid[i]) begin
+          assert (9'(alloc - queue_target[i]) <= 9'(alloc - commit_ptr));
+        end
+      end
+
+      // words of the carried burst
+      if (carry_open) begin
+        assert (kept_total <= 7'd32);
+        if (!(u_pipeline.e2_valid && u_pipeline.e2_carry_close)) begin
+          assert (u_pipeline.u_decoder.burst_open && kept_total == 7'(burst_kept));
+        end
+      end
+      if (u_pipeline.u_context.hist_valid[0] && u_pipeline.u_context.hist_admitted[0] != 2'b00) begin
+        assert (u_pipeline.u_context.hist_take[0]);
+      end
+      if (carried && u_pipeline.carry_alloc) begin
+        assert (6'(hold) <= kept && !kept[0] == !hold[0]);
+      end
+
+      // history ages and the stage flags
+      for (int i = 0; i < 8; i++) begin
+        if (u_pipeline.u_context.hist_valid[i]) begin
+          assert (u_pipeline.u_context.hist_age[i] != 2'd3);
+          assert (i == 0 || u_pipeline.u_context.hist_valid[i - 1]);
+          assert (i < 2 || u_pipeline.u_context.hist_age[i] == 2'd2);
+        end
+      end
+      if (u_pipeline.u_context.hist_valid[1]) begin
+        assert (u_pipeline.u_context.hist_age[1] == 2'd2
+                || (u_pipeline.u_context.hist_age[1] == 2'd1 && u_pipeline.u_context.hist_age[0] == 2'd0));
+      end
+      assert (u_pipeline.u_context.e3_opened == (u_pipeline.u_context.hist_valid[0] && u_pipeline.u_context.hist_age[0] == 2'd0));
+      if (u_pipeline.u_context.e3_opened) begin
+        assert (u_pipeline.u_context.e3_valid);
+      end
+      if (u_pipeline.u_context.e4_opened) begin
+        assert (u_pipeline.u_context.e4_valid);
+        assert (u_pipeline.u_context.hist_valid[u_pipeline.u_context.open_index]);
+        assert (u_pipeline.u_context.hist_age[u_pipeline.u_context.open_index] == 2'd1);
+        assert (u_pipeline.u_context.e4_open_pos == u_pipeline.u_context.hist_pos[u_pipeline.u_context.open_index]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (u_pipeline.u_context.hist_valid[i] && u_pipeline.u_context.hist_age[i] == 2'd1) begin
+          assert (u_pipeline.u_context.e4_opened && u_pipeline.u_context.open_index == 3'(i));
+        end
+      end
+
+      // owed terminators, for each verdict of the two newest bursts
+      assert (u_pipeline.u_context.owed_count == owed_ones);
+      for (int scenario = 0; scenario < 4; scenario++) begin
+        owed_view = u_pipeline.u_context.owed;
+        for (int i = 1; i >= 0; i--) begin
+          in_flight = u_pipeline.u_context.hist_valid[i] && u_pipeline.u_context.hist_age[i] != 2'd2;
+          view_key  = (i == 0 && u_pipeline.u_context.hist_valid[1] && u_pipeline.u_context.hist_age[1] == 2'd1)
+                    ? 1'(scenario >> 1) : 1'b1;
+          channel   = u_pipeline.u_context.hist_chan[i];
+          if (in_flight && 1'(scenario >> i)) begin
+            if (u_pipeline.u_context.hist_owe[i][view_key]) begin
+              assert (!owed_view[channel]);
+              owed_view[channel] = 1'b1;
+            end
+            if (u_pipeline.u_context.hist_took[i][view_key]) begin
+              assert (owed_view[channel]);
+              owed_view[channel] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+`endif
+
 `endif
 
 endmodule

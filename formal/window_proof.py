@@ -25,10 +25,13 @@ CHECKS = {
 # cone, so every behaviour of the design stays possible. The search for a
 # trace keeps the context valid bits and the owed flags, so that a channel
 # seen for the first time reads as idle there, as it does in the design. The
-# register files are cut in both, at their read data.
+# register files are cut in both, at their read data. The induction of the
+# allocation check keeps the owed flags too, since its room count needs them to
+# agree with the owed count.
 CUTS = {
     "proof": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context", "u_pipeline.u_context.owed"],
     "search": ["u_pipeline.crc_ok"],
+    "alloc": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context"],
 }
 
 # mode, engine and model of each run
@@ -59,6 +62,10 @@ def build_script(files, checks, model, target):
     cells = os.path.join(HERE, "cells.v")
     harness = os.path.join(HERE, "window_bounds.sv")
     define = "-D WINDOW_INVARIANTS " if model == "invariants" else ""
+    cuts = CUTS["search" if model == "search" else "proof"]
+    if model == "invariants" and "alloc" in checks:
+        define += "-D ALLOC_INVARIANTS "
+        cuts = CUTS["alloc"]
     sources = " ".join(os.path.abspath(path) for path in files)
     keep = " ".join(f"a:src=*/{unit}:*-{line}.* %d" for unit, line in checks.values())
     lines = [
@@ -70,7 +77,7 @@ def build_script(files, checks, model, target):
     ]
     for name, (unit, line) in checks.items():
         lines.append(f"select -assert-count {CHECKS[name][2]} t:$check a:src=*/{unit}:*-{line}.* %i")
-    lines += [f"cutpoint w:{net}" for net in CUTS["search" if model == "search" else "proof"]]
+    lines += [f"cutpoint w:{net}" for net in cuts]
     lines += [
         "cutpoint -blackbox",
         "flatten",

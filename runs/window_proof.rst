@@ -411,12 +411,29 @@ Not checked
 -----------
 
 * The writer's check "allocation pointer passed the read pointer plus the
-  depth" is not proved. With ``--checks window,target,e8,alloc`` (through
-  ``WINDOW_PROOF_FLAGS``) the induction fails, because a proof needs
-  invariants that tie the 18 slots that rule 6 keeps for an open burst to the
-  words the burst can still bring, and the owed count to the drains. We did
-  not write them. BMC of that check alone, on the trial patch and the proof
-  model, found no failure in 20 cycles before we stopped it after 25 minutes.
+  depth" is not proved. With ``alloc`` among the checks the script now adds
+  the harness invariants under ``ALLOC_INVARIANTS`` and keeps the owed flags
+  in the ``kind`` model. The main one says that the slots from the read
+  pointer to the allocation pointer, the items at E3 and what the admitted
+  burst that is open can still take (17 less its written segments while it
+  takes slots, its held segment and a terminator after that) come to at
+  most 256. The others keep the pointers and queued targets in stream order,
+  tie the burst's kept words to the decoder's count, and make the owed count
+  equal the number of set owed flags, with the owe and take flags of the two
+  newest bursts consistent with them in either verdict case.
+  The room invariant needs the owed count plus the in-flight changes to be
+  at least 0 at each admission, and the cut of the owed flags breaks that:
+  a free flag lets a burst take a terminator that no count holds. The
+  induction of the cut model then admits a burst with an owed count of 0 and
+  a taken terminator in flight, 240 slots used and 17 still to take. A
+  scratch copy that assumes the fact proves the four checks in the ``kind``
+  job over 8 cycles in 60 s, which is not a proof. With the owed flags kept,
+  the induction has to count 256 flags, and neither the four checks over 8
+  cycles finished (Yices stopped after 42 minutes, 20 of them in induction
+  step 3, where the scratch copy closes, and z3 after 22 minutes in step 5),
+  nor did the owed invariants alone (Yices over 2 cycles stopped after 21
+  minutes, z3 over 3 cycles after 9 minutes). The default checks still pass
+  unchanged.
 * The context's check "two closes left for the one-entry queue" is not part
   of the proof.
 * Only ``FIFO_DEPTH`` 64 and mission mode. Scan shift and the block's other
