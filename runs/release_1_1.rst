@@ -418,6 +418,21 @@ check passed. The ECO's bench, coverage and mutant checks ran with cases 18
 and 19 of ``protocol`` (bench 17 of 17, coverage 3 of 3, mutants 2 of 2,
 gate-level runs 22 of 22).
 
+The release run was then repeated in the same clone, moved to commit
+959cc99 (documents only since 6c9243e), with the build that ``make
+signoff`` had left. ``signoff run signoff/ilkn_rx_eco1.toml --release``
+took 45 minutes and gave the same figures:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 501 s
+   PASS  mutants      2 of 2 items passed, 1471 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 258 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ilkn_rx_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
 Not checked
 -----------
 
@@ -432,5 +447,5 @@ Not checked
   survive the bench. 91 and 97 are proved equal on the RTL of both
   releases (record "Bench mutants of release 1.1"), and 30 on release
   1.1's by the window proof.
-- After the flush cases were added, the whole ECO sign-off ran in the
-  clean checkout (section above), but not yet with ``--release``.
+- Release 1.0's configuration was not run with ``--release`` again in the
+  clean checkout; its plain run there passed.
