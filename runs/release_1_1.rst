@@ -88,7 +88,8 @@ commit 6cd12f7, which runs ``.ci/run`` on its own machine, CI passed in 850 s
 (14.2 minutes). With the window proof of release 1.1 added, CI passed in a
 clean clone of commit e98c89f with an empty HOME in 1,016 s (16.9 minutes),
 while the netlist patch of a clean-checkout ``make signoff`` ran beside it
-(40 s of it for the proof).
+(40 s of it for the proof). On commit 682821c, with nothing else running,
+it passed in 1,035 s (17.3 minutes).
 
 Figures
 -------
