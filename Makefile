@@ -1,13 +1,17 @@
 # ilkn_rx build: synthesis, layout stages, checks and sign-off
 SHELL := /bin/bash
-BUILD := build
-TOP := ilkn_rx
+BUILD ?= build
+TOP ?= ilkn_rx
 FIFO_DEPTH ?= 64
 THREADS ?= 4
 STAMP := python3 scripts/stamp.py
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+DESIGN_JSON ?= design.json
+LAYOUT_SETTINGS ?= flow/floorplan.cfg
+# register files of the FIFO and of the tables, from the layout settings
+MACRO_MASTERS := $(shell awk '$$1 == "fifo_master" || $$1 == "table_master" {print $$2}' $(LAYOUT_SETTINGS))
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
 .PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run signoff-eco-run own-checks clean FORCE
@@ -22,7 +26,7 @@ include formal/formal.mk
 include eco/eco.mk
 
 # register-file views for sign-off's power and IR drop
-MACRO_VIEWS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
+MACRO_VIEWS := $(foreach master,$(MACRO_MASTERS),$(BUILD)/macros/$(master).lib)
 
 macro-views: $(MACRO_VIEWS)
 
@@ -42,7 +46,7 @@ early: macro-views $(BUILD)/layout/4_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/4_global_place.def
 
 check-floorplan: $(BUILD)/layout/4_global_place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/layout/4_global_place.def --config flow/floorplan.cfg
+	python3 scripts/check_floorplan.py --def $(BUILD)/layout/4_global_place.def --config $(LAYOUT_SETTINGS)
 
 # landing flow: through global placement, then equivalence, early sign-off
 # and the floorplan check
@@ -64,7 +68,7 @@ clock-report: $(CHECK_LAYOUT)/8_route.odb
 
 # netlist of the routed layout, for the scan and reset checks
 $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
-	DEF=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(BUILD)/layout/final_netlist.log 2>&1 \
+	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(BUILD)/layout/final_netlist.log 2>&1 \
 	  || (tail -20 $(BUILD)/layout/final_netlist.log; false)
 
 own-checks: $(BUILD)/layout/final.v clock-report route-checks

@@ -42,7 +42,7 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.stamp
 ECO_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 ECO_LIBERTY := $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))) \
-	$(foreach master,fakeregfile_64x64 fakeregfile_128x64,$(ECO_LIB_DIR)/$(master).lib)
+	$(foreach master,$(MACRO_MASTERS),$(ECO_LIB_DIR)/$(master).lib)
 
 # The patch takes about half an hour, so it is made again only when the
 # content of its inputs changes.
@@ -101,7 +101,7 @@ $(ECO_LAYOUT)/timing.rpt: $(ECO_LAYOUT)/8_route.odb
 	@test -f $@ || (echo "$@ was not written with $<"; false)
 
 $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def scripts/def_netlist.tcl
-	DEF=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(ECO_LAYOUT)/final_netlist.log 2>&1 \
+	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $(ECO_LAYOUT)/final_netlist.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT)/final_netlist.log; false)
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def scripts/merge_gds.py

@@ -11,8 +11,8 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach master {fakeregfile_64x64 fakeregfile_128x64} {
-  read_lef $lef_dir/$master.lef
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(IN_DEF)
 source [file join [file dirname [info script]] platform.tcl]

@@ -4,7 +4,7 @@ LAYOUT := $(BUILD)/layout
 NETLIST := $(BUILD)/synth/$(TOP).v
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_SDC_FILES := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/platform.tcl flow/floorplan.cfg
+LAYOUT_COMMON := flow/platform.tcl $(LAYOUT_SETTINGS)
 LAYOUT_IMAGE_WIDTH := 800
 
 .PHONY: floorplan pdn scan-swap global-place cts detail-place layout-image
@@ -21,7 +21,7 @@ layout-image: runs/layout_placed.png
 # Each stage is a router session with its inputs and outputs in the
 # environment and its log beside the database.
 layout_stage = mkdir -p $(LAYOUT) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) NETLIST=$(NETLIST) SDC=$(LAYOUT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) DESIGN=$(TOP) NETLIST=$(NETLIST) SDC=$(LAYOUT_SDC) \
 	IN_DB=$(3) OUT_DB=$(LAYOUT)/$(2).odb OUT_DEF=$(LAYOUT)/$(2).def $(4) \
 	$(ROUTER) $(ROUTER_OPTS) flow/$(1).tcl > $(LAYOUT)/$(2).log 2>&1 \
 	|| (tail -40 $(LAYOUT)/$(2).log; false)
@@ -77,6 +77,6 @@ $(LAYOUT)/scan_chains.txt: $(LAYOUT)/4_global_place.odb
 # picture of the placed block
 runs/layout_placed.png: $(LAYOUT)/6_detail_place.def scripts/layout_image.tcl
 	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD for the picture))
-	DEF=$< PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT)/layout_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_image.log; false)

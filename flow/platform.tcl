@@ -7,7 +7,33 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+# layout settings
+set settings_file [file join [file dirname [info script]] floorplan.cfg]
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  set settings_file $::env(LAYOUT_SETTINGS)
+}
+set ::layout_settings [dict create]
+set settings_channel [open $settings_file]
+foreach line [split [read $settings_channel] \n] {
+  set line [string trim [regsub {#.*$} $line ""]]
+  if {$line ne ""} {
+    dict set ::layout_settings [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $settings_channel
+
+proc setting {name} {
+  if {![dict exists $::layout_settings $name]} {
+    error "layout setting $name is missing"
+  }
+  set value [dict get $::layout_settings $name]
+  if {[llength $value] == 1} {
+    return [lindex $value 0]
+  }
+  return $value
+}
+
+set macro_masters [list [setting fifo_master] [setting table_master]]
 set threshold_flavors {R L SL}
 
 # technology, cells and macros
@@ -46,32 +72,6 @@ set_wire_rc -clock -layer M5
 
 # cells the repairs must not pick
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC* SDFL*}
-
-# layout settings
-set settings_file [file join [file dirname [info script]] floorplan.cfg]
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  set settings_file $::env(LAYOUT_SETTINGS)
-}
-set ::layout_settings [dict create]
-set settings_channel [open $settings_file]
-foreach line [split [read $settings_channel] \n] {
-  set line [string trim [regsub {#.*$} $line ""]]
-  if {$line ne ""} {
-    dict set ::layout_settings [lindex $line 0] [lrange $line 1 end]
-  }
-}
-close $settings_channel
-
-proc setting {name} {
-  if {![dict exists $::layout_settings $name]} {
-    error "layout setting $name is missing"
-  }
-  set value [dict get $::layout_settings $name]
-  if {[llength $value] == 1} {
-    return [lindex $value 0]
-  }
-  return $value
-}
 
 # Runs repeat exactly only at one thread count, whatever the command line asked.
 set_thread_count [setting layout_threads]

@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 # The register files ship without a layout and stay empty cells in the GDS.
 GDS_ALLOW_EMPTY := fakeregfile_.*
@@ -41,7 +41,8 @@ $(LAYOUT)/8_detail_route.stamp: $(LAYOUT)/7_global_route.def $(LAYOUT)/7_global_
 	@$(STAMP) $@ $(LAYOUT)/7_global_route.def $(LAYOUT)/7_global_route.guide $(LAYOUT_COMMON) flow/detail_route.tcl
 
 $(LAYOUT)/final.def: $(LAYOUT)/8_detail_route.stamp
-	mkdir -p $(LAYOUT) && PLATFORM_DIR=$(PLATFORM_DIR) IN_DEF=$(LAYOUT)/7_global_route.def \
+	mkdir -p $(LAYOUT) && PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MACRO_LEFS="$(MACRO_LEFS)" \
+	  IN_DEF=$(LAYOUT)/7_global_route.def \
 	  GUIDE_FILE=$(LAYOUT)/7_global_route.guide ROUTE_THREADS=$(ROUTE_THREADS) \
 	  DRC_REPORT=$(LAYOUT)/8_route.drc.rpt ANTENNA_REPORT=$(LAYOUT)/8_route.antenna.rpt FINAL_DEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl > $(LAYOUT)/8_detail_route.log 2>&1 \
@@ -63,7 +64,7 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def scripts/merge_gds.py
 
 # hand-off views, one corner a session
 $(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/8_route.odb flow/views.tcl $(LAYOUT_SDC_FILES)
-	mkdir -p $(VIEWS) && PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) SDC=$(LAYOUT_SDC) \
+	mkdir -p $(VIEWS) && PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" DESIGN=$(TOP) SDC=$(LAYOUT_SDC) \
 	  TEST_MODE_SDCS="$(TEST_MODE_SDCS)" IN_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) \
 	  $(ROUTER) $(ROUTER_OPTS) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	  || (tail -30 $(VIEWS)/views_$*.log; false)
@@ -92,7 +93,7 @@ m7-reservation: $(CHECK_LAYOUT)/final.def
 
 # picture of the routed block
 runs/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
-	DEF=$< PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT)/layout_routed_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_routed_image.log; false)
 
@@ -100,8 +101,8 @@ runs/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
 KLAYOUT ?= klayout
 OUTLINE_IMAGE_WIDTH := 720
 
-runs/layout_outline.png: $(LAYOUT)/final.def scripts/outline_image.py flow/floorplan.cfg
+runs/layout_outline.png: $(LAYOUT)/final.def scripts/outline_image.py $(LAYOUT_SETTINGS)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$< -rd lefs="$(MACRO_LEFS)" \
-	  -rd config=flow/floorplan.cfg -rd png=$@ -rd width=$(OUTLINE_IMAGE_WIDTH) \
+	  -rd config=$(LAYOUT_SETTINGS) -rd png=$@ -rd width=$(OUTLINE_IMAGE_WIDTH) \
 	  -r scripts/outline_image.py > $(LAYOUT)/layout_outline_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_outline_image.log; false)

@@ -19,7 +19,7 @@ foreach flavor {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
 }
-foreach master {fakeregfile_64x64 fakeregfile_128x64} {
+foreach master $::env(MACRO_MASTERS) {
   read_liberty $lib_dir/$master.lib
 }
 

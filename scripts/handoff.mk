@@ -36,7 +36,7 @@ $(VIEW_SPEFS): $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib
 handoff-check: views gds $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(LAYOUT)/final.def
 	@mkdir -p $(HANDOFF_CHECKS) && rm -f $(HANDOFF_CHECKS)/ports_*.tsv; status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) VIEWS_DIR=$(VIEWS) CHECK_DIR=$(HANDOFF_CHECKS) VIEW_CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" DESIGN=$(TOP) VIEWS_DIR=$(VIEWS) CHECK_DIR=$(HANDOFF_CHECKS) VIEW_CORNER=$$corner \
 	    $(ROUTER) $(ROUTER_OPTS) scripts/handoff_flat.tcl > $(HANDOFF_CHECKS)/flat_$$corner.log 2>&1 || status=1; \
 	  grep '^handoff_flat:' $(HANDOFF_CHECKS)/flat_$$corner.log || { echo "handoff_flat: FAIL: no result, see $(HANDOFF_CHECKS)/flat_$$corner.log"; status=1; }; \
 	done; \
@@ -48,7 +48,7 @@ handoff-check: views gds $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(VIEWS)
 	python3 scripts/netlist_check.py --netlist $(VIEWS)/$(TOP).v --def $(LAYOUT)/final.def --top $(TOP) \
 	  --spef $(VIEW_SPEFS) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(HANDOFF_CHECKS)/netlist.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	python3 scripts/abstract_check.py --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def --config flow/floorplan.cfg \
+	python3 scripts/abstract_check.py --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def --config $(LAYOUT_SETTINGS) \
 	  --tech-lef $(TECH_LEF) 2>&1 | tee $(HANDOFF_CHECKS)/abstract.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for placement in $(TRIAL_PLACEMENTS); do \
 	  IFS=: read orientation x y <<< "$$placement"; \

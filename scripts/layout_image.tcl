@@ -5,8 +5,8 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-  read_lef $lef_dir/$macro.lef
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(DEF)
 
