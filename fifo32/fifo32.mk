@@ -1,0 +1,31 @@
+# ilkn_rx_fifo32: the derivative with a 32-entry commit FIFO, built by the
+# block's own rules into a folder of its own (make -f fifo32/fifo32.mk TARGET)
+
+TOP := ilkn_rx_fifo32
+FIFO_DEPTH := 32
+BUILD := build/fifo32
+DESIGN_JSON := fifo32/design.json
+LAYOUT_SETTINGS := flow/fifo32.cfg
+SIGNOFF_CONFIG := signoff/ilkn_rx_fifo32.toml
+
+include Makefile
+
+# sources: release 1.1's patched copy with the derivative's own patch on top
+DERIVATIVE_PATCH := fifo32/ilkn_rx_fifo32.patch
+DERIVATIVE_SRC := $(BUILD)/src
+
+.PHONY: fifo32-src
+
+fifo32-src: $(DERIVATIVE_SRC)/applied
+
+$(BUILD)/src.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(DERIVATIVE_PATCH) $(ECO_SOURCES)
+
+$(DERIVATIVE_SRC)/applied: $(BUILD)/src.stamp
+	rm -rf $(DERIVATIVE_SRC) && mkdir -p $(DERIVATIVE_SRC) && cp -a $(ECO_SOURCE_DIRS) $(DERIVATIVE_SRC)/
+	for patch in $(ECO_PATCH) $(DERIVATIVE_PATCH); do \
+	  patch -d $(DERIVATIVE_SRC) -p1 -F0 -N --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done > $(BUILD)/src_patch.log 2>&1 || (cat $(BUILD)/src_patch.log; false)
+	@touch $@
+
+$(SYNTH_DIR)/inputs.stamp: $(DERIVATIVE_SRC)/applied
