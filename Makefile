@@ -14,7 +14,7 @@ MACRO_MASTERS := $(shell awk '$$1 == "fifo_master" || $$1 == "table_master" {pri
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
-.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run signoff-eco-run own-checks clean FORCE
+.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run signoff-eco-run own-checks released-defs clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -80,11 +80,24 @@ SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco1.toml
 signoff-eco-run: macro-views eco-layout
 	signoff run $(SIGNOFF_ECO_CONFIG) --out $(BUILD)/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS)
 
-# Release 1.0 first, then its ECO, one whole sign-off at a time. The own
-# checks run whatever the command's verdict, and any failure fails.
+# the derivative ilkn_rx_fifo32, built by the same rules into build/fifo32
+DERIVATIVE_MAKE := $(MAKE) -f fifo32/fifo32.mk
+
+fifo32-%:
+	$(DERIVATIVE_MAKE) $*
+
+# final DEFs of both releases, equal byte for byte to the released ones
+released-defs: $(BUILD)/layout/final.def $(BUILD)/eco/layout/final.def
+	sha256sum -c runs/released_defs.sha256
+
+# Release 1.0 first, then its ECO, then the derivative, one whole sign-off at
+# a time. The own checks run whatever the command's verdict, and any failure
+# fails.
 signoff:
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-eco-run || status=1; $(MAKE) -k eco-own-checks || status=1; exit $$status
+	$(MAKE) signoff-eco-run || status=1; $(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) released-defs || status=1; \
+	$(DERIVATIVE_MAKE) signoff-run || status=1; $(DERIVATIVE_MAKE) -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/eco
