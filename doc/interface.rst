@@ -682,3 +682,44 @@ falls is never carried out after the reset.  If ``clk_rx`` carried it out
 before the reset and its answer reaches ``pclk`` within 5 ``pclk`` cycles of
 the fall, it ends normally.  Otherwise it ends with ``apb_pslverr`` 1, and a
 write that ends so may or may not have taken effect.
+
+The 32-entry block ilkn_rx_fifo32
+---------------------------------
+
+``ilkn_rx_fifo32`` has every port, register address, rule and reset of
+``ilkn_rx`` above. Its commit FIFO holds 32 entries instead of 64, and the
+figures that follow from the depth differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ilkn_rx``
+     - ``ilkn_rx_fifo32``
+   * - ``ID`` (0x000)
+     - 0x494C_5258 ("ILRX")
+     - 0x494C_3332 ("IL32")
+   * - ``HW_THRESHOLD`` (0x008) after reset and after ``rst_rx_n``
+     - 48
+     - 20
+   * - ``HW_THRESHOLD`` range in entries
+     - 0 to 64
+     - 0 to 32
+   * - ``FIFO_LEVEL`` (0x00C)
+     - bits 8:0, 0 to 256 segments
+     - bits 7:0, 0 to 128 segments
+   * - free space for admission (rule 6) after a reset
+     - 256 segments
+     - 128 segments
+
+Software that drives several ports reads ``ID`` first: it tells the two
+blocks apart and so gives the depth, the threshold's range and the width
+of ``FIFO_LEVEL``. ``HW_THRESHOLD`` keeps bits 6:0 in both blocks. In
+``ilkn_rx_fifo32`` the occupancy never exceeds 32 entries, so a threshold
+above 32 keeps ``fc_high_water`` at 0, and at 32 the flag rises only while
+every slot of the FIFO is allocated.
+
+With the smaller FIFO a window of 100%-valid groups with credits free is
+absorbed for about 232 ns (7- or 9-word bursts) instead of 744 ns before
+bursts are refused under rule 6 and counted in ``OVERFLOW_DROPS``. Every
+other rule, latency and reset effect is the same.

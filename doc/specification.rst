@@ -898,6 +898,197 @@ would have made the core 1.511:1. The result:
 The floorplan check accepts a die and a core aspect of 1.49 to 1.51 and a
 utilization of 47.5 to 48.5%.
 
+Derivative ilkn_rx_fifo32
+-------------------------
+
+``ilkn_rx_fifo32`` is the same port with ``FIFO_DEPTH`` 32. It carries the
+function of release 1.1 of ``ilkn_rx`` unchanged, keeps every port, pin
+side, pin order, clock, reset and register address, and is built from the
+same sources and scripts. The commit FIFO is 13 ``fakeregfile_32x46``
+macros instead of nine ``fakeregfile_64x64``, so the block has 21 macros,
+a smaller outline and a quarter of the FIFO area less. The price is burst
+absorption: a 100%-valid window with credits free is absorbed for 232 ns
+instead of 744 ns. A line card whose far end obeys in-band flow control
+within that time, or whose traffic has shorter windows, can place this
+block beside or instead of ``ilkn_rx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ilkn_rx``
+     - ``ilkn_rx_fifo32``
+   * - ``FIFO_DEPTH``
+     - 64
+     - 32
+   * - commit FIFO
+     - 9 x ``fakeregfile_64x64``
+     - 13 x ``fakeregfile_32x46``
+   * - macros in all
+     - 17 (4,353.9 um2)
+     - 21 (3,575.0 um2)
+   * - ``ID`` register
+     - 0x494C5258 ("ILRX")
+     - 0x494C3332 ("IL32")
+   * - ``HW_THRESHOLD`` after reset, useful range
+     - 48, 0 to 64
+     - 20, 0 to 32
+   * - free space after reset
+     - 256 segments
+     - 128 segments
+   * - headroom of a 100%-valid window
+     - 46.5 entries, 744 ns
+     - 14.5 entries, 232 ns
+   * - die
+     - 192.375 x 128.25 um (24,672 um2)
+     - 185.895 x 123.93 um (23,038 um2)
+
+The derivative's RTL is release 1.1's copy with a patch of its own
+(``fifo32/ilkn_rx_fifo32.patch``), applied after release 1.1's patch. It
+renames the top module to ``ilkn_rx_fifo32`` with ``FIFO_DEPTH`` 32 by
+default, and sets the ``ID`` value and the ``HW_THRESHOLD`` reset value.
+A parameter in ``rtl/`` would have served as well, but ``rtl/`` is the
+frozen source of release 1.0, and a change there would have to be shown to
+leave both released layouts unchanged. The patch leaves them untouched by
+construction. The bench, its reference model and the case generator take
+their depth-dependent figures from the same patch.
+
+FIFO at depth 32
+~~~~~~~~~~~~~~~~
+
+An entry still holds four slots of 144 bits, 576 bits in all. Bit ``i``
+of an entry is in macro ``i/46``, so macros 0 to 11 are full and macro 12
+holds bits 552 to 575 in its bits 0 to 23. Its bits 24 to 45 are the 22
+unused bits of the 598. Their write data is tied to 0 and their write mask
+to 0, so they are never written, and their read data is left open. They
+hold whatever the macro starts with, and nothing reads them. Each macro is
+6.08 x 16.8 um with its pins on the west edge in M4, like the other
+register files.
+
+The pointers are one bit narrower than at depth 64: the FIFO address has 5
+bits, the segment pointers (allocation, write and commit) 8 bits, and the
+read pointer that crosses to ``clk_rx`` 6 bits in Gray code. The commit
+pointer FIFO keeps its eight words and 4-bit Gray pointers, and its words
+are 8 bits wide. Every crossing keeps its scheme and its one-period bound.
+
+Depth-dependent figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The admission rule is written in segments and does not change: a burst is
+admitted while ``free`` is at least 18 plus the owed terminators. At depth
+32 ``free`` starts at 128 segments, and the reserve of 18 segments is 4.5
+entries, as before. The standing occupancy ``L0`` does not depend on the
+depth (about 13 entries at 100% valid), so the headroom of a 100%-valid
+window is 32 - 4.5 - 13 = 14.5 entries. At the net fill of 0.0625
+entries per ns that is 232 ns (246 ``clk_rx`` cycles) for bursts of 7 or
+9 words and 479 ns for bursts of 32 words (section `100%-valid windows`_).
+The workload sizes its windows at 80% of that, 186 ns, and must see every
+group of them accepted.
+
+With credits withheld the FIFO fills at up to 1.06 entries per ns, so the
+first refusal comes about 14 ns into the stall instead of 44 ns. From then
+on bursts are refused and counted in ``OVERFLOW_DROPS``. No segment is lost
+or overwritten, because the admission test and the allocation bound do
+not depend on the depth.
+
+The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
+entries above the standing occupancy and 11.5 entries below the first
+refusal. At depth 32 both cannot be kept, since only 14.5 entries lie
+between the two, so the threshold takes the middle: 7 entries above the
+standing 13, which normal traffic at 72% valid does not reach, and 7.5
+entries below the first refusal. Those 7.5 entries last about 120 ns (128
+``clk_rx`` cycles) at the worst sustained net fill with credits free, which
+is the time the flow-control loop has. With credits withheld they last
+about 7 ns, and admission protects the FIFO as at depth 64. Written as
+48, the flag would never rise at depth 32, because the occupancy cannot
+exceed 32 entries. The register keeps bits 6:0, and its useful range is 0
+to 32: at 32 the flag rises only while all 128 segments are allocated,
+which takes a stall of egress and a burst admitted at the last moment, and
+any value above 32 keeps the flag low.
+
+The packer's window of three entries and the backlog limit of 12 slots do
+not depend on the depth, and neither does the proof of the window bound,
+which is run again at depth 32 on the derivative's ``rx_pipeline`` (record
+"Window and commit bounds"). The writer's allocation check (the
+allocation pointer never passes the read pointer plus 128 segments) has
+its least margin at depth 32, where the reserve of 18 segments is a seventh
+of the FIFO. Its status is given in the same record.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as in section `Outline`_, from the derivative's
+synthesized netlist at the floorplan: 6,657.8 um2 of cells and port
+buffers, 3,575.0 um2 of macros and about 136 um2 of taps, so the core
+needs
+
+  (6,657.8 + 3,575.0 + 136) / 0.48 = 21,602 um2.
+
+The table row (33.6 um) again stands on a grid line of 2.16 um just below
+the north edge, and the core ends at the next row edge above it. With the
+table row at y = 86.40 um the core would be 117.99 um tall and, at 1.5:1,
+177.2 um wide, which is 20,911 um2 and 49.6% utilization, over the band. The
+next grid line, y = 88.56 um, gives
+
+  core height = 445 rows x 0.27 = 120.15 um, the tables 0.15 um below the
+  north edge,
+
+  die height = 2.16 + 120.15 + 1.62 = 123.93 um,
+  die width = 1.5 x 123.93 = 185.895 um.
+
+With the west margin of 50 sites the core is 3,342 sites wide (180.468
+um), with an east margin of 2.727 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 185.895 x 123.93 um, 23,038 um2, aspect 1.5000
+   * - core
+     - (2.7, 2.16) to (183.168, 122.31) um, 180.468 x 120.15 um, aspect 1.502
+   * - utilization at the floorplan
+     - 47.82%
+
+The die is within the goal of 23,200 um2 for this block.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is the same as in ``ilkn_rx`` and so is the floorplan, with
+the macros found in the netlist by their master and placed by the same
+script from the derivative's settings (``flow/fifo32.cfg``).
+
+* The 13 FIFO macros stand in two rows against the south edge of the east
+  half, seven and six, beside the packer's output and under the egress
+  pins. A row of seven is 42.6 um of macro and seven pin channels of 5.96
+  um on the macros' west side, where the write staging and read capture
+  flops go. The two rows are 34.56 um tall, against 56 um at depth 64.
+* The eight context and statistics macros stand in one row against the
+  north edge of the east half, in mirrored pairs around shared channels of
+  5.83 um, near the APB pins, as in ``ilkn_rx``.
+* Between the two macro groups, 51.8 um of rows hold the context and
+  statistics pipelines and egress. The west half holds ingress, the
+  decoder, the CRC engine and the packer, with no macro.
+* Pins keep their sides and order: ingress on the west edge and egress on
+  the east edge, all in M4 with the wires kept 0.1 um off the die edge
+  beside them, APB, flow control and test pins on the north edge, and the
+  clock pins with the three clock muxes on the south edge near the middle.
+  The pins of an edge spread over the shorter edge at a smaller pitch.
+* One third of the M7 tracks over the die, 969 tracks from x = 112.96 to
+  174.98 um, stay free for the top in full-height channels over the east
+  half, blocked to the block's router and straps.
+
+The power grid is the same grid on the smaller die: M1 rails with M2
+followers, M5 and M6 straps of the same width and pitch over the core and
+the macros, and M7 straps outside the reserved channels. The 21 macros
+count 1.5 mW each, 31.5 mW in all against 25.5 mW at depth 64, on a die
+7% smaller, and the IR-drop limit stays at 3% per rail. The clock trees have
+the same targets: an insertion delay of at most 350 ps and a skew of at
+most 80 ps on ``clk_rx``, ``clk_core`` and ``scan_clk``, with the 13 FIFO
+macros written on ``clk_rx`` and read on ``clk_core``.
+
 Model checking
 --------------
 
