@@ -19,7 +19,13 @@ and who worked cases through it on a copy of the reference model with a
 window measure of their own (no RTL was read). The first reading
 rejected a test on every burst at 16 slots. The second reviewed a limit
 of 12 with at most one opening burst control word a group, and its
-fixes are in release 1.1's patch. The
+fixes are in release 1.1's patch. Rows R6-1 to R6-13 come from a reading of
+the derivative ``ilkn_rx_fifo32`` by a reviewer who had only the
+requirements, the specification with the derivative's plan, the interface
+and the derivative's limits, and who worked cases through it with a cycle
+model of their own. The reading ran beside the derivative's first
+placement, which the outline derivation needed, and ended before its
+routing. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -356,3 +362,121 @@ checking".
      - Not taken. Owing a close terminator would also need a new owed
        path at the close in the RTL.
      - none
+   * - R6-1
+     - Derivative: the interface gave only ``ilkn_rx``'s values, an ``ID``
+       of 0x494C_5258, ``HW_THRESHOLD`` 48 after reset with a range of 0
+       to 64, and a FIFO of 64 entries. A driver that writes 48 leaves
+       ``fc_high_water`` low for good at depth 32, and a bench written from
+       the interface fails the reset values.
+     - serious
+     - The interface has a section on the 32-entry block with each value
+       that differs, keyed by ``ID``. Bits above 6 of a write are
+       dropped, so a write of 128 gives 0 and holds the flag at 1.
+     - the derivative's ``+test=apb`` and ``+test=resets`` at depth 32
+   * - R6-2
+     - Derivative: the outline rests on 6,657.8 um2 of cells, barely less
+       than at depth 64, where the specification's sizing table implied
+       about 280 um2 fewer. With 6,450 um2 the chosen core would be 46.9%
+       full and the floorplan stage would stop.
+     - serious
+     - No change of outline. The table counted the register files at
+       their Liberty area (82.4 um2 for a 32x46 against 102.1 um2 drawn),
+       which hid the cells' true area. The outline comes from the
+       derivative's own netlist at the floorplan, where the cells are
+       6,657.8 um2, and the sizing table now gives both areas.
+     - the floorplan stage (47.82%) and ``make check-floorplan``
+   * - R6-3
+     - Derivative: the standing occupancy counts each slot three cycles
+       from allocation to commit, but a burst commits at its close, so an
+       open burst stays allocated. A cycle model gives T = 201 ns for
+       9-word and 377 ns for 32-word bursts, against 232 and 479 ns. A
+       window of 32-word bursts at 80% of 479 ns meets refusals.
+     - moderate
+     - The specification gives T with the open burst counted and quotes
+       about 200 ns of absorption. The workload sizes its windows from the
+       corrected figure and reports the peak occupancy.
+     - the derivative's ``+test=workload`` (groups accepted in every
+       window)
+   * - R6-4
+     - Derivative: the plan said a far end that acts within 232 ns is
+       served. The flag at 20 leaves 7.5 entries before the first refusal,
+       112 to 120 ns, and rises 88 to 153 ns into every 186 ns window.
+     - moderate
+     - The specification and the integration notes ask the far end to act
+       within about 110 ns of ``fc_high_water``, and say the flag is
+       expected in 100%-valid windows longer than about 90 ns.
+     - the derivative's high-water case at depth 32
+   * - R6-5
+     - Derivative: admission needs ``free`` of 18 plus the owed
+       terminators, and ``free`` is at most 128 segments. With 111 or more
+       channels owing a terminator no burst is admitted, even with the FIFO
+       empty, until groups that open nothing drain them. A 100%-valid
+       stream of 7-word bursts has no such group. At depth 64 the limit is
+       238 owing channels.
+     - moderate
+     - Release 1.1's rule 6 is kept, since the derivative carries its
+       function. The specification and the integration notes give the
+       limit of 110 owing channels and that admission waits for idle
+       groups above it.
+     - not covered by a directed case (open item)
+   * - R6-6
+     - Derivative: no IR-drop estimate. The macros draw 45 mA a rail, and
+       under the FIFO rows the current density doubles, mostly beneath the
+       reserved M7 band, which carries no strap.
+     - moderate
+     - The same grid, judged on the routed derivative by sign-off's static
+       drop at the workload's power.
+     - sign-off ``ir`` on the derivative
+   * - R6-7
+     - The Gray pointers into ``clk_core`` are held to 1.0 ns, one
+       destination period, while the rule for a Gray pointer asks that its
+       bits arrive within one source period, 0.941 ns.
+     - minor
+     - The constraints stay as both releases have them. The routed
+       derivative's worst delay on these paths is reported against
+       0.94 ns.
+     - sign-off ``slack`` on the derivative, max-delay paths
+   * - R6-8
+     - The plan did not say what the commit pointer FIFO's writer does
+       with all eight words in use.
+     - minor
+     - It waits, and its next write carries the newest pointer, as the
+       RTL has done since release 1.0. The specification says so.
+     - ``+test=workload`` (commit latency)
+   * - R6-9
+     - The allocation check's margin is zero segments at every depth: a
+       burst admitted at ``free`` = 18 that takes a rule-1 terminator, 16
+       segments and a close terminator reaches the read pointer plus the
+       depth exactly. The plan left its status to a record.
+     - minor
+     - The specification states the margin and the proof's status at
+       depth 32.
+     - the window proof at depth 32
+   * - R6-10
+     - Software that drives several ports tells the blocks apart only by
+       ``ID``, which the interface did not list for the derivative.
+     - moderate
+     - Both ``ID`` values stand in the interface with the figures that
+       differ, so no new register is needed.
+     - the derivative's ``+test=apb``
+   * - R6-11
+     - The plan gave no pin pitch on the shorter edges, and the pins and
+       M7 band sit elsewhere than on ``ilkn_rx``, so the derivative cannot
+       take ``ilkn_rx``'s place without new top-level routing.
+     - minor
+     - The integration notes give each edge's pitch and first pin, and
+       say the top routes the derivative on its own.
+     - ``make handoff`` pin order files
+   * - R6-12
+     - "A quarter of the FIFO area less" was wrong.
+     - minor
+     - The FIFO macros shrink by 37% and all macros by 18%.
+     - none
+   * - R6-13
+     - At ``HW_THRESHOLD`` 32 drained owed terminators can also fill the
+       FIFO and raise the flag, and a partly allocated entry counts whole,
+       which the plan did not say.
+     - minor
+     - The interface says that occupancy counts a partly allocated entry
+       as a whole one, and the specification names both ways to 32.
+     - the derivative's threshold case at the top of the range

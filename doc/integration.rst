@@ -594,6 +594,72 @@ order of both edges, the supply pins and grid, and the M7 band. The
 abstracts of the two releases have the same size and the same 1,224 pin
 blocks, and the pin-order files are the same line for line.
 
+The 32-entry block ilkn_rx_fifo32
+---------------------------------
+
+``ilkn_rx_fifo32`` is a second hard block with ``ilkn_rx``'s function of
+release 1.1 and a commit FIFO of 32 entries (specification, section
+"Derivative ilkn_rx_fifo32"). A line card can place it beside ``ilkn_rx``
+or in place of one, and one library can hold both, since every view of
+the derivative carries the cell name ``ilkn_rx_fifo32``. ``make -f
+fifo32/fifo32.mk handoff`` builds its views under ``build/fifo32/``, with
+the same names and read-back as the hand-off files above and
+``ilkn_rx_fifo32`` in place of ``ilkn_rx``.
+
+What differs for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ilkn_rx``
+     - ``ilkn_rx_fifo32``
+   * - die
+     - 192.375 x 128.25 um (24,672 um2)
+     - 185.895 x 123.93 um (23,038 um2)
+   * - core
+     - (2.7, 2.16) to (189.648, 126.63) um
+     - (2.7, 2.16) to (183.168, 122.31) um
+   * - reserved M7 band
+     - x = 116.928 to 181.056 um, 1,002 tracks
+     - x = 112.96 to 174.976 um, 969 tracks
+   * - west pins (PCS)
+     - 522, y = 2.796 to 126.012 um, 0.24 um pitch
+     - 522, y = 2.796 to 121.692 um, 0.192 um pitch
+   * - east pins (packet buffer)
+     - 579, y = 2.748 to 91.788 um
+     - 579, y = 2.748 to 87.468 um
+   * - FIFO depth, burst absorption at 100% valid
+     - 64 entries, about 700 ns
+     - 32 entries, about 200 ns
+   * - ``fc_high_water`` ahead of the first refusal
+     - about 180 ns
+     - about 110 ns
+   * - ``ID``, ``HW_THRESHOLD`` after reset and range
+     - 0x494C_5258, 48, 0 to 64
+     - 0x494C_3332, 20, 0 to 32
+
+The flow-control loop behind ``fc_high_water`` must act within about
+110 ns, and the flag is expected in 100%-valid windows longer than about
+90 ns. A stall of egress that leaves more than 110 channels owing a
+terminator stops admission until idle groups have written them, where
+``ilkn_rx`` allows 238 (interface specification, section "The 32-entry
+block ilkn_rx_fifo32"). Pins keep their edge positions in y only from the
+south end of each run, so a top that places the derivative where
+``ilkn_rx`` stood routes both neighbours' buses again and moves its M7
+buses to the derivative's band.
+
+What does not differ: every port name and width, the side, layer and order
+of every pin, the pin shapes and the clearance beside the west and east
+pins, the supply pins on M7 straps, the rule of the M7 band (one third of
+the tracks over the die, full height, over the east half), the clocks,
+their constraints and port budgets, the resets and their order, and the
+test modes. The grid for R0 placement (1.728 um in x, 2.16 um in y) and
+for MX placement (y = 0.27 + 2.16 k um) is the same, since both dies are
+0.81 um over a multiple of 2.16 um tall. ``make -f fifo32/fifo32.mk
+handoff`` places the derivative's abstract in R0 and in MX in a trivial top
+and routes every pin to the top's edge.
+
 What was not checked
 --------------------
 

@@ -714,12 +714,17 @@ figures that follow from the depth differ:
 
 Software that drives several ports reads ``ID`` first: it tells the two
 blocks apart and so gives the depth, the threshold's range and the width
-of ``FIFO_LEVEL``. ``HW_THRESHOLD`` keeps bits 6:0 in both blocks. In
-``ilkn_rx_fifo32`` the occupancy never exceeds 32 entries, so a threshold
-above 32 keeps ``fc_high_water`` at 0, and at 32 the flag rises only while
-every slot of the FIFO is allocated.
+of ``FIFO_LEVEL``. ``HW_THRESHOLD`` keeps bits 6:0 in both blocks, so a
+write of 128 gives 0, which holds ``fc_high_water`` at 1. The occupancy
+counts a partly allocated entry as a whole one. In ``ilkn_rx_fifo32`` it
+never exceeds 32 entries, so a threshold from 33 to 127 keeps
+``fc_high_water`` at 0, and at 32 the flag rises only once 125 or more
+segments are allocated.
 
 With the smaller FIFO a window of 100%-valid groups with credits free is
-absorbed for about 232 ns (7- or 9-word bursts) instead of 744 ns before
-bursts are refused under rule 6 and counted in ``OVERFLOW_DROPS``. Every
-other rule, latency and reset effect is the same.
+absorbed for about 200 ns (232 ns with 7-word bursts) before bursts are
+refused under rule 6 and counted in ``OVERFLOW_DROPS``, and at the reset
+threshold ``fc_high_water`` rises about 110 ns ahead of the first refusal.
+Rule 6 admits no burst while 111 or more channels owe a terminator (239 in
+``ilkn_rx``), until groups that open no burst have written enough of them.
+Every other rule, latency and reset effect is the same.

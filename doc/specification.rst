@@ -820,6 +820,34 @@ and the RTL at that commit synthesizes at depth 64 to 45,017 cells (45,000
 standard cells and 17 macros, 8,757 of them registers) and 10,924.9 um2,
 of which 4,353.9 um2 are macros and 6,571.0 um2 standard cells.
 
+With the function of release 1.1, the synthesis of the patched copy at
+depth 64 and of the derivative's sources at depth 32 gives the figures
+below. Synthesis counts the register files at their Liberty area (82.4,
+229.3 and 275.2 um2 for the 32x46, 64x64 and 128x64), which is less than
+their drawn area (102.1, 234.1 and 280.9 um2), so the table gives the
+standard cells alone, which is what the floorplan counts. The derivative
+saves 326 cells but only about 27 um2: the FIFO's pointers are one bit
+narrower, and the rest of the block does not depend on the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 function
+     - Standard cells
+     - Registers
+     - Standard-cell area (um2)
+     - Macros, drawn area (um2)
+   * - ``ilkn_rx``, depth 64
+     - 45,688
+     - 8,760
+     - 6,685.1
+     - 17, 4,353.9
+   * - ``ilkn_rx_fifo32``, depth 32
+     - 45,362
+     - 8,736
+     - 6,657.8
+     - 21, 3,575.0
+
 RTL freeze
 ----------
 
@@ -905,12 +933,15 @@ Derivative ilkn_rx_fifo32
 function of release 1.1 of ``ilkn_rx`` unchanged, keeps every port, pin
 side, pin order, clock, reset and register address, and is built from the
 same sources and scripts. The commit FIFO is 13 ``fakeregfile_32x46``
-macros instead of nine ``fakeregfile_64x64``, so the block has 21 macros,
-a smaller outline and a quarter of the FIFO area less. The price is burst
-absorption: a 100%-valid window with credits free is absorbed for 232 ns
-instead of 744 ns. A line card whose far end obeys in-band flow control
-within that time, or whose traffic has shorter windows, can place this
-block beside or instead of ``ilkn_rx``.
+macros instead of nine ``fakeregfile_64x64``, so the block has 21 macros
+and a smaller outline. The FIFO macros take 37% less area and the macros
+as a whole 18% less. The price is burst absorption: a 100%-valid window
+with credits free is absorbed for about 200 ns instead of about 700 ns, and
+``fc_high_water`` gives the far end about 110 ns to slow down. A line card
+whose far end obeys in-band flow control within that time, or whose
+traffic has shorter windows, can place this block beside ``ilkn_rx`` or in
+its place, with the top routed for the derivative's own pins and M7
+band.
 
 .. list-table::
    :header-rows: 1
@@ -936,7 +967,7 @@ block beside or instead of ``ilkn_rx``.
    * - free space after reset
      - 256 segments
      - 128 segments
-   * - headroom of a 100%-valid window
+   * - headroom of a 100%-valid window, 7-word bursts
      - 46.5 entries, 744 ns
      - 14.5 entries, 232 ns
    * - die
@@ -969,7 +1000,9 @@ The pointers are one bit narrower than at depth 64: the FIFO address has 5
 bits, the segment pointers (allocation, write and commit) 8 bits, and the
 read pointer that crosses to ``clk_rx`` 6 bits in Gray code. The commit
 pointer FIFO keeps its eight words and 4-bit Gray pointers, and its words
-are 8 bits wide. Every crossing keeps its scheme and its one-period bound.
+are 8 bits wide. With all eight words in use its writer waits, and its next
+write carries the newest commit pointer. Every crossing keeps its scheme
+and its one-period bound.
 
 Depth-dependent figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -980,10 +1013,16 @@ admitted while ``free`` is at least 18 plus the owed terminators. At depth
 entries, as before. The standing occupancy ``L0`` does not depend on the
 depth (about 13 entries at 100% valid), so the headroom of a 100%-valid
 window is 32 - 4.5 - 13 = 14.5 entries. At the net fill of 0.0625
-entries per ns that is 232 ns (246 ``clk_rx`` cycles) for bursts of 7 or
-9 words and 479 ns for bursts of 32 words (section `100%-valid windows`_).
-The workload sizes its windows at 80% of that, 186 ns, and must see every
-group of them accepted.
+entries per ns that is 232 ns (246 ``clk_rx`` cycles) for bursts of 7
+words, as section `100%-valid windows`_ gives. That section counts every
+slot as committed three cycles after its allocation, but a burst commits
+only at its close, so a burst longer than an entry keeps its slots
+allocated until then. With the open burst counted, a cycle model gives
+about 201 ns for bursts of 9 words and 377 ns for bursts of 32 words (479
+ns without it). At depth 64 the difference is 6% and was hidden by the
+workload's margin of 20%. At depth 32 it is up to 21%, so the workload
+sizes its windows from the corrected figures and reports the peak
+occupancy of each.
 
 With credits withheld the FIFO fills at up to 1.06 entries per ns, so the
 first refusal comes about 14 ns into the stall instead of 44 ns. From then
@@ -991,28 +1030,44 @@ on bursts are refused and counted in ``OVERFLOW_DROPS``. No segment is lost
 or overwritten, because the admission test and the allocation bound do
 not depend on the depth.
 
+The owed terminators count against the same 128 segments. A burst needs
+``free`` of at least 18 plus the owed count, so once 111 channels owe a
+terminator no burst is admitted, even into an empty FIFO, until groups
+that open no burst have written enough of them (rule 6). At depth 64 the
+limit is 238 of the 256 channels. A long stall of egress on a link that
+uses more than 110 channels can reach it, and a link at 100% valid with a
+burst in every group then refuses everything until it idles. The
+derivative keeps this rule of release 1.1 unchanged.
+
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
 entries above the standing occupancy and 11.5 entries below the first
 refusal. At depth 32 both cannot be kept, since only 14.5 entries lie
 between the two, so the threshold takes the middle: 7 entries above the
 standing 13, which normal traffic at 72% valid does not reach, and 7.5
 entries below the first refusal. Those 7.5 entries last about 120 ns (128
-``clk_rx`` cycles) at the worst sustained net fill with credits free, which
-is the time the flow-control loop has. With credits withheld they last
+``clk_rx`` cycles) at the worst sustained net fill with credits free, and
+a cycle model of the window gives 112 ns, which is the time the
+flow-control loop has. The flag is therefore expected in every 100%-valid
+window longer than about 90 ns. With credits withheld they last
 about 7 ns, and admission protects the FIFO as at depth 64. Written as
 48, the flag would never rise at depth 32, because the occupancy cannot
 exceed 32 entries. The register keeps bits 6:0, and its useful range is 0
-to 32: at 32 the flag rises only while all 128 segments are allocated,
-which takes a stall of egress and a burst admitted at the last moment, and
-any value above 32 keeps the flag low.
+to 32. The occupancy counts a partly allocated entry as a whole one, so
+at 32 the flag rises once 125 or more segments are allocated. That takes a
+stall of egress and either a burst admitted at the last moment or owed
+terminators written into the last free slots. Any value from 33 to 127
+keeps the flag low, and since bits above 6 are dropped, a write of 128
+gives 0, which holds the flag at 1.
 
 The packer's window of three entries and the backlog limit of 12 slots do
 not depend on the depth, and neither does the proof of the window bound,
 which is run again at depth 32 on the derivative's ``rx_pipeline`` (record
 "Window and commit bounds"). The writer's allocation check (the
 allocation pointer never passes the read pointer plus 128 segments) has
-its least margin at depth 32, where the reserve of 18 segments is a seventh
-of the FIFO. Its status is given in the same record.
+no margin at any depth: a burst admitted with ``free`` at 18 that takes a
+rule-1 terminator, 16 segments and a close terminator brings the
+allocation pointer exactly to the read pointer plus the depth. Its status
+at depth 32 is given in the same record.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
