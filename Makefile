@@ -8,6 +8,8 @@ STAMP := python3 scripts/stamp.py
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 DESIGN_JSON ?= design.json
 LAYOUT_SETTINGS ?= flow/floorplan.cfg
+# makefile that make was called with, for the calls below
+SELF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # register files of the FIFO and of the tables, from the layout settings
 MACRO_MASTERS := $(shell awk '$$1 == "fifo_master" || $$1 == "table_master" {print $$2}' $(LAYOUT_SETTINGS))
 
@@ -62,8 +64,10 @@ signoff-run: macro-views $(BUILD)/layout/final.def $(BUILD)/layout/final.gds $(B
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # insertion delay, skew and clock-pin slew over every sink, each mode and corner
+# The settings name the register files whose Liberty the session reads.
 clock-report: $(CHECK_LAYOUT)/8_route.odb
-	CLOCK_DB=$< $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(CHECK_LAYOUT)/clock_report.log 2>&1; \
+	CLOCK_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+	  $(ROUTER) $(ROUTER_OPTS) scripts/clock_report.tcl > $(CHECK_LAYOUT)/clock_report.log 2>&1; \
 	  status=$$?; tail -40 $(CHECK_LAYOUT)/clock_report.log; exit $$status
 
 # netlist of the routed layout, for the scan and reset checks
@@ -72,7 +76,7 @@ $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
 	  || (tail -20 $(BUILD)/layout/final_netlist.log; false)
 
 own-checks: $(BUILD)/layout/final.v clock-report route-checks
-	$(MAKE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) -f $(SELF_MAKEFILE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
 
 # release 1.1: the ECO of release 1.0's routed database, signed off on its own
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco1.toml

@@ -7,6 +7,7 @@ BUILD := build/fifo32
 DESIGN_JSON := fifo32/design.json
 LAYOUT_SETTINGS := flow/fifo32.cfg
 SIGNOFF_CONFIG := signoff/ilkn_rx_fifo32.toml
+PICTURES := runs/fifo32
 
 include Makefile
 
@@ -29,3 +30,9 @@ $(DERIVATIVE_SRC)/applied: $(BUILD)/src.stamp
 	@touch $@
 
 $(SYNTH_DIR)/inputs.stamp: $(DERIVATIVE_SRC)/applied
+
+# window and commit bounds at depth 32, on the derivative's sources
+window-proof alloc-proof: $(DERIVATIVE_SRC)/applied
+
+# the RTL half of the reset check reads the patched copy
+reset-xcheck: $(DERIVATIVE_SRC)/applied

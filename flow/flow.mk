@@ -6,6 +6,7 @@ LAYOUT_SDC := constraints/func.sdc
 LAYOUT_SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/platform.tcl $(LAYOUT_SETTINGS)
 LAYOUT_IMAGE_WIDTH := 800
+PICTURES ?= runs
 
 .PHONY: floorplan pdn scan-swap global-place cts detail-place layout-image
 
@@ -15,7 +16,7 @@ scan-swap: $(LAYOUT)/3_scan_swap.odb
 global-place: $(LAYOUT)/4_global_place.odb
 cts: $(LAYOUT)/5_cts.odb
 detail-place: $(LAYOUT)/6_detail_place.odb
-layout-image: runs/layout_placed.png
+layout-image: $(PICTURES)/layout_placed.png
 
 # $(call layout_stage,SCRIPT,STAGE,INPUT_DB,MORE_ENVIRONMENT)
 # Each stage is a router session with its inputs and outputs in the
@@ -75,8 +76,8 @@ $(LAYOUT)/scan_chains.txt: $(LAYOUT)/4_global_place.odb
 	@test -f $@
 
 # picture of the placed block
-runs/layout_placed.png: $(LAYOUT)/6_detail_place.def scripts/layout_image.tcl
+$(PICTURES)/layout_placed.png: $(LAYOUT)/6_detail_place.def scripts/layout_image.tcl
 	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD for the picture))
-	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	mkdir -p $(@D) && DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT)/layout_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_image.log; false)

@@ -21,8 +21,8 @@ detail-route: $(LAYOUT)/8_route.odb
 gds: $(LAYOUT)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 handoff: gds views hold-buffer-area
-layout-routed-image: runs/layout_routed.png
-layout-outline-image: runs/layout_outline.png
+layout-routed-image: $(PICTURES)/layout_routed.png
+layout-outline-image: $(PICTURES)/layout_outline.png
 
 # global route and repair on the routes
 $(LAYOUT)/7_global_route.stamp: $(LAYOUT)/6_detail_place.odb FORCE
@@ -92,8 +92,8 @@ m7-reservation: $(CHECK_LAYOUT)/final.def
 	python3 scripts/m7_reservation.py --def $< --lef $(TECH_LEF)
 
 # picture of the routed block
-runs/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
-	DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+$(PICTURES)/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
+	mkdir -p $(@D) && DEF=$< MACRO_LEFS="$(MACRO_LEFS)" PNG=$@ WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT)/layout_routed_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_routed_image.log; false)
 
@@ -101,8 +101,8 @@ runs/layout_routed.png: $(LAYOUT)/final.def scripts/layout_image.tcl
 KLAYOUT ?= klayout
 OUTLINE_IMAGE_WIDTH := 720
 
-runs/layout_outline.png: $(LAYOUT)/final.def scripts/outline_image.py $(LAYOUT_SETTINGS)
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$< -rd lefs="$(MACRO_LEFS)" \
+$(PICTURES)/layout_outline.png: $(LAYOUT)/final.def scripts/outline_image.py $(LAYOUT_SETTINGS)
+	mkdir -p $(@D) && QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$< -rd lefs="$(MACRO_LEFS)" \
 	  -rd config=$(LAYOUT_SETTINGS) -rd png=$@ -rd width=$(OUTLINE_IMAGE_WIDTH) \
 	  -r scripts/outline_image.py > $(LAYOUT)/layout_outline_image.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/layout_outline_image.log; false)

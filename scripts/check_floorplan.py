@@ -23,7 +23,7 @@ SCAN_CHAINS = 16
 CLOCK_PORTS = ("clk_rx", "clk_core", "pclk", "scan_clk")
 FUNCTIONAL_CLOCKS = ("clk_rx", "clk_core", "pclk")
 CLOCK_MUXES = ("u_clk_rx_mux", "u_clk_core_mux", "u_pclk_mux")
-MACRO_COUNTS = {"fakeregfile_64x64": 9, "fakeregfile_128x64": 8}
+TABLE_MACROS = 8
 CLOCK_MUX_REACH = 10.0
 CHANNEL_LEAST = 2.5
 BUFFERS = r"(BUF|INV|CKINV|HB)"
@@ -261,7 +261,9 @@ def check_macros(failures, design, masters, settings, core):
     counts = defaultdict(int)
     for component in macros.values():
         counts[component["master"]] += 1
-    failures.check(dict(counts) == MACRO_COUNTS, f"macros {dict(counts)}, not {MACRO_COUNTS}")
+    planned = [int(v) for v in settings["fifo_row_sizes"]]
+    wanted = {settings["fifo_master"][0]: sum(planned), settings["table_master"][0]: TABLE_MACROS}
+    failures.check(dict(counts) == wanted, f"macros {dict(counts)}, not {wanted}")
 
     boxes = {}
     for name, component in macros.items():
@@ -290,9 +292,9 @@ def check_macros(failures, design, masters, settings, core):
     for name in fifo:
         rows[round(boxes[name][1], 2)].append(name)
     row_sizes = [len(rows[y]) for y in sorted(rows)]
-    planned = [int(v) for v in settings["fifo_row_sizes"]]
     failures.check(row_sizes == planned, f"FIFO rows of {row_sizes}, not {planned}")
-    failures.check(planned == [5, 4], f"settings plan FIFO rows of {planned}, not five and four")
+    even = [(sum(planned) + 1) // 2, sum(planned) // 2]
+    failures.check(planned == even, f"settings plan FIFO rows of {planned}, not {even}")
     if rows:
         failures.check(abs(min(rows) - ly) < 0.001, "the FIFO's first row is not flush with the south edge")
     for name in fifo:
@@ -574,9 +576,10 @@ def main():
     failures = Failures()
     try:
         settings = read_settings(args.config)
+        macro_lefs = [settings[key][0] + ".lef" for key in ("fifo_master", "table_master")]
         masters = read_lefs(args.lef_dir, [
             "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeregfile_128x64.lef"])
+            "asap7sc7p5t_28_SL_1x_220121a.lef", *macro_lefs])
         floorplan = read_def(floorplan_path)
         placed = read_def(args.placed)
         outline = check_outline(failures, floorplan, masters, settings)

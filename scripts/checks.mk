@@ -16,7 +16,7 @@ need_simulator = $(if $(SIMULATOR_RUN),,$(error tools/tools.mk defines no SIMULA
 
 scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	$(need_simulator)
-	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(CHECK_MODELS) \
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/scan_shift --simulator '$(SIMULATOR_RUN)'
 
 # netlist and RTL, both reported before the target fails
@@ -25,9 +25,9 @@ CHECK_RTL_FILES ?= $(RTL_FILES)
 reset-xcheck: $(CHECK_NETLIST)
 	$(need_simulator)
 	@status=0; \
-	python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) $(CHECK_MODELS) \
+	python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --top $(TOP) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/reset_netlist --simulator '$(SIMULATOR_RUN)' || status=1; \
-	python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) $(CHECK_MODELS) \
+	python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) --top $(TOP) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/reset_rtl --simulator '$(SIMULATOR_RUN)' || status=1; \
 	exit $$status
 

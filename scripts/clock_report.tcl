@@ -17,11 +17,18 @@ set slew_limit [expr {[info exists ::env(SINK_SLEW_LIMIT)] ? $::env(SINK_SLEW_LI
 
 # sinks: register clock pins, and the macros' clock pins, which the timer
 # does not list among the registers
+# A macro whose Liberty was not read still has its pins, but some of them
+# drop out of the figures unseen, so such macros fail below.
 set sinks [get_pins -quiet [all_registers -clock_pins]]
+set untimed_macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set cell [get_cells [$inst getName]]
+    if {[get_property $cell liberty_cell] in {"" NULL}} {
+      lappend untimed_macros [$inst getName]
+    }
     foreach name {wclk rclk} {
-      lappend sinks {*}[get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/$name"]
+      lappend sinks {*}[get_pins -quiet "[get_full_name $cell]/$name"]
     }
   }
 }
@@ -48,6 +55,9 @@ proc greatest_slew {pin scene} {
 }
 
 set failures {}
+if {[llength $untimed_macros]} {
+  lappend failures "[llength $untimed_macros] macros without a Liberty view, first [lindex $untimed_macros 0]"
+}
 set lines [list [format "%-8s %-9s %-6s %6s %9s %7s %7s %7s %9s" \
   mode clock corner sinks insertion mean skew slew worst_pin]]
 set current_mode [get_name [lindex [get_modes] 0]]

@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-from scan_shift import CheckError, log_tail, model_outputs, run_simulator, simulation_netlist, write_arguments
+from scan_shift import (CheckError, defines_module, dut_define, log_tail, model_outputs, run_simulator,
+                        simulation_netlist, write_arguments)
 
 TESTBENCH_TOP = "reset_xcheck_tb"
 CONTROLS = ["eg_valid", "eg_seg_valid", "eg_seg_sop", "eg_seg_eop", "eg_seg_err",
@@ -24,6 +25,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="cell models of the kit")
     parser.add_argument("--macros", nargs="*", default=[], help="macro models")
     parser.add_argument("--testbench", default="tests/cases/reset_xcheck_tb.sv")
+    parser.add_argument("--top", required=True, help="module of the design under test")
     parser.add_argument("--folder", required=True, help="work folder")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR_RUN", ""),
                         help="simulator command with {top} and {args}")
@@ -54,6 +56,8 @@ def check(args):
     for path in [*design, args.testbench, *args.cells, *args.macros]:
         if not Path(path).is_file():
             raise CheckError(f"missing file {path}")
+    if not defines_module(design, args.top):
+        raise CheckError(f"no file under test has a module {args.top}")
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -67,7 +71,8 @@ def check(args):
     if args.netlist:
         design = [simulation_netlist(args.netlist, model_outputs(args.cells), folder)]
     arguments = folder / "reset_xcheck.f"
-    write_arguments(arguments, [*args.cells, *args.macros, *design, args.testbench], plusargs)
+    write_arguments(arguments, [*args.cells, *args.macros, *design, dut_define(folder, args.top), args.testbench],
+                    plusargs)
     log = folder / "reset_xcheck.log"
     status, seconds = run_simulator(args.simulator, TESTBENCH_TOP, arguments.resolve(), folder,
                                     log, args.timeout)

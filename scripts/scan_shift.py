@@ -297,6 +297,18 @@ def log_tail(log, lines=15):
     return "\n    ".join(Path(log).read_text(errors="replace").splitlines()[-lines:])
 
 
+def defines_module(paths, name):
+    pattern = re.compile(rf"^\s*module\s+{re.escape(name)}\b", re.M)
+    return any(pattern.search(Path(path).read_text(errors="replace")) for path in paths)
+
+
+def dut_define(folder, top):
+    """Source that names the design's module for the testbench, listed just before it."""
+    path = Path(folder) / "dut_module.sv"
+    path.write_text(f"`define DUT_MODULE {top}\n")
+    return path
+
+
 def write_arguments(path, sources, plusargs):
     lines = [str(Path(source).resolve()) for source in sources]
     lines += [f"+{key}={value}" for key, value in plusargs.items()]
@@ -329,6 +341,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="cell models of the kit")
     parser.add_argument("--macros", nargs="*", default=[], help="macro models")
     parser.add_argument("--testbench", default="tests/cases/scan_shift_tb.sv")
+    parser.add_argument("--top", required=True, help="module of the netlist under test")
     parser.add_argument("--folder", required=True, help="work folder")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR_RUN", ""),
                         help="simulator command with {top} and {args}")
@@ -365,6 +378,8 @@ def check(args):
     # structure
     report = read_report(args.chains)
     outputs = model_outputs([*args.cells, *args.macros])
+    if not defines_module([args.netlist], args.top):
+        raise CheckError(f"{args.netlist} has no module {args.top}")
     ports, instances, aliases = parse_netlist(args.netlist)
     for port in ("scan_in", "scan_out", "scan_clk", "scan_en", "test_mode"):
         if port not in ports:
@@ -413,7 +428,8 @@ def check(args):
     # simulation
     netlist_copy = simulation_netlist(args.netlist, outputs, folder)
     arguments = folder / "scan_shift.f"
-    write_arguments(arguments, [*args.cells, *args.macros, netlist_copy, args.testbench],
+    write_arguments(arguments, [*args.cells, *args.macros, netlist_copy, dut_define(folder, args.top),
+                                args.testbench],
                     {"stimulus": stimulus_file.resolve(), "observed": observed_file.resolve(),
                      "cycles": cycles})
     log = folder / "scan_shift.log"

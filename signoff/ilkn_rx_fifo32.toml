@@ -174,7 +174,7 @@ needs = ["build/fifo32/layout/final.v"]
 
 [[fault]]
 name = "old_outline"
-patch = "tests/faults/old_outline.patch"
+patch = "tests/faults/old_outline_fifo32.patch"
 command = "make -f fifo32/fifo32.mk -o build/fifo32/layout/4_global_place.def check-floorplan"
 says = "is not the fixed outline"
 needs = ["build/fifo32/layout/4_global_place.def", "build/fifo32/layout/1_floorplan.def"]

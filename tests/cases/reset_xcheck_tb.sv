@@ -1,6 +1,11 @@
 // Resets from an unknown start: no control output may stay unknown
 `timescale 1ps/100fs
 
+// module under test, named by the check script
+`ifndef DUT_MODULE
+`define DUT_MODULE ilkn_rx
+`endif
+
 module reset_xcheck_tb;
 
   localparam realtime RX_PERIOD = 941.2;
@@ -34,7 +39,7 @@ module reset_xcheck_tb;
   always #(APB_PERIOD / 2) pclk = ~pclk;
 
   // functional mode, every input at 0
-  ilkn_rx dut (
+  `DUT_MODULE dut (
     .clk_rx        (clk_rx),
     .clk_core      (clk_core),
     .pclk          (pclk),

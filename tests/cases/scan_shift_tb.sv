@@ -1,6 +1,11 @@
 // Shift of all scan chains at once, stimulus and observed bits in files
 `timescale 1ns/1ps
 
+// module under test, named by the check script
+`ifndef DUT_MODULE
+`define DUT_MODULE ilkn_rx
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -14,7 +19,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] stimulus [MAX_CYCLES];
 
   // shift mode: functional clocks idle, resets released
-  ilkn_rx dut (
+  `DUT_MODULE dut (
     .clk_rx        (1'b0),
     .clk_core      (1'b0),
     .pclk          (1'b0),

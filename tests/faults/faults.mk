@@ -4,7 +4,8 @@
 .PHONY: fault-clock-sink fault-clock-buffer fault-hold-buffers
 
 FAULT_DB := $(LAYOUT)/8_route.odb
-FAULT_SINK := u_egress.open_map[147]$$_SDFF_PP0_
+# a flop of egress, which both blocks have
+FAULT_SINK ?= u_egress.open_map[147]$$_SDFF_PP0_
 
 # The damaged database replaces the original by a rename, so that a build
 # copy that shares its files with the real build leaves that build intact.
