@@ -1,11 +1,19 @@
 # Window and commit bounds of rx_pipeline
 
-.PHONY: window-proof
+.PHONY: window-proof alloc-proof
 
 # The frozen RTL fails the proof. The release 1.1 copy passes it, and CI runs
-# it there as make eco-window-proof.
+# it there as make eco-window-proof, and on the 32-entry derivative through
+# fifo32/fifo32.mk.
 WINDOW_PROOF_FILES ?= $(RTL_FILES)
 WINDOW_PROOF_FLAGS ?=
 
 window-proof:
-	python3 formal/window_proof.py --folder $(BUILD)/window_proof $(WINDOW_PROOF_FLAGS) $(WINDOW_PROOF_FILES)
+	python3 formal/window_proof.py --folder $(BUILD)/window_proof --fifo-depth $(FIFO_DEPTH) $(WINDOW_PROOF_FLAGS) \
+	  $(WINDOW_PROOF_FILES)
+
+# The allocation check rests on the owed margin, whose counting step is argued
+# by hand (record "Window and commit bounds"), so it stays outside CI.
+alloc-proof:
+	python3 formal/window_proof.py --folder $(BUILD)/alloc_proof --fifo-depth $(FIFO_DEPTH) \
+	  --checks window,target,e8,alloc --engines kind,bmc,cover $(WINDOW_PROOF_FLAGS) $(WINDOW_PROOF_FILES)

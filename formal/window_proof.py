@@ -25,13 +25,12 @@ CHECKS = {
 # cone, so every behaviour of the design stays possible. The search for a
 # trace keeps the context valid bits and the owed flags, so that a channel
 # seen for the first time reads as idle there, as it does in the design. The
-# register files are cut in both, at their read data. The induction of the
-# allocation check keeps the owed flags too, since its room count needs them to
-# agree with the owed count.
+# register files are cut in both, at their read data, and in the owed job,
+# which runs on the context alone.
 CUTS = {
     "proof": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context", "u_pipeline.u_context.owed"],
     "search": ["u_pipeline.crc_ok"],
-    "alloc": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context"],
+    "owed": ["u_context.read_context"],
 }
 
 # mode, engine and model of each run
@@ -40,6 +39,7 @@ ENGINES = {
     "pdr": ("prove", "abc pdr", "proof"),
     "kind": ("prove", "smtbmc yices", "invariants"),
     "cover": ("cover", "smtbmc yices", "proof"),
+    "owed": ("prove", "smtbmc yices", "owed"),
 }
 
 
@@ -58,24 +58,34 @@ def check_lines(files, names):
     return found
 
 
-def build_script(files, checks, model, target):
+def build_script(files, checks, model, target, fifo_depth):
     cells = os.path.join(HERE, "cells.v")
     harness = os.path.join(HERE, "window_bounds.sv")
+    owed = os.path.join(HERE, "owed_bounds.sv")
     define = "-D WINDOW_INVARIANTS " if model == "invariants" else ""
     cuts = CUTS["search" if model == "search" else "proof"]
+    top = "window_bounds"
     if model == "invariants" and "alloc" in checks:
         define += "-D ALLOC_INVARIANTS "
-        cuts = CUTS["alloc"]
+    if model in ("invariants", "proof") and "alloc" in checks:
+        define += "-D OWED_MARGIN "
+        harness += " " + owed
+    if model == "owed":
+        top, harness, cuts = "owed_bounds", owed, CUTS["owed"]
+        units = ("clock_gate.sv", "sram_1r1w.sv", "channel_context.sv")
+        files = [path for path in files if os.path.basename(path) in units]
     sources = " ".join(os.path.abspath(path) for path in files)
-    keep = " ".join(f"a:src=*/{unit}:*-{line}.* %d" for unit, line in checks.values())
+    checked = {} if model == "owed" else checks
+    keep = " ".join(f"a:src=*/{unit}:*-{line}.* %d" for unit, line in checked.values())
     lines = [
         f"read_verilog -sv {cells}",
-        f"read_slang {define}--top window_bounds -j 1 --single-unit --ignore-timing {sources} {harness}",
-        "hierarchy -check -top window_bounds",
+        f"read_slang {define}--top {top} -G FIFO_DEPTH={fifo_depth} -j 1 --single-unit --ignore-timing "
+        f"{sources} {harness}",
+        f"hierarchy -check -top {top}",
         "proc",
-        f"delete t:$check r:FLAVOR=assert %i {keep} a:src=*/window_bounds.sv:* %d",
+        f"delete t:$check r:FLAVOR=assert %i {keep} a:src=*/{os.path.basename(harness.split()[0])}:* %d",
     ]
-    for name, (unit, line) in checks.items():
+    for name, (unit, line) in checked.items():
         lines.append(f"select -assert-count {CHECKS[name][2]} t:$check a:src=*/{unit}:*-{line}.* %i")
     lines += [f"cutpoint w:{net}" for net in cuts]
     lines += [
@@ -124,7 +134,7 @@ def check_name(source, checks):
     for name, (unit, line) in checks.items():
         if re.search(rf"/{re.escape(unit)}:\d+\.\d+-{line}\.", source):
             return name
-    if "window_bounds.sv" in source:
+    if "window_bounds.sv" in source or "owed_bounds.sv" in source:
         return "invariant " + source.split("/")[-1]
     return source
 
@@ -205,6 +215,7 @@ def main():
     parser.add_argument("--engines", default="kind,pdr,bmc,cover",
                         help="any of " + ", ".join(ENGINES) + ", run side by side")
     parser.add_argument("--checks", default="window,target,e8", help="any of " + ", ".join(CHECKS))
+    parser.add_argument("--fifo-depth", type=int, default=64, help="FIFO_DEPTH of rx_pipeline, in entries")
     parser.add_argument("--depth", type=int, default=12, help="cycles of the induction")
     parser.add_argument("--bmc-depth", type=int, default=24, help="cycles of the trace search and the covers")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds before the result is undecided")
@@ -214,6 +225,10 @@ def main():
     engines = [name for name in args.engines.split(",") if name]
     if set(names) - set(CHECKS) or set(engines) - set(ENGINES) or not names or not engines:
         sys.exit("window_proof: unknown check or engine")
+    # The allocation proofs assume the owed margin. The owed job proves the flag
+    # updates that it rests on, so it runs with them and must pass too.
+    if "alloc" in names and "owed" not in engines:
+        engines.append("owed")
     for tool in ("yosys", "sby", "yosys-abc", "yosys-smtbmc", "yices-smt2"):
         if shutil.which(tool) is None:
             sys.exit(f"window_proof: {tool} is not installed")
@@ -226,7 +241,8 @@ def main():
     for model in sorted({ENGINES[engine][2] for engine in engines}):
         script = os.path.join(folder, f"{model}.ys")
         with open(script, "w") as handle:
-            handle.write(build_script(args.files, checks, model, os.path.join(folder, f"{model}.il")))
+            handle.write(build_script(args.files, checks, model, os.path.join(folder, f"{model}.il"),
+                                      args.fifo_depth))
         with open(os.path.join(folder, f"{model}.log"), "w") as log:
             if subprocess.call(["yosys", "-q", "-s", script], stdout=log, stderr=subprocess.STDOUT) != 0:
                 sys.exit(f"window_proof: the model {model} failed, see {folder}/{model}.log")
@@ -254,10 +270,12 @@ def main():
                 run["answer"] = (status, failed, steps, frames)
                 # A failed invariant alone says nothing about the checks.
                 fails_check = any(check_name(source, checks) in checks for source, _ in failed)
-                if run["name"] != "cover" and ((status == "FAIL" and fails_check)
-                                               or (status == "PASS" and run["name"] != "bmc")):
+                if run["name"] not in ("cover", "owed") and ((status == "FAIL" and fails_check)
+                                                             or (status == "PASS" and run["name"] != "bmc")):
                     result = result or run
-            waiting = [run for run in runs if "seconds" not in run and (result is None or run["name"] == "cover")]
+            waiting = [run for run in runs if "seconds" not in run
+                       and (result is None or run["name"] == "cover"
+                            or run["name"] == "owed" and result["answer"][0] == "PASS")]
             if not waiting:
                 break
     finally:
@@ -282,11 +300,15 @@ def main():
                      f" unreached {len(re.findall('Unreached cover statement', text))}")
         summary.append(line)
     exit_code = 2
-    lines = [f"checks: {', '.join(names)}", "engine        status   depth              time"] + summary
+    lines = [f"checks: {', '.join(names)} at FIFO_DEPTH {args.fifo_depth}",
+             "engine        status   depth              time"] + summary
     if result is not None:
         status, failed, steps, frames = result["answer"]
         if status == "PASS":
             lines.append(f"proved by {ENGINES[result['name']][1]} in {result['seconds']:.0f} s")
+            if "alloc" in names:
+                lines.append("with the owed margin assumed, whose count step is argued by hand"
+                             " (record \"Window and commit bounds\")")
             exit_code = 0
         else:
             exit_code = 1
@@ -304,6 +326,9 @@ def main():
         lines.append("undecided")
     # Unreached covers would mean that the assumptions leave too little to check.
     for run in runs:
+        if run["name"] == "owed" and run["answer"][0] != "PASS" and exit_code == 0:
+            exit_code = 2
+            lines.append("the flag updates behind the owed margin were not proved")
         if run["name"] == "cover" and run["answer"][0] != "PASS" and exit_code == 0:
             exit_code = 2
             lines.append("a cover was not reached, so the proof may be vacuous")

@@ -41,6 +41,10 @@ four SymbiYosys jobs side by side, one process each:
    * - ``cover``
      - BMC in yosys-smtbmc, 24 cycles
      - four corners that the assumptions must leave reachable
+   * - ``owed``
+     - k-induction in yosys-smtbmc with Yices, on ``channel_context`` alone
+     - the flag updates behind the owed margin, added with the allocation
+       check only (section "Release 1.2 derivative at depth 32")
 
 The first proof or the first failed check of the RTL decides, and the other
 jobs are stopped, except the covers, which run to their end. The script
@@ -407,37 +411,196 @@ word has been written yet, so the free read data of the register files is
 never used, and no terminator is owed. The trace therefore needs neither cut
 of the proofs.
 
+Release 1.2 derivative at depth 32
+----------------------------------
+
+The derivative ``ilkn_rx_fifo32`` has release 1.1's ``rx_pipeline`` with
+``FIFO_DEPTH`` 32. Its pointers count 8 bits of slots, the read pointer 6
+bits of entries, and the FIFO holds 128 slots, half of what ilkn_rx has. The
+window of three entries, the backlog limit of 12 and the potential of 32
+halves do not depend on the depth, so the three checks keep the invariants
+of the section "Invariants" unchanged. Only the widths in the harness and
+the FIFO size follow ``FIFO_DEPTH``, which the script takes as
+``--fifo-depth`` and the make targets pass from their own ``FIFO_DEPTH``.
+``make window-proof`` and ``make eco-window-proof`` therefore build the same
+models at depth 64 as before. On the release 1.1 copy, Yosys ``stat`` gives
+the same cell counts for the three models with the old and the new harness.
+
+``make -f fifo32/fifo32.mk window-proof`` runs the proof on the derivative's
+sources (``build/fifo32/src``), and CI runs it after ``make
+eco-window-proof``. We ran the three targets one after the other, one
+process a job, while other jobs loaded the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Deciding job
+     - Wall time
+     - Load
+   * - derivative, depth 32
+     - proved (exit 0), all covers reached
+     - ``kind``, 12 cycles, 45 s
+     - 1.0 min
+     - 19
+   * - release 1.1, depth 64
+     - proved (exit 0), all covers reached
+     - ``kind``, 12 cycles, 40 s
+     - 0.9 min
+     - 19 to 20
+   * - frozen, depth 64
+     - fails (exit 1, make stops with Error 1), window check at step 11,
+       all covers reached
+     - ``bmc``, 35 s. The ``kind`` base case fails on the potential at
+       step 8
+     - 0.8 min
+     - 19
+
+The depth-64 runs give the answers of the section "Results".
+
+The allocation check
+~~~~~~~~~~~~~~~~~~~~
+
+With 128 slots the writer's check ("allocation pointer passed the read
+pointer plus the depth") has its smallest margin, so we took it up here.
+The room invariants of the section "Not checked" carry over with the FIFO
+size as ``SLOTS``. What they need from the context is the owed margin. For
+each verdict of the two bursts in flight, the owed count, plus one for each
+of those bursts that owes a terminator and less one for each that took one,
+is at least 0, and the owed count is at most 256. The first part is what
+rule 6 relies on when it subtracts the owed count from the room.
+
+Counting 256 owed flags inside the induction is what stalled the earlier
+attempts, and it stalled again on the context alone. Yices over 2 cycles,
+with the flags replayed as in the earlier harness, was stopped in the last
+induction step after 30 minutes, and over 1 cycle, with the sum in 16
+groups, after 6 minutes. So the margin is now argued in three parts:
+
+1. The ``owed`` job proves by induction, on ``channel_context`` alone with
+   every input free and the register files cut, that each update of the
+   flags turns one flag in the direction of the count. At a verdict a burst
+   owes only on a clear flag and takes only from a set one, the drain
+   clears only a set flag and never the channel of a verdict in the same
+   cycle, and no burst both owes and takes. Replaying the owe and take flags
+   of the bursts in flight on the flags, oldest first, sets only clear flags
+   and clears only set ones, in every verdict case. The harness is
+   ``owed_bounds``, with the invariants of the history and stage flags that
+   the induction needs.
+2. By hand: the count and the flags are cleared together by reset and
+   flush, and the updates of a cycle fall on distinct channels, each moving
+   one flag and the count by one in the same direction. So the owed count
+   always equals the number of set flags, at most 256. The replay of part 1
+   gives another set of flags, whose number is the owed count plus the
+   changes in flight, so that sum is at least 0.
+3. The ``kind`` job proves the four checks on ``rx_pipeline`` with the owed
+   flags cut, as in the other proofs, and the margin assumed
+   (``owed_margin``). Every behaviour of the design meets the margin, so
+   the cut model with the assumption still holds all of them.
+
+``make -f fifo32/fifo32.mk alloc-proof`` runs the ``kind``, ``bmc`` and
+``cover`` jobs with the checks ``window,target,e8,alloc``, and adds the
+``owed`` job, which must pass as well. The cover job has two more corners
+there, a burst that takes an owed terminator while the count is 1 and a
+FIFO level of 48 slots, so that the assumption is seen to leave both. The
+target exits 0 only when ``kind``, ``owed`` and every cover pass. It stays
+outside CI because of part 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``alloc-proof``, derivative, depth 32
+     - proved (exit 0) under the owed margin, ``kind`` over 12 cycles in
+       75 s, ``owed`` over 12 cycles in 45 s, covers reached 6 of 6, and
+       ``bmc`` stopped at frame 12 with no failure, 1.6 min wall time at a
+       load of 19 to 20
+   * - the same with ``--depth 8`` (before the two covers were added)
+     - proved, ``kind`` in 50 s, ``owed`` in 20 s
+   * - ``alloc-proof`` on the release 1.1 copy, depth 64
+     - proved (exit 0) under the owed margin, ``kind`` in 90 s, ``owed``
+       in 40 s, covers reached 6 of 6, ``bmc`` stopped at frame 12, 1.7 min
+       wall time
+   * - scratch copy whose check allows 24 slots
+     - fails (exit 1), the allocation check at step 10 of the ``kind``
+       base case with 25 slots allocated, 0.8 min wall time. At 40 slots
+       the base case holds to step 11 and the induction fails on the check
+       (exit 2)
+   * - scratch copy with ``RESERVE`` 16 (rule 6 holds back 16 slots)
+     - undecided (exit 2), ``kind`` fails the room invariant in the
+       induction step after 20 s, with ``--depth 8``
+   * - scratch copy whose drain ignores the bursts in flight (``pick_busy``
+       0)
+     - undecided (exit 2), the ``owed`` base case fails at step 5 on the
+       check that the drain and the verdict take different channels, after
+       5 s
+
+The count bound matters at depth 32 alone. Rule 6 forms the spare room in
+``$clog2(FIFO_DEPTH) + 5`` bits, 10 at depth 32. Before the bound was part
+of the margin, the induction let the count fall from 1 to 511 through
+updates of free flags, and the spare room of 15 slots less 18 less 511
+wrapped to +510, so a burst was admitted with no room. In the design the
+count stays within 256 and the spare room at -274 or above, so no sum
+wraps. At depth 64 the same count gives -514 in 11 bits, which does not wrap
+either.
+
+Part 2 was not checked by a tool. A small model of it alone (256 flags and
+a count, per cycle a clear of a set flag and a set of a clear one, and the
+count equal to the number of set flags, by induction over one cycle) was
+undecided by every engine we tried, and we stopped each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count in the model
+     - Engine and run time before the stop
+   * - sum in 16 groups of 16
+     - Yices 3.5 min, z3 1.5 min, PDR of ABC 1.5 min
+   * - sum as one chain
+     - Yices 2 min
+   * - a count per group kept as state
+     - Yices 1 min
+   * - the set flags below each channel kept as state
+     - Yices 30 min, z3 10 min, PDR 10 min (frame 7)
+   * - the step alone in linear integer arithmetic
+     - z3 10 min, Yices 10 min
+
+With the set flags below each channel kept as state, the same model with
+fewer flags is proved by Yices: 16 flags at once, 64 flags in 28 s and 128
+flags in 4.0 minutes, while 256 flags were still open after 30 minutes. A
+tool proof of part 2 on the design would add such counts to the ``owed``
+harness, which at this growth needs runs of an hour or more, or an engine
+that reasons about counts, such as a solver with cardinality constraints or
+a proof assistant. Until then the allocation check is proved by the tools
+under the owed margin, and the margin rests on part 2.
+
 Not checked
 -----------
 
 * The writer's check "allocation pointer passed the read pointer plus the
-  depth" is not proved. With ``alloc`` among the checks the script now adds
-  the harness invariants under ``ALLOC_INVARIANTS`` and keeps the owed flags
-  in the ``kind`` model. The main one says that the slots from the read
-  pointer to the allocation pointer, the items at E3 and what the admitted
-  burst that is open can still take (17 less its written segments while it
-  takes slots, its held segment and a terminator after that) come to at
-  most 256. The others keep the pointers and queued targets in stream order,
-  tie the burst's kept words to the decoder's count, and make the owed count
-  equal the number of set owed flags, with the owe and take flags of the two
-  newest bursts consistent with them in either verdict case.
-  The room invariant needs the owed count plus the in-flight changes to be
-  at least 0 at each admission, and the cut of the owed flags breaks that:
-  a free flag lets a burst take a terminator that no count holds. The
-  induction of the cut model then admits a burst with an owed count of 0 and
-  a taken terminator in flight, 240 slots used and 17 still to take. A
-  scratch copy that assumes the fact proves the four checks in the ``kind``
-  job over 8 cycles in 60 s, which is not a proof. With the owed flags kept,
-  the induction has to count 256 flags, and neither the four checks over 8
-  cycles finished (Yices stopped after 42 minutes, 20 of them in induction
-  step 3, where the scratch copy closes, and z3 after 22 minutes in step 5),
-  nor did the owed invariants alone (Yices over 2 cycles stopped after 21
-  minutes, z3 over 3 cycles after 9 minutes). The default checks still pass
-  unchanged.
+  depth" is proved by the tools only under the owed margin, whose counting
+  step is argued by hand (section "Release 1.2 derivative at depth 32"), so
+  it stays outside CI. With ``alloc`` among the checks the script adds the
+  harness invariants under ``ALLOC_INVARIANTS``. The main one says that the
+  slots from the read pointer to the allocation pointer, the items at E3 and
+  what the admitted burst that is open can still take (17 less its written
+  segments while it takes slots, its held segment and a terminator after
+  that) come to at most the slots of the FIFO. The others keep the pointers
+  and queued targets in stream order and tie the burst's kept words to the
+  decoder's count. Without the margin, the cut of the owed flags breaks the
+  room count, since a free flag lets a burst take a terminator that no count
+  holds. The induction then admits a burst with an owed count of 0 and a
+  taken terminator in flight, 240 slots used and 17 still to take. With the
+  owed flags kept and counted in the induction, neither the four checks over
+  8 cycles finished (Yices stopped after 42 minutes, 20 of them in induction
+  step 3, and z3 after 22 minutes in step 5), nor did the owed invariants
+  alone (Yices over 2 cycles stopped after 21 minutes, z3 over 3 cycles
+  after 9 minutes).
 * The context's check "two closes left for the one-entry queue" is not part
   of the proof.
-* Only ``FIFO_DEPTH`` 64 and mission mode. Scan shift and the block's other
-  clock domains are outside ``rx_pipeline``.
+* Only ``FIFO_DEPTH`` 64 and 32, and mission mode. Scan shift and the
+  block's other clock domains are outside ``rx_pipeline``.
 * The trace above comes from the model with the CRC and register-file cuts.
   We did not play it in the simulator, and its CRC fields were not worked
   out. The case ``window_overflow`` of the bench shows the same fault on the
