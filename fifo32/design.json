@@ -90,7 +90,8 @@
       "+test=protocol_random +seeds=3 +case_dir=build/fifo32/src/tests/cases",
       "+test=flush_drop +case_dir=build/fifo32/src/tests/cases",
       "+test=resets +case_dir=build/fifo32/src/tests/cases",
-      "+test=apb +case_dir=build/fifo32/src/tests/cases"
+      "+test=apb +case_dir=build/fifo32/src/tests/cases",
+      "+test=high_water,threshold_top,fill_drops,pointer_wrap +case_dir=build/fifo32/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
