@@ -230,6 +230,26 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,331 (57,743 placed cells)
      - ``eco_layout.rst``, ``release_1_1.rst``
+   * - derivative ``ilkn_rx_fifo32``, FIFO rows of 5, 4 and 4 (trial)
+     - release 1.1 with the derivative's patch, ``FIFO_DEPTH`` 32 (ef2cde0)
+     - global route
+     - +27.0
+     - 0
+     - +20.0 (FF)
+     - 0 (109 tracks over the adjusted capacity)
+     -
+     - 8,405 (router's figure, with the macros 11,980 um2)
+     - ``fifo32_layout.rst``
+   * - derivative ``ilkn_rx_fifo32``, FIFO rows of 7 and 6
+     - release 1.1 with the derivative's patch, ``FIFO_DEPTH`` 32 (ef2cde0)
+     - global route
+     - +34.4
+     - 0
+     - +20.0 (FF)
+     - 0 (69 tracks over the adjusted capacity)
+     -
+     - 8,432 (router's figure, with the macros 12,007 um2)
+     - ``fifo32_layout.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
 for each configuration: the second run of the sixth whole sign-off for
@@ -285,6 +305,11 @@ Runs of the bench that decided something, with no layout of their own:
      - 1589658, previous outline
      - every read-back passed
      - ``handoff.rst``
+   * - own checks and hand-off read-back on ``ilkn_rx_fifo32``
+     - ef2cde0 with the checks generalized
+     - every check and read-back passes on the derivative and fails on its
+       faults (11 of 11), ``ilkn_rx`` unchanged
+     - ``own_checks_fifo32.rst``
    * - protocol models
      - 2825100
      - both models pass

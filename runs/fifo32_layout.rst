@@ -1,0 +1,138 @@
+Derivative ilkn_rx_fifo32: floorplan and layout
+===============================================
+
+The derivative is laid out by the block's own scripts from its settings
+(``flow/fifo32.cfg``) and its synthesized netlist at ``FIFO_DEPTH`` 32:
+45,362 standard cells (6,657.8 um2), 8,736 registers and 21 macros
+(3,575.0 um2 drawn), built by ``make -f fifo32/fifo32.mk`` on commit
+ef2cde0. The floorplan stage found the 13 FIFO and 8 table macros by
+master in the netlist and placed them from the settings.
+
+Outline
+-------
+
+The first trial put the table row one grid line lower (y = 86.40 um) on a
+182.655 x 121.77 um die, which the floorplan stage refused at 49.58%
+utilization. The next grid line gives the outline of the specification,
+section "Outline of the derivative":
+
+.. code-block:: text
+
+   outline: core 180.468 x 120.150 um, die 185.895 x 123.930 um, cells 6657.8 um2, macros 3575.0 um2
+   macros: FIFO channels 5.96 um, table channels 5.83 um, east band 5.94 um, tables 0.15 um below the north edge
+   M7 reserved from x 112.960 to 174.976 um, 969 tracks
+   utilization: 47.82 % (cells 6657.8, taps 4676 at 136.4, macros 3575.0 um2, core 21683.2 um2)
+
+FIFO rows
+---------
+
+Thirteen 32x46 macros fill the east half of the core in two rows of seven
+and six, which leaves pin channels of 5.96 um (7.0 um in ``ilkn_rx``) and an
+east band of 5.94 um. Three rows of five, four and four would keep the
+channels at 7.0 um and leave a 24.9 um east band for egress, at the cost of
+a FIFO block 51.8 um tall. Both were taken to global route with the same
+netlist and scripts, four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rows 7 and 6
+     - Rows 5, 4 and 4
+   * - setup WNS at global placement (estimate)
+     - +30.7 ps
+     - +41.9 ps
+   * - setup WNS at global route, ``clk_rx`` at SS
+     - +34.4 ps
+     - +27.0 ps
+   * - hold at global route, every mode and corner
+     - +20.0 ps or more
+     - +20.0 ps or more
+   * - overflow over the router's adjusted capacity
+     - 69 tracks on 47 edges
+     - 109 tracks on 98 edges
+   * - overflow over the physical capacity
+     - 0
+     - 0
+   * - cell area at global route
+     - 12,007 um2 with macros
+     - 11,980 um2 with macros
+
+The two rows of seven and six give more setup slack after routing and
+fewer crowded edges, so they stay. The crowded edges of that layout lie
+at the mouths of the FIFO channels: along the top of the FIFO rows (y = 36
+to 40 um), in the first channel west of the FIFO, and in the south margin
+under the third macro, each one or two tracks over the adjusted capacity
+of horizontal layers and none over the physical capacity.
+
+Route
+-----
+
+The rows of seven and six went on to detailed routing (OpenROAD's router,
+eight threads, beside other runs): 28,583 markers after the first pass and
+0 at the end, with 773,715 vias and 469,300 um of wire. The router's own
+extraction gave +21.2 ps of setup at SS and +10.5 ps of hold at FF. The
+layout took about 100 minutes from synthesis to GDS on a loaded machine.
+The picture is ``runs/fifo32/layout_routed.png``.
+
+Sign-off's layout and timing groups (``signoff run
+signoff/ilkn_rx_fifo32.toml --only`` with every check but the bench's,
+power, IR drop, goals, faults and record; commit 165c5ac, before the
+derivative's bench had landed) passed all 20 checks in 69 minutes:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 87 s
+   PASS  crossings    12 of 12 items passed, 246 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  equiv        6 of 6 items passed, 517 s
+   PASS  lvs          7 of 7 items passed, 594 s
+   PASS  macros       11 of 11 items passed, 736 s
+   PASS  electrical   19 of 19 items passed, 1134 s
+   PASS  slack        69 of 69 items passed, 1140 s
+   PASS  routing      6 of 6 items passed, 1212 s
+   PASS  rtl          7 of 7 items passed, 1464 s
+   PASS  drc          3 of 3 items passed, 1771 s
+   PASS  clocks       21 of 21 items passed, 4158 s
+   SIGNOFF PARTIAL ilkn_rx_fifo32 (not signed off): 20 passed; not applicable: antenna
+
+Worst paths
+-----------
+
+From that run's timing reports (``scripts/worst_paths.py``), the worst
+path of each check at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack (ps)
+     - Start
+     - End
+   * - func, SS, setup
+     - +30.7
+     - ``u_rx_pipeline.u_context.owed[253]``
+     - ``u_rx_pipeline.u_context.pick_chan[1]``
+   * - func, SS, hold
+     - +38.0
+     - ``u_rx_pipeline.u_crc.e2_element[96]``
+     - ``u_rx_pipeline.u_crc.e3_quad[96]``
+   * - func, FF, hold
+     - +10.3
+     - ``u_rx_pipeline.u_packer.fifo_wr_data[24]``
+     - ``u_rx_pipeline.u_packer.window_data[1078]``
+   * - shift and capture, FF, hold
+     - +4.7
+     - ``scan_in[12]``
+     - ``u_rx_pipeline.u_context.ctx_valid[97]``
+   * - shift, SS, setup
+     - +6,166.8
+     - ``rst_core_n``
+     - ``u_commit_ptr_tx.ptr_words[26]``
+
+The setup path is the owed terminators' pick in the channel context, the
+same logic that bounds ``ilkn_rx``. The worst hold path is a scan input
+into a context flop in the test modes, 5 ps tighter than in ``ilkn_rx``
+release 1.1 (+9.8 ps), and every hold path meets at every corner.
