@@ -431,11 +431,13 @@ checking".
      - The Gray pointers into ``clk_core`` are held to 1.0 ns, one
        destination period, while the rule for a Gray pointer asks that its
        bits arrive within one source period, 0.941 ns.
-     - minor
-     - The constraints stay as both releases have them. The routed
-       derivative's worst delay on these paths is reported against
-       0.94 ns.
-     - sign-off ``slack`` on the derivative, max-delay paths
+     - none
+     - No change. The constraints already bound both Gray pointers of
+       the pointer FIFO and the FIFO's read pointer by 941.2 ps, one
+       ``clk_rx`` period, the shorter of the two, with that reason
+       written beside them. The specification, which the reviewer had,
+       gives only the one-period rule.
+     - sign-off ``slack`` and ``constrained`` on the derivative
    * - R6-8
      - The plan did not say what the commit pointer FIFO's writer does
        with all eight words in use.

@@ -649,6 +649,13 @@ south end of each run, so a top that places the derivative where
 ``ilkn_rx`` stood routes both neighbours' buses again and moves its M7
 buses to the derivative's band.
 
+The Liberty arcs that a top times against move little. In the derivative's
+views the egress clock-to-output arcs run from 352.5 to 488.7 ps at SS and
+202.1 to 268.6 ps at FF (release 1.1: 369.5 to 488.4 and 210.2 to 270.3),
+the setup and hold window of the PCS inputs is at most 93.7 ps at SS
+(146.5), and the clock pins' insertion delays are 165.9 to 207.3 ps at SS
+(169.1 to 218.8), each the first value of its table (record "Release 1.2").
+
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east
 pins, the supply pins on M7 straps, the rule of the M7 band (one third of
@@ -663,7 +670,8 @@ and routes every pin to the top's edge.
 What was not checked
 --------------------
 
-* The register files ``fakeregfile_64x64`` and ``fakeregfile_128x64`` come
+* The register files ``fakeregfile_64x64``, ``fakeregfile_32x46`` (in
+  ``ilkn_rx_fifo32``) and ``fakeregfile_128x64`` come
   with a typical Liberty only, which every corner reads, and with no GDS.
   Internal setup and hold slack on paths into and out of them, the hold
   repair at their inputs and the early clocking of their clock pins rest on

@@ -250,6 +250,27 @@ on most runs, always on edges with free tracks.
      -
      - 8,432 (router's figure, with the macros 12,007 um2)
      - ``fifo32_layout.rst``
+   * - derivative ``ilkn_rx_fifo32``, routed, layout and timing groups
+     - release 1.1 with the derivative's patch, ``FIFO_DEPTH`` 32 (layout
+       of ef2cde0, files of 165c5ac)
+     - sign-off ``--only`` the layout and timing groups, 20 passed
+     - +30.7
+     - 0
+     - +4.7 (FF, shift and capture)
+     - 0 (69 tracks over the adjusted capacity)
+     - 0
+     - 8,295 (57,239 placed cells)
+     - ``fifo32_layout.rst``
+   * - releases 1.0 and 1.1 rebuilt with the generalized scripts
+     - aab438b and the release 1.1 patch (files of fdfbf1c)
+     - release 1.0 from the floorplan to the final DEF, and the ECO stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both final DEFs equal to the released ones
+     - ``release_1_2.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
 for each configuration: the second run of the sixth whole sign-off for
