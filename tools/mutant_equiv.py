@@ -16,6 +16,9 @@ PLATFORM = "/opt/orfs/flow/platforms/asap7"
 # RTL that the mutants change and are compared with, rtl/ unless --rtl names another folder
 RTL = os.path.join(ROOT, "rtl")
 
+# FIFO_DEPTH of rx_pipeline in both designs, 64 unless --depth gives another
+FIFO_DEPTH = 64
+
 # Each mutant is the RTL with one exact text change. "level" is the module that
 # the proof compares, and "expect" is "equal" for the survivors and the control,
 # "differ" for the caught mutants that show that the proofs can fail. wrong91
@@ -263,8 +266,8 @@ def make_copy(mutant, folder):
 # equivalence checker
 
 def reference(source, top, target, log, threads):
-    command = ["gatesyn", "ref", "--top", top, "-GFIFO_DEPTH=64", "--threads", str(threads), "-o", target,
-               "--findings", target + ".findings"]
+    command = ["gatesyn", "ref", "--top", top, f"-GFIFO_DEPTH={FIFO_DEPTH}", "--threads", str(threads),
+               "-o", target, "--findings", target + ".findings"]
     for lib in libraries():
         command += ["--lib", lib]
     command += [os.path.join(source, name) for name in rtl_files()]
@@ -530,7 +533,8 @@ def read_designs(mutant, folder, work, probes=None):
         script = os.path.join(work, f"read_{side}.ys")
         with open(script, "w") as handle:
             handle.write(f"read_verilog -sv {models}\n"
-                         f"read_slang --top {top} -j 1 --single-unit --ignore-timing --ignore-assertions {files}\n"
+                         f"read_slang --top {top} -G FIFO_DEPTH={FIFO_DEPTH} -j 1 --single-unit --ignore-timing "
+                         f"--ignore-assertions {files}\n"
                          f"hierarchy -top {top}\nproc\nflatten\nmemory -nomap\nmemory_map\nopt_clean\n"
                          f"{extra}rename {top} {side}\nwrite_rtlil {work}/{side}.il\n")
         code, _ = run(["yosys", "-q", "-s", script], os.path.join(work, f"read_{side}.log"))
@@ -1042,7 +1046,7 @@ def stimulus_trace(work, length, args):
 
 
 def main():
-    global RTL
+    global RTL, FIFO_DEPTH
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", default=os.path.join(ROOT, "build", "mutant_equiv"))
     parser.add_argument("--only", nargs="*", help="names from the table, all by default")
@@ -1054,7 +1058,10 @@ def main():
     parser.add_argument("--bmc-frames", type=int, default=16, help="depth of the search for a trace")
     parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--rtl", default=RTL, help="RTL folder with the files of design.json, rtl/ by default")
+    parser.add_argument("--depth", type=int, default=FIFO_DEPTH, help="FIFO_DEPTH of rx_pipeline, in entries")
     args = parser.parse_args()
+
+    FIFO_DEPTH = args.depth
 
     RTL = os.path.realpath(args.rtl)
     missing = [name for name in rtl_files() if not os.path.isfile(os.path.join(RTL, name))]
