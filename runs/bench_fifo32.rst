@@ -307,3 +307,133 @@ proved at depth 32, since the window proof that makes it equal in release
 depth 64 only. No test checks the flag's timing against a bound tighter
 than 8 ``clk_rx`` edges after a burst and 16 after a credit. The lock
 check had nothing to compare.
+
+Survivors followed up
+---------------------
+
+We came back to the two survivors of the main draw. Mutant 30 is now
+proved equal at depth 32, and mutant 13 stays a survivor, because the only
+short test we found for it is one that the sign-off refuses. The bench is
+unchanged, so the mutant check above was not run again.
+
+Mutant 30
+~~~~~~~~~
+
+The window proof of release 1.1 settles mutant 30 with its head entry
+invariant (record "Window and commit bounds", section "Release 1.1"), and
+we ran the same proof at depth 32. A scratch copy of the derivative's RTL
+(``build/fifo32/src/rtl``) took the mutant's change to ``stage_mask`` by
+text, and a second copy took the faulty stager of that record, which never
+clears a staged slot 0. The unchanged RTL ran as the control. Each run used
+the file list of ``make -f fifo32/fifo32.mk window-proof`` with the RTL
+folder replaced, and two engines at most:
+
+.. code-block:: text
+
+   python3 formal/window_proof.py --folder build/wp32/proof_m30 --fifo-depth 32 --engines kind,cover build/wp32/rtl_m30/...
+   python3 formal/window_proof.py --folder build/wp32/proof_stuck0 --fifo-depth 32 --engines kind build/wp32/rtl_stuck0/...
+   python3 formal/window_proof.py --folder build/wp32/proof_control --fifo-depth 32 --engines kind,cover build/fifo32/src/rtl/...
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Depth 64 (release 1.1)
+   * - mutant 30
+     - proved (exit 0), ``kind`` 12 cycles in 50 s, 4 of 4 covers reached
+     - proved, ``kind`` 12 cycles, 45 s
+   * - stager that keeps slot 0 pending
+     - exit 2, ``kind`` base case fails at step 5 on the pending and the
+       head entry invariants (``window_bounds.sv`` lines 168 and 169)
+     - base case fails at step 5 on the same two
+   * - unchanged derivative
+     - proved (exit 0), ``kind`` 12 cycles in 45 s, 4 of 4 covers reached
+     - proved, ``kind`` 12 cycles, 40 s
+
+The head entry invariant holds in every reachable state of the derivative,
+and in those states the mutant stages the same slots as the RTL, so mutant
+30 is equal to the derivative's RTL at depth 32. Its entries in the mutant
+equivalence script (the trace after a window overflow) were not run here,
+as they were not on release 1.1.
+
+Mutants 91 and 97 with the depth option
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/mutant_equiv.py`` now takes ``--depth`` (64 by default) and gives
+it to both places that elaborate ``rx_pipeline``. At the default the
+command line of the equivalence checker is unchanged, and the two designs
+that the open-tool steps read from the frozen RTL are the same as before,
+except for the paths in their source attributes. We repeated the proofs
+of 91 and 97 from the section "Mutants" with the script itself, and ran its
+checks beside them:
+
+.. code-block:: text
+
+   python3 tools/mutant_equiv.py build/equiv32/a --depth 32 --rtl build/fifo32/src/rtl --only control mutant91 caught90 wrong91 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 600
+   python3 tools/mutant_equiv.py build/equiv32/m97 --depth 32 --rtl build/fifo32/src/rtl --only mutant97 --steps invariant --threads 1 --invariant-seconds 300 --pdr-seconds 600
+
+.. code-block:: text
+
+   control    expected equal  got equal
+   mutant91   expected equal  got equal
+   caught90   expected differ got differ
+   wrong91    expected invariant refuted got invariant refuted
+   mutant97   expected equal  got equal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps at depth 32
+   * - control (no change)
+     - ``ages`` proved, base and step proved, assumptions met
+   * - mutant 91
+     - ``ages`` proved, base and step proved, assumptions met
+   * - mutant 97
+     - ``ages`` proved, base proved, step proved in 39 s, assumptions met
+   * - caught 90 (check)
+     - base fails in 3 s, trace in 5 s (``fifo_level`` 0x77 in the
+       original and 0x76 in the mutant at cycle 7)
+   * - wrong 91 (check)
+     - ``ages_wrong`` refuted in 0 s
+
+Every model had ``fifo_wr_addr`` of 5 bits, ``fifo_level`` and
+``commit_ptr`` of 8, and a read pointer of 6, so each was the depth-32
+pipeline. The answers are those of the scratch runs in the section "Mutants"
+and of release 1.1 at depth 64.
+
+Mutant 13
+~~~~~~~~~
+
+A CRC error counter reaches bit 29 only after 2^29 errors on its channel,
+and the counters have no other way in. APB reads them and never writes
+them, and a counter of a channel whose valid bit is clear reads as zero, so
+a reset cannot leave a large value behind either. The only short test we
+found loads the counter word of a channel from
+128 to 255 into the register file model with a hierarchical write from the
+testbench, then sends a few CRC errors on that channel and reads the
+counter back. We put such a write into a scratch copy of the testbench and
+ran the design group of the sign-off on it:
+
+.. code-block:: text
+
+   signoff run signoff/ilkn_rx_fifo32.toml --only design -j 1 --out build/signoff/inside
+
+   FAIL  design       13 of 14 items passed, 10 s
+           fail bench/inside: 1 places where the bench reaches inside the design: .../tb/ilkn_rx_tb.sv:1241 dut.u_stats_engine
+
+The sign-off does not allow a testbench to reach inside the design. The
+mutant runs also simulate a flattened netlist, in which the macro is an
+instance with an escaped name
+(``\u_stats_engine.g_counter[2].g_half[1].u_macro.g_128x64.u_macro`` in
+release 1.0's mutant netlist), so the path of the RTL does not exist there.
+We did not try the write in a mutant run. Mutant 13 therefore stays a
+survivor, a long counter that no bench run reaches, and the scratch
+testbench was dropped.
+
+After these runs the main draw of the derivative has one survivor (13) and
+one mutant proved equal (30), and the control draw two proved equal (91 and
+97). The sign-off's own count does not change, since it takes neither
+proof. We did not run the full sign-off, nor ``make mutant-equiv`` with all
+three steps, and ``--depth`` was checked at 32 and at the default only.
