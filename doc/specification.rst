@@ -1066,8 +1066,12 @@ which is run again at depth 32 on the derivative's ``rx_pipeline`` (record
 allocation pointer never passes the read pointer plus 128 segments) has
 no margin at any depth: a burst admitted with ``free`` at 18 that takes a
 rule-1 terminator, 16 segments and a close terminator brings the
-allocation pointer exactly to the read pointer plus the depth. Its status
-at depth 32 is given in the same record.
+allocation pointer exactly to the read pointer plus the depth. At depth
+32, as at 64, the induction proves it with the owed margin assumed (the
+owed count never below the terminators still in flight). The flag updates
+behind that margin are proved on the channel context, but the step from
+them to the count is argued by hand, since no engine decided it for 256
+channels, so the check is not counted as proved.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
