@@ -136,3 +136,51 @@ The setup path is the owed terminators' pick in the channel context, the
 same logic that bounds ``ilkn_rx``. The worst hold path is a scan input
 into a context flop in the test modes, 5 ps tighter than in ``ilkn_rx``
 release 1.1 (+9.8 ps), and every hold path meets at every corner.
+
+Static IR drop
+--------------
+
+The first whole run of the derivative's configuration (``signoff run
+signoff/ilkn_rx_fifo32.toml --record``, commit 2c010cb) failed only its IR
+check:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.9911 % (at most 3), 27.9 mV at macro_clock_buffer_147885 (145.584, 17.55)
+   fail drop/VSS: 3.0889 % (at most 3), 21.6 mV at u_fifo_mem.g_macro[4].u_sram.g_32x46.u_macro (150.082, 9.936)
+
+Both worst points lie in the FIFO rows under the middle of the top's M7
+channels. The channels carry no strap, so the nearest VDD straps stand at
+x = 106.0 and 181.6 um, 75 um apart, and the FIFO's 19.5 mW is fed
+sideways on M6 over up to 37 um. In ``ilkn_rx`` the same channels hold
+fewer FIFO macros, at half the current density, and the drop was 2.69%.
+The design review had expected this (row R6-6).
+
+To try grids without a new layout, we took the routed database of that run,
+removed its supply wires, drew the grid again with ``flow/pdn.tcl`` and a
+copy of the settings, and ran sign-off's own IR script of that run (same
+power map, layer resistances and M7 sources) on the result. With the
+settings unchanged the script gave the sign-off figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - as routed: M5 0.216 um at 5.4 um, M6 0.544 um at 5.4 um
+     - 3.99%
+     - 3.09%
+   * - M6 1.088 um at 5.4 um
+     - 2.40%
+     - 1.84%
+   * - M6 1.088 um, M5 at 2.7 um
+     - 2.17%
+     - 1.54%
+
+The wider M6 straps alone bring both rails under 3% with 0.6% to spare,
+and they cost fewer routing tracks than a denser M5 as well, so the
+derivative's settings take M6 straps of 1.088 um, and its layout is built
+again from the floorplan on. The estimate leaves the placement and
+routing of the first layout in place, so the second layout's own figure
+comes from sign-off.
