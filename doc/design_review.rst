@@ -424,9 +424,11 @@ checking".
        under the FIFO rows the current density doubles, mostly beneath the
        reserved M7 band, which carries no strap.
      - moderate
-     - The same grid, judged on the routed derivative by sign-off's static
-       drop at the workload's power.
-     - sign-off ``ir`` on the derivative
+     - Confirmed by the first layout's sign-off (3.99% on VDD). The
+       derivative's M6 straps are twice as wide, which gave 2.40% on that
+       layout by sign-off's own IR script.
+     - sign-off ``ir`` on the derivative (first layout failed; second
+       layout not yet signed off)
    * - R6-7
      - The Gray pointers into ``clk_core`` are held to 1.0 ns, one
        destination period, while the rule for a Gray pointer asks that its
