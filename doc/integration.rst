@@ -623,6 +623,9 @@ What differs for the top:
    * - reserved M7 band
      - x = 116.928 to 181.056 um, 1,002 tracks
      - x = 112.96 to 174.976 um, 969 tracks
+   * - M6 supply straps
+     - 0.544 um at a pitch of 5.4 um
+     - 1.088 um at a pitch of 5.4 um
    * - west pins (PCS)
      - 522, y = 2.796 to 126.012 um, 0.24 um pitch
      - 522, y = 2.796 to 121.692 um, 0.192 um pitch
@@ -654,7 +657,10 @@ views the egress clock-to-output arcs run from 352.5 to 488.7 ps at SS and
 202.1 to 268.6 ps at FF (release 1.1: 369.5 to 488.4 and 210.2 to 270.3),
 the setup and hold window of the PCS inputs is at most 93.7 ps at SS
 (146.5), and the clock pins' insertion delays are 165.9 to 207.3 ps at SS
-(169.1 to 218.8), each the first value of its table (record "Release 1.2").
+(169.1 to 218.8), each the first value of its table. These come from the
+derivative's first layout, with ``ilkn_rx``'s grid, and its second layout,
+with M6 straps twice as wide, has not had its views written (record
+"Release 1.2").
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east
