@@ -261,6 +261,27 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,295 (57,239 placed cells)
      - ``fifo32_layout.rst``
+   * - derivative ``ilkn_rx_fifo32``, first whole sign-off (record run)
+     - release 1.1 with the derivative's patch (layout of ef2cde0, files of
+       2c010cb)
+     - sign-off, SIGNOFF FAIL: 28 passed, IR drop failed (3.99% VDD)
+     - +30.7
+     - 0
+     - +4.7 (FF, shift and capture)
+     - 0 (69 tracks over the adjusted capacity)
+     - 0
+     - 8,295 (57,239 placed cells)
+     - ``fifo32_layout.rst``, ``release_1_2.rst``
+   * - derivative ``ilkn_rx_fifo32``, second layout, M6 straps of 1.088 um
+     - the same (settings of 689af1c)
+     - sign-off ``--only power,ir,slack``, all passed (IR 2.51%)
+     - +28.7
+     - 0
+     - +3.0 (FF)
+     - 0 (100 tracks over the adjusted capacity)
+     - 0
+     - 
+     - ``fifo32_layout.rst``, ``release_1_2.rst``
    * - releases 1.0 and 1.1 rebuilt with the generalized scripts
      - aab438b and the release 1.1 patch (files of fdfbf1c)
      - release 1.0 from the floorplan to the final DEF, and the ECO stage

@@ -184,3 +184,17 @@ derivative's settings take M6 straps of 1.088 um, and its layout is built
 again from the floorplan on. The estimate leaves the placement and
 routing of the first layout in place, so the second layout's own figure
 comes from sign-off.
+
+Second layout
+-------------
+
+With the wider M6 straps the derivative was built again from the
+floorplan (settings of commit 689af1c). Global placement came out as
+before (+30.7 ps by its estimate), and global routing gave +27.3 ps of
+setup with 100 tracks over the router's adjusted capacity on 98 edges and
+none over the physical capacity, against 69 on 47 edges with the narrower
+straps, since the wider straps take M6 tracks. Detailed routing ended with
+no marker. Sign-off's slack, power and IR checks passed: +28.7 ps of setup
+at SS, +3.0 ps of hold at FF in every mode, 55.41 mW, and a static drop of
+2.51% on VDD and 2.02% on VSS (record "Release 1.2"). The rest of the
+whole run has not been made on this layout.
