@@ -418,7 +418,9 @@ checking".
        function. The specification and the integration notes give the
        limit of 110 owing channels and that admission waits for idle
        groups above it.
-     - not covered by a directed case (open item)
+     - bench case ``owed_limit`` at depth 32 (record "Bench at FIFO depth
+       32", section "Owed-terminator limit"): 126 channels owe, an empty
+       FIFO refuses a 100%-valid stream, and admission resumes at 110
    * - R6-6
      - Derivative: no IR-drop estimate. The macros draw 45 mA a rail, and
        under the FIFO rows the current density doubles, mostly beneath the

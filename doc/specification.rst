@@ -311,8 +311,10 @@ Owed terminators
 A terminator that a refused burst needs (rule 6) usually finds no room,
 because the burst was refused for want of room. The channel's owed bit is set
 instead (256 flops and a count). A writer takes the lowest owed channel and
-writes one terminator per cycle whenever ``free`` is at least 1 after the
-open burst's reservation. An admitted burst on a channel that owes a
+writes its terminator in a group that opens no burst, at most one every
+other cycle, whenever ``free`` is at least 1 after the open burst's
+reservation (interface specification, section "Packets and channels",
+rule 6). An admitted burst on a channel that owes a
 terminator writes it as its own first slot. Admission counts the owed
 terminators, so they always fit. A terminator is not written into the
 reservation of an open burst (design review DR-2).
@@ -1285,8 +1287,9 @@ The rules left these points open, and the models settled them.
 * Admission needs 18 segments plus owed terminators, and an admitted burst
   keeps its reservation until it closes.
 * ``started`` means segments are written and no EOP or terminator has been
-  written or owed. Owed terminators are one bit per channel, written one per
-  cycle when there is room, and first by the channel's next admitted burst.
+  written or owed. Owed terminators are one bit per channel, written at most
+  one every other cycle in groups that open no burst when there is room, and
+  first by the channel's next admitted burst.
 * SOP goes on the packet's first written segment.
 * A refused or dropped burst closed with EOP leaves its channel idle.
 * A word with a bad CRC opens nothing, and its early effects are undone. A

@@ -88,10 +88,10 @@ New cases
 ---------
 
 The sign-off takes at most 12 bench runs, and release 1.1 has 11, so the
-four new tests share the twelfth run (``+test=high_water,threshold_top,
-fill_drops,pointer_wrap``). A run can name several tests separated by
-commas, and each after the first starts from a reset with a fresh model and
-link. Each test also runs alone (``+test=pointer_wrap``).
+five new tests share the twelfth run (``+test=high_water,threshold_top,
+fill_drops,pointer_wrap,owed_limit``). A run can name several tests
+separated by commas, and each after the first starts from a reset with a
+fresh model and link. Each test also runs alone (``+test=pointer_wrap``).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,10 @@ link. Each test also runs alone (``+test=pointer_wrap``).
        pointer before the wrap and then both wrap, with ``FIFO_LEVEL``,
        the flag and the admitted count checked at every burst. Then 3,000
        cycles of random traffic and credits, at least 8 wraps required.
+   * - ``owed_limit``
+     - More than 110 channels owe a terminator, so nothing is admitted
+       into an empty FIFO until idle groups drain them (section
+       `Owed-terminator limit`_).
 
 Every new test checks each segment at egress in order and in its slot, and
 the counters against the model.
@@ -186,6 +190,112 @@ FIFO has room, so ``fill_drops`` opens each packet on a channel of its own.
 With random packets a second SOP on an owing channel met a full FIFO once
 (combined run, seed 3), and the model placed the terminators two slots
 early.
+
+Owed-terminator limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Admission needs ``free`` of 18 plus the owed terminators, and ``free`` is
+at most 128 segments at depth 32, so with 111 or more channels owing a
+terminator no burst is admitted, even into an empty FIFO (design review
+row R6-5). ``owed_limit`` drives the link into that state and out of it.
+Channels 130 to 255 (126 channels) each open a packet with one segment
+written. With credits withheld, 32-word bursts fill the FIFO until 11 are
+admitted and 16 segments are free, and then a continuation on each of the
+126 channels is refused, so each owes its terminator. From there every
+group holds a burst control word. A stream of 200 7-word SOP bursts, one a
+group, goes on while credits return and egress empties the FIFO, and every
+burst of it is refused. Then come 16 steps of one idle group (one
+terminator drained), 24 groups of bursts on channels 30 and 31, which are
+discarding, so rule 4 drops them with no admission test and no drain, and
+four stream bursts. The remaining terminators drain on an idle link, and a
+last stream of 120 bursts must be admitted whole.
+
+For this case the bench's model rules on room itself at each opening word,
+from ``free = 128 - (allocation - 4 x read)`` against 18 plus its owed
+count. The read count is taken from one cycle early to one cycle late, and
+a ruling that changes within that range fails as undecided. Every ruling
+then has to agree with egress, segment by segment and slot by slot,
+including each drained terminator and its channel. The bench also checks
+that ``FIFO_LEVEL`` reads 0 and every expected segment has left egress
+while the refused stream still runs, that the model's owed count peaks
+above 110 and that admission resumes with exactly 110 owed, the admitted
+and refused counts of each part, that ``OVERFLOW_DROPS`` counts every
+refusal, that each of the 126 packets ends with exactly one terminator,
+and the counters and channel statistics against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - peak of channels owing a terminator
+     - 126 (limit 110)
+   * - refusals counted in ``OVERFLOW_DROPS``
+     - 392: 3 in the fill, 126 continuations, 200 of the refused stream,
+       63 in the steps
+   * - admission resumed
+     - first burst of the 16th step, with 110 owed, 460 ``clk_rx`` cycles
+       after the refused stream ended
+   * - terminators drained on the idle link
+     - 110, in cycles 1 to 219 after the last step's burst
+
+The 460 cycles come from the steps (16 of 29 groups), not from the design.
+The slots of the partly written entry count against ``free`` as well, so
+with 111 to 114 owed the owed count and those slots together stood at 114
+in every step, and admission came only at 110 owed with that entry full.
+The other three bursts of that step were refused, since the admitted
+burst's entry had not been read back yet. On the idle link the drain wrote
+one terminator every other cycle, as the interface specification, section
+"Packets and channels", states under rule 6.
+
+The figures above are from the combined run
+(``+test=high_water,threshold_top,fill_drops,pointer_wrap,owed_limit``,
+seed 1) of this sign-off run, in which all 12 bench runs gave BENCH PASS:
+
+.. code-block:: text
+
+   signoff run signoff/ilkn_rx_fifo32.toml --only lock,design,bench -j 4 --out build/signoff/bench32
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        18 of 18 items passed, 396 s
+   figures: bench_rx_group_rate_pct=100 bench_egress_entry_rate_pct=100 bench_commit_latency_max_cycles=6
+   SIGNOFF PARTIAL ilkn_rx_fifo32 (not signed off): 2 passed; not applicable: lock; not run: coverage, mutants, ...
+
+Its combined run printed:
+
+.. code-block:: text
+
+   owed limit: peak of 126 channels owing a terminator, limit 110
+   owed limit: 392 bursts refused and counted in OVERFLOW_DROPS (200 of the refused stream)
+   owed limit: admission resumed with 110 owed, 460 clk_rx cycles after the refused stream ended
+   owed limit: 110 terminators drained after the last step, in cycles 1 to 219 after its burst
+   owed limit: 524 rulings on room, 914 segments checked
+
+We ran ``owed_limit`` alone in the simulator on two scratch copies with a
+bad input. In the first the model's ruling left out the owed count. It
+failed with 653 errors, first on undecided rulings from the last
+continuation on, then on the refused stream and on each terminator that
+egress showed in place of an expected burst:
+
+.. code-block:: text
+
+   ERROR 776.826 ns: owed limit, FIFO drained under a refused stream: OVERFLOW_DROPS reads 274, expected 265
+   ERROR 819.465 ns: segment mismatch
+       expected chan 255 sop 0 eop 0 err 0 empty 0 data 500dd52d310f94b5f861bd15d388cb0b
+       seen     chan 130 sop 0 eop 1 err 1 empty 15 data 00000000000000000000000000000000
+
+In the second the bench took one step fewer (15 idle groups), and the case
+failed on its own count:
+
+.. code-block:: text
+
+   ERROR 1693.465 ns: owed limit: steps admitted 0 and refused 60, expected 1 and 59
+
+A first version with the late read count capped only by the allocated
+entries called the ruling on the burst after the admitted one undecided,
+since it allowed for a read of the entry just allocated. The cap now
+leaves out entries allocated in the last 8 cycles.
 
 Results
 -------
