@@ -427,10 +427,11 @@ checking".
        reserved M7 band, which carries no strap.
      - moderate
      - Confirmed by the first layout's sign-off (3.99% on VDD). The
-       derivative's M6 straps are twice as wide, which gave 2.40% on that
-       layout by sign-off's own IR script.
-     - sign-off ``ir`` on the derivative (first layout failed; second
-       layout not yet signed off)
+       derivative has twice the M6 of ``ilkn_rx``: straps of 0.544 um at
+       half the pitch, since straps twice as wide broke the deck's M6
+       width rule on the second layout.
+     - sign-off ``ir`` on the derivative (first layout failed, second
+       passed and failed ``drc``, third in record "Release 1.2")
    * - R6-7
      - The Gray pointers into ``clk_core`` are held to 1.0 ns, one
        destination period, while the rule for a Gray pointer asks that its

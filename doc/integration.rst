@@ -625,7 +625,7 @@ What differs for the top:
      - x = 112.96 to 174.976 um, 969 tracks
    * - M6 supply straps
      - 0.544 um at a pitch of 5.4 um
-     - 1.088 um at a pitch of 5.4 um
+     - 0.544 um at a pitch of 2.7 um
    * - west pins (PCS)
      - 522, y = 2.796 to 126.012 um, 0.24 um pitch
      - 522, y = 2.796 to 121.692 um, 0.192 um pitch
@@ -652,15 +652,16 @@ south end of each run, so a top that places the derivative where
 ``ilkn_rx`` stood routes both neighbours' buses again and moves its M7
 buses to the derivative's band.
 
-The Liberty arcs that a top times against move little. In the derivative's
-views the egress clock-to-output arcs run from 352.5 to 488.7 ps at SS and
-202.1 to 268.6 ps at FF (release 1.1: 369.5 to 488.4 and 210.2 to 270.3),
-the setup and hold window of the PCS inputs is at most 93.7 ps at SS
-(146.5), and the clock pins' insertion delays are 165.9 to 207.3 ps at SS
-(169.1 to 218.8), each the first value of its table. These come from the
-derivative's first layout, with ``ilkn_rx``'s grid, and its second layout,
-with M6 straps twice as wide, has not had its views written (record
-"Release 1.2").
+The Liberty arcs that a top times against move little. Taking the first
+entry of each rise table (the smallest input slew and load), the egress
+clock-to-output arcs of the derivative run from 332.1 to 467.4 ps at SS and
+191.2 to 260.9 ps at FF (release 1.1: 352.9 to 467.4 and 202.5 to 260.8).
+The window of the PCS inputs, the largest setup plus the largest hold
+constraint of a bus, is at most 110.2 ps at SS (143.7), and the clock
+pins' insertion delays are 165.8 to 204.0 ps at SS (169.1 to 218.8). These
+come from the views of the derivative's third layout, the one that was
+signed off, which ``make -f fifo32/fifo32.mk handoff`` wrote and read back
+(record "Release 1.2").
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east

@@ -196,5 +196,71 @@ none over the physical capacity, against 69 on 47 edges with the narrower
 straps, since the wider straps take M6 tracks. Detailed routing ended with
 no marker. Sign-off's slack, power and IR checks passed: +28.7 ps of setup
 at SS, +3.0 ps of hold at FF in every mode, 55.41 mW, and a static drop of
-2.51% on VDD and 2.02% on VSS (record "Release 1.2"). The rest of the
-whole run has not been made on this layout.
+2.51% on VDD and 2.02% on VSS (record "Release 1.2").
+
+Its whole run (``--record``, 25 December, files of commit 5b6a092) then
+failed one check, DRC, on the wider straps themselves:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1598 s
+           fail rule/M6.W.2: 45 of 'Max. vertical width of M6 : 640nm' at (92.10, 29.67) in ilkn_rx_fifo32, ...
+
+The deck allows M6 at most 0.64 um wide, and neither the router's checks
+nor the IR estimate above knew that rule. We had run only the slack, power
+and IR checks on the second layout, so the fault came out an hour later
+than it would have with ``--only drc`` among them. Every other check of
+that run passed (28 in all), and its own checks and hand-off read-back
+passed too (record "Own checks and hand-off read-back on ilkn_rx_fifo32",
+section "Second layout").
+
+Straps of 0.544 um at half the pitch (2.7 um) carry the same M6 per
+micron within the rule. Sign-off's own IR script on the second layout with
+its grid redrawn that way gave 2.57% on VDD and 1.87% on VSS, against
+2.51% and 2.02% with the wide straps, so the settings of commit 849fbe4
+take them, and the layout was built a third time from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, on the second layout's routing
+     - VDD drop
+     - VSS drop
+   * - M6 1.088 um at 5.4 um (as routed, sign-off)
+     - 2.51%
+     - 2.02%
+   * - M6 0.544 um at 2.7 um (estimate)
+     - 2.57%
+     - 1.87%
+
+Third layout
+------------
+
+Placement came out as in the second layout (+30.7 ps by its estimate).
+The placer's routability check then warned that 13,004 pins had no access
+point (``DRT-0073``) and the design would not route. The same check on
+the same placement without the M6 straps, and on the second layout, found
+none, while the detailed router's own pin access found an access point for
+every pin. We take the warning for a false one of the placer's estimate
+with dense M6 straps. Global routing gave +33.3 ps of setup and +19.8 ps
+of hold by the router's estimate, with 195 tracks over the adjusted
+capacity on 189 edges and none over the physical capacity (second layout:
+100 on 98). The extra overflow is on M2 (120 tracks against 51).
+
+Detailed routing ended with no marker after ten iterations (31,646,
+9,900, 9,228, 878, 162, 40, 8, 7, 7 and 0 markers), with 484,104 um of
+wire and 789,989 vias. Its first try had been stopped in the second
+iteration, together with every other run on the machine, and was started
+again from the same global route. Both tries ended the first iteration
+with the same 31,646 markers. The routed layout's picture is
+``runs/fifo32/layout_routed.png``.
+
+Sign-off's timing on the third layout gives +16.8 ps of setup at SS and
++4.0 ps of hold at FF (record "Release 1.2"), against +28.7 and +3.0 ps on
+the second. The worst setup path runs from the decoder's
+``e2_carry_keep[3]`` to the packer's ``hold_data[108]``, and the worst hold
+paths are the scan inputs into the first flop of their chains at FF in the
+test modes (``scan_in[7]`` to the packer's ``window_data[1504]``), as on
+the first layout. The functional hold at FF is +6.4 ps. The setup figure
+lies within the 10 to 15 ps that setup moves between routes of the same
+logic, and no path class is new.

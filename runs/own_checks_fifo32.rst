@@ -199,10 +199,63 @@ A comment in both testbenches and one expression of the floorplan check
 were tidied after the fault runs. The floorplan, scan and reset checks
 were run again on both blocks after that and passed with the same lines.
 
+Second and third layouts
+------------------------
+
+The second layout (settings of commit 689af1c, M6 straps of 1.088 um) and
+the third (settings of commit 849fbe4, M6 straps of 0.544 um at a pitch of
+2.7 um) were checked in the main build on 25 December with
+
+.. code-block:: text
+
+   make -f fifo32/fifo32.mk -k own-checks
+   make -f fifo32/fifo32.mk handoff
+
+and every check passed on both. No check or script changed since the runs
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First layout
+     - Second layout
+     - Third layout
+   * - clock report at SS, insertion / skew: clk_rx, clk_core, scan_clk
+     - 314.9 / 46.5, 263.2 / 39.5, 301.6 / 51.2 ps
+     - 314.9 / 46.5, 264.1 / 39.7, 301.1 / 51.1 ps
+     - 315.3 / 46.8, 263.1 / 39.5, 301.8 / 51.5 ps
+   * - hold buffers
+     - 5.79 %
+     - 5.58 % (5,417, 462.5 of 8,286.7 um2)
+     - 5.19 % (5,045, 428.3 of 8,250.0 um2)
+   * - SLVT share
+     - 7.75 %
+     - 3.57 % (2,032 of 56,922 cells)
+     - 4.60 % (2,598 of 56,515 cells)
+   * - M7 band
+     - 969 of 969 tracks free
+     - 969 of 969, 44.34 % free over the die
+     - 969 of 969, 44.89 % free over the die
+   * - scan shift, reset check
+     - PASS
+     - PASS, 8,733 scan flops in 16 chains
+     - PASS, 8,733 scan flops in 16 chains
+   * - hand-off read-back
+     - PASS
+     - PASS
+     - PASS (58,228 nets in each SPEF, R0 and MX routed clean)
+
+Only the power grid changed between the three layouts, and the clock
+trees came out within a picosecond of each other. The share of SLVT cells
+and of hold buffers moves by a few points between routes of the same
+logic, and the cause was not traced.
+
 Not done
 --------
 
-* The whole sign-off of the derivative was not run, only its faults.
+* In the runs above, the whole sign-off of the derivative was not run, only
+  its faults (record "Release 1.2" has the whole runs).
 * ``make -f fifo32/fifo32.mk signoff`` still calls its inner steps through
   ``Makefile`` and runs release 1.1's ECO after them, so it does not sign
   off the derivative.
