@@ -273,15 +273,49 @@ on most runs, always on edges with free tracks.
      - 8,295 (57,239 placed cells)
      - ``fifo32_layout.rst``, ``release_1_2.rst``
    * - derivative ``ilkn_rx_fifo32``, second layout, M6 straps of 1.088 um
-     - the same (settings of 689af1c)
-     - sign-off ``--only power,ir,slack``, all passed (IR 2.51%)
+     - the same (settings of 689af1c, files of 5b6a092)
+     - whole sign-off (record run), SIGNOFF FAIL: 28 passed, DRC failed
+       (M6.W.2, M6 wider than 0.64 um); IR 2.51%
      - +28.7
      - 0
      - +3.0 (FF)
      - 0 (100 tracks over the adjusted capacity)
-     - 0
-     - 
+     - 0 (router); 45 M6.W.2 (sign-off)
+     - 8,287 (56,922 placed cells)
      - ``fifo32_layout.rst``, ``release_1_2.rst``
+   * - derivative ``ilkn_rx_fifo32``, second layout's settings, clean
+       checkout
+     - the same (clone of 5b6a092, empty build)
+     - synthesis to global route; stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every stage's DEF equal to the working build's
+     - ``release_1_2.rst``
+   * - derivative ``ilkn_rx_fifo32``, third layout, M6 straps of 0.544 um
+       at 2.7 um
+     - the same (settings of 849fbe4)
+     - sign-off ``--only slack,routing,placement --record``, all passed
+     - +16.8
+     - 0
+     - +4.0 (FF, shift and capture)
+     - 0 (195 tracks over the adjusted capacity)
+     - 0
+     - 8,250 (56,515 placed cells)
+     - ``fifo32_layout.rst``, ``release_1_2.rst``
+   * - derivative ``ilkn_rx_fifo32``, third layout, release run
+     - the same (files of e79afa3)
+     - ``--release``, SIGNOFF FAIL: 29 passed, clock slew at TT failed
+       (60.9 ps on 8 pins, limit 60), record 18 of 18, IR 2.57%
+     - +16.8
+     - 0
+     - +4.0 (FF, shift and capture)
+     - 0 (195 tracks over the adjusted capacity)
+     - 0
+     - 8,250 (56,515 placed cells)
+     - ``release_1_2.rst``
    * - releases 1.0 and 1.1 rebuilt with the generalized scripts
      - aab438b and the release 1.1 patch (files of fdfbf1c)
      - release 1.0 from the floorplan to the final DEF, and the ECO stage
@@ -292,10 +326,24 @@ on most runs, always on edges with free tracks.
      - 
      - both final DEFs equal to the released ones
      - ``release_1_2.rst``
+   * - release 1.0 signed off again with the generalized scripts
+     - aab438b (files of 5b6a092)
+     - whole sign-off, SIGNOFF PASS, 30 checks, record 18 of 18; own checks
+     - +26.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,262 (57,114 placed cells)
+     - ``release_1_2.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
 for each configuration: the second run of the sixth whole sign-off for
-``ilkn_rx``, and the record run of release 1.1 for ``ilkn_rx_eco1``.
+``ilkn_rx``, and the record run of release 1.1 for ``ilkn_rx_eco1``. For
+``ilkn_rx_fifo32`` the slack, routing and placement figures come from the
+third layout's partial record run and the rest (bench, size, power,
+exceptions) from the first layout's whole run, which the release run found
+within 2% of its own.
 
 Runs of the bench that decided something, with no layout of their own:
 
