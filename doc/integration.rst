@@ -659,9 +659,11 @@ clock-to-output arcs of the derivative run from 332.1 to 467.4 ps at SS and
 The window of the PCS inputs, the largest setup plus the largest hold
 constraint of a bus, is at most 110.2 ps at SS (143.7), and the clock
 pins' insertion delays are 165.8 to 204.0 ps at SS (169.1 to 218.8). These
-come from the views of the derivative's third layout, the one that was
-signed off, which ``make -f fifo32/fifo32.mk handoff`` wrote and read back
-(record "Release 1.2").
+come from the views of the derivative's third layout, which ``make -f
+fifo32/fifo32.mk handoff`` wrote and read back. That layout is not signed
+off yet, since its release run failed the clock slew at TT on 8 clock
+pins, and the ECO that mends them may move these arcs a little (record
+"Release 1.2").
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east
