@@ -117,6 +117,8 @@ one check, the clock slew at TT, by 0.9 ps on 8 pins:
 The same item read 57.7 ps on the second layout and 45.3 ps on
 ``ilkn_rx``, so the derivative's leaf nets in the packer's window were
 already near the limit, and the third route tipped 8 of them over. The
+worst pin hangs on leaf net ``clknet_leaf_12__009854_``, where one
+``BUFx12f`` drives 64 clock pins of the window. The
 own clock report reads 37.9 ps at TT there, because it times estimated
 wires, and so it did not warn. The miss stands in ``signoff/pending`` with
 its figure, and the derivative is not signed off. The fix is a stronger
