@@ -5,10 +5,11 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir platform.tcl]
 
 # settings of this stage, beside the layout ones
+# A block's layout settings may name a tree setting of their own, which wins.
 set settings_channel [open [file join $flow_dir cts.cfg]]
 foreach line [split [read $settings_channel] \n] {
   set line [string trim [regsub {#.*$} $line ""]]
-  if {$line ne ""} {
+  if {$line ne "" && ![dict exists $::layout_settings [lindex $line 0]]} {
     dict set ::layout_settings [lindex $line 0] [lrange $line 1 end]
   }
 }

@@ -56,7 +56,7 @@ $(LAYOUT)/4_global_place.odb: $(LAYOUT)/4_global_place.stamp
 	  CONGESTION_REPORT=$(LAYOUT)/4_global_place.congestion.rpt)
 
 $(LAYOUT)/5_cts.stamp: $(LAYOUT)/4_global_place.odb FORCE
-	@$(STAMP) $@ $< $(LAYOUT_SDC_FILES) $(LAYOUT_COMMON) flow/cts.tcl
+	@$(STAMP) $@ $< $(LAYOUT_SDC_FILES) $(LAYOUT_COMMON) flow/cts.tcl flow/cts.cfg
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.stamp
 	$(call layout_stage,cts,5_cts,$(LAYOUT)/4_global_place.odb)
