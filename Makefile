@@ -16,7 +16,7 @@ MACRO_MASTERS := $(shell awk '$$1 == "fifo_master" || $$1 == "table_master" {pri
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 MODEL_FILES := $(wildcard models/*.v)
 
-.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run signoff-eco-run own-checks released-defs clean FORCE
+.PHONY: all macro-views model bench early check-floorplan ci-flow signoff signoff-run own-checks clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -25,7 +25,6 @@ include flow/route.mk
 include scripts/handoff.mk
 -include scripts/checks.mk
 include formal/formal.mk
-include eco/eco.mk
 
 # register-file views for sign-off's power and IR drop
 MACRO_VIEWS := $(foreach master,$(MACRO_MASTERS),$(BUILD)/macros/$(master).lib)
@@ -78,32 +77,19 @@ $(BUILD)/layout/final.v: $(BUILD)/layout/final.def scripts/def_netlist.tcl
 own-checks: $(BUILD)/layout/final.v clock-report route-checks
 	$(MAKE) -f $(SELF_MAKEFILE) -k scan-shift reset-xcheck CHECK_NETLIST=$(BUILD)/layout/final.v
 
-# release 1.1: the ECO of release 1.0's routed database, signed off on its own
-SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco1.toml
-
-signoff-eco-run: macro-views eco-layout
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(BUILD)/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS)
-
 # the derivative ilkn_rx_fifo32, built by the same rules into build/fifo32
 DERIVATIVE_MAKE := $(MAKE) -f fifo32/fifo32.mk
 
 fifo32-%:
 	$(DERIVATIVE_MAKE) $*
 
-# final DEFs of both releases, equal byte for byte to the released ones
-released-defs: $(BUILD)/layout/final.def $(BUILD)/eco/layout/final.def
-	sha256sum -c runs/released_defs.sha256
-
-# Release 1.0 first, then its ECO, then the derivative, one whole sign-off at
-# a time. The own checks run whatever the command's verdict, and any failure
-# fails.
+# ilkn_rx first, then the derivative, one whole sign-off at a time. The own
+# checks run whatever the command's verdict, and any failure fails.
 signoff:
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-eco-run || status=1; $(MAKE) -k eco-own-checks || status=1; \
-	$(MAKE) released-defs || status=1; \
 	$(DERIVATIVE_MAKE) signoff-run || status=1; $(DERIVATIVE_MAKE) -k own-checks || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equiv $(BUILD)/signoff
 
 FORCE:

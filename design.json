@@ -74,7 +74,9 @@
     "data": [
       "tests/cases/crc_errors.hex",
       "tests/cases/protocol.hex",
-      "tests/cases/two_closes.hex"
+      "tests/cases/two_closes.hex",
+      "tests/cases/window_overflow.hex",
+      "tests/cases/second_opener.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -83,6 +85,10 @@
       "+test=protocol",
       "+test=overflow",
       "+test=two_closes",
+      "+test=window_overflow",
+      "+test=second_opener",
+      "+test=protocol_random +seeds=3",
+      "+test=flush_drop",
       "+test=resets",
       "+test=apb"
     ]

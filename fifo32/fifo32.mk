@@ -11,22 +11,23 @@ PICTURES := runs/fifo32
 
 include Makefile
 
-# sources: release 1.1's patched copy with the derivative's own patch on top
+# sources: a copy of the block's sources with the derivative's own patch on top
 DERIVATIVE_PATCH := fifo32/ilkn_rx_fifo32.patch
 DERIVATIVE_SRC := $(BUILD)/src
+SOURCE_DIRS := rtl tb model tests models
+SOURCES := $(sort $(shell find $(SOURCE_DIRS) -type f -not -path '*/__pycache__/*'))
 
 .PHONY: fifo32-src
 
 fifo32-src: $(DERIVATIVE_SRC)/applied
 
 $(BUILD)/src.stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(DERIVATIVE_PATCH) $(ECO_SOURCES)
+	@$(STAMP) $@ $(DERIVATIVE_PATCH) $(SOURCES)
 
 $(DERIVATIVE_SRC)/applied: $(BUILD)/src.stamp
-	rm -rf $(DERIVATIVE_SRC) && mkdir -p $(DERIVATIVE_SRC) && cp -a $(ECO_SOURCE_DIRS) $(DERIVATIVE_SRC)/
-	for patch in $(ECO_PATCH) $(DERIVATIVE_PATCH); do \
-	  patch -d $(DERIVATIVE_SRC) -p1 -F0 -N --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
-	done > $(BUILD)/src_patch.log 2>&1 || (cat $(BUILD)/src_patch.log; false)
+	rm -rf $(DERIVATIVE_SRC) && mkdir -p $(DERIVATIVE_SRC) && cp -a $(SOURCE_DIRS) $(DERIVATIVE_SRC)/
+	patch -d $(DERIVATIVE_SRC) -p1 -F0 -N --no-backup-if-mismatch -i $(abspath $(DERIVATIVE_PATCH)) \
+	  > $(BUILD)/src_patch.log 2>&1 || (cat $(BUILD)/src_patch.log; false)
 	@touch $@
 
 $(SYNTH_DIR)/inputs.stamp: $(DERIVATIVE_SRC)/applied

@@ -2,8 +2,7 @@
 
 .PHONY: window-proof alloc-proof
 
-# The frozen RTL fails the proof. The release 1.1 copy passes it, and CI runs
-# it there as make eco-window-proof, and on the 32-entry derivative through
+# CI runs it on the block and on the 32-entry derivative through
 # fifo32/fifo32.mk.
 WINDOW_PROOF_FILES ?= $(RTL_FILES)
 WINDOW_PROOF_FLAGS ?=

@@ -12,7 +12,7 @@ BURST_MAX_SEGMENTS = 16
 CHANNELS = 256
 
 # write backlog of rule 6, in slots, and the link cycles from a slot's cycle to the write step that can take it
-BACKLOG_LIMIT = 16
+BACKLOG_LIMIT = 12
 DRAIN_LIMIT = 8
 WRITE_DELAY = 2
 
@@ -113,6 +113,11 @@ class Link:
         assert len(self.words()) % 8 == 0
         self.items.append(("gap", cycles))
 
+    def core_reset(self):
+        """A flush by rst_core_n once egress has drained, on a group boundary. The CRC span runs on across it."""
+        assert len(self.words()) % 8 == 0
+        self.items.append(("core_reset",))
+
     def pad(self):
         """Idle control words up to the next group boundary."""
         while len(self.words()) % 8:
@@ -166,6 +171,14 @@ class Receiver:
         self.counters = dict.fromkeys(ERROR_COUNTERS, 0)
         self.stats = {kind: [0] * CHANNELS for kind in STAT_KINDS}
 
+    def reset_core(self):
+        """rst_core_n ends the open burst, so the rest of its words are discarded, and keeps the counters and the
+        CRC register. Segments already in the list are taken to have left egress before the reset."""
+        self.mode = None
+        self.burst = None
+        self.broken = None
+        self.flush()
+
     def flush(self):
         self.owed = [False] * CHANNELS
         self.owed_changes = {}    # channel: [(edge, value)] as the drain sees the owed bit
@@ -173,6 +186,7 @@ class Receiver:
         self.written = 0
         self.cycle_done = self.cycle + 1
         self.opens = {}           # cycle: channel of its first burst control word
+        self.extra_groups = set()  # cycles with a later burst control word
         self.reserved = set()     # cycles with an admitted burst carried open
         self.last_open = (-10, -1, None)
         self.state = [IDLE] * CHANNELS
@@ -198,7 +212,8 @@ class Receiver:
                 self.counters["discarded_words"] += 1
             return
 
-        opener = bool((word >> 62) & 1) and self.cycle not in self.opens
+        burst_type = bool((word >> 62) & 1)
+        opener = burst_type and self.cycle not in self.opens
         if opener:
             self.opens[self.cycle] = (word >> 32) & 0xFF
         good = control_crc(self.crc, word) == word & CRC_MASK
@@ -221,11 +236,19 @@ class Receiver:
             if opener:
                 self.broken = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1, open_cycle=self.cycle,
                                     broken=True)
-        elif (word >> 62) & 1:
+        elif opener:
             self.mode = "open"
             self.burst = Burst(chan=(word >> 32) & 0xFF, sop=(word >> 61) & 1, open_cycle=self.cycle)
         else:
             self.mode = None
+
+        # A later burst control word of the group closes like an idle control word and opens nothing. Its group
+        # counts one protocol error, and every channel takes the poison mark after the opener's own effects.
+        if burst_type and not opener:
+            if self.cycle not in self.extra_groups:
+                self.extra_groups.add(self.cycle)
+                self.counters["protocol_errors"] += 1
+            self.poison = [True] * CHANNELS
 
     def run(self, items):
         words = 0
@@ -235,6 +258,8 @@ class Receiver:
                     self.tick()
                 self.push(item[1], item[2])
                 words += 1
+            elif item[0] == "core_reset":
+                self.reset_core()
             else:
                 for _ in range(item[1]):
                     self.tick()
@@ -380,6 +405,11 @@ class Receiver:
             if other_admitted and other_needs and not (admitted and needs):
                 self.set_aside(burst.open_cycle)
             shadow = other_admitted and not admitted
+            # one terminator slot in the opening group for either case, so also the other case's rule 12
+            empty_end = burst.close_cycle == burst.open_cycle and not burst.word_cycles and eop
+            if empty_end and other_admitted and not burst.sop and started and not other_needs \
+                    and not (admitted and (needs or self.started[chan])):
+                self.set_aside(burst.open_cycle)
 
         refused = False
         if burst.sop:
@@ -507,9 +537,9 @@ def self_test():
     model = Receiver().run(bad.items)
     assert model.counters["crc_errors"] == 1 and model.segments[-1].err == 1
     # rule 6 write backlog: groups that each write a rule-1 terminator and four segments. From an empty FIFO the
-    # backlog at the opening words runs 0, 5, 10, 11, ..., so the tenth burst of a train meets 17 waiting slots and
-    # is refused, and its terminator (channel 161) follows the last burst.
-    for groups, refusals in ((9, 0), (10, 1)):
+    # backlog at the opening words runs 0, 5, 10, 11, 12, ..., so the sixth burst of a train meets 13 waiting slots
+    # and is refused, and its terminator (channel 165) follows the last burst.
+    for groups, refusals in ((5, 0), (6, 1)):
         train = Link()
         for chan in range(160, 168):
             train.control(burst_control(chan, sop=True))
@@ -529,9 +559,9 @@ def self_test():
         assert model.counters["overflow_drops"] == refusals, (groups, model.counters)
         assert model.backlog_refusals == refusals, groups
         if refusals:
-            assert model.segments[-1] == terminator(161), model.segments[-1]
-    # The same train of ten, then a burst on channel 170 whose groups are one cycle apart: the backlog falls to 8
-    # between its groups, and the owed terminator of channel 161 lands after its seventh segment.
+            assert model.segments[-1] == terminator(165), model.segments[-1]
+    # A train of ten, then a burst on channel 170 whose groups are one cycle apart: the backlog falls to 8 between
+    # its groups, and the owed terminator of channel 165 lands after its seventh segment.
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -556,12 +586,12 @@ def self_test():
     train.gap(20)
     segments = Receiver().run(train.items).segments
     first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
-    drained = [index for index, segment in enumerate(segments) if segment == terminator(161)][-1]
+    drained = [index for index, segment in enumerate(segments) if segment == terminator(165)][-1]
     assert drained - first == 7, (first, drained)
 
-    # From an aligned FIFO, a train of eleven refuses channel 161, and channel 170 follows with two empty cycles, two
-    # groups of data and one more empty cycle. The backlog stands at 9 for three cycles and at 8 in the fourth, so
-    # the terminator of 161 lands eleven segments into the burst of 170 (after the third with a drain limit of 9).
+    # From an aligned FIFO, a train of seven refuses channel 165, and channel 170 follows with one empty cycle, two
+    # groups of data and one more empty cycle. The backlog stands at 9 for two cycles and at 8 in the third, so the
+    # terminator of 165 lands eleven segments into the burst of 170 (after the seventh with a drain limit of 9).
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -570,14 +600,14 @@ def self_test():
     train.control(idle_control())
     train.pad()
     train.gap(40)
-    for index in range(11):
+    for index in range(7):
         train.control(burst_control(160 + index % 8, sop=True))
         for word in range(7):
             train.data(index * 8 + word)
     train.control(burst_control(170, sop=True))
     for word in range(7):
         train.data(0x1700 + word)
-    train.gap(2)
+    train.gap(1)
     for word in range(16):
         train.data(0x1710 + word)
     train.gap(1)
@@ -586,7 +616,7 @@ def self_test():
     train.gap(20)
     segments = Receiver().run(train.items).segments
     first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
-    drained = [index for index, segment in enumerate(segments) if segment == terminator(161)][-1]
+    drained = [index for index, segment in enumerate(segments) if segment == terminator(165)][-1]
     assert drained - first == 11, (first, drained)
 
     # A rule-1 SOP burst on channel 220, closed with EOP early in the next group, where a burst control word with a
@@ -632,6 +662,67 @@ def self_test():
             link.gap(20)
             totals.append(sum(Receiver().run(link.items).slots.values()))
         assert totals[0] == totals[1] + 1, (words, totals)
+
+    # A later burst control word of a group opens nothing. The SOP of channel 20 after the dropped burst of channel
+    # 30 counts one protocol error and poisons the open packet of 20, so its EOP segment carries the error.
+    link = Link()
+    link.control(burst_control(20, sop=True))
+    for index in range(7):
+        link.data(index)
+    for _ in range(8):
+        link.control(idle_control())
+    link.control(burst_control(30))
+    for index in range(3):
+        link.data(index)
+    link.control(burst_control(20, sop=True))
+    for index in range(3):
+        link.data(index)
+    link.control(burst_control(20, eop=eop_code(8)))
+    for index in range(7):
+        link.data(index)
+    link.control(idle_control(eop_code(8)))
+    link.pad()
+    model = Receiver().run(link.items)
+    assert model.counters["protocol_errors"] == 2 and model.counters["discarded_words"] == 3, model.counters
+    assert [segment.sop for segment in model.segments] == [1, 0, 0, 0, 0, 0, 0, 0], model.segments
+    assert model.segments[-1].eop == 1 and model.segments[-1].err == 1, model.segments[-1]
+
+    # A mid-packet SOP on channel 100 closed empty by the next word, a burst without SOP of 100 in the next cycle,
+    # and an idle control word with EOP right after it. Had the SOP failed its CRC, that empty burst would end the
+    # started packet (rule 12), so its group sets a terminator slot aside, written not valid: four segments, the
+    # rule-1 terminator and that slot.
+    link = Link()
+    link.control(burst_control(100, sop=True))
+    for index in range(7):
+        link.data(index)
+    for _ in range(8):
+        link.control(idle_control())
+    for index in range(7):
+        link.data(index)
+    link.control(burst_control(100, sop=True))
+    link.control(burst_control(100))
+    link.control(idle_control(eop_code(8)))
+    link.pad()
+    link.gap(20)
+    model = Receiver().run(link.items)
+    assert sum(model.slots.values()) == 6, model.slots
+
+    # rst_core_n inside a burst ends it. The rest of its words are discarded, and the burst without SOP after them
+    # finds its channel idle.
+    link = Link()
+    link.control(burst_control(60, sop=True))
+    for index in range(7):
+        link.data(index)
+    link.core_reset()
+    for index in range(3):
+        link.data(index)
+    link.control(burst_control(60, eop=eop_code(8)))
+    link.data(1)
+    link.control(idle_control())
+    link.pad()
+    model = Receiver().run(link.items)
+    assert model.segments == [], model.segments
+    assert model.counters["discarded_words"] == 3 and model.counters["protocol_errors"] == 1, model.counters
     print(f"idle control word CRC example: 0x{idle_crc_example():06X}")
 
 

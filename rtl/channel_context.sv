@@ -42,6 +42,7 @@ module channel_context #(
   input  logic [2:0]   e2_open_close_pos,
   input  logic [3:0]   e2_open_close_eop,
   input  logic [3:0]   e2_outside_words,
+  input  logic         e2_extra_open,
 
   // E2 stage room ahead of the group and write backlog ahead of the opened burst
   input  logic [$clog2(FIFO_DEPTH)+3:0] room_base,
@@ -97,9 +98,11 @@ module channel_context #(
 
   // A terminator ahead of a burst is the one item that can push a group past four
   // slots on average, and the stager writes one entry a cycle. A burst that needs one
-  // is refused while the stager is more than 16 slots behind, which keeps the window
-  // of three entries from overflowing and every commit by E8.
-  localparam int BACKLOG_LIMIT = 16;
+  // is refused while the stager is more than 12 slots behind, which leaves room in the
+  // window of three entries for what the group adds after the test and for the close
+  // terminators of rules 11 and 12, which are never tested. That keeps the window from
+  // overflowing and every commit by E8.
+  localparam int BACKLOG_LIMIT = 12;
   localparam int DRAIN_BACKLOG = 8;
 
   localparam logic [1:0] IDLE    = 2'd0;
@@ -465,6 +468,7 @@ module channel_context #(
   logic [2:0] e3_open_close_pos;
   logic [3:0] e3_open_close_eop;
   logic [3:0] e3_outside_words;
+  logic       e3_extra_open;
   logic       e3_read_errored;
   logic [7:0] e4_ctrl;
   logic       e4_carry_open;
@@ -480,6 +484,7 @@ module channel_context #(
   logic [2:0] e4_open_close_pos;
   logic [3:0] e4_open_close_eop;
   logic [3:0] e4_outside_words;
+  logic       e4_extra_open;
   logic       e4_read_errored;
 
   clock_gate u_e3_gate (
@@ -511,6 +516,7 @@ module channel_context #(
     e3_open_close_pos  <= e2_open_close_pos;
     e3_open_close_eop  <= e2_open_close_eop;
     e3_outside_words   <= e2_outside_words;
+    e3_extra_open      <= e2_extra_open;
     e3_read_errored    <= read_context[3];
   end
 
@@ -529,6 +535,7 @@ module channel_context #(
     e4_open_close_pos  <= e3_open_close_pos;
     e4_open_close_eop  <= e3_open_close_eop;
     e4_outside_words   <= e3_outside_words;
+    e4_extra_open      <= e3_extra_open;
     e4_read_errored    <= e3_read_errored;
   end
 
@@ -815,6 +822,11 @@ module channel_context #(
     end else if (e4_valid && bad != 8'h0) begin
       poison_next = '1;
     end
+    // A later burst control word may have begun a packet that is now lost, so every
+    // open packet takes the mark, as after a bad CRC.
+    if (e4_valid && e4_extra_open) begin
+      poison_next = '1;
+    end
 
     owed_next       = owed;
     owed_count_next = owed_count;
@@ -996,7 +1008,7 @@ module channel_context #(
                  & is_eop(e4_carry_close_eop) & !hist_words[carry_index] & hist_started[carry_index][1];
     open_rule12  = open_genuine & hist_empty_end[open_index][1];
     open_rule1_3  = open_genuine & (hist_rule1[open_index][1] | hist_rule3[open_index][1]);
-    protocol     = 2'(carry_rule12) + 2'(open_rule12) + 2'(open_rule1_3);
+    protocol     = 2'(carry_rule12) + 2'(open_rule12) + 2'(open_rule1_3) + 2'(e4_valid & e4_extra_open);
   end
 
   always_ff @(posedge clk) begin

@@ -81,6 +81,7 @@ module rx_pipeline #(
   logic [2:0] e2_open_close_pos;
   logic [3:0] e2_open_close_eop;
   logic [3:0] e2_outside_words;
+  logic       e2_extra_open;
 
   word_decoder u_decoder (
     .clk                (clk),
@@ -110,7 +111,8 @@ module rx_pipeline #(
     .e2_open_close      (e2_open_close),
     .e2_open_close_pos  (e2_open_close_pos),
     .e2_open_close_eop  (e2_open_close_eop),
-    .e2_outside_words   (e2_outside_words)
+    .e2_outside_words   (e2_outside_words),
+    .e2_extra_open      (e2_extra_open)
   );
 
   // CRC verdicts at E4
@@ -185,6 +187,7 @@ module rx_pipeline #(
     .e2_open_close_pos      (e2_open_close_pos),
     .e2_open_close_eop      (e2_open_close_eop),
     .e2_outside_words       (e2_outside_words),
+    .e2_extra_open          (e2_extra_open),
     .room_base              (room_base),
     .carry_emit             (carry_emit),
     .backlog                (backlog),

@@ -3,7 +3,7 @@
 // closed by the next control word of either type. A group has at most two bursts of
 // interest, the one carried into it and the one opened by its first burst control
 // word. A later burst control word in the same group only closes, because the
-// pipeline reads one context per group.
+// pipeline reads one context per group, and is flagged as a protocol error.
 module word_decoder (
   input  logic         clk,
   input  logic         rst,
@@ -36,7 +36,8 @@ module word_decoder (
   output logic         e2_open_close,
   output logic [2:0]   e2_open_close_pos,
   output logic [3:0]   e2_open_close_eop,
-  output logic [3:0]   e2_outside_words
+  output logic [3:0]   e2_outside_words,
+  output logic         e2_extra_open
 );
 
   localparam int BURST_MAX_WORDS = 32;
@@ -63,6 +64,7 @@ module word_decoder (
   logic       any_burst;
   logic [2:0] open_pos;
   logic [7:0] after_open;
+  logic       extra_open;
   logic       open_close;
   logic [2:0] open_close_pos;
 
@@ -88,6 +90,7 @@ module word_decoder (
       after_open[w] = ctrl[w] & (3'(w) > open_pos);
     end
     open_close     = any_burst & (|after_open);
+    extra_open     = |(burst_ctrl & after_open);
     open_close_pos = 3'd0;
     for (int w = 7; w >= 0; w--) begin
       if (after_open[w]) begin
@@ -195,6 +198,7 @@ module word_decoder (
     e2_open_close_pos  <= open_close_pos;
     e2_open_close_eop  <= e1_data[64*open_close_pos+57 +: 4];
     e2_outside_words   <= outside_words;
+    e2_extra_open      <= extra_open;
   end
 
   always_ff @(posedge clk) begin

@@ -30,21 +30,3 @@ reset-xcheck: $(CHECK_NETLIST)
 	python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) --top $(TOP) $(CHECK_MODELS) \
 	  --folder $(CHECK_DIR)/reset_rtl --simulator '$(SIMULATOR_RUN)' || status=1; \
 	exit $$status
-
-# Known miss of the frozen RTL: the packer's window overflows under the case set window_overflow. The target fails
-# while the fault is there, so it stays out of CI and sign-off.
-.PHONY: known-miss-window-overflow
-
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-KNOWN_MISS_DIR ?= $(BUILD)/known_miss
-KNOWN_MISS_SEED ?= 1
-
-known-miss-window-overflow: tests/cases/window_overflow.hex
-	$(need_simulator)
-	@mkdir -p $(KNOWN_MISS_DIR)
-	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(KNOWN_MISS_DIR)/window_overflow.f
-	@log=$(KNOWN_MISS_DIR)/window_overflow.log; status=0; \
-	$(subst {top},ilkn_rx_tb,$(subst {args},$(KNOWN_MISS_DIR)/window_overflow.f,$(SIMULATOR_RUN))) \
-	  +test=window_overflow +seed=$(KNOWN_MISS_SEED) > $$log 2>&1 || status=1; \
-	grep -m 12 -A 2 '^ERROR' $$log; grep '^BENCH' $$log; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "window_overflow: failed, see $$log"; exit 1; fi

@@ -425,7 +425,8 @@ module ilkn_rx_tb;
   } commit_seen_t;
 
   // In the overflow run the model rules on a burst only when egress shows it, so its commit cycle is known a few
-  // clk_rx cycles after the segment, and the check waits for it.
+  // clk_rx cycles after the segment, and the check waits for it. So does a close in a cycle whose burst control
+  // word has a bad CRC, until that word's burst closes.
   commit_seen_t commit_later[$];
 
   function automatic void check_commit(expect_t item, realtime appear);
@@ -435,7 +436,7 @@ module ilkn_rx_tb;
     seen.previous = previous_launch;
     seen.shown = shown_before_beat;
     seen.free = credit_mode == CREDIT_FREE && latency_enable;
-    if (model.lazy && !model.commit_at.exists(item.seq))
+    if (!model.commit_at.exists(item.seq))
       commit_later.push_back(seen);
     else
       judge_commit(seen);
@@ -625,6 +626,13 @@ module ilkn_rx_tb;
               if (eg_seg_eop[index] && !is_terminator(slot(index)))
                 eop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
             end
+
+        // An entry whose slot 3 is not valid never shows slot 3, so it is counted as read once a beat shows a
+        // later entry. Without this the free room of the drain falls behind in traffic with bad CRCs.
+        if (eg_valid === 1'b1 && model.shown_slot >= 0)
+          while (model.passes_folded + model.pass_times.size()
+                 < model.shown_slot / 4 + (eg_seg_valid[3] === 1'b1 ? 1 : 0))
+            model.pass_times.push_back($realtime - CORE_PERIOD);
 
         // entry rate while committed entries wait and credits are free
         if (rate_enable && rate_waiting) begin
@@ -1050,8 +1058,9 @@ module ilkn_rx_tb;
   localparam int CASE_RECORDS = 32768;
   logic [159:0] case_records[CASE_RECORDS];
 
-  // Play every case of a file. Each case is first run through a fresh model and compared with the file.
-  task automatic play_cases(string file);
+  // Play every case of a file. Each case is first run through a fresh model and compared with the file. With
+  // counters_each set, egress is drained and the counters are read after every case.
+  task automatic play_cases(string file, bit counters_each = 0);
     int index;
     int number;
     int cases;
@@ -1061,6 +1070,12 @@ module ilkn_rx_tb;
     longint counters[int];
     bit used[CHANNELS];
 
+    // A patched copy of the sources keeps its case files in a folder of its own.
+    string folder;
+
+    folder = "tests/cases";
+    void'($value$plusargs("case_dir=%s", folder));
+    file = {folder, "/", file};
     for (int r = 0; r < CASE_RECORDS; r++)
       case_records[r] = '0;
     $readmemh(file, case_records);
@@ -1083,6 +1098,7 @@ module ilkn_rx_tb;
               used[entry[39:32]] = 1;
           end
           4'd2: words.push_back('{2, 64'(entry[15:0])});
+          4'd7: words.push_back('{3, 64'(0)});
           4'd3: expected.push_back(seg_t'(entry[143:0]));
           4'd4: counters[int'(entry[95:88]) < C_STAT ? int'(entry[95:88])
                          : C_STAT + (int'(entry[95:88]) - C_STAT) * CHANNELS + int'(entry[87:80])] = longint'(entry[63:0]);
@@ -1101,18 +1117,36 @@ module ilkn_rx_tb;
       repeat (8)
         link.idle();
       foreach (words[w])
-        link.put(words[w].kind, words[w].word);
+        if (words[w].kind == 3)
+          case_core_reset();
+        else
+          link.put(words[w].kind, words[w].word);
       if (words.size() > 0 && words[words.size() - 1].kind != 1)
         fail($sformatf("%s case %0d: does not end with a control word", file, number));
       link.crc = CRC_INIT;
       link.since_burst = 0;
       wait_link_quiet();
+      if (counters_each) begin
+        wait_drain();
+        check_counters($sformatf("%s case %0d", file, number));
+      end
       cases++;
     end
     if (cases == 0)
       fail($sformatf("no directed case read from %s", file));
     else
       $display("played %0d directed cases from %s", cases, file);
+  endtask
+
+  // rst_core_n inside a case, after its last group so far is taken and egress has drained
+  task automatic case_core_reset();
+    wait_link_quiet();
+    wait_drain();
+    random_phase(rx_period);
+    assert_resets(0, 1, 0);
+    #(RESET_HOLD);
+    random_phase(CORE_PERIOD);
+    release_resets(0, 1, 0);
   endtask
 
   // The bench's model against the reference model's output for one case
@@ -1124,7 +1158,9 @@ module ilkn_rx_tb;
     group = 0;
     sent = 0;
     foreach (words[w]) begin
-      if (words[w].kind == 2) begin
+      if (words[w].kind == 3) begin
+        fresh.core_flush(0, 0);
+      end else if (words[w].kind == 2) begin
         repeat (int'(words[w].word))
           fresh.tick();
       end else begin
@@ -1158,10 +1194,15 @@ module ilkn_rx_tb;
     $display("%0d segments and %0d register reads checked, %0d beats", segments_checked, registers_checked, beats);
     $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d owed terminators drained",
              model.backlog_peak, model.backlog_refusals, model.drains);
+    $display("write backlog at the end of a cycle: largest %0d slots", model.backlog_top);
+    $display("packer window: largest %0d slots waiting after a write step, over %0d in %0d steps",
+             model.window_peak, model.window_slots, model.window_over);
     $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d, %0d not known",
              commit_checked, commit_exact, commit_cycle_max, commit_unknown);
     if (commit_unknown > 0)
       fail($sformatf("commit cycle not known for %0d bursts", commit_unknown));
+    if (commit_later.size() > 0)
+      fail($sformatf("commit cycle of %0d bursts still awaited", commit_later.size()));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1205,6 +1246,9 @@ module ilkn_rx_tb;
       "overflow":   run_overflow();
       "two_closes": run_two_closes();
       "window_overflow": run_window_overflow();
+      "second_opener": run_second_opener();
+      "protocol_random": run_protocol_random();
+      "flush_drop": run_flush_drop();
       "resets":     run_resets();
       "apb":        run_apb();
       default:      fail($sformatf("unknown test %s", test));
@@ -1304,7 +1348,7 @@ module ilkn_rx_tb;
     reset_all();
     latency_wanted = 1;
     model.measure_enable = 1;
-    play_cases("tests/cases/crc_errors.hex");
+    play_cases("crc_errors.hex");
     check_counters("CRC cases");
     foreach (case_channels[index])
       check_channel_stats(case_channels[index], "CRC cases");
@@ -1333,8 +1377,8 @@ module ilkn_rx_tb;
 
   // Rule-1 terminators at the full group rate: every group opens a 7-word SOP burst on one of eight channels whose
   // packets have segments written, so each group writes a terminator and four segments. Each train ends with the
-  // link quiet. From the seventh group the write backlog refuses bursts (rule 6), and the model rules on each one
-  // from the link. Commit cycles are checked in the trains as well.
+  // link quiet. Once more than 12 slots wait, the write backlog refuses bursts (rule 6), and the model rules on each
+  // one from the link. Commit cycles are checked in the trains as well.
   task automatic terminator_trains(string where);
     int refusals;
     int drained;
@@ -1415,10 +1459,10 @@ module ilkn_rx_tb;
   endtask
 
   // An owed terminator at the drain limit. From an aligned FIFO, channels 160 to 167 open packets of four segments,
-  // and a train of eleven SOP bursts on them refuses the tenth (channel 161) behind the write backlog. Channel 170
-  // then opens a 7-word burst, followed by two empty cycles, two groups of its data and one more empty cycle. The
-  // backlog stands at 9 for three cycles, where the terminator of 161 is held, and at 8 in the fourth, where it is
-  // drained, eleven segments into the burst of 170. A drain limit of 9 would place it after the third.
+  // and a train of seven SOP bursts on them refuses the sixth (channel 165) behind the write backlog. Channel 170
+  // then opens a 7-word burst, followed by one empty cycle, two groups of its data and one more empty cycle. The
+  // backlog stands at 9 for two cycles, where the terminator of 165 is held, and at 8 in the third, where it is
+  // drained, eleven segments into the burst of 170. A drain limit of 9 would place it after the seventh.
   task automatic drain_limit_edge(string where);
     int held;
     int drained;
@@ -1433,10 +1477,10 @@ module ilkn_rx_tb;
     drained = model.drains_at.exists(8) ? model.drains_at[8] : 0;
 
     link_window = 1;
-    for (int index = 0; index < 11; index++)
+    for (int index = 0; index < 7; index++)
       link.burst(8'(160 + index % 8), 1, 7, 0);
     link.burst(170, 1, 7, 0);
-    link.gap(2);
+    link.gap(1);
     link.raw_words(16);
     link.gap(1);
     link.pending_code = eop_code(8);
@@ -1462,7 +1506,7 @@ module ilkn_rx_tb;
                      seg_text(model.exp[0].seg)));
     model.exp.delete();
     check_counters(where);
-    check_channel_stats(161, where);
+    check_channel_stats(165, where);
     check_channel_stats(170, where);
   endtask
 
@@ -1472,7 +1516,7 @@ module ilkn_rx_tb;
     reset_all();
     latency_wanted = 1;
     model.measure_enable = 1;
-    play_cases("tests/cases/protocol.hex");
+    play_cases("protocol.hex");
     check_counters("protocol cases");
     foreach (case_channels[index])
       check_channel_stats(case_channels[index], "protocol cases");
@@ -1544,7 +1588,7 @@ module ilkn_rx_tb;
     reset_all();
     latency_wanted = 1;
     model.measure_enable = 1;
-    play_cases("tests/cases/two_closes.hex");
+    play_cases("two_closes.hex");
     check_counters("two-close cases");
     foreach (case_channels[index])
       check_channel_stats(case_channels[index], "two-close cases");
@@ -1570,17 +1614,368 @@ module ilkn_rx_tb;
   // The case is played at the full group rate, as written. Gaps of rx_valid low would let the FIFO write catch up
   // and hide the backlog that it builds.
   task automatic run_window_overflow();
-    int case_channels[3] = '{24, 120, 240};
+    int case_channels[5] = '{24, 120, 126, 240, 254};
     reset_all();
     latency_wanted = 1;
     model.measure_enable = 1;
     link_window = 1;
-    play_cases("tests/cases/window_overflow.hex");
+    play_cases("window_overflow.hex");
     link_window = 0;
     checkpoint("window overflow case");
     check_counters("window overflow case");
     foreach (case_channels[index])
       check_channel_stats(case_channels[index], "window overflow case");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // later burst control words in a group
+
+  // The counters are read after every case, so a count that is off in one case and made up in another still shows.
+  task automatic run_second_opener();
+    int case_channels[17] = '{5, 20, 30, 100, 101, 102, 103, 136, 139, 150, 152, 156, 158, 160, 161, 162, 163};
+    reset_all();
+    latency_wanted = 1;
+    model.measure_enable = 1;
+    play_cases("second_opener.hex", 1);
+    checkpoint("second opener cases");
+    check_counters("second opener cases");
+    foreach (case_channels[index])
+      check_channel_stats(case_channels[index], "second opener cases");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // random protocol errors
+
+  // Random protocol errors at the full group rate: burst control words closer than BurstShort, some of them in
+  // the group of the one before, mid-packet SOPs, SOPs missing, empty bursts closed with EOP, bad CRCs and bursts
+  // over BurstMax, among normal bursts on a few channels.
+  logic [7:0] storm_channels[4] = '{8'd24, 8'd77, 8'd120, 8'd240};
+  bit         storm_open[CHANNELS];
+  int         storm_words = 0;
+  bit         storm_group_burst = 0;
+  int         storm_counts[string];
+  int         storm_dense = 0;
+
+  function automatic void storm_tally(string what);
+    storm_counts[what] = storm_counts.exists(what) ? storm_counts[what] + 1 : 1;
+  endfunction
+
+  function automatic void storm_word(bit ctrl, logic [63:0] word, logic [23:0] crc_flip = 0);
+    if (ctrl)
+      link.control(word, 0, crc_flip);
+    else
+      link.data(word);
+    if (ctrl && word[62])
+      storm_group_burst = 1;
+    storm_words++;
+    if (storm_words % 8 == 0)
+      storm_group_burst = 0;
+  endfunction
+
+  function automatic void storm_idle();
+    storm_word(1, idle_word(link.pending_code));
+    link.pending_code = 0;
+  endfunction
+
+  function automatic void storm_burst();
+    logic [7:0] chan;
+    bit hot;
+    bit sop;
+    bit later;
+    int length;
+    int next;
+    int roll;
+    bit empty_close;
+    logic [3:0] code;
+    logic [23:0] crc_flip;
+
+    // A later burst control word of a group opens nothing and poisons every channel, so most are kept out by
+    // filling the group to its end.
+    later = storm_group_burst && $urandom_range(99) < 25;
+    if (storm_group_burst && !later) begin
+      if ($urandom_range(1))
+        while (storm_group_burst)
+          storm_idle();
+      else
+        while (storm_group_burst)
+          storm_word(0, {$urandom, $urandom});
+    end
+
+    // channel 120 takes most bursts of a dense stretch, and nearly all of them are mid-packet SOPs at pressure
+    hot = storm_dense > 0 && $urandom_range(99) < (storm_dense == 2 ? 80 : 60);
+    chan = storm_channels[hot ? 2 : $urandom_range(3)];
+    if (!storm_open[chan]) begin
+      sop = $urandom_range(99) < 90;
+      if (!sop && !later)
+        storm_tally("SOP missing");
+    end else begin
+      sop = $urandom_range(99) < (storm_dense == 0 ? 20 : hot && storm_dense == 2 ? 90 : 60);
+      if (sop && !later)
+        storm_tally("mid-packet SOP");
+    end
+    if (later)
+      storm_tally("later burst control word in a group");
+    crc_flip = 0;
+    if ($urandom_range(99) < 4) begin
+      crc_flip = 24'(1) << $urandom_range(23);
+      storm_tally("bad CRC");
+    end
+
+    // A dense burst runs to a random word of the next group (or the one after), so that every group opens one.
+    roll = $urandom_range(99);
+    empty_close = 0;
+    if (roll < (storm_dense == 2 && !hot ? 60 : 12)) begin
+      length = 0;
+      empty_close = storm_dense > 0;
+    end else if (storm_dense > 0 && roll < 95) begin
+      next = $urandom_range(7);
+      if (storm_dense == 2)
+        next = $urandom_range(99) < 40 ? 0 : $urandom_range(99) < 35 ? 6 : next;
+      length = 7 - storm_words % 8 + next + ($urandom_range(99) < (storm_dense == 2 ? 5 : 20) ? 8 : 0);
+    end else if (roll < 50) begin
+      length = $urandom_range(7, 1);
+    end else if (roll < 94) begin
+      length = $urandom_range(BURST_MAX_WORDS, 8);
+    end else begin
+      length = $urandom_range(45, BURST_MAX_WORDS + 1);
+    end
+    if (length < 8)
+      storm_tally("short burst");
+    if (length > BURST_MAX_WORDS)
+      storm_tally("burst over BurstMax");
+
+    code = 4'b0000;
+    roll = $urandom_range(99);
+    if (roll < (length == 0 ? (storm_dense == 2 ? 90 : 50) : 30))
+      code = eop_code($urandom_range(8, 1));
+    else if (roll < 35)
+      code = 4'b0001;
+    if (length == 0 && is_eop(code) && !later)
+      storm_tally("empty burst with EOP");
+
+    // the EOP format of a later word closes the burst before it, and the format after it closes nothing
+    storm_word(1, burst_word(chan, sop, link.pending_code), crc_flip);
+    for (int index = 0; index < length; index++)
+      storm_word(0, {$urandom, $urandom});
+    link.pending_code = code;
+    if (!later) begin
+      if (sop)
+        storm_open[chan] = 1;
+      if (is_eop(code))
+        storm_open[chan] = 0;
+    end
+    if (empty_close) begin
+      storm_idle();
+      repeat ($urandom_range(7))
+        storm_word(0, {$urandom, $urandom});
+    end else if ($urandom_range(99) < (storm_dense ? 10 : 25)) begin
+      storm_idle();
+    end
+  endfunction
+
+  // The pattern of the packer's window fault with its positions drawn at random: SOPs on the open packet of channel
+  // 120 in consecutive groups, a packet of another channel with a mid-packet SOP, and an empty burst of that channel
+  // closed with EOP late in a group.
+  function automatic void storm_pattern();
+    logic [7:0] other;
+    int position;
+    while (storm_words % 8 != 0)
+      storm_idle();
+    other = storm_channels[$urandom_range(1) ? 3 : $urandom_range(1)];
+    repeat ($urandom_range(8, 4)) begin
+      position = $urandom_range(3);
+      for (int word = 0; word < position; word++)
+        if (word == position - 1 && $urandom_range(99) < 20)
+          storm_idle();
+        else
+          storm_word(0, {$urandom, $urandom});
+      storm_word(1, burst_word(8'd120, 1, link.pending_code));
+      link.pending_code = 0;
+      while (storm_words % 8 != 0)
+        storm_word(0, {$urandom, $urandom});
+    end
+    repeat ($urandom_range(2, 1)) begin
+      storm_word(1, burst_word(other, 1, link.pending_code));
+      link.pending_code = 0;
+      repeat (7)
+        storm_word(0, {$urandom, $urandom});
+    end
+    storm_tally("mid-packet SOP");
+    position = $urandom_range(6, 3);
+    repeat (position)
+      storm_word(0, {$urandom, $urandom});
+    storm_word(1, burst_word(other, 0, 4'b0000));
+    link.pending_code = eop_code($urandom_range(8, 1));
+    storm_idle();
+    storm_tally("empty burst with EOP");
+    storm_open[120] = 1;
+    storm_open[other] = 0;
+  endfunction
+
+  // One stretch of traffic at the full group rate, then the link goes quiet and the FIFO catches up. A dense
+  // stretch has mostly short bursts and mid-packet SOPs, which build the write backlog, and one at pressure adds
+  // empty bursts closed with EOP on the other channels.
+  task automatic storm(int groups);
+    wait_link_quiet();
+    storm_dense = $urandom_range(2);
+    storm_words = 0;
+    storm_group_burst = 0;
+    link_window = 1;
+    while (storm_words < 8 * groups)
+      if (storm_dense == 2 && $urandom_range(99) < 20)
+        storm_pattern();
+      else
+        storm_burst();
+    storm_idle();
+    while (storm_words % 8 != 0)
+      storm_idle();
+    wait_link_quiet();
+    link_window = 0;
+    rx_cycles($urandom_range(40, 1));
+  endtask
+
+  // One round per seed from +seed on (+seeds=N rounds, 3 by default), each from a reset. The traffic follows the
+  // round's seed, not only the clock phases.
+  task automatic run_protocol_random();
+    int rounds;
+    int stretches;
+    int groups;
+    int refusals;
+    string where;
+    rounds = 3;
+    void'($value$plusargs("seeds=%d", rounds));
+    stretches = 40;
+    void'($value$plusargs("stretches=%d", stretches));
+    // Slots written not valid keep the reader busy in ways that the latency estimate does not follow, so commits
+    // are judged by their cycle alone.
+    latency_wanted = 0;
+    model.measure_enable = 0;
+    for (int round = 0; round < rounds; round++) begin
+      where = $sformatf("random protocol errors, seed %0d", seed + round);
+      $display("%s", where);
+      void'($urandom(seed + round));
+      reset_all();
+      storm_counts.delete();
+      for (int c = 0; c < CHANNELS; c++)
+        storm_open[c] = 0;
+      groups = 0;
+      refusals = model.backlog_refusals;
+      for (int index = 0; index < stretches; index++) begin
+        storm($urandom_range(120, 20));
+        groups += storm_words / 8;
+      end
+
+      // every packet ends, so the channels are idle at the checkpoint
+      wait_link_quiet();
+      foreach (storm_channels[index])
+        link.burst(storm_channels[index], 1, 1, 8);
+      link.idle();
+      link.pad();
+      checkpoint(where);
+      check_counters(where);
+      foreach (storm_channels[index])
+        check_channel_stats(storm_channels[index], where);
+      foreach (storm_counts[what])
+        $display("%0d x %s", storm_counts[what], what);
+      $display("%0d groups at the full rate in %0d stretches", groups, stretches);
+      if (model.backlog_refusals == refusals)
+        fail($sformatf("%s: no burst was refused behind the write backlog", where));
+      if (!storm_counts.exists("later burst control word in a group"))
+        fail($sformatf("%s: no group held a later burst control word", where));
+    end
+    if (commit_exact == 0 || commit_cycle_max > 8)
+      fail($sformatf("random protocol errors: %0d commit cycles checked, largest %0d (at most 8)", commit_exact,
+                     commit_cycle_max));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // flush with an overflow drop in flight
+
+  // A train of six SOP bursts on channels with packets started refuses its last burst behind the write backlog,
+  // and that group is sampled at edge P. rst_core_n falls so that the flush reaches the clk_rx logic at edge
+  // P + lag: the reset synchronizer takes clk_core up at its second edge after the fall, the request sets at that
+  // edge, and the request synchronizer raises the flush after two clk_rx edges, so the logic is flushed from the
+  // third clk_rx edge after the request. A simulated flop never resolves late, so the drop counts exactly when the
+  // lag is at least FLUSH_DROP_LAG. A late first stage would count it from a lag one smaller.
+  localparam int FLUSH_TRAIN = 6;
+  localparam int FLUSH_DROP_LAG = 5;
+
+  function automatic realtime next_core_edge(realtime after);
+    realtime first;
+    first = core_phase + 0.1;
+    return first + CORE_PERIOD * $ceil((after - first) / CORE_PERIOD + 1.0e-6);
+  endfunction
+
+  task automatic flush_after_refusal(int lag);
+    string where;
+    realtime start_edge;
+    realtime flushed;
+    realtime request;
+    realtime fall;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    int refusals;
+    where = $sformatf("overflow drop %0d clk_rx cycles before the flush", lag);
+    wait_link_quiet();
+    wait_drain();
+    for (int chan = 160; chan < 160 + FLUSH_TRAIN; chan++)
+      link.burst(8'(chan), 1, 7, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    apb_read(A_OVERFLOW_DROPS, drops_before, error, t_start, t_end);
+    refusals = model.backlog_refusals;
+
+    // an edge from which the train's last group and the request land with a margin to the clk_rx edges
+    forever begin
+      @(posedge clk_rx);
+      start_edge = $realtime;
+      flushed = start_edge + (FLUSH_TRAIN + 1 + lag) * rx_period;
+      request = next_core_edge(flushed - 3.0 * rx_period + 0.05);
+      if (request < flushed - 2.0 * rx_period - 0.05)
+        break;
+    end
+    #0.2;
+    link_window = 1;
+    for (int index = 0; index < FLUSH_TRAIN; index++)
+      link.burst(8'(160 + index), 1, 7, 0);
+    link.idle();
+    link.pad();
+    fall = request - 1.5 * CORE_PERIOD;
+    #(fall - $realtime);
+    core_fall = $realtime;
+    rst_core_n = 0;
+    wait_link_quiet();
+    link_window = 0;
+    link_blocked = 1;
+    #(RESET_HOLD);
+    random_phase(CORE_PERIOD);
+    release_resets(0, 1, 0);
+    rx_cycles(40);
+    wait_drain();
+    apb_read(A_OVERFLOW_DROPS, drops_after, error, t_start, t_end);
+    if (model.backlog_refusals - refusals != 1)
+      fail($sformatf("%s: %0d bursts of the train refused behind the write backlog, expected 1", where,
+                     model.backlog_refusals - refusals));
+    if (error || drops_after - drops_before != 32'(lag >= FLUSH_DROP_LAG))
+      fail($sformatf("%s: OVERFLOW_DROPS counted %0d, expected %0d", where, drops_after - drops_before,
+                     lag >= FLUSH_DROP_LAG));
+    else
+      $display("%s: OVERFLOW_DROPS counted %0d", where, drops_after - drops_before);
+  endtask
+
+  task automatic run_flush_drop();
+    reset_all();
+    latency_wanted = 0;
+    model.measure_enable = 0;
+    // From a lag of 2 the request reaches clk_core before the train's last group reaches the pins.
+    for (int lag = 3; lag <= 8; lag++)
+      flush_after_refusal(lag);
+    check_counters("flush with an overflow drop in flight");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1893,12 +2288,17 @@ module ilkn_rx_tb;
   endtask
 
 
-  // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, is refused behind the write
-  // backlog at 169, which is then owed. The next group's burst on 169 takes that terminator while its verdict is
-  // still in flight, a burst control word with a bad CRC follows, and then channel 21 opens. With 72 segments free
-  // at the start, channel 21 finds 72 - 9 * 5 - 5 - 4 = 18 free and no terminator waiting, so it is admitted, and
-  // with 71 free it is refused. Every group holds a burst control word, so nothing is drained in between.
-  task automatic owed_take_at_limit(int free_before, string where);
+  // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, then a second SOP burst on
+  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. With 72 segments free at the
+  // start the write backlog refuses 165, and channel 21 finds 72 - 9 * 5 - 5 - 4 = 18 free and no terminator
+  // waiting, so it is admitted. With 71 free the write side starts one slot further on, the backlog refuses 164 and
+  // 169, and the second burst on 169 takes that owed terminator while the verdict of the first is still in flight.
+  // Channel 21 then finds 22 free. With 67 free and 5 words after the bad word, two bursts are refused, the second
+  // burst on 169 again takes an owed terminator, and channel 21 finds 17 free beyond the owed terminators, one
+  // short of the room limit of 18. The terminator that 169 took is still in the owed count until the verdict of
+  // 169 is known, so channel 21 is admitted. Every group holds a burst control word, so nothing is drained in
+  // between.
+  task automatic owed_take_at_limit(int free_before, int bad_words, string where);
     int phase;
     int admitted;
     admitted = free_before >= 72 ? 11 : 10;
@@ -1916,7 +2316,7 @@ module ilkn_rx_tb;
     for (int chan = 160; chan < 170; chan++)
       link.burst(8'(chan), 1, 7, 8);
     link.burst(169, 1, 7, 8);
-    link.burst(20, 1, 7, 8, 0, 24'h000001);
+    link.burst(20, 1, bad_words, 8, 0, 24'h000001);
     link.burst(21, 1, 7, 8);
     link.idle();
     link.pad();
@@ -1988,8 +2388,9 @@ module ilkn_rx_tb;
       reserve_boundary(k, 1, $sformatf("40-word burst with %0d free segments", ADMIT_ROOM + k));
     end
     owed_terminators("owed terminators");
-    owed_take_at_limit(72, "owed terminator taken, 72 free");
-    owed_take_at_limit(71, "owed terminator taken, 71 free");
+    owed_take_at_limit(72, 7, "owed terminator taken, 72 free");
+    owed_take_at_limit(71, 7, "owed terminator taken, 71 free");
+    owed_take_at_limit(67, 5, "owed terminator taken, 17 free at the room limit");
     align_fifo("end");
     check_counters("end");
     if (commit_exact == 0 || commit_later.size() > 0)

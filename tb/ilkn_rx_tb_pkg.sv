@@ -150,6 +150,8 @@ package ilkn_rx_tb_pkg;
     bit          poison;
     bit          broken;
     bit          shadow;
+    bit          ahead_slot;
+    bit          other_end;
     logic [7:0]  chan;
     bit          sop;
     logic [3:0]  code;
@@ -226,6 +228,7 @@ package ilkn_rx_tb_pkg;
     bit          last_owed;
     bit          trace;
     longint      cycle;
+    longint      extra_cycle;
     longint      cycle_done;
     longint      folded;
     longint      written;
@@ -239,6 +242,10 @@ package ilkn_rx_tb_pkg;
     bit          owed[CHANNELS];
     longint      next_seq;
     int          backlog_peak;
+    int          backlog_top;
+    int          window_slots;
+    int          window_peak;
+    longint      window_over;
     int          backlog_refusals;
     int          drains;
     int          drains_held[int];
@@ -268,7 +275,7 @@ package ilkn_rx_tb_pkg;
     int          refused_phase;
 
     function new();
-      backlog_limit = 16;
+      backlog_limit = 12;
       drain_limit = 8;
       write_delay = 2;
       fifo_slots = 256;
@@ -276,8 +283,13 @@ package ilkn_rx_tb_pkg;
       period = 0.9412;
       room_known = 0;
       cycle = 0;
+      extra_cycle = -1;
       next_seq = 0;
       backlog_peak = 0;
+      backlog_top = 0;
+      window_slots = 16;
+      window_peak = 0;
+      window_over = 0;
       backlog_refusals = 0;
       drains = 0;
       reset_rx(0);
@@ -354,8 +366,9 @@ package ilkn_rx_tb_pkg;
       now = t;
       flush_channels();
       recs.delete();
-      if (mode == 1)
-        cur.verdict = V_FLUSHED;
+      // The open burst ends, so the rest of its words are discarded and its close ends nothing.
+      mode = 0;
+      cur = null;
       cur_broken = null;
       pending = null;
       foreach (recent[index]) begin
@@ -395,11 +408,15 @@ package ilkn_rx_tb_pkg;
     endfunction
 
     function void owe(int c, longint at);
+      if (trace)
+        $display("MODEL owe chan=%0d cycle=%0d", c, at);
       owed[c] = 1;
       owed_change(c, at + 4, 1);
     endfunction
 
     function void take(int c, longint at);
+      if (trace)
+        $display("MODEL take chan=%0d cycle=%0d", c, at);
       owed[c] = 0;
       owed_change(c, at + 4, 0);
     endfunction
@@ -467,8 +484,13 @@ package ilkn_rx_tb_pkg;
         return;
       end
       free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
-      if (room_known && free <= 0)
+      if (room_known && free <= 0) begin
+        if (trace)
+          $display("MODEL drain of chan=%0d held for room at cycle=%0d, free %0d", pick, at, free);
         return;
+      end
+      if (trace)
+        $display("MODEL drain chan=%0d cycle=%0d", pick, at);
       drains_at[waiting(at)] = drains_at.exists(waiting(at)) ? drains_at[waiting(at)] + 1 : 1;
       push_terminator(terminator(8'(pick)), at);
       owed[pick] = 0;
@@ -477,14 +499,26 @@ package ilkn_rx_tb_pkg;
       drains++;
     endfunction
 
+    // The packer holds the slots that wait after a write step in its window of three entries and the entry being
+    // written, so more than window_slots of them overwrite one that was not written yet.
     function void write_step(longint at);
       longint ready;
       longint entry_end;
+      int left;
       ready = through(at - write_delay);
       entry_end = (written / 4 + 1) * 4;
       if (ready > written)
         written = ready < entry_end ? ready : entry_end;
       written_at[at] = written;
+      left = int'(through(at) - written);
+      if (left > window_peak)
+        window_peak = left;
+      if (left > window_slots) begin
+        if (window_over == 0)
+          fail($sformatf("%0d slots wait after the write step of link cycle %0d, more than the packer's window holds",
+                         left, at));
+        window_over++;
+      end
       if (written_at.exists(at - 64))
         written_at.delete(at - 64);
       foreach (slots_at[key])
@@ -494,9 +528,12 @@ package ilkn_rx_tb_pkg;
         end
     endfunction
 
-    // Cycles before at, once every slot set aside in them is known
+    // Cycles before at, once every slot set aside in them is known. backlog_top is the largest backlog at the end
+    // of a cycle, with every slot of that cycle, whether or not a burst was tested against it.
     function void advance_to(longint at);
       while (cycle_done < at) begin
+        if (through(cycle_done) - written > backlog_top)
+          backlog_top = int'(through(cycle_done) - written);
         drain_step(cycle_done);
         write_step(cycle_done);
         cycle_done++;
@@ -562,6 +599,9 @@ package ilkn_rx_tb_pkg;
         at = commit_wait[0].cycle;
         if (at >= cycle || !(cycle_done > at || (!done_only && cycle_done == at && open_at.exists(at))))
           return;
+        // A burst control word with a bad CRC sets its terminator slot aside only at its own close.
+        if (cur_broken != null && cur_broken.open_cycle == at)
+          return;
         target = through(at) - (stay_at.exists(at) ? stay_at[at] : 0);
         commit_at[commit_wait[0].seq] = at < cycle_done - 8 ? -1 : commit_cycle(at, target);
         commit_close[commit_wait[0].seq] = at;
@@ -611,6 +651,7 @@ package ilkn_rx_tb_pkg;
     function void push_word(bit ctrl, logic [63:0] word, realtime t, int group);
       bit good;
       bit opener;
+      bit extra;
       burst_rec marker;
       now = t;
       if (!ctrl) begin
@@ -635,11 +676,15 @@ package ilkn_rx_tb_pkg;
 
       // the first burst control word of a group opens, whatever its CRC
       opener = word[62] && !open_at.exists(cycle);
+      extra = word[62] && !opener;
       if (opener) begin
         open_at[cycle] = 1;
         open_chan_at[cycle] = word[39:32];
       end
       good = control_crc(crc, word) == word[23:0];
+      if (trace)
+        $display("MODEL control cycle=%0d %s chan=%0d sop=%0d code=%b crc_good=%0d opener=%0d", cycle,
+                 word[62] ? "burst" : "idle", word[39:32], word[61], word[60:57], good, opener);
       crc = CRC_INIT;
       if (mode == 1) begin
         cur.code = word[60:57];
@@ -670,7 +715,7 @@ package ilkn_rx_tb_pkg;
           cur_broken.t_open = t;
           cur_broken.open_cycle = cycle;
         end
-      end else if (word[62]) begin
+      end else if (opener) begin
         mode = 1;
         cur = new;
         cur.chan = word[39:32];
@@ -685,6 +730,18 @@ package ilkn_rx_tb_pkg;
           cur.verdict = open_step(cur);
       end else begin
         mode = 0;
+      end
+
+      // A later burst control word of the group closes like an idle control word and opens nothing. Its group
+      // counts one protocol error, and every channel takes the poison mark after the opener's own effects.
+      if (extra) begin
+        if (extra_cycle != cycle) begin
+          extra_cycle = cycle;
+          count(C_PROTOCOL, 1);
+        end
+        marker = new;
+        marker.poison = 1;
+        submit(marker);
       end
     endfunction
 
@@ -894,7 +951,10 @@ package ilkn_rx_tb_pkg;
           add_slots(rec.open_cycle, 1);
         if (other_admitted && !admitted)
           rec.shadow = 1;
+        rec.other_end = other_admitted && !rec.sop && other_started;
+        ahead = ahead || (other_admitted && other_needs);
       end
+      rec.ahead_slot = ahead;
       return verdict;
     endfunction
 
@@ -905,7 +965,8 @@ package ilkn_rx_tb_pkg;
       now = rec.t_open;
       advance_to(rec.open_cycle);
       if (trace)
-        $display("MODEL open t=%0.3f chan=%0d waiting=%0d", rec.t_open, c, waiting(rec.open_cycle));
+        $display("MODEL open t=%0.3f cycle=%0d chan=%0d sop=%0d state=%0d started=%0d owed=%0d waiting=%0d", rec.t_open,
+                 rec.open_cycle, c, rec.sop, state[c], started[c], owed[c], waiting(rec.open_cycle));
       if (rec.sop) begin
         bit needs;
         needs = (state[c] != IDLE && started[c]) || owed[c];
@@ -964,7 +1025,13 @@ package ilkn_rx_tb_pkg;
 
     // The burst's close: a dropped burst ends the discarding at EOP, an admitted one writes its segments.
     function void close_step(burst_rec rec, bit admit);
+      bit empty_end;
       now = rec.t_close;
+      // The opening group takes one terminator slot when either case needs one, so an empty burst closed with EOP
+      // in that group also takes the terminator of rule 12 of the other case, written not valid.
+      empty_end = rec.close_cycle == rec.open_cycle && rec.words.size() == 0 && is_eop(rec.code);
+      if (rec.other_end && empty_end && !rec.ahead_slot && !(rec.verdict == V_ADMIT && admit && started[rec.chan]))
+        add_slots(rec.open_cycle, 1);
       if (rec.shadow && (rec.verdict != V_ADMIT || !admit))
         void_segments(rec, rec.open_cycle + 1);
       case (rec.verdict)
