@@ -77,11 +77,12 @@ set into_core 1000
 set into_apb 1000
 
 # Commit pointer words, clk_rx to clk_core. clk_rx writes the newest commit
-# pointer into one of four words and then moves the Gray write pointer, so
-# clk_core reads a word only two synchronizer stages after it was written,
-# and a word is not written again until the read pointer, synchronized back,
-# has passed it. A wire delay under one clk_core period keeps the word
-# settled at the capture edge.
+# pointer into one of eight words at the same edge that moves the Gray write
+# pointer. clk_core loads the word two clk_core edges after the edge at which
+# the first synchronizer stage takes the new pointer, so at least two clk_core
+# periods after the write, and a word is not written again until the read
+# pointer, synchronized back, has passed it. A delay under one clk_core period
+# keeps the word settled at the capture edge with a period to spare.
 set pointer_words [get_cells {*u_commit_ptr_tx.ptr_words[*}]
 set pointer_capture [get_pins {*u_fifo_rd.commit_ptr[*/D}]
 set_max_delay $into_core -ignore_clock_latency -from $pointer_words -to $pointer_capture
