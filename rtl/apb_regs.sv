@@ -131,7 +131,7 @@ module apb_regs (
   // crossing is idle, or later from the access phase if a request of an
   // abandoned access is still on its way back.
   assign rx_start  = setup & rx_ok & ~rx_in_reset;
-  assign rx_launch = (rx_start | (rx_wait & ~rx_sent)) & handshake_idle & ~rx_in_reset;
+  assign rx_launch = (rx_start | (rx_wait & ~rx_sent)) & handshake_idle & ~rx_in_reset & ~rst;
   assign rx_done   = rx_wait & rx_sent & handshake_idle;
   assign rx_abort  = rx_wait & rx_in_reset;
 
@@ -185,11 +185,11 @@ module apb_regs (
   assign apb_prdata  = prdata_reg;
 
   // Request bundle
-  // req_toggle is reset with rst so that the handshake starts from a known
-  // state. If an abandoned request is still out, apb_rx_regs takes the flip
-  // back to 0 as one more request with the same held bundle. Every clk_rx
-  // access can be repeated without effect, and the extra round trip ends well
-  // inside the 40 ns reset.
+  // req_toggle and the bundle keep their values through rst, so a request
+  // that an abandoned access left out is answered once and the next access
+  // waits for that answer. They are cleared only while clk_rx is in reset,
+  // when apb_rx_regs copies the toggle into ack_toggle. That also sets them
+  // at power-up.
   logic request_clk;
 
   clock_gate u_request_gate (
@@ -206,7 +206,7 @@ module apb_regs (
   end
 
   always_ff @(posedge pclk) begin
-    if (rst) begin
+    if (rx_in_reset) begin
       req_toggle <= 1'b0;
     end else if (rx_launch) begin
       req_toggle <= ~req_toggle;
