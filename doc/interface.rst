@@ -490,7 +490,11 @@ the access phase with no wait state.  Registers of the ``clk_rx`` domain
 add wait states for the crossing (up to about 12 ``pclk`` cycles).  A
 ``STAT_LOW`` read also waits for a ``clk_rx`` cycle in which no burst of the
 same half of the channels (channels 0 to 127 or 128 to 255) closes, so it can
-take longer while such bursts close in every cycle of a 100%-valid window.  An
+take longer while such bursts close in every cycle of a 100%-valid window.
+An access to a ``clk_rx`` register that ``rst_apb_n`` abandoned is still
+completed at ``clk_rx``, and the next access to a ``clk_rx`` register waits
+for that before its own request goes out, so its wait states can include the
+abandoned access's.  An
 access to an address that is not listed, a write to a read-only register,
 and any access to a ``clk_rx`` register while ``clk_rx`` is in reset end
 with ``apb_pslverr`` 1.  Reads that end in an error return zero, and writes
@@ -670,7 +674,8 @@ edge.
        are kept
    * - ``rst_apb_n``
      - ``SCRATCH`` and ``STAT_SELECT`` and ``STAT_HIGH`` clear; an access in
-       progress is abandoned; nothing else changes
+       progress is abandoned, and an abandoned write to ``HW_THRESHOLD`` may
+       or may not take effect; nothing else changes
 
 During a flush, ingress groups are discarded and counted nowhere.  Groups
 from the 17th ``clk_rx`` cycle after the last of the two FIFO resets rises

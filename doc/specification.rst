@@ -584,7 +584,8 @@ behind it is in reset.
        on both sides and all channels wait for SOP. Counters are kept.
    * - ``rst_apb_n``
      - ``SCRATCH``, ``STAT_SELECT`` and ``STAT_HIGH`` clear and an access in
-       progress is abandoned. Nothing else changes.
+       progress is abandoned. A request that it had sent to ``clk_rx`` is
+       still carried out there. Nothing else changes.
 
 A reset of either FIFO side holds both sides (pointers, toggles and held
 data) in flush until each side has seen the other's reset, so neither side
@@ -619,6 +620,15 @@ both toggles match when it does, so the old request is not carried out
 after the reset. A write that ends this way may or may not have taken
 effect, since ``clk_rx`` may have performed it just before the reset. The
 ``+test=resets`` run asserts ``rst_rx_n`` in each cycle of such an access.
+
+A reset of ``pclk`` alone leaves the request toggle, the held request and
+the ``clk_rx`` side as they are. A request that the reset abandoned is
+carried out and answered at ``clk_rx`` as usual, and the APB side sends the
+next request only when the two toggles match again. No answer is then taken
+for the wrong access and no held request is carried out twice, at the cost
+of a longer wait for the first ``clk_rx`` access after the reset (up to a
+whole ``STAT_LOW`` wait). The request toggle is cleared only while
+``clk_rx`` is in reset, which also gives it its value at power-up.
 
 Floorplan
 ---------
