@@ -173,8 +173,8 @@ used it.
    * - 60:57
      - EOP format
      - ``0000`` no EOP; ``1xxx`` EOP with ``xxx`` valid bytes in the last
-       data word (``000`` meaning eight); ``0001`` EOP with error; other
-       codes are taken as no EOP
+       data word (``000`` meaning eight); ``0001`` EOP with error (the last
+       word counts eight valid bytes); other codes are taken as no EOP
    * - 56
      - reset calendar
      - ignored
@@ -197,7 +197,10 @@ polynomial is 0x328B63, the register starts at all ones, each word enters
 most significant bit first (bit 63 down to bit 0), nothing is reflected, and
 the result is inverted.  It is the CRC of the Interlaken Protocol Definition,
 section "CRC24".  After a reset of ``clk_rx`` the first control word's CRC
-covers every word since the reset.
+covers every word since the reset.  A reset of ``clk_core`` alone does not
+restart the CRC, which runs on over the words that are taken.  The groups
+discarded during the flush are left out, so if any were discarded the next
+control word normally fails its CRC.
 
 As an example, an idle control word alone after another control word, with
 all fields zero apart from the CRC, is ``0x0000_0000_00`` followed by its
@@ -303,19 +306,22 @@ Burst control word with a good CRC, on channel ``c``:
      opened in the cycle before also takes the slots that it would take if
      that burst had failed its CRC (its terminator, and its segments of
      its own cycle and the next and the one held then), because the
-     verdict of that burst is not known yet.
+     verdict of that burst is not known yet.  A segment held then is set
+     aside by the cycle that brings the burst's next word or its close, as
+     for an admitted burst.
 
    The terminator slot of a burst control word with a bad CRC is that of
    rule 1 or an owed one, set aside by the cycle of the word, and that of
    rule 11 or 12 that the burst would need at its close, set aside by the
    cycle of its closing control word, however late that comes.  The
    same-channel clause also covers a word with a bad CRC, although it opens
-   nothing.  Where both cases apply, the word takes a terminator slot if
-   either case needs one.  It takes the segment slots of the actual case
+   nothing.  A word under that clause, of either CRC, takes one terminator
+   slot in its own cycle if either case needs one there, ahead of its burst
+   or at a close with EOP in that cycle, and at a later close the one that
+   the actual case needs.  It takes the segment slots of the actual case
    (up to two cycles on for a bad CRC) if that case would take the burst,
    and otherwise those of the other case (its own cycle and the next) if
-   that case would.  In the other case a bad-CRC word also takes the
-   terminator of rule 12 if its burst is closed with EOP in its own cycle.
+   that case would.
    For example, a good SOP burst on channel 220 takes a rule-1 terminator,
    the next group closes it with an idle control word with EOP, and two
    words later a burst control word with SOP on channel 220 and a bad CRC
@@ -365,16 +371,18 @@ Control word with a bad CRC, of either type:
    word, the burst that it would open is dropped, because its channel field
    cannot be trusted.  Its type bit is not trusted either, which is why an
    idle control word with a bad CRC is handled the same way.
-10. ``CRC_ERRORS`` counts 1, and the per-channel CRC error counter of the
-    closed burst's channel counts 1.
+10. ``CRC_ERRORS`` counts 1.  If the closed burst was admitted, the
+    per-channel CRC error counter of its channel counts 1 as well, and a
+    word that closes a dropped burst counts only in ``CRC_ERRORS``.
 
 Other rules:
 
-11. A burst longer than BurstMax is cut after 16 segments.  The 16th segment
-    is errored, the packet is errored, the rest of the burst's words are
-    discarded and counted in ``DISCARDED_WORDS``, and ``OVERSIZE_BURSTS``
-    counts 1.  If the cut burst is closed with EOP, one terminator segment
-    ends the packet.
+11. An admitted burst longer than BurstMax is cut after 16 segments.  The
+    16th segment is errored, the packet is errored, the rest of the burst's
+    words are discarded and counted in ``DISCARDED_WORDS``, and
+    ``OVERSIZE_BURSTS`` counts 1.  If the cut burst is closed with EOP, one
+    terminator segment ends the packet.  The words of a burst dropped by
+    rule 3, 4 or 6 are counted nowhere, whatever its length.
 12. A burst with no data words writes nothing, but its SOP and EOP still
     act on the channel, so the packet's first written segment carries the
     SOP.  If it is closed with EOP and any segment of its packet was
@@ -431,7 +439,11 @@ the next.  A burst's segments become visible to the reader when its closing
 control word has been checked (its commit).  Egress sends entries in order.
 A beat with ``eg_valid`` 1 carries at least one valid segment, and
 ``eg_seg_valid`` marks which.  Slots that are not valid carry zero in every
-field.  When the reader has caught up with the writer it may send an entry
+field, so with ``eg_valid`` 0 every other ``eg_*`` output is 0.  An entry
+with no valid slot leaves without a beat and without a credit, one
+``clk_core`` cycle after the entry before it if egress then holds a credit,
+else two ``clk_core`` cycles after the edge at which egress has one again.
+When the reader has caught up with the writer it may send an entry
 whose later slots are not committed yet, and send the same entry again when
 they are, marking only the new segments.  Valid segments, taken beat by
 beat and slot by slot in order, are the segment stream of the link.
@@ -460,17 +472,10 @@ bench commit at ``n + 4`` to ``n + 7``).
 
 The first segment of a commit appears at ``eg_*`` no sooner than one
 ``clk_rx`` cycle and three ``clk_core`` cycles after the commit edge (the
-pointer crosses through a synchronizer).  When credits are free and the
-reader has caught up, it appears at most 7 ``clk_core`` cycles (7 ns)
+pointer crosses through a synchronizer).  While egress holds a credit and
+the reader has caught up, it appears at most 7 ``clk_core`` cycles (7 ns)
 after the commit, and one cycle later for each entry still waiting ahead
 of it.  The 7 ns allow for a first synchronizer stage that resolves late.
-The bench computes the commit edge of each burst from rule 6 and checks
-the beat that carries its first segment against the lower limit and, while
-credits are free, against a tighter upper limit of one ``clk_rx`` cycle and
-four ``clk_core`` cycles (4.94 ns), since simulated flops never resolve
-late.  It also reports the time from the edge that samples the closing control word
-to that beat, less 7 ns, in ``clk_rx`` cycles rounded up, as the commit
-latency, which bounds the cut-through latency of the block as a whole.
 
 High-water flag
 ~~~~~~~~~~~~~~~
@@ -493,7 +498,8 @@ same half of the channels (channels 0 to 127 or 128 to 255) closes, so it can
 take longer while such bursts close in every cycle of a 100%-valid window.  An
 access to an address that is not listed, a write to a read-only register,
 and any access to a ``clk_rx`` register while ``clk_rx`` is in reset end
-with ``apb_pslverr`` 1.  Reads that end in an error return zero, and writes
+with ``apb_pslverr`` 1, and one that starts before the block is ready after
+``rst_rx_n`` may.  Reads that end in an error return zero, and writes
 that end in an error change nothing.
 
 .. list-table::
@@ -561,7 +567,7 @@ that end in an error change nothing.
      - ``clk_rx``
      - 0
      - data words dropped outside bursts, after a bad CRC and beyond
-       BurstMax
+       BurstMax in an admitted burst
    * - 0x024
      - ``DISCARDED_BURSTS``
      - RO
@@ -574,7 +580,7 @@ that end in an error change nothing.
      - ``pclk``
      - 0
      - bits 7:0 channel, bits 9:8 counter (0 packets, 1 bytes, 2 CRC
-       errors)
+       errors); other bits read 0
    * - 0x034
      - ``STAT_LOW``
      - RO
@@ -587,7 +593,8 @@ that end in an error change nothing.
      - RO
      - ``pclk``
      - 0
-     - bits 63:32 of the counter that the last ``STAT_LOW`` read returned
+     - bits 63:32 of the counter that the last ``STAT_LOW`` read without
+       error returned
 
 The 32-bit error counters of the ``clk_rx`` domain wrap, and are cleared by
 ``rst_rx_n`` only.  A ``STAT_LOW`` read with counter select 3 ends with
@@ -610,12 +617,15 @@ reset of ``clk_rx`` clears all of them.  A reset of ``clk_core`` clears none.
    * - bytes (1)
      - valid bytes of the data segments written to the FIFO for the channel
    * - CRC errors (2)
-     - bursts of the channel closed by a control word with a bad CRC
+     - admitted bursts of the channel closed by a control word with a bad
+       CRC
 
 A ``STAT_LOW`` read returns a value that every close up to some cycle has
-updated and no later close has.  When the read and the update of a burst
-on the same channel meet, the order is free: the value is either before or
-after that update, never a mix.  Two closes in one group update the
+updated and no later close has.  Every close whose control word was sampled
+at the pins before the setup phase of the access is among them, and a read
+of an error counter likewise counts every group sampled before then.  When
+the read and the update of a burst on the same channel meet, the order is
+free: the value is either before or after that update, never a mix.  Two closes in one group update the
 counters in link order.
 
 Where requests meet
@@ -663,8 +673,11 @@ edge.
        flush, egress closes every packet that it had started and not ended
        with a terminator segment
    * - ``rst_core_n``
-     - egress sends nothing and returns to 16 credits; the FIFO is flushed
-       on both sides and every channel becomes idle, so each waits for SOP;
+     - ingress groups are discarded from the ``clk_rx`` edge at which the
+       flush arrives, no later than the 9th after the fall, and groups
+       before it are taken as before the reset; egress sends nothing and
+       returns to 16 credits; the FIFO is flushed on both sides and every
+       channel becomes idle, so each waits for SOP;
        the write backlog is emptied, owed terminators are cleared and an
        open burst ends, so the rest of its words are discarded; counters
        are kept
@@ -674,7 +687,9 @@ edge.
 
 During a flush, ingress groups are discarded and counted nowhere.  Groups
 from the 17th ``clk_rx`` cycle after the last of the two FIFO resets rises
-are accepted.  The first APB access can start in the 3rd ``pclk`` cycle after
+are accepted.  Groups between the rise and then may be taken or discarded,
+so ``rx_valid`` must be 0 in that time.
+The first APB access can start in the 3rd ``pclk`` cycle after
 ``rst_apb_n`` rises.
 
 An APB access to a ``clk_rx`` register that is in flight when ``rst_rx_n``

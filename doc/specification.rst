@@ -133,7 +133,8 @@ Commit latency budget
 The line card's cut-through budget allows 8 ``clk_rx`` cycles (7.53 ns) from
 the closing control word at the pins to commit. The plan uses 7 (6.59 ns).
 After commit, the interface specification allows 7 ``clk_core`` cycles to
-the segment at ``eg_*`` when credits are free and the reader has caught up.
+the segment at ``eg_*`` while egress holds a credit and the reader has caught
+up.
 We spend them as follows.
 
 .. list-table::
@@ -451,7 +452,8 @@ Memories
 
 ``FIFO_DEPTH`` is the sizing parameter. At 32 the FIFO is 13 x
 ``fakeregfile_32x46`` (6.08 x 16.8 um, 1,327.9 um2 in all) and at 128 it is
-9 x ``fakeregfile_128x64`` (2,528.1 um2). The pins of all the macros are on their
+9 x ``fakeregfile_128x64`` (2,528.1 um2). Depth 128 is a sizing study only,
+and no block is delivered at it. The pins of all the macros are on their
 west edge in M4.
 
 The macros do not reset, which is why each table has its valid bits in
@@ -1321,6 +1323,22 @@ reset alone in mid-traffic, at the minimum length, with an access in the
 first cycle after it, and open packets in every egress slot ahead of
 ``rst_rx_n``) and ``+test=apb``. Each model finding above is one of their
 cases.
+
+The bench computes the commit edge of each burst from rule 6 of the
+interface specification and checks the beat that carries its first segment
+against the lower limit of section "Commit latency" there. While
+``eg_credit`` has been held at 1 since before the commit, it also checks a
+limit tighter than the 7 ns, because simulated flops never resolve late: one
+``clk_rx`` cycle and four ``clk_core`` cycles (4.94 ns) after the commit, or
+one ``clk_core`` cycle after the beat before if that is later, plus one
+``clk_core`` cycle for each entry that the reader passes without a beat
+before the burst's own entry. Those are the entries between the one with the
+last segment shown and the burst's, and the former once more unless that
+segment was in its last slot, because a partly sent entry is read again. The
+workload run reports the time
+from the edge that samples a closing control word to that beat, less 7 ns,
+in ``clk_rx`` cycles rounded up, as ``FIGURE commit_latency_max_cycles``,
+which bounds the cut-through latency of the block as a whole.
 
 The run ``+test=protocol_random`` sends random protocol errors at the full
 group rate on four channels: burst control words closer than BurstShort,
