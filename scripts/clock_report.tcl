@@ -1,13 +1,30 @@
 # Insertion delay, skew and clock-pin slew at every sink of every clock, in every mode
 
-# A session of its own reads the database and the three modes. The stage that
-# builds the tree sources this file with all of it loaded.
+# A session of its own reads the routed database and the three modes, and
+# times the extracted wires with the kit's rules, as sign-off does. The stage
+# that builds the tree sources this file with all of it loaded, on estimates.
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 if {[ord::get_db_block] eq "NULL"} {
   read_db $::env(CLOCK_DB)
   source $project_dir/flow/platform.tcl
   source $project_dir/flow/modes.tcl
-  estimate_parasitics -placement
+  set routed_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed_nets
+    }
+  }
+  if {$routed_nets == 0} {
+    error "clock report: $::env(CLOCK_DB) has no routed wires to extract"
+  }
+  # An open or a short stops the extraction, so a broken layout fails here.
+  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]} {
+    error "clock report: the routed wires of $::env(CLOCK_DB) do not connect every pin, so nothing was timed"
+  }
+  set spef [file join [file dirname $::env(CLOCK_DB)] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
+  puts "clock report: parasitics extracted from $routed_nets routed nets"
 }
 
 set limited_clocks {clk_rx clk_core scan_clk}

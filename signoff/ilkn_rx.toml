@@ -105,6 +105,13 @@ reason = "held APB answer: loaded at the edge that flips the acknowledge toggle 
 name = "clock_sink_far"
 build = "make -f Makefile -f tests/faults/faults.mk fault-clock-sink"
 command = "make -o build/layout/8_route.odb clock-report"
+says = "do not connect every pin"
+needs = ["build/layout/8_route.odb"]
+
+[[fault]]
+name = "clock_branch_slow"
+build = "make -f Makefile -f tests/faults/faults.mk fault-clock-branch"
+command = "make -o build/layout/8_route.odb clock-report"
 says = "clk_core ss: skew"
 needs = ["build/layout/8_route.odb"]
 

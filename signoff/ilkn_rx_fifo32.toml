@@ -106,6 +106,13 @@ reason = "held APB answer: loaded at the edge that flips the acknowledge toggle 
 name = "clock_sink_far"
 build = "make -f fifo32/fifo32.mk -f tests/faults/faults.mk fault-clock-sink"
 command = "make -f fifo32/fifo32.mk -o build/fifo32/layout/8_route.odb clock-report"
+says = "do not connect every pin"
+needs = ["build/fifo32/layout/8_route.odb"]
+
+[[fault]]
+name = "clock_branch_slow"
+build = "make -f fifo32/fifo32.mk -f tests/faults/faults.mk fault-clock-branch"
+command = "make -f fifo32/fifo32.mk -o build/fifo32/layout/8_route.odb clock-report"
 says = "clk_core ss: skew"
 needs = ["build/fifo32/layout/8_route.odb"]
 
