@@ -182,6 +182,10 @@ class Receiver:
     def flush(self):
         self.owed = [False] * CHANNELS
         self.owed_changes = {}    # channel: [(edge, value)] as the drain sees the owed bit
+        self.pick = 0             # channel that the drain took last
+        self.hold = False         # the drain stays on that channel
+        self.yields = set()       # cycles whose opened burst gives way to the drain
+        self.drain_done = self.cycle + 1
         self.slots = {}           # cycle: slots set aside in it
         self.written = 0
         self.cycle_done = self.cycle + 1
@@ -296,18 +300,27 @@ class Receiver:
         self.owed_changes.setdefault(chan, []).append((cycle + 4, False))
 
     def drain(self, at):
-        """An owed terminator in a cycle without a burst control word: the lowest channel that the drain saw owing
-        at the edge before, unless it opened a burst in the two cycles before, and while at most DRAIN_LIMIT slots
-        wait. The FIFO is taken to have room."""
-        if at in self.opens:
-            return
-        owing = [chan for chan in sorted(self.owed_changes) if self.owed_seen(chan, at)]
-        if not owing:
-            return
-        chan = owing[0]
-        if not self.owed_seen(chan, at + 1) or chan in (self.opens.get(at - 1), self.opens.get(at - 2)):
+        """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
+        cycle, and stays on a channel that waits only for the backlog. It writes the terminator of its channel unless
+        that channel has a burst control word in this cycle or the two before, while at most DRAIN_LIMIT slots wait
+        ahead of it, after the carried burst's slots and ahead of the burst that the cycle opens. With more slots
+        waiting, that burst is refused instead. The FIFO is taken to have room."""
+        self.drain_done = at + 1
+        if self.hold:
+            chan = self.pick
+        else:
+            owing = [chan for chan in sorted(self.owed_changes) if self.owed_seen(chan, at)]
+            if not owing:
+                return
+            chan = next((chan for chan in owing if chan > self.pick), owing[0])
+        self.pick = chan
+        self.hold = False
+        if not self.owed_seen(chan, at + 1) or chan in (self.opens.get(at), self.opens.get(at - 1),
+                                                        self.opens.get(at - 2)):
             return
         if self.waiting(at) > DRAIN_LIMIT:
+            self.hold = True
+            self.yields.add(at)
             return
         self.segments.append(terminator(chan))
         self.owed[chan] = False
@@ -317,11 +330,18 @@ class Receiver:
     def advance(self, cycle):
         while self.cycle_done < cycle:
             at = self.cycle_done
-            self.drain(at)
+            if at >= self.drain_done:
+                self.drain(at)
             ready = self.through(at - WRITE_DELAY)
             if ready > self.written:
                 self.written = min(ready, (self.written // 4 + 1) * 4)
             self.cycle_done += 1
+
+    def opening(self, cycle):
+        """Cycles up to that of an opening word, whose drain comes ahead of the burst's own slots."""
+        self.advance(cycle)
+        if cycle >= self.drain_done:
+            self.drain(cycle)
 
     def backlog_refuses(self, burst):
         return self.waiting(burst.open_cycle) > BACKLOG_LIMIT
@@ -346,10 +366,11 @@ class Receiver:
         slots it would take if that burst had failed."""
         chan = burst.chan
         eop = is_eop(burst.code)
-        self.advance(burst.open_cycle)
+        self.opening(burst.open_cycle)
         needs = (burst.sop and self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
         opens = burst.sop or self.state[chan] == OPEN
-        taken = opens and not (needs and self.backlog_refuses(burst))
+        yielded = burst.open_cycle in self.yields
+        taken = opens and not yielded and not (needs and self.backlog_refuses(burst))
         empty_end = eop and not burst.sop and not burst.word_cycles
         cut = eop and len(burst.word_cycles) > BURST_MAX_WORDS
         cycle, last_chan, before = self.last_open
@@ -357,7 +378,8 @@ class Receiver:
         if cycle == burst.open_cycle - 1 and last_chan == chan:
             state, started, owed = before
             other_needs = (burst.sop and state != IDLE and started) or owed
-            other_taken = (burst.sop or state == OPEN) and not (other_needs and self.backlog_refuses(burst))
+            other_taken = (burst.sop or state == OPEN) and not yielded \
+                and not (other_needs and self.backlog_refuses(burst))
             other_empty_end = other_taken and empty_end and started and burst.close_cycle == burst.open_cycle
         # the other case for a burst opened in the next cycle on this channel: this burst genuine
         if taken:
@@ -389,7 +411,8 @@ class Receiver:
         oversize = burst.extra > 0
         poisoned = False
 
-        self.advance(burst.open_cycle)
+        self.opening(burst.open_cycle)
+        yielded = burst.open_cycle in self.yields
         # slots for the case that the burst opened in the cycle before on this channel had failed its CRC
         cycle, last_chan, before = self.last_open
         other = before if cycle == burst.open_cycle - 1 and last_chan == chan else None
@@ -398,10 +421,12 @@ class Receiver:
         if other:
             state, started, owed = other
             other_needs = (burst.sop and state != IDLE and started) or owed
-            other_admitted = (burst.sop or state == OPEN) and not (other_needs and self.backlog_refuses(burst))
+            other_admitted = (burst.sop or state == OPEN) and not yielded \
+                and not (other_needs and self.backlog_refuses(burst))
             needs = (self.state[chan] != IDLE and self.started[chan]) if burst.sop else False
             needs = needs or self.owed[chan]
-            admitted = (burst.sop or self.state[chan] == OPEN) and not (needs and self.backlog_refuses(burst))
+            admitted = (burst.sop or self.state[chan] == OPEN) and not yielded \
+                and not (needs and self.backlog_refuses(burst))
             if other_admitted and other_needs and not (admitted and needs):
                 self.set_aside(burst.open_cycle)
             shadow = other_admitted and not admitted
@@ -416,10 +441,12 @@ class Receiver:
             needs = (self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
             if self.state[chan] != IDLE:
                 self.counters["protocol_errors"] += 1
+            refused = yielded
             if needs:
-                refused = self.backlog_refuses(burst)
-                if refused:
+                if not refused and self.backlog_refuses(burst):
+                    refused = True
                     self.backlog_refusals += 1
+                if refused:
                     if not self.owed[chan]:
                         self.owe(chan, burst.open_cycle)
                 else:
@@ -447,6 +474,8 @@ class Receiver:
         elif self.poison[chan]:
             poisoned = True
             self.poison[chan] = False
+        if not burst.sop:
+            refused = yielded
 
         if refused or not self.admit(burst):
             self.counters["overflow_drops"] += 1
@@ -560,8 +589,9 @@ def self_test():
         assert model.backlog_refusals == refusals, groups
         if refusals:
             assert model.segments[-1] == terminator(165), model.segments[-1]
-    # A train of ten, then a burst on channel 170 whose groups are one cycle apart: the backlog falls to 8 between
-    # its groups, and the owed terminator of channel 165 lands after its seventh segment.
+    # A train of ten, then a burst on channel 170. The drain sees 165 owing in the group of the tenth burst (161),
+    # where 13 slots wait, so that burst gives way to it and is refused. The terminator of 165 then goes ahead of
+    # the burst of 170 in the next group.
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -584,10 +614,12 @@ def self_test():
     train.control(idle_control(eop_code(8)))
     train.pad()
     train.gap(20)
-    segments = Receiver().run(train.items).segments
+    model = Receiver().run(train.items)
+    segments = model.segments
     first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
     drained = [index for index, segment in enumerate(segments) if segment == terminator(165)][-1]
-    assert drained - first == 7, (first, drained)
+    assert drained - first == -1, (first, drained)
+    assert model.counters["overflow_drops"] == 2 and model.backlog_refusals == 1, model.counters
 
     # From an aligned FIFO, a train of seven refuses channel 165, and channel 170 follows with one empty cycle, two
     # groups of data and one more empty cycle. The backlog stands at 9 for two cycles and at 8 in the third, so the
