@@ -175,7 +175,6 @@ module channel_context #(
   logic [255:0] ctx_valid;
   logic [255:0] poison;
   logic [255:0] owed;
-  logic [8:0]   owed_count;
 
   // Stage flags
 
@@ -267,6 +266,12 @@ module channel_context #(
   // Context step, carried burst
 
   logic       carry_open;
+  logic       opening;
+  logic signed [ROOM_W:0] group_items;
+  logic signed [ROOM_W:0] spare;
+  logic       room_plain;
+  logic       room_drained;
+  logic       case_room;
   logic       carry_closing;
   logic       carry_words;
   logic       carry_cut;
@@ -284,6 +289,9 @@ module channel_context #(
     close_terminator = carry_closing & view_admitted[0] & carry_close_eop
                      & (carry_cut | (!carry_words & view_started[0]));
 
+    opening     = e2_valid & e2_open;
+    group_items = $signed((ROOM_W+1)'(carry_emit)) + $signed((ROOM_W+1)'(close_terminator));
+
     carry_admitted = carry_open & hist_take[0];
     carry_alloc    = carry_admitted
                    & !(hist_age[0] != 2'd0 && !hist_admitted[0][1])
@@ -298,8 +306,6 @@ module channel_context #(
   logic [1:0][1:0]    case_state;
   logic [1:0]         case_started;
   logic [1:0]         case_owed;
-  logic [1:0][2:0]    case_owed_delta;
-  logic [1:0]         case_room;
   logic [1:0]         case_needs;
   logic [1:0]         case_admitted;
   logic [1:0]         case_refused;
@@ -313,17 +319,9 @@ module channel_context #(
   logic [1:0][1:0]    case_after_state;
   logic [1:0]         case_after_started;
   logic               entry_genuine;
-  logic signed [ROOM_W:0] spare;
-  logic signed [ROOM_W:0] group_items;
   logic               backlog_ok;
-  logic               opening;
 
   always_comb begin
-    opening   = e2_valid & e2_open;
-
-    // room beyond the reservation, from registers, ahead of the group's own items
-    spare = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE) - $signed({2'b00, owed_count});
-    group_items = $signed((ROOM_W+1)'(carry_emit)) + $signed((ROOM_W+1)'(close_terminator));
     backlog_ok = (5'(backlog) + 5'(close_terminator)) <= 5'(BACKLOG_LIMIT);
 
     for (int i = 0; i < HISTORY; i++) begin
@@ -351,18 +349,11 @@ module channel_context #(
         end
       end
 
-      // terminators owed, with the verdicts still in flight (at most the two newest)
-      case_owed[c]       = owed[e2_open_chan];
-      case_owed_delta[c] = 3'd0;
+      // terminator owed, with the verdicts still in flight (at most the two newest)
+      case_owed[c] = owed[e2_open_chan];
       for (int i = 1; i >= 0; i--) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
         if (hist_valid[i] && hist_age[i] != 2'd2 && entry_genuine) begin
-          if (view_owe[i]) begin
-            case_owed_delta[c] = case_owed_delta[c] + 3'd1;
-          end
-          if (view_took[i]) begin
-            case_owed_delta[c] = case_owed_delta[c] - 3'd1;
-          end
           if (hist_chan[i] == e2_open_chan) begin
             case_owed[c] = (case_owed[c] | view_owe[i]) & !view_took[i];
           end
@@ -376,14 +367,13 @@ module channel_context #(
       case_needs[c]       = case_rule1[c] & case_started[c];
       case_after_state[c]   = e2_open_sop ? OPEN : case_state[c];
       case_after_started[c] = e2_open_sop ? 1'b0 : case_started[c];
-      case_room[c]        = spare >= group_items + (ROOM_W+1)'($signed(case_owed_delta[c]));
       case_admitted[c]    = 1'b0;
       case_refused[c]     = 1'b0;
       case_owe[c]         = 1'b0;
       case_took[c]        = 1'b0;
       case_ahead[c]       = 1'b0;
       if (case_after_state[c] == OPEN) begin
-        if (!case_room[c] || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
+        if (!case_room || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
           case_refused[c]       = 1'b1;
           case_owe[c]           = !case_owed[c] & (case_after_started[c] | case_needs[c]);
           case_after_state[c]   = DISCARD;
@@ -406,36 +396,59 @@ module channel_context #(
     open_stays_now       = open_take_now & !e2_open_close;
   end
 
-  // Owed terminator written in a group that opens nothing. The candidate channel is
-  // picked a cycle ahead, because a priority search over 256 channels does not fit in
-  // the context step, and checked again when it is used.
+  // Owed terminator drain
+  // The pick walks the owing channels, one a cycle, from the last pick upwards and
+  // round, and stays on its channel while that waits only for room or backlog. It is
+  // registered a cycle ahead, because a search over 256 channels does not fit in the
+  // context step, and checked again when it is used. Its channel is skipped while a
+  // burst of that channel is in the context step or in flight to its verdict. The
+  // terminator goes after the carried burst's items and ahead of the opened burst,
+  // while at most 8 slots wait and a slot is free beyond the 18 kept for an admitted
+  // burst that stays open. Where more slots wait, the burst opened now is refused for
+  // room instead, which gives the write port to the terminator.
 
-  logic [255:0]      drain_candidates;
+  logic [255:0]      pick_after;
+  logic              after_found;
+  logic [7:0]        after_chan;
+  logic [7:0]        lowest_chan;
   logic              pick_valid;
   logic [7:0]        pick_chan;
   logic              pick_busy;
+  logic              pick_ready;
+  logic              pick_hold;
+  logic              drain_yield;
   logic signed [ROOM_W:0] drain_room;
 
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= |drain_candidates;
+  always_comb begin
+    after_found = 1'b0;
+    after_chan  = 8'd0;
+    lowest_chan = 8'd0;
+    for (int c = 255; c >= 0; c--) begin
+      pick_after[c] = 8'(c) > pick_chan;
+      if (owed[c] && pick_after[c]) begin
+        after_found = 1'b1;
+        after_chan  = 8'(c);
+      end
+      if (owed[c]) begin
+        lowest_chan = 8'(c);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_chan <= 8'd0;
-    for (int c = 255; c >= 0; c--) begin
-      if (drain_candidates[c]) begin
-        pick_chan <= 8'(c);
+    if (rst | flush) begin
+      pick_valid <= 1'b0;
+      pick_chan  <= 8'd0;
+    end else begin
+      pick_valid <= |owed;
+      if (!pick_hold && owed != '0) begin
+        pick_chan <= after_found ? after_chan : lowest_chan;
       end
     end
   end
 
   always_comb begin
-    drain_candidates = owed;
-    pick_busy        = 1'b0;
+    pick_busy = opening & (e2_open_chan == pick_chan);
     for (int i = 0; i < 2; i++) begin
       if (hist_valid[i] && hist_age[i] != 2'd2 && hist_chan[i] == pick_chan) begin
         pick_busy = 1'b1;
@@ -443,11 +456,19 @@ module channel_context #(
     end
     drain_room = $signed({1'b0, room_base}) - group_items
                - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
-    drain_now  = pick_valid & owed[pick_chan] & !pick_busy & !opening
-               & (drain_room > (ROOM_W+1)'(0))
-               & ((5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG));
+    pick_ready  = pick_valid & owed[pick_chan] & !pick_busy;
+    drain_now   = pick_ready & (drain_room > (ROOM_W+1)'(0))
+                & ((5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG));
+    drain_yield = pick_ready & (drain_room > (ROOM_W+1)'(0)) & !drain_now;
+    pick_hold   = pick_ready & !drain_now;
     drain_chan_now = pick_chan;
     drain_ready    = pick_valid;
+
+    // rule 6, room beyond the reservation after the items ahead, a drained terminator included
+    spare        = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE);
+    room_plain   = spare >= group_items;
+    room_drained = spare > group_items;
+    case_room    = (drain_now ? room_drained : room_plain) & !drain_yield;
   end
 
   // Stage pipeline of the decode fields that the verdict needs
@@ -805,7 +826,6 @@ module channel_context #(
 
   logic [255:0] poison_next;
   logic [255:0] owed_next;
-  logic [8:0]   owed_count_next;
 
   always_comb begin
     poison_next = poison;
@@ -828,31 +848,25 @@ module channel_context #(
       poison_next = '1;
     end
 
-    owed_next       = owed;
-    owed_count_next = owed_count;
+    owed_next = owed;
     if (drain_now) begin
       owed_next[pick_chan] = 1'b0;
-      owed_count_next       = owed_count_next - 9'd1;
     end
     if (open_genuine && hist_owe[open_index][1]) begin
       owed_next[open_chan] = 1'b1;
-      owed_count_next      = owed_count_next + 9'd1;
     end
     if (open_genuine && hist_took[open_index][1]) begin
       owed_next[open_chan] = 1'b0;
-      owed_count_next      = owed_count_next - 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      poison     <= '0;
-      owed       <= '0;
-      owed_count <= 9'd0;
+      poison <= '0;
+      owed   <= '0;
     end else begin
-      poison     <= poison_next;
-      owed       <= owed_next;
-      owed_count <= owed_count_next;
+      poison <= poison_next;
+      owed   <= owed_next;
     end
   end
 
