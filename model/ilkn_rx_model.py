@@ -190,6 +190,7 @@ class Receiver:
         self.written = 0
         self.cycle_done = self.cycle + 1
         self.opens = {}           # cycle: channel of its first burst control word
+        self.taken = {}           # cycle: its burst takes slots in either verdict case of the burst before
         self.extra_groups = set()  # cycles with a later burst control word
         self.reserved = set()     # cycles with an admitted burst carried open
         self.last_open = (-10, -1, None)
@@ -302,9 +303,10 @@ class Receiver:
     def drain(self, at):
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
         cycle, and stays on a channel that waits only for the backlog. It writes the terminator of its channel unless
-        that channel has a burst control word in this cycle or the two before, while at most DRAIN_LIMIT slots wait
-        ahead of it, after the carried burst's slots and ahead of the burst that the cycle opens. With more slots
-        waiting, that burst is refused instead. The FIFO is taken to have room."""
+        that channel opened a burst that takes slots in one of the two cycles before, while at most DRAIN_LIMIT slots wait
+        ahead of it, after the carried burst's slots and ahead of the burst that the cycle opens, which then finds
+        its channel owing nothing. With more slots waiting, that burst is refused instead. The FIFO is taken to
+        have room."""
         self.drain_done = at + 1
         if self.hold:
             chan = self.pick
@@ -315,8 +317,9 @@ class Receiver:
             chan = next((chan for chan in owing if chan > self.pick), owing[0])
         self.pick = chan
         self.hold = False
-        if not self.owed_seen(chan, at + 1) or chan in (self.opens.get(at), self.opens.get(at - 1),
-                                                        self.opens.get(at - 2)):
+        if not self.owed_seen(chan, at + 1):
+            return
+        if any(self.opens.get(cycle) == chan and self.taken.get(cycle) for cycle in (at - 1, at - 2)):
             return
         if self.waiting(at) > DRAIN_LIMIT:
             self.hold = True
@@ -392,6 +395,7 @@ class Receiver:
             state = IDLE if self.state[chan] == DISCARDING and eop else self.state[chan]
             other = (state, self.started[chan], self.owed[chan])
         self.last_open = (burst.open_cycle, chan, other)
+        self.taken[burst.open_cycle] = taken or other_taken
         if (taken and needs) or (other_taken and other_needs):
             self.set_aside(burst.open_cycle)
         if taken:
@@ -430,6 +434,7 @@ class Receiver:
             if other_admitted and other_needs and not (admitted and needs):
                 self.set_aside(burst.open_cycle)
             shadow = other_admitted and not admitted
+            self.taken[burst.open_cycle] = other_admitted
             # one terminator slot in the opening group for either case, so also the other case's rule 12
             empty_end = burst.close_cycle == burst.open_cycle and not burst.word_cycles and eop
             if empty_end and other_admitted and not burst.sop and started and not other_needs \
@@ -488,6 +493,7 @@ class Receiver:
                 self.void_segments(burst, burst.open_cycle + 1)
             return
 
+        self.taken[burst.open_cycle] = True
         if oversize:
             self.counters["oversize_bursts"] += 1
             self.counters["discarded_words"] += burst.extra

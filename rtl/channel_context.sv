@@ -272,6 +272,8 @@ module channel_context #(
   logic       room_plain;
   logic       room_drained;
   logic       case_room;
+  logic       owed_read;
+  logic [7:0] pick_chan;
   logic       carry_closing;
   logic       carry_words;
   logic       carry_cut;
@@ -324,6 +326,9 @@ module channel_context #(
   always_comb begin
     backlog_ok = (5'(backlog) + 5'(close_terminator)) <= 5'(BACKLOG_LIMIT);
 
+    // a terminator drained in this group is written ahead of the burst
+    owed_read = owed[e2_open_chan] & !(drain_now & (pick_chan == e2_open_chan));
+
     for (int i = 0; i < HISTORY; i++) begin
       chan_match[i] = hist_valid[i] & (hist_chan[i] == e2_open_chan);
       if (i == 0 && carry_closing) begin
@@ -350,7 +355,7 @@ module channel_context #(
       end
 
       // terminator owed, with the verdicts still in flight (at most the two newest)
-      case_owed[c] = owed[e2_open_chan];
+      case_owed[c] = owed_read;
       for (int i = 1; i >= 0; i--) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
         if (hist_valid[i] && hist_age[i] != 2'd2 && entry_genuine) begin
@@ -400,19 +405,18 @@ module channel_context #(
   // The pick walks the owing channels, one a cycle, from the last pick upwards and
   // round, and stays on its channel while that waits only for room or backlog. It is
   // registered a cycle ahead, because a search over 256 channels does not fit in the
-  // context step, and checked again when it is used. Its channel is skipped while a
-  // burst of that channel is in the context step or in flight to its verdict. The
-  // terminator goes after the carried burst's items and ahead of the opened burst,
-  // while at most 8 slots wait and a slot is free beyond the 18 kept for an admitted
-  // burst that stays open. Where more slots wait, the burst opened now is refused for
-  // room instead, which gives the write port to the terminator.
+  // context step, and checked again when it is used. Its channel is skipped while an
+  // admitted burst of that channel is in flight to its verdict, since that burst may
+  // take the terminator. The terminator goes after the carried burst's items and ahead
+  // of the opened burst, while at most 8 slots wait and a slot is free beyond the 18
+  // kept for an admitted burst that stays open. Where more slots wait, the burst opened
+  // now is refused for room instead, which gives the write port to the terminator.
 
   logic [255:0]      pick_after;
   logic              after_found;
   logic [7:0]        after_chan;
   logic [7:0]        lowest_chan;
   logic              pick_valid;
-  logic [7:0]        pick_chan;
   logic              pick_busy;
   logic              pick_ready;
   logic              pick_hold;
@@ -448,9 +452,9 @@ module channel_context #(
   end
 
   always_comb begin
-    pick_busy = opening & (e2_open_chan == pick_chan);
+    pick_busy = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if (hist_valid[i] && hist_age[i] != 2'd2 && hist_chan[i] == pick_chan) begin
+      if (hist_valid[i] && hist_age[i] != 2'd2 && hist_take[i] && hist_chan[i] == pick_chan) begin
         pick_busy = 1'b1;
       end
     end
