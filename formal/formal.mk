@@ -11,8 +11,7 @@ window-proof:
 	python3 formal/window_proof.py --folder $(BUILD)/window_proof --fifo-depth $(FIFO_DEPTH) $(WINDOW_PROOF_FLAGS) \
 	  $(WINDOW_PROOF_FILES)
 
-# The allocation check rests on the owed margin, whose counting step is argued
-# by hand (record "Window and commit bounds"), so it stays outside CI.
+# The allocation check with the owed flag updates of the drain, outside CI
 alloc-proof:
 	python3 formal/window_proof.py --folder $(BUILD)/alloc_proof --fifo-depth $(FIFO_DEPTH) \
-	  --checks window,target,e8,alloc --engines kind,bmc,cover $(WINDOW_PROOF_FLAGS) $(WINDOW_PROOF_FILES)
+	  --checks window,target,e8,alloc --engines kind,bmc,cover,owed $(WINDOW_PROOF_FLAGS) $(WINDOW_PROOF_FILES)

@@ -1,41 +1,5 @@
 // Owed terminators of channel_context, with every input free
 
-// Owed count with the changes still in flight, for each verdict of the two
-// newest bursts. Rule 6 subtracts it from the room, so it must never be
-// negative, and it must stay within the 256 channels, or the room sum of a
-// 32-entry FIFO wraps.
-module owed_margin (
-  input  logic            started,
-  input  logic [8:0]      owed_count,
-  input  logic [1:0]      hist_valid,
-  input  logic [1:0][1:0] hist_age,
-  input  logic [1:0][1:0] hist_owe,
-  input  logic [1:0][1:0] hist_took,
-  output logic            covered
-);
-
-  logic signed [10:0] margin;
-  logic               key;
-
-  always_comb begin
-    covered = 1'b1;
-    for (int verdicts = 0; verdicts < 4; verdicts++) begin
-      margin = 11'(owed_count);
-      for (int i = 1; i >= 0; i--) begin
-        key = (i == 0 && hist_valid[1] && hist_age[1] == 2'd1) ? 1'(verdicts >> 1) : 1'b1;
-        if (hist_valid[i] && hist_age[i] != 2'd2 && 1'(verdicts >> i)) begin
-          margin = margin + 11'(hist_owe[i][key]) - 11'(hist_took[i][key]);
-        end
-      end
-      if (margin < 0) begin
-        covered = 1'b0;
-      end
-    end
-    covered = (covered && owed_count <= 9'd256) || !started;
-  end
-
-endmodule
-
 module owed_bounds #(
   parameter int FIFO_DEPTH = 64
 ) (

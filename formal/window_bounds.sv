@@ -189,12 +189,10 @@ module window_bounds #(
 
 `ifdef ALLOC_INVARIANTS
   // Room for the allocation check
-  // Rule 6 admits a burst only with 18 slots free beyond the items ahead of it
-  // and the owed terminators, so the admitted burst that is open always finds
-  // the slots that it can still take: 17 less the segments it has written while
-  // it takes slots, and its held segment and a close terminator after that. The
-  // owed count must then cover the terminators taken in flight, which the owed
-  // margin below gives.
+  // Rule 6 admits a burst only with 18 slots free beyond the items ahead of it,
+  // a drained terminator included, so the admitted burst that is open always
+  // finds the slots that it can still take: 17 less the segments it has written
+  // while it takes slots, and its held segment and a close terminator after that.
 
   logic [PTR_W-1:0] read_slot;
   logic [PTR_W:0]   used;
@@ -278,32 +276,5 @@ module window_bounds #(
 
 `endif
 
-`ifdef OWED_MARGIN
-  // Owed margin, assumed
-  // The owed flags are cut, and a free flag lets a burst take a terminator that
-  // no count holds. We assume the margin instead, which holds in the design:
-  // the owed_bounds harness proves the flag updates that it rests on, and the
-  // count follows from them (record "Window and commit bounds").
-  logic owed_covered;
-
-  owed_margin u_owed_margin (
-    .started    (started),
-    .owed_count (u_pipeline.u_context.owed_count),
-    .hist_valid (u_pipeline.u_context.hist_valid[1:0]),
-    .hist_age   (u_pipeline.u_context.hist_age[1:0]),
-    .hist_owe   (u_pipeline.u_context.hist_owe[1:0]),
-    .hist_took  (u_pipeline.u_context.hist_took[1:0]),
-    .covered    (owed_covered)
-  );
-
-  always_comb begin
-    assume (owed_covered);
-    if (started && !rst && !flush) begin
-      cover (u_pipeline.u_context.open_take_now && u_pipeline.u_context.case_took != 2'b00
-             && u_pipeline.u_context.owed_count == 9'd1);
-      cover (u_pipeline.u_writer.level >= PTR_W'(48));
-    end
-  end
-`endif
 
 endmodule

@@ -67,9 +67,6 @@ def build_script(files, checks, model, target, fifo_depth):
     top = "window_bounds"
     if model == "invariants" and "alloc" in checks:
         define += "-D ALLOC_INVARIANTS "
-    if model in ("invariants", "proof") and "alloc" in checks:
-        define += "-D OWED_MARGIN "
-        harness += " " + owed
     if model == "owed":
         top, harness, cuts = "owed_bounds", owed, CUTS["owed"]
         units = ("clock_gate.sv", "sram_1r1w.sv", "channel_context.sv")
@@ -225,10 +222,6 @@ def main():
     engines = [name for name in args.engines.split(",") if name]
     if set(names) - set(CHECKS) or set(engines) - set(ENGINES) or not names or not engines:
         sys.exit("window_proof: unknown check or engine")
-    # The allocation proofs assume the owed margin. The owed job proves the flag
-    # updates that it rests on, so it runs with them and must pass too.
-    if "alloc" in names and "owed" not in engines:
-        engines.append("owed")
     for tool in ("yosys", "sby", "yosys-abc", "yosys-smtbmc", "yices-smt2"):
         if shutil.which(tool) is None:
             sys.exit(f"window_proof: {tool} is not installed")
@@ -306,9 +299,6 @@ def main():
         status, failed, steps, frames = result["answer"]
         if status == "PASS":
             lines.append(f"proved by {ENGINES[result['name']][1]} in {result['seconds']:.0f} s")
-            if "alloc" in names:
-                lines.append("with the owed margin assumed, whose count step is argued by hand"
-                             " (record \"Window and commit bounds\")")
             exit_code = 0
         else:
             exit_code = 1
@@ -328,7 +318,7 @@ def main():
     for run in runs:
         if run["name"] == "owed" and run["answer"][0] != "PASS" and exit_code == 0:
             exit_code = 2
-            lines.append("the flag updates behind the owed margin were not proved")
+            lines.append("the owed flag updates were not proved")
         if run["name"] == "cover" and run["answer"][0] != "PASS" and exit_code == 0:
             exit_code = 2
             lines.append("a cover was not reached, so the proof may be vacuous")
