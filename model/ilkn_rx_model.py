@@ -302,13 +302,13 @@ class Receiver:
 
     def drain(self, at):
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
-        cycle, and stays on a channel that waits only for the backlog. It writes the terminator of its channel unless
-        that channel opened a burst that takes slots in one of the two cycles before, while at most DRAIN_LIMIT slots wait
-        ahead of it, after the carried burst's slots and ahead of the burst that the cycle opens, which then finds
-        its channel owing nothing. With more slots waiting, that burst is refused instead. The FIFO is taken to
-        have room."""
+        cycle, and stays on a channel that waits. It writes the terminator of its channel, unless that channel
+        opened a burst that takes slots in one of the two cycles before, while at most DRAIN_LIMIT slots wait. In a
+        cycle that opens a burst it writes only after waiting a cycle, and that burst is refused, as is one opened
+        while the backlog holds the drain. The FIFO is taken to have room."""
         self.drain_done = at + 1
-        if self.hold:
+        waited = self.hold
+        if waited:
             chan = self.pick
         else:
             owing = [chan for chan in sorted(self.owed_changes) if self.owed_seen(chan, at)]
@@ -321,10 +321,13 @@ class Receiver:
             return
         if any(self.opens.get(cycle) == chan and self.taken.get(cycle) for cycle in (at - 1, at - 2)):
             return
-        if self.waiting(at) > DRAIN_LIMIT:
+        if self.waiting(at) > DRAIN_LIMIT or (at in self.opens and not waited):
             self.hold = True
-            self.yields.add(at)
+            if self.waiting(at) > DRAIN_LIMIT:
+                self.yields.add(at)
             return
+        if waited:
+            self.yields.add(at)
         self.segments.append(terminator(chan))
         self.owed[chan] = False
         self.owed_changes[chan].append((at + 2, False))
@@ -596,8 +599,8 @@ def self_test():
         if refusals:
             assert model.segments[-1] == terminator(165), model.segments[-1]
     # A train of ten, then a burst on channel 170. The drain sees 165 owing in the group of the tenth burst (161),
-    # where 13 slots wait, so that burst gives way to it and is refused. The terminator of 165 then goes ahead of
-    # the burst of 170 in the next group.
+    # where 13 slots wait, so that burst is refused and owes its rule-1 terminator. In the next group the drain has
+    # waited a cycle, so it writes the terminator of 165 there and the burst of 170 is refused too.
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -622,10 +625,9 @@ def self_test():
     train.gap(20)
     model = Receiver().run(train.items)
     segments = model.segments
-    first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
-    drained = [index for index, segment in enumerate(segments) if segment == terminator(165)][-1]
-    assert drained - first == -1, (first, drained)
-    assert model.counters["overflow_drops"] == 2 and model.backlog_refusals == 1, model.counters
+    assert [segment.chan for segment in segments[-3:]] == [160, 165, 161], segments[-3:]
+    assert segments[-2:] == [terminator(165), terminator(161)], segments[-2:]
+    assert model.counters["overflow_drops"] == 3 and model.backlog_refusals == 1, model.counters
 
     # From an aligned FIFO, a train of seven refuses channel 165, and channel 170 follows with one empty cycle, two
     # groups of data and one more empty cycle. The backlog stands at 9 for two cycles and at 8 in the third, so the

@@ -269,10 +269,7 @@ module channel_context #(
   logic       opening;
   logic signed [ROOM_W:0] group_items;
   logic signed [ROOM_W:0] spare;
-  logic       room_plain;
-  logic       room_drained;
   logic       case_room;
-  logic       owed_read;
   logic [7:0] pick_chan;
   logic       carry_closing;
   logic       carry_words;
@@ -326,9 +323,6 @@ module channel_context #(
   always_comb begin
     backlog_ok = (5'(backlog) + 5'(close_terminator)) <= 5'(BACKLOG_LIMIT);
 
-    // a terminator drained in this group is written ahead of the burst
-    owed_read = owed[e2_open_chan] & !(drain_now & (pick_chan == e2_open_chan));
-
     for (int i = 0; i < HISTORY; i++) begin
       chan_match[i] = hist_valid[i] & (hist_chan[i] == e2_open_chan);
       if (i == 0 && carry_closing) begin
@@ -355,7 +349,7 @@ module channel_context #(
       end
 
       // terminator owed, with the verdicts still in flight (at most the two newest)
-      case_owed[c] = owed_read;
+      case_owed[c] = owed[e2_open_chan];
       for (int i = 1; i >= 0; i--) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
         if (hist_valid[i] && hist_age[i] != 2'd2 && entry_genuine) begin
@@ -402,15 +396,16 @@ module channel_context #(
   end
 
   // Owed terminator drain
-  // The pick walks the owing channels, one a cycle, from the last pick upwards and
-  // round, and stays on its channel while that waits only for room or backlog. It is
-  // registered a cycle ahead, because a search over 256 channels does not fit in the
-  // context step, and checked again when it is used. Its channel is skipped while an
-  // admitted burst of that channel is in flight to its verdict, since that burst may
-  // take the terminator. The terminator goes after the carried burst's items and ahead
-  // of the opened burst, while at most 8 slots wait and a slot is free beyond the 18
-  // kept for an admitted burst that stays open. Where more slots wait, the burst opened
-  // now is refused for room instead, which gives the write port to the terminator.
+  // The pick walks the owing channels, one a cycle, upwards from the last pick and
+  // round, and stays on a channel that is waiting. It is registered a cycle ahead,
+  // because a search over 256 channels does not fit in the context step, and its owed
+  // bit is checked again when it is used. A channel is skipped while an admitted burst
+  // of it is in flight to its verdict, since that burst may take the terminator. The
+  // terminator goes after the carried burst's items, with at most 8 slots waiting and
+  // a slot free beyond the 18 kept for an admitted burst that stays open. In a group
+  // that opens a burst it goes only once the pick has waited a cycle, and that burst
+  // is refused for room. So is a burst opened while the backlog holds the drain, which
+  // keeps a busy link from holding terminators back.
 
   logic [255:0]      pick_after;
   logic              after_found;
@@ -421,7 +416,10 @@ module channel_context #(
   logic              pick_ready;
   logic              pick_hold;
   logic              drain_yield;
+  logic              pick_waited;
   logic signed [ROOM_W:0] drain_room;
+  logic              drain_room_ok;
+  logic              drain_backlog;
 
   always_comb begin
     after_found = 1'b0;
@@ -443,8 +441,10 @@ module channel_context #(
     if (rst | flush) begin
       pick_valid <= 1'b0;
       pick_chan  <= 8'd0;
+      pick_waited <= 1'b0;
     end else begin
       pick_valid <= |owed;
+      pick_waited <= pick_hold;
       if (!pick_hold && owed != '0) begin
         pick_chan <= after_found ? after_chan : lowest_chan;
       end
@@ -461,18 +461,17 @@ module channel_context #(
     drain_room = $signed({1'b0, room_base}) - group_items
                - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
     pick_ready  = pick_valid & owed[pick_chan] & !pick_busy;
-    drain_now   = pick_ready & (drain_room > (ROOM_W+1)'(0))
-                & ((5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG));
-    drain_yield = pick_ready & (drain_room > (ROOM_W+1)'(0)) & !drain_now;
+    drain_room_ok  = drain_room > (ROOM_W+1)'(0);
+    drain_backlog  = (5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG);
+    drain_now   = pick_ready & drain_room_ok & drain_backlog & (!opening | pick_waited);
+    drain_yield = pick_ready & drain_room_ok & (!drain_backlog | pick_waited);
     pick_hold   = pick_ready & !drain_now;
     drain_chan_now = pick_chan;
     drain_ready    = pick_valid;
 
-    // rule 6, room beyond the reservation after the items ahead, a drained terminator included
-    spare        = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE);
-    room_plain   = spare >= group_items;
-    room_drained = spare > group_items;
-    case_room    = (drain_now ? room_drained : room_plain) & !drain_yield;
+    // rule 6, room beyond the reservation after the items ahead
+    spare     = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE);
+    case_room = (spare >= group_items) & !drain_yield;
   end
 
   // Stage pipeline of the decode fields that the verdict needs

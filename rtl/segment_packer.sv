@@ -307,10 +307,8 @@ module segment_packer #(
 
   // Placement of the group's items
 
-  logic [2:0]             rest_drain;
-  logic [2:0]             rest_ahead;
   logic [2:0]             rest_open;
-  logic [3:0]             rest_end;
+  logic [3:0]             rest_drain;
   logic [2:0][3:0]        place;
   logic [2:0][3:0][2:0]   place_source;
   logic [2:0][3:0][2:0]   place_kind;
@@ -318,11 +316,8 @@ module segment_packer #(
   logic [3:0]             rest;
 
   always_comb begin
-    // close terminator, drained terminator, terminator ahead of the opened burst, its segments
-    rest_drain = e3_valid ? 3'(e3_close_terminator) : 3'd0;
-    rest_ahead = rest_drain + 3'(e3_drain);
-    rest_open  = rest_ahead + (e3_valid ? 3'(e3_open_terminator) : 3'd0);
-    rest_end   = 4'(rest_open) + ((e3_valid && e3_open_take) ? 4'(e3_open_emit) : 4'd0);
+    rest_open  = e3_valid ? 3'(e3_close_terminator) + 3'(e3_open_terminator) : 3'd0;
+    rest_drain = 4'(rest_open) + ((e3_valid && e3_open_take) ? 4'(e3_open_emit) : 4'd0);
     for (int b = 0; b < 3; b++) begin
       for (int s = 0; s < 4; s++) begin
         rest = e3_slot_rest[b][s];
@@ -337,14 +332,14 @@ module segment_packer #(
           if (e3_close_terminator && rest == 4'd0) begin
             place[b][s]      = e3_valid;
             place_kind[b][s] = KIND_CLOSE_TERMINATOR;
-          end else if (e3_drain && rest == 4'(rest_drain)) begin
-            place[b][s]      = 1'b1;
-            place_kind[b][s] = KIND_DRAIN;
-          end else if (e3_open_terminator && rest == 4'(rest_ahead)) begin
+          end else if (e3_open_terminator && rest == 4'(e3_close_terminator)) begin
             place[b][s]      = e3_valid;
             place_kind[b][s] = KIND_OPEN_TERMINATOR;
-          end else if (e3_open_take && rest >= 4'(rest_open) && rest < rest_end) begin
+          end else if (e3_open_take && rest >= 4'(rest_open) && rest < rest_drain) begin
             place[b][s]      = e3_valid;
+          end else if (e3_drain && rest == rest_drain) begin
+            place[b][s]      = 1'b1;
+            place_kind[b][s] = KIND_DRAIN;
           end
         end
 
