@@ -303,7 +303,8 @@ class Receiver:
     def drain(self, at):
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
         cycle, and stays on a channel that waits. It writes the terminator of its channel, unless that channel
-        opened a burst that takes slots in one of the two cycles before, while at most DRAIN_LIMIT slots wait. In a
+        opens a burst in this cycle or opened one that takes slots in one of the two before, while at most
+        DRAIN_LIMIT slots wait. In a
         cycle that opens a burst it writes only after waiting a cycle, and that burst is refused, as is one opened
         while the backlog holds the drain. The FIFO is taken to have room."""
         self.drain_done = at + 1
@@ -319,7 +320,8 @@ class Receiver:
         self.hold = False
         if not self.owed_seen(chan, at + 1):
             return
-        if any(self.opens.get(cycle) == chan and self.taken.get(cycle) for cycle in (at - 1, at - 2)):
+        if self.opens.get(at) == chan or any(self.opens.get(cycle) == chan and self.taken.get(cycle)
+                                             for cycle in (at - 1, at - 2)):
             return
         if self.waiting(at) > DRAIN_LIMIT or (at in self.opens and not waited):
             self.hold = True

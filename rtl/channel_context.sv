@@ -270,7 +270,6 @@ module channel_context #(
   logic signed [ROOM_W:0] group_items;
   logic signed [ROOM_W:0] spare;
   logic       case_room;
-  logic [7:0] pick_chan;
   logic       carry_closing;
   logic       carry_words;
   logic       carry_cut;
@@ -348,7 +347,7 @@ module channel_context #(
         end
       end
 
-      // terminator owed, with the verdicts still in flight (at most the two newest)
+      // terminators owed, with the verdicts still in flight (at most the two newest)
       case_owed[c] = owed[e2_open_chan];
       for (int i = 1; i >= 0; i--) begin
         entry_genuine = (hist_age[i] == 2'd0) ? 1'(c) : live_genuine[i];
@@ -399,19 +398,20 @@ module channel_context #(
   // The pick walks the owing channels, one a cycle, upwards from the last pick and
   // round, and stays on a channel that is waiting. It is registered a cycle ahead,
   // because a search over 256 channels does not fit in the context step, and its owed
-  // bit is checked again when it is used. A channel is skipped while an admitted burst
-  // of it is in flight to its verdict, since that burst may take the terminator. The
-  // terminator goes after the carried burst's items, with at most 8 slots waiting and
-  // a slot free beyond the 18 kept for an admitted burst that stays open. In a group
-  // that opens a burst it goes only once the pick has waited a cycle, and that burst
-  // is refused for room. So is a burst opened while the backlog holds the drain, which
-  // keeps a busy link from holding terminators back.
+  // bit is checked again when it is used. A channel is skipped in a group that opens a
+  // burst of it, and while an admitted burst of it waits for its verdict, since such a
+  // burst may take the terminator. The terminator goes after the carried burst's items,
+  // with at most 8 slots waiting and a slot free beyond the 18 kept for an admitted
+  // burst that stays open. In a group that opens a burst it goes only once the pick
+  // has waited a cycle, and that burst is refused for room. So is a burst opened while
+  // the backlog holds the drain, which keeps a busy link from holding terminators back.
 
   logic [255:0]      pick_after;
   logic              after_found;
   logic [7:0]        after_chan;
   logic [7:0]        lowest_chan;
   logic              pick_valid;
+  logic [7:0]        pick_chan;
   logic              pick_busy;
   logic              pick_ready;
   logic              pick_hold;
@@ -439,11 +439,11 @@ module channel_context #(
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      pick_valid <= 1'b0;
-      pick_chan  <= 8'd0;
+      pick_valid  <= 1'b0;
+      pick_chan   <= 8'd0;
       pick_waited <= 1'b0;
     end else begin
-      pick_valid <= |owed;
+      pick_valid  <= |owed;
       pick_waited <= pick_hold;
       if (!pick_hold && owed != '0) begin
         pick_chan <= after_found ? after_chan : lowest_chan;
@@ -452,7 +452,7 @@ module channel_context #(
   end
 
   always_comb begin
-    pick_busy = 1'b0;
+    pick_busy = opening & (e2_open_chan == pick_chan);
     for (int i = 0; i < 2; i++) begin
       if (hist_valid[i] && hist_age[i] != 2'd2 && hist_take[i] && hist_chan[i] == pick_chan) begin
         pick_busy = 1'b1;
@@ -460,12 +460,12 @@ module channel_context #(
     end
     drain_room = $signed({1'b0, room_base}) - group_items
                - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
-    pick_ready  = pick_valid & owed[pick_chan] & !pick_busy;
-    drain_room_ok  = drain_room > (ROOM_W+1)'(0);
-    drain_backlog  = (5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG);
-    drain_now   = pick_ready & drain_room_ok & drain_backlog & (!opening | pick_waited);
-    drain_yield = pick_ready & drain_room_ok & (!drain_backlog | pick_waited);
-    pick_hold   = pick_ready & !drain_now;
+    pick_ready    = pick_valid & owed[pick_chan] & !pick_busy;
+    drain_room_ok = drain_room > (ROOM_W+1)'(0);
+    drain_backlog = (5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG);
+    drain_now     = pick_ready & drain_room_ok & drain_backlog & (!opening | pick_waited);
+    drain_yield   = pick_ready & drain_room_ok & (!drain_backlog | pick_waited);
+    pick_hold     = pick_ready & !drain_now;
     drain_chan_now = pick_chan;
     drain_ready    = pick_valid;
 
