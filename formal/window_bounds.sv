@@ -115,6 +115,8 @@ module window_bounds #(
       cover (fill + PTR_W'(e3_items) >= PTR_W'(15));
       cover (queue_valid == 4'hF);
       cover (queue_valid[0] && queue_age[0] == 3'd3);
+      cover (u_pipeline.u_context.drain_now && u_pipeline.u_context.opening);
+      cover (u_pipeline.u_context.drain_yield && u_pipeline.u_context.opening && !u_pipeline.u_context.drain_now);
     end
   end
 

@@ -406,10 +406,26 @@ module channel_context #(
   // has waited a cycle, and that burst is refused for room. So is a burst opened while
   // the backlog holds the drain, which keeps a busy link from holding terminators back.
 
+  // Lowest set bit, as {found, index}, in a tree of pairs
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic [255:0]      found;
+    logic [255:0][7:0] index;
+    for (int c = 0; c < 256; c++) begin
+      found[c] = bits[c];
+      index[c] = 8'(c);
+    end
+    for (int width = 128; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        index[n] = found[2*n] ? index[2*n] : index[2*n+1];
+        found[n] = found[2*n] | found[2*n+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   logic [255:0]      pick_after;
-  logic              after_found;
-  logic [7:0]        after_chan;
-  logic [7:0]        lowest_chan;
+  logic [8:0]        after_search;
+  logic [8:0]        lowest_search;
   logic              pick_valid;
   logic [7:0]        pick_chan;
   logic              pick_busy;
@@ -422,19 +438,11 @@ module channel_context #(
   logic              drain_backlog;
 
   always_comb begin
-    after_found = 1'b0;
-    after_chan  = 8'd0;
-    lowest_chan = 8'd0;
-    for (int c = 255; c >= 0; c--) begin
+    for (int c = 0; c < 256; c++) begin
       pick_after[c] = 8'(c) > pick_chan;
-      if (owed[c] && pick_after[c]) begin
-        after_found = 1'b1;
-        after_chan  = 8'(c);
-      end
-      if (owed[c]) begin
-        lowest_chan = 8'(c);
-      end
     end
+    after_search  = lowest_set(owed & pick_after);
+    lowest_search = lowest_set(owed);
   end
 
   always_ff @(posedge clk) begin
@@ -443,10 +451,10 @@ module channel_context #(
       pick_chan   <= 8'd0;
       pick_waited <= 1'b0;
     end else begin
-      pick_valid  <= |owed;
+      pick_valid  <= lowest_search[8];
       pick_waited <= pick_hold;
-      if (!pick_hold && owed != '0) begin
-        pick_chan <= after_found ? after_chan : lowest_chan;
+      if (!pick_hold && lowest_search[8]) begin
+        pick_chan <= after_search[8] ? after_search[7:0] : lowest_search[7:0];
       end
     end
   end
