@@ -90,7 +90,8 @@
       "+test=protocol_random +seeds=3",
       "+test=flush_drop",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ module ilkn_rx_tb;
   localparam logic [11:0] A_STAT_LOW = 12'h034;
   localparam logic [11:0] A_STAT_HIGH = 12'h038;
   localparam logic [31:0] ID_VALUE = 32'h494C_5258;
+  localparam int HW_THRESHOLD_RESET = 48;
 
   localparam int FIFO_ENTRIES = 64;
   localparam int CREDITS = 16;
@@ -103,6 +104,7 @@ module ilkn_rx_tb;
   real     core_phase = 0.0;
   real     pclk_phase = 0.0;
   realtime watchdog_ns = 60000.0;
+  realtime watchdog_start = 0.0;
 
   rx_model model = new;
   link_gen link = new;
@@ -363,6 +365,7 @@ module ilkn_rx_tb;
   longint  segments_checked = 0;
   longint  registers_checked = 0;
   realtime last_beat = 0;
+  bit      scoreboard = 1;
 
   bit      latency_enable = 1;
   int      latency_max = 0;
@@ -619,7 +622,8 @@ module ilkn_rx_tb;
         if (eg_valid === 1'b1)
           for (int index = 0; index < 4; index++)
             if (eg_seg_valid[index]) begin
-              take_segment(slot(index), $realtime - CORE_PERIOD, index);
+              if (scoreboard)
+                take_segment(slot(index), $realtime - CORE_PERIOD, index);
               last_slot = index;
               if (eg_seg_sop[index])
                 sop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
@@ -821,7 +825,7 @@ module ilkn_rx_tb;
   // the reset and ends the access as usual.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output realtime t_start,
-                            output realtime t_end, output bit abandoned);
+                            output realtime t_end, output bit abandoned, input int wait_limit = 24);
     int waits;
     abandoned = 0;
     t_start = $realtime;
@@ -844,7 +848,7 @@ module ilkn_rx_tb;
       if (pready_seen === 1'b1)
         break;
       waits++;
-      if (waits > 200) begin
+      if (waits > (wait_limit > 200 ? wait_limit : 200)) begin
         fail($sformatf("APB access to 0x%03h never completes", address));
         break;
       end
@@ -866,7 +870,7 @@ module ilkn_rx_tb;
       apb_max_waits = waits;
     if (pclk_register(address) && waits != 0)
       fail($sformatf("pclk register 0x%03h answered after %0d wait states", address, waits));
-    if (rx_register(address) && {address[11:2], 2'b00} != A_STAT_LOW && waits > 24)
+    if (rx_register(address) && {address[11:2], 2'b00} != A_STAT_LOW && waits > wait_limit)
       fail($sformatf("clk_rx register 0x%03h answered after %0d wait states", address, waits));
     if (!write && error && rdata !== 32'h0)
       fail($sformatf("read of 0x%03h ended in an error but returned 0x%08h", address, rdata));
@@ -1211,13 +1215,40 @@ module ilkn_rx_tb;
   endtask
 
   initial begin : watchdog
-    while ($realtime < watchdog_ns)
+    while ($realtime - watchdog_start < watchdog_ns)
       #100;
     fail($sformatf("watchdog: run %s did not finish in %0.0f ns", test, watchdog_ns));
     finish_bench();
   end
 
+  // A run can name several tests, separated by commas. Each after the first starts with a fresh model and link.
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (index > start)
+          names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  task automatic fresh_bench();
+    model = new;
+    model.period = rx_period;
+    model.room_known = 1;
+    model.trace = $test$plusargs("model_trace");
+    link = new;
+    link_window = 0;
+    link_valid_pct = 72;
+    set_credits(CREDIT_FREE);
+    latency_wanted = 0;
+    rate_enable = 0;
+    scoreboard = 1;
+  endtask
+
   initial begin : main
+    string tests[$];
     rst_rx_n = 1;
     rst_core_n = 1;
     rst_apb_n = 1;
@@ -1239,20 +1270,38 @@ module ilkn_rx_tb;
     #0;
     #(1.0 + $urandom_range(9));
 
-    case (test)
-      "workload":   run_workload();
-      "crc_errors": run_crc_errors();
-      "protocol":   run_protocol();
-      "overflow":   run_overflow();
-      "two_closes": run_two_closes();
-      "window_overflow": run_window_overflow();
-      "second_opener": run_second_opener();
-      "protocol_random": run_protocol_random();
-      "flush_drop": run_flush_drop();
-      "resets":     run_resets();
-      "apb":        run_apb();
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
+    split_tests(test, tests);
+    if (tests.size() == 0)
+      fail("no test named");
+    foreach (tests[index]) begin
+      watchdog_start = $realtime;
+      watchdog_ns = 60000.0;
+      if (index > 0) begin
+        wait_link_quiet();
+        fresh_bench();
+      end
+      if (tests.size() > 1)
+        $display("%0.1f ns: test %s", $realtime, tests[index]);
+      case (tests[index])
+        "workload":   run_workload();
+        "crc_errors": run_crc_errors();
+        "protocol":   run_protocol();
+        "overflow":   run_overflow();
+        "two_closes": run_two_closes();
+        "window_overflow": run_window_overflow();
+        "second_opener": run_second_opener();
+        "protocol_random": run_protocol_random();
+        "flush_drop": run_flush_drop();
+        "resets":     run_resets();
+        "apb":        run_apb();
+        "apb_reset_answer": run_apb_reset_answer();
+        "apb_reset_replay": run_apb_reset_replay();
+        "owed_line_rate": run_owed_line_rate();
+        "owed_idle_groups": run_owed_idle_groups();
+        "owed_drain_order": run_owed_drain_order();
+        default:      fail($sformatf("unknown test %s", tests[index]));
+      endcase
+    end
     finish_bench();
   end
 
@@ -2994,6 +3043,592 @@ module ilkn_rx_tb;
     check_channel_stats(7, "race");
     stat_race_two_channels();
     $display("APB: at most %0d wait states", apb_max_waits);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // register crossing across rst_apb_n
+
+  // The first access after rst_apb_n may wait for the answer of the access that the reset abandoned, so it is
+  // allowed 2 us of wait states.
+  localparam int ABANDONED_WAITS = 500;
+  localparam logic [11:0] A_DISCARDED_BURSTS = 12'h024;
+
+  // one access with its setup phase in the 3rd pclk cycle after rst_apb_n rises
+  task automatic access_after_apb_reset(bit write, logic [11:0] address, logic [31:0] value, string where);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    bit abandoned;
+    @(pclk_seen);
+    @(pclk_seen);
+    apb_access(write, address, value, data, error, t_start, t_end, abandoned, ABANDONED_WAITS);
+    $display("%s: first access after rst_apb_n took %0.1f ns", where, t_end - t_start);
+    if (abandoned)
+      fail($sformatf("%s: first access after rst_apb_n was cut short by a reset", where));
+    else if (error)
+      fail($sformatf("%s: %0s of 0x%03h ended with PSLVERR", where, write ? "write" : "read", address));
+    else if (!write && data !== value)
+      fail($sformatf("%s: first read of 0x%03h gives 0x%08h, expected 0x%08h", where, address, data, value));
+  endtask
+
+  // Channel 5 holds 720 bytes, and a STAT_LOW read of it waits while bursts of channels 1 to 4 close in every
+  // clk_rx cycle. rst_apb_n abandons that read, and the first access after the reset must get its own answer or
+  // carry out its own write. The number of clk_rx accesses before the read sets the request toggle that the reset
+  // puts back to 0, so both counts are run.
+  task automatic abandoned_stat_read(bit odd, bit write);
+    string where;
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    bit abandoned;
+    int window_words;
+    where = $sformatf("%0s after an abandoned STAT_LOW read, %0s count of accesses", write ? "HW_THRESHOLD write"
+                      : "DISCARDED_BURSTS read", odd ? "odd" : "even");
+    $display("%0.1f ns: %s", $realtime, where);
+    reset_all();
+    model.lazy = 1;
+    model.measure_enable = 0;
+    set_credits(CREDIT_FREE);
+    for (int index = 0; index < 6; index++)
+      link.burst(5, 1, 15, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+
+    // one or two clk_rx accesses since the reset
+    expect_write(A_STAT_SELECT, {22'h0, 2'(STAT_BYTES), 8'd5}, 0, where);
+    expect_read(A_STAT_LOW, 720, where);
+    if (!odd)
+      expect_read(A_HW_THRESHOLD, HW_THRESHOLD_RESET, where);
+
+    // 240 groups, each closing a burst of channels 1 to 4
+    model.may_refuse_next = 1;
+    link_window = 1;
+    for (int index = 0; index < 240; index++)
+      link.burst(8'(1 + index % 4), 1, 7, 8);
+    link.idle();
+    link.pad();
+    window_words = link.queued_words;
+    while (link.queued_words == window_words)
+      @(posedge clk_rx);
+    rx_cycles(20);
+
+    @(pclk_seen);
+    fork
+      apb_access(0, A_STAT_LOW, 0, data, error, t_start, t_end, abandoned);
+      begin
+        #16.0;
+        rst_apb_n = 0;
+        #(RESET_HOLD);
+        rst_apb_n = 1;
+      end
+    join
+    if (!abandoned)
+      fail($sformatf("%s: STAT_LOW read ended at %0.1f ns with 0x%08h before rst_apb_n", where, t_end, data));
+    if (write)
+      access_after_apb_reset(1, A_HW_THRESHOLD, 12, where);
+    else
+      access_after_apb_reset(0, A_DISCARDED_BURSTS, 0, where);
+
+    wait_link_quiet();
+    link_window = 0;
+    model.may_refuse_next = 0;
+    rx_cycles(100);
+    expect_read(A_HW_THRESHOLD, write ? 12 : HW_THRESHOLD_RESET, $sformatf("%s, later", where));
+    expect_read(A_DISCARDED_BURSTS, 0, $sformatf("%s, later", where));
+    expect_read(A_STAT_SELECT, 0, $sformatf("%s, later", where));
+    expect_read(A_STAT_HIGH, 0, $sformatf("%s, later", where));
+    set_credits(CREDIT_FREE);
+    wait_drain();
+    model.settle();
+    checkpoint(where);
+    check_counters(where);
+    check_stat(STAT_BYTES, 5, where);
+    expect_write(A_HW_THRESHOLD, HW_THRESHOLD_RESET, 0, where);
+  endtask
+
+  task automatic run_apb_reset_answer();
+    for (int variant = 0; variant < 4; variant++)
+      abandoned_stat_read(variant % 2, variant / 2);
+  endtask
+
+  // HW_THRESHOLD is written as the first clk_rx access, then rst_rx_n alone puts it back to its reset value, then
+  // rst_apb_n alone falls with the bus idle. No access may come between the two resets, because it would bring the
+  // request toggle back to 0 before rst_apb_n does.
+  task automatic run_apb_reset_replay();
+    string where;
+    where = "HW_THRESHOLD after rst_rx_n and then rst_apb_n";
+    reset_all();
+    expect_write(A_HW_THRESHOLD, 25, 0, where);
+    rx_cycles(10);
+    random_phase(rx_period);
+    assert_resets(1, 0, 0);
+    #(RESET_HOLD);
+    release_resets(1, 0, 0);
+    rx_cycles(20);
+    random_phase(PCLK_PERIOD);
+    rst_apb_n = 0;
+    #(RESET_HOLD);
+    random_phase(PCLK_PERIOD);
+    rst_apb_n = 1;
+    access_after_apb_reset(0, A_HW_THRESHOLD, HW_THRESHOLD_RESET, where);
+    rx_cycles(100);
+    expect_read(A_HW_THRESHOLD, HW_THRESHOLD_RESET, $sformatf("%s, later", where));
+    expect_write(A_HW_THRESHOLD, 30, 0, where);
+    expect_read(A_HW_THRESHOLD, 30, $sformatf("%s, written again", where));
+    expect_write(A_HW_THRESHOLD, HW_THRESHOLD_RESET, 0, where);
+    checkpoint(where);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // owed terminators with room back
+
+  // One more channel owing a terminator than the free FIFO can take beside an admitted burst, so that rule 6 as
+  // it stood admitted nothing even into an empty FIFO.
+  localparam int OWING_MOST = 4 * FIFO_ENTRIES - ADMIT_ROOM + 1;
+  localparam int FILL_FIRST = 240;
+  localparam int FILLER_FIRST = 248;
+  localparam int STREAM_FIRST = 250;
+
+  // Groups of refused-packet bursts between the continuations and the stream, so that every group holds a burst
+  // control word while egress empties the FIFO.
+  localparam int FILLER_GROUPS = 3 * FIFO_ENTRIES + 120;
+
+  // Admission may wait while owed terminators are written. At one terminator every other cycle the owed count
+  // falls by the 53 that line rate needs below the limit, for the 13 entries that stand between allocation and
+  // read, in 106 cycles, and the start-up allowance adds some margin.
+  localparam int START_CYCLES = 160;
+
+  // The stream must be admitted but for 30% of its bursts. The start-up can refuse up to 160 groups, and 7-word
+  // bursts at 100% valid bring 6% more entries than egress sends, so at depth 32 the FIFO also refuses some near
+  // the end of the stream.
+  localparam int STREAM_SHARE_PCT = 70;
+
+  // These runs check egress with a monitor of their own and not with the scoreboard, whose model times the drain
+  // cycle by cycle. It checks the pairing of SOP and EOP per channel, one terminator for each owing packet and none
+  // for any other, and the data of every admitted burst of the watched channels in order, a refused burst being
+  // skipped whole.
+  bit          watch = 0;
+  bit          watch_owed[CHANNELS];
+  bit          watch_open[CHANNELS];
+  int          watch_terminators[CHANNELS];
+  realtime     watch_terminator_at[CHANNELS];
+  int          watch_admitted[CHANNELS];
+  int          watch_length[CHANNELS];
+  int          watch_left[CHANNELS];
+  logic [63:0] watch_words[CHANNELS][$];
+  longint      watch_beats = 0;
+  bit          room_armed = 0;
+  realtime     room_at = 0;
+  realtime     busy_from = 0;
+  realtime     busy_until = 0;
+  longint      busy_cycles = 0;
+  longint      busy_beats = 0;
+  int          owing[$];
+
+  function automatic void watch_start();
+    for (int c = 0; c < CHANNELS; c++) begin
+      watch_owed[c] = 0;
+      watch_open[c] = 0;
+      watch_terminators[c] = 0;
+      watch_terminator_at[c] = 0;
+      watch_admitted[c] = 0;
+      watch_length[c] = 0;
+      watch_left[c] = 0;
+      watch_words[c].delete();
+    end
+    busy_cycles = 0;
+    busy_beats = 0;
+    busy_from = 0;
+    busy_until = 0;
+    watch = 1;
+  endfunction
+
+  // a one-burst packet whose data egress must show in order, unless the burst is refused
+  function automatic void watched_burst(int chan, int words);
+    link.burst(8'(chan), 1, words, 8);
+    for (int back = words; back > 0; back--)
+      watch_words[chan].push_back(link.queue[link.queue.size() - back].word);
+    watch_length[chan] = words;
+  endfunction
+
+  function automatic void watch_segment(seg_t actual, realtime appear);
+    int c;
+    seg_t expected;
+    c = actual.chan;
+    if (is_terminator(actual)) begin
+      watch_terminators[c]++;
+      watch_terminator_at[c] = appear;
+      if (!watch_owed[c])
+        fail($sformatf("terminator of channel %0d, which owes none", c));
+      else if (watch_terminators[c] > 1)
+        fail($sformatf("terminator %0d of channel %0d, which owes one", watch_terminators[c], c));
+      if (!watch_open[c])
+        fail($sformatf("terminator of channel %0d, which has no open packet at egress", c));
+      watch_open[c] = 0;
+      return;
+    end
+    if (actual.sop && watch_open[c])
+      fail($sformatf("SOP on channel %0d while its packet is open at egress: %s", c, seg_text(actual)));
+    if (!actual.sop && !watch_open[c])
+      fail($sformatf("segment without SOP on channel %0d, which has no open packet at egress: %s", c,
+                     seg_text(actual)));
+    watch_open[c] = !actual.eop;
+    if (watch_length[c] == 0)
+      return;
+
+    if (actual.sop) begin
+      while (watch_words[c].size() >= 2
+             && (watch_words[c][0] != actual.data[63:0] || watch_words[c][1] != actual.data[127:64]))
+        repeat (watch_length[c])
+          void'(watch_words[c].pop_front());
+      if (watch_words[c].size() < 2) begin
+        fail($sformatf("SOP segment of channel %0d matches no burst sent after the last one shown: %s", c,
+                       seg_text(actual)));
+        watch_words[c].delete();
+        watch_left[c] = 0;
+        return;
+      end
+      watch_left[c] = watch_length[c];
+      watch_admitted[c]++;
+    end
+    if (watch_left[c] == 0) begin
+      fail($sformatf("segment of channel %0d beyond the burst it belongs to: %s", c, seg_text(actual)));
+      return;
+    end
+    expected = '0;
+    expected.chan = 8'(c);
+    expected.sop = watch_left[c] == watch_length[c];
+    expected.data[63:0] = watch_words[c].pop_front();
+    watch_left[c]--;
+    if (watch_left[c] > 0) begin
+      expected.data[127:64] = watch_words[c].pop_front();
+      watch_left[c]--;
+    end else begin
+      expected.half = 1;
+    end
+    if (watch_left[c] == 0) begin
+      expected.eop = 1;
+      expected.empty = expected.half ? 8 : 0;
+    end
+    if (!seg_equal(expected, actual))
+      fail($sformatf("segment mismatch on channel %0d\n    expected %s\n    seen     %s", c, seg_text(expected),
+                     seg_text(actual)));
+  endfunction
+
+  always @(posedge clk_core) begin : owed_monitor
+    realtime launch;
+    launch = $realtime - CORE_PERIOD;
+    if (watch && rst_core_n === 1'b1) begin
+      if (launch >= busy_from && launch < busy_until) begin
+        busy_cycles++;
+        if (eg_valid === 1'b1)
+          busy_beats++;
+      end
+      if (eg_valid === 1'b1) begin
+        watch_beats++;
+        if (room_armed) begin
+          room_at = launch;
+          room_armed = 0;
+        end
+        for (int index = 0; index < 4; index++)
+          if (eg_seg_valid[index] === 1'b1)
+            watch_segment(slot(index), launch);
+      end
+    end
+  end
+
+  task automatic watch_counter(logic [11:0] address, longint expected, string name, string where);
+    logic [31:0] data;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    apb_read(address, data, error, t_start, t_end);
+    if (error)
+      fail($sformatf("%s: read of %s ended with PSLVERR", where, name));
+    else if (data != 32'(expected))
+      fail($sformatf("%s: %s reads %0d, expected %0d", where, name, data, expected));
+  endtask
+
+  // Packets opened with one segment each on the owing channels, then, with credits withheld, 32-word bursts on
+  // channels 240 to 247 until the FIFO refuses, refused SOP bursts that leave channels 248 and 249 discarding, and
+  // one continuation of each owing packet, refused so that each owes its terminator. The caller queues what
+  // follows before the link has taken this, so that no group goes without a burst control word.
+  task automatic owed_setup(string where);
+    int waited;
+    bit all_open;
+    reset_all();
+    model.lazy = 1;
+    model.measure_enable = 0;
+    scoreboard = 0;
+    watch_start();
+    set_credits(CREDIT_FREE);
+    foreach (owing[index]) begin
+      watch_owed[owing[index]] = 1;
+      link.burst(8'(owing[index]), 1, 2, 0);
+    end
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    waited = 0;
+    do begin
+      rx_cycles(10);
+      waited += 10;
+      all_open = 1;
+      foreach (owing[index])
+        all_open &= watch_open[owing[index]];
+    end while (!all_open && waited < 2000);
+    if (!all_open)
+      fail($sformatf("%s: not every owing packet has its first segment at egress", where));
+
+    set_credits(CREDIT_WITHHOLD);
+    link_window = 1;
+    for (int index = 0; index < 4 + (4 * FIFO_ENTRIES + 4 * CREDITS - ADMIT_ROOM) / 16; index++)
+      link.burst(8'(FILL_FIRST + index % 8), 1, 32, 8);
+    link.burst(FILLER_FIRST, 1, 7, 0);
+    link.burst(FILLER_FIRST + 1, 1, 7, 0);
+    foreach (owing[index])
+      link.burst(8'(owing[index]), 0, 7, 0);
+  endtask
+
+  // credits back once the link has taken every continuation, and room from the first beat after that
+  task automatic owed_room(int words_after);
+    while (link.queued_words > words_after)
+      @(posedge clk_rx);
+    room_armed = 1;
+    set_credits(CREDIT_FREE);
+  endtask
+
+  function automatic void filler_groups(int count);
+    for (int index = 0; index < count; index++)
+      link.burst(8'(FILLER_FIRST + index % 2), 0, 7, 0);
+  endfunction
+
+  // Every owing packet gets its terminator at egress by limit. Terminators that came later, or not at all, are
+  // counted, and the first of each is named.
+  function automatic void terminators_by(realtime limit, string when, string where);
+    int missing;
+    int late;
+    int first_missing;
+    int first_late;
+    realtime latest;
+    missing = 0;
+    late = 0;
+    first_missing = -1;
+    first_late = -1;
+    latest = 0;
+    foreach (owing[index]) begin
+      if (watch_terminators[owing[index]] == 0) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = owing[index];
+      end else begin
+        if (watch_terminator_at[owing[index]] > latest)
+          latest = watch_terminator_at[owing[index]];
+        if (watch_terminator_at[owing[index]] > limit) begin
+          late++;
+          if (first_late < 0)
+            first_late = owing[index];
+        end
+      end
+    end
+    $display("%s: last owed terminator at egress %0.1f ns after room came back, %0.1f ns allowed", where,
+             latest - room_at, limit - room_at);
+    if (missing > 0)
+      fail($sformatf("%s: %0d of %0d owed terminators never reached egress, channel %0d the first", where, missing,
+                     owing.size(), first_missing));
+    if (late > 0)
+      fail($sformatf("%s: %0d of %0d owed terminators reached egress later than %s (%0.1f ns after room came back), channel %0d the first",
+                     where, late, owing.size(), when, limit - room_at, first_late));
+  endfunction
+
+  // The FIFO empties while the filler groups run, but for the partly filled entry at the write side, and
+  // OVERFLOW_DROPS is read before the stream.
+  task automatic filler_checks(int stream_words, output logic [31:0] drops, input string where);
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    logic [31:0] level;
+    rx_cycles(FIFO_ENTRIES + 40);
+    read_level(level);
+    if (level > 3)
+      fail($sformatf("%s: FIFO_LEVEL reads %0d with credits free under the filler groups", where, level));
+    apb_read(A_OVERFLOW_DROPS, drops, error, t_start, t_end);
+    if (error)
+      fail($sformatf("%s: read of OVERFLOW_DROPS ended with PSLVERR", where));
+    if (link.queued_words <= stream_words)
+      fail($sformatf("%s: the filler groups ended before the checks under them", where));
+  endtask
+
+  // The stream at 100% valid: bursts admitted, each refused one counted in OVERFLOW_DROPS, and egress busy after
+  // the start-up allowance, which it is at line rate because the groups bring more than egress can send.
+  task automatic stream_checks(int stream_words, int groups, int bursts, int chan_first, int chan_count,
+                               int floor, logic [31:0] drops_before, string where);
+    realtime start;
+    realtime lag;
+    int admitted;
+    logic [31:0] drops_after;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    while (link.queued_words > stream_words)
+      @(posedge clk_rx);
+    start = $realtime;
+    lag = 8.0 * rx_period + 7.0;
+    busy_from = start + START_CYCLES * rx_period + lag;
+    busy_until = start + groups * rx_period + lag;
+    #(busy_until - $realtime + 1.0);
+    wait_link_quiet();
+    link_window = 0;
+    rx_cycles(100);
+
+    admitted = 0;
+    for (int c = chan_first; c < chan_first + chan_count; c++)
+      admitted += watch_admitted[c];
+    apb_read(A_OVERFLOW_DROPS, drops_after, error, t_start, t_end);
+    $display("%s: %0d of %0d bursts admitted, %0d counted in OVERFLOW_DROPS, egress busy in %0d of %0d clk_core cycles after %0d clk_rx cycles of start-up",
+             where, admitted, bursts, drops_after - drops_before, busy_beats, busy_cycles, START_CYCLES);
+    if (admitted < floor)
+      fail($sformatf("%s: %0d of %0d bursts admitted, expected at least %0d", where, admitted, bursts, floor));
+    if (error)
+      fail($sformatf("%s: read of OVERFLOW_DROPS ended with PSLVERR", where));
+    else if (drops_after - drops_before != 32'(bursts - admitted))
+      fail($sformatf("%s: OVERFLOW_DROPS counted %0d, but %0d of %0d bursts did not reach egress", where,
+                     drops_after - drops_before, bursts - admitted, bursts));
+    if (busy_cycles == 0 || busy_beats * 10 < busy_cycles * 9)
+      fail($sformatf("%s: egress busy in %0d of %0d clk_core cycles after the start-up, expected 90%%", where,
+                     busy_beats, busy_cycles));
+  endtask
+
+  // the end of a run: egress drained, every packet closed, and the counters that the drain cannot move
+  task automatic owed_end(int discarded_bursts, int protocol_errors, string where);
+    int waited;
+    bit done;
+    logic [31:0] level;
+    wait_link_quiet();
+    link_window = 0;
+    waited = 0;
+    do begin
+      rx_cycles(20);
+      waited += 20;
+      done = 1;
+      foreach (owing[index])
+        done &= watch_terminators[owing[index]] > 0;
+    end while (!done && waited < 4000);
+    rx_cycles(100);
+    for (int c = 0; c < CHANNELS; c++)
+      if (watch_open[c])
+        fail($sformatf("%s: packet of channel %0d still open at egress", where, c));
+    foreach (owing[index])
+      if (watch_terminators[owing[index]] != 1)
+        fail($sformatf("%s: %0d terminators for the packet of channel %0d, expected 1", where,
+                       watch_terminators[owing[index]], owing[index]));
+    read_level(level);
+    if (level > 3)
+      fail($sformatf("%s: FIFO_LEVEL reads %0d with egress drained", where, level));
+    watch_counter(12'h014, protocol_errors, "PROTOCOL_ERRORS", where);
+    watch_counter(12'h018, 0, "CRC_ERRORS", where);
+    watch_counter(12'h01C, 0, "OVERSIZE_BURSTS", where);
+    watch_counter(12'h020, 0, "DISCARDED_WORDS", where);
+    watch_counter(A_DISCARDED_BURSTS, discarded_bursts, "DISCARDED_BURSTS", where);
+    watch = 0;
+  endtask
+
+  // Case of line rate: once the FIFO has emptied under the filler groups, 600 groups each open a 7-word SOP burst
+  // on channels 250 to 255 in turn. Terminators are allowed two cycles each, the documented drain rate, from the
+  // first beat after credits return, and the 100 cycles and the FIFO's entries ahead of them for the write, the
+  // commit and the reader.
+  task automatic run_owed_line_rate();
+    string where;
+    int stream_words;
+    int filler_words;
+    logic [31:0] drops;
+    where = "owed terminators, line rate";
+    owing.delete();
+    for (int c = 0; c < OWING_MOST; c++)
+      owing.push_back(c);
+    owed_setup(where);
+    filler_words = link.queued_words;
+    filler_groups(FILLER_GROUPS);
+    stream_words = link.queued_words;
+    for (int index = 0; index < 600; index++)
+      watched_burst(STREAM_FIRST + index % 6, 7);
+    link.idle();
+    link.pad();
+    stream_words = link.queued_words - stream_words;
+    filler_words = stream_words + 8 * FILLER_GROUPS;
+
+    owed_room(filler_words);
+    filler_checks(stream_words, drops, where);
+    stream_checks(stream_words, 600, 600, STREAM_FIRST, 6, 600 * STREAM_SHARE_PCT / 100, drops, where);
+    owed_end(FILLER_GROUPS, 0, where);
+    terminators_by(room_at + (2 * owing.size() + 100) * rx_period + FIFO_ENTRIES * CORE_PERIOD,
+                   $sformatf("%0d clk_rx cycles and %0d entries", 2 * owing.size() + 100, FIFO_ENTRIES), where);
+  endtask
+
+  // Case of the groups that open no burst: channel 0 owes, and back-to-back one-burst packets of 15 words on it
+  // leave every other group without a burst control word, 400 of them.
+  task automatic run_owed_idle_groups();
+    string where;
+    int stream_words;
+    int filler_words;
+    logic [31:0] drops;
+    where = "owed terminators, groups that open no burst";
+    owing.delete();
+    for (int c = 0; c < OWING_MOST; c++)
+      owing.push_back(c);
+    owed_setup(where);
+    filler_groups(FILLER_GROUPS);
+    stream_words = link.queued_words;
+    for (int index = 0; index < 400; index++)
+      watched_burst(0, 15);
+    link.idle();
+    link.pad();
+    stream_words = link.queued_words - stream_words;
+    filler_words = stream_words + 8 * FILLER_GROUPS;
+
+    owed_room(filler_words);
+    filler_checks(stream_words, drops, where);
+    stream_checks(stream_words, 800, 400, 0, 1, 400 * STREAM_SHARE_PCT / 100, drops, where);
+
+    // The first SOP on channel 0 finds it discarding (rule 1).
+    owed_end(FILLER_GROUPS, 1, where);
+    terminators_by(room_at + (2 * owing.size() + 100) * rx_period + FIFO_ENTRIES * CORE_PERIOD,
+                   $sformatf("%0d clk_rx cycles and %0d entries", 2 * owing.size() + 100, FIFO_ENTRIES), where);
+  endtask
+
+  // Case of the drain's order: channels 7 and 90 owe, and channel 7's packet goes on in 16-word bursts, each
+  // dropped by rule 4, for about 280 ns. Channel 90's terminator is allowed 20 clk_rx cycles from room, 4 for the
+  // read pointer to reach clk_rx, 8 for its commit, the 7 ns of the reader and the FIFO's entries ahead of it.
+  localparam int CHAIN_BURSTS = 140;
+
+  task automatic run_owed_drain_order();
+    string where;
+    int chain_words;
+    where = "owed terminators, drain order";
+    owing.delete();
+    owing.push_back(7);
+    owing.push_back(90);
+    owed_setup(where);
+    chain_words = link.queued_words;
+    for (int index = 0; index < CHAIN_BURSTS; index++)
+      link.burst(7, 0, 16, index == CHAIN_BURSTS - 1 ? 8 : 0);
+    link.idle();
+    link.pad();
+    chain_words = link.queued_words - chain_words;
+    owed_room(chain_words);
+    owed_end(CHAIN_BURSTS, 0, where);
+    if (watch_terminators[90] > 0)
+      $display("%s: terminator of channel 90 at egress %0.1f ns after room came back, that of channel 7 %0.1f ns",
+               where, watch_terminator_at[90] - room_at, watch_terminator_at[7] - room_at);
+    owing.delete();
+    owing.push_back(90);
+    terminators_by(room_at + 32 * rx_period + 7.0 + FIFO_ENTRIES * CORE_PERIOD,
+                   $sformatf("32 clk_rx cycles, 7 ns and %0d entries", FIFO_ENTRIES), where);
   endtask
 
 endmodule
