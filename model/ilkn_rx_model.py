@@ -304,9 +304,8 @@ class Receiver:
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
         cycle, and stays on a channel that waits. It writes the terminator of its channel, unless that channel
         opens a burst in this cycle or opened one that takes slots in one of the two before, while at most
-        DRAIN_LIMIT slots wait. In a
-        cycle that opens a burst it writes only after waiting a cycle, and that burst is refused, as is one opened
-        while the backlog holds the drain. The FIFO is taken to have room."""
+        DRAIN_LIMIT slots wait. In a cycle that opens a burst it writes only after waiting a cycle, and that burst
+        is refused, as is one opened while the backlog holds the drain. The FIFO is taken to have room."""
         self.drain_done = at + 1
         waited = self.hold
         if waited:
@@ -346,7 +345,7 @@ class Receiver:
             self.cycle_done += 1
 
     def opening(self, cycle):
-        """Cycles up to that of an opening word, whose drain comes ahead of the burst's own slots."""
+        """Cycles up to that of an opening word, and the drain of that cycle, which rules before its burst."""
         self.advance(cycle)
         if cycle >= self.drain_done:
             self.drain(cycle)
