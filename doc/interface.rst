@@ -267,15 +267,20 @@ Burst control word with a good CRC, on channel ``c``:
    packet becomes errored and the mark is cleared.  The burst is admitted
    or refused as in rule 6.
 6. Admission: the burst is admitted if the FIFO has room for a whole
-   BurstMax burst (16 segments), two more segments, and every terminator
-   that is waiting.  The two extra segments are for the terminator that
-   rule 1 writes ahead of the burst and for the one that the burst needs if
-   it is cut or empty and closed with EOP (rules 11 and 12).  A refused
-   burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel becomes
-   discarding (idle again at the close, if the refused burst itself ends
-   with EOP).  If any segment of that packet was written before and no
-   terminator has ended it, one terminator segment is written for it when
-   there is room, and always before the channel's next admitted burst.
+   BurstMax burst (16 segments) and two more segments, beyond the slots set
+   aside ahead of its opening word in the same group.  The two extra
+   segments are for the terminator that rule 1 writes ahead of the burst
+   and for the one that the burst needs if it is cut or empty and closed
+   with EOP (rules 11 and 12).  No room is kept for terminators that are
+   waiting.  A terminator drained in the same group (below) is written
+   ahead of the burst and counts among the slots ahead of it.  A burst is
+   also refused while the drain waits for the write backlog (below).  A
+   refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
+   becomes discarding (idle again at the close, if the refused burst itself
+   ends with EOP).  If any segment of that packet was written before and no
+   terminator has ended it, the terminator is owed.  It is written by the
+   drain below, or by the channel's next admitted burst ahead of its first
+   segment, whichever comes first.
    A burst that needs a terminator ahead of it (rule 1, or one that its
    channel is owed) is also refused while more than 12 slots wait to be
    written to the FIFO (the write backlog below), and its terminator is
@@ -298,7 +303,8 @@ Burst control word with a good CRC, on channel ``c``:
    * a terminator of rules 11 and 12 is set aside by the cycle of the
      closing control word, one of rule 1 or an owed one taken by a burst
      by the cycle of its opening word, and a drained one (below) by the
-     cycle that drains it;
+     cycle that drains it, after the slots of the carried burst and its
+     close terminator and ahead of those of the burst that the cycle opens;
    * slots written not valid: a burst control word with a bad CRC takes
      the terminator slot and the segment slots that it would take, for the
      segments set aside in its own cycle and the two after and the one it
@@ -341,22 +347,52 @@ Burst control word with a good CRC, on channel ``c``:
    (a terminator and four segments each) meets backlogs of 0, 5, 10, 11,
    12 and so on, and its sixth burst, at 13, is refused.
 
-   An owed terminator is drained in a cycle ``n`` whose group holds no
-   burst control word (of either CRC).  The drain sees a channel's owed
-   bit from the fourth cycle after the opening word of the burst that left
-   it owed, and no more from the fourth cycle after the opening word of a
-   burst that takes it or the second cycle after a drain.  In cycle ``n``
-   the drain takes the lowest channel that it saw owing at ``n``, and
-   writes its terminator if it still sees that bit at ``n + 1``, no burst
-   control word of that channel came in cycles ``n - 1`` and ``n - 2``, at
-   most 8 slots wait (counted as above with the slots of cycle ``n``), and
-   a slot is free beyond the 18 kept for an admitted burst that is open
-   across cycle ``n``.  Terminators are therefore drained at most one
-   every other cycle.  Free slots count the entries whose egress beats
-   left before the edge of cycle ``n - 1``.  A beat within about one
-   ``clk_rx`` cycle of that edge may or may not be counted, because the
-   read pointer crosses to ``clk_rx`` through a synchronizer, so a drain
-   that waits only for room can come a cycle earlier or later.
+   Owed terminators are drained by a pick that walks the owing channels,
+   one a cycle.  The drain sees a channel's owed bit from the fourth cycle
+   after the opening word of the burst that left it owed, and no more from
+   the fourth cycle after the opening word of a burst that takes it or the
+   second cycle after a drain.  The channel of cycle ``n`` is the one of
+   cycle ``n - 1`` if the drain was held there (below).  Otherwise it is the
+   lowest channel above the channel of cycle ``n - 1`` that the drain saw
+   owing at ``n``, or, if there is none above, the lowest channel that it
+   saw owing at ``n``.  If it saw none owing, the channel of cycle ``n - 1``
+   is kept for the next search.  After a reset or flush the search starts
+   above channel 0.
+
+   In cycle ``n`` the drain writes the terminator of its channel ``c`` if it
+   still sees ``c`` owing at ``n + 1``, no burst of ``c`` opened in cycle
+   ``n - 1`` or ``n - 2`` takes slots (it does if it is admitted for either
+   verdict of the burst before it), at most 8 slots wait, and a slot is
+   free.  The waiting slots are counted as for rule 6, with those that cycle
+   ``n`` sets aside ahead of the terminator: the carried burst's segments
+   and a terminator of rule 11 or 12 at its close.  The free slot is counted
+   beyond those and beyond the 18 kept for an admitted burst that is open
+   across cycle ``n``.  The terminator is written after the carried burst's
+   slots and ahead of those of the burst that cycle ``n`` opens.  A burst of
+   ``c`` opened in cycle ``n`` finds ``c`` owing nothing, so it neither
+   takes nor owes a terminator.
+
+   The drain is held on ``c`` when it sees ``c`` owing at ``n + 1`` and no
+   burst of ``c`` in flight takes slots, but room or backlog keeps it from
+   writing.  When only the backlog holds it (more than 8 slots wait and a
+   slot is free), the burst opened in cycle ``n``, if any, is refused for
+   room as above, so that the write port goes to the terminator.
+   Terminators are drained at most one a cycle.  Free slots count the
+   entries whose egress beats left before the edge of cycle ``n - 1``.  A
+   beat within about one ``clk_rx`` cycle of that edge may or may not be
+   counted, because the read pointer crosses to ``clk_rx`` through a
+   synchronizer, so a drain that waits only for room can come a cycle
+   earlier or later.
+
+   With ``R`` channels owing, the drain reaches each of them within ``R``
+   cycles.  A channel that waits only for the backlog is written within 8
+   cycles, because the bursts opened meanwhile are refused.  So once a slot
+   stays free beyond the reservation of an open burst, an owed terminator
+   is written within ``9 x R`` cycles, at most 2,304 cycles (2.2 us) with
+   all 256 channels owing, unless a burst of its own channel is admitted
+   first and writes it.  A link that sets aside four slots in every group
+   (odd-length bursts at 100% valid) leaves the write port no spare slot,
+   so there each terminator costs about one refused burst.
 
 Control word with a bad CRC, of either type:
 
@@ -397,9 +433,10 @@ A terminator segment has ``eg_seg_valid`` 1, the channel of the packet,
 SOP 0, EOP 1, error 1, empty 15 and data zero.  It reaches egress after
 every earlier segment of its channel and before any later one.  When the
 FIFO has room it takes the place in the segment stream of the burst that
-caused it.  When it has to wait for room (it is owed), it is written as soon
-as there is room, and always ahead of the next admitted burst of its
-channel.
+caused it.  When it has to wait (it is owed), it is written by the drain
+of rule 6 once a slot is free beyond the reservation of an open burst,
+within the bound given there, and always ahead of the next admitted burst
+of its channel.
 
 Segments
 ~~~~~~~~
@@ -462,7 +499,11 @@ A burst is committed when the ``clk_rx`` commit pointer covers its last
 segment, and all its segments become visible to the reader at once.  The
 commit pointer moves to the end of the slots set aside by the cycle ``n``
 of the burst's closing control word, less those of a burst that cycle
-opens and leaves open.  It moves at the edge after the write step (rule 6)
+opens and leaves open (a terminator written ahead of that burst, drained or
+not, is covered).  A terminator drained in cycle ``n`` is committed with the
+slots of cycle ``n`` if no burst that took slots at its opening stays open
+across cycle ``n``, and otherwise with that burst's close.  The pointer
+moves at the edge after the write step (rule 6)
 that writes the last of those slots, and no sooner than edge ``n + 4``.  A
 burst whose slots are written at the first chance is therefore committed
 at edge ``n + 5``, five cycles after the edge that samples its closing
@@ -745,6 +786,5 @@ With the smaller FIFO a window of 100%-valid groups with credits free is
 absorbed for about 200 ns (232 ns with 7-word bursts) before bursts are
 refused under rule 6 and counted in ``OVERFLOW_DROPS``, and at the reset
 threshold ``fc_high_water`` rises about 110 ns ahead of the first refusal.
-Rule 6 admits no burst while 111 or more channels owe a terminator (239 in
-``ilkn_rx``), until groups that open no burst have written enough of them.
+Owed terminators do not shut admission, at either depth.
 Every other rule, latency and reset effect is the same.

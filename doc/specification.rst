@@ -247,16 +247,21 @@ because segments are written at E6 in any case.
 
 A burst is admitted at its opening control word if
 
-  free = 4 x FIFO_DEPTH - (allocation - 4 x read) - reserve >= 18 + owed
+  free = 4 x FIFO_DEPTH - (allocation - 4 x read) - reserve >= 18
 
 where ``reserve`` is what the open admitted burst has not used of its own
-reservation and ``owed`` is the number of terminators waiting for room. The
-18 segments are a BurstMax burst (16), the terminator that rule 1 writes
-ahead of the burst, and the terminator that the burst needs if it is cut or
-empty and closed with EOP (rules 11 and 12). The admitted burst keeps its
-reservation until it closes. A burst longer than BurstMax is cut at 16
-segments and the rest of its words are dropped and counted. At depth 64,
-``free`` starts at 256 segments.
+reservation, and ``allocation`` includes every slot set aside ahead of the
+opening word, a terminator drained in the same group among them. The 18
+segments are a BurstMax burst (16), the terminator that rule 1 writes ahead
+of the burst, and the terminator that the burst needs if it is cut or empty
+and closed with EOP (rules 11 and 12). The admitted burst keeps its
+reservation until it closes. Owed terminators take no part in the
+condition. They are written ahead of the bursts instead: the drain is
+decided first in a group and goes ahead of the burst that the group opens.
+A burst is also refused while the drain waits only for the write backlog,
+which gives the write port to the terminator. A burst longer than BurstMax
+is cut at 16 segments and the rest of its words are dropped and counted. At
+depth 64, ``free`` starts at 256 segments.
 
 Terminators can outrun the FIFO's write port. The packer holds a window of
 three entries and writes one entry a cycle, at most four segments, but a
@@ -266,8 +271,8 @@ builds a write backlog of about one segment a group, which the window
 cannot hold for long. A burst that needs a terminator ahead of
 it (rule 1 or an owed terminator) is therefore also refused while more than
 12 slots ahead of it are still waiting to be written, and its terminator is
-owed. An owed terminator is written in a group that opens nothing once at
-most 8 slots are waiting. Bursts without a terminator add at most four
+owed. An owed terminator is written once at most 8 slots are waiting, in
+any group. Bursts without a terminator add at most four
 segments a group, which the FIFO writes as fast, so only terminators and
 not-valid slots build a backlog. The limit of 12 leaves the entry being
 written for what a tested group adds after the test (its terminator and up
@@ -284,7 +289,10 @@ burst opened by a word whose CRC then fails has slots for the data words of
 its own group, and possibly a rule-1 terminator slot. Those slots are written
 with the sideband valid bit clear at E5 and committed past, so the
 allocation, write and read pointers stay consistent (design review R2-2).
-Bursts dropped by the packet rules (rules 3, 4 and 6) take no slot at all.
+Bursts dropped by rules 3 and 4, and bursts refused for room under rule 6
+(a refusal in favour of the drain included), take no slot at all. A burst
+refused for the write backlog takes slots only under the same-channel clause
+of rule 6.
 
 Commit and crossing
 ~~~~~~~~~~~~~~~~~~~
@@ -310,15 +318,34 @@ Owed terminators
 ~~~~~~~~~~~~~~~~
 
 A terminator that a refused burst needs (rule 6) usually finds no room,
-because the burst was refused for want of room. The channel's owed bit is set
-instead (256 flops and a count). A writer takes the lowest owed channel and
-writes its terminator in a group that opens no burst, at most one every
-other cycle, whenever ``free`` is at least 1 after the open burst's
-reservation (interface specification, section "Packets and channels",
-rule 6). An admitted burst on a channel that owes a
-terminator writes it as its own first slot. Admission counts the owed
-terminators, so they always fit. A terminator is not written into the
+because the burst was refused for want of room. The channel's owed bit is
+set instead (256 flops). A pick register walks the owing channels, one a
+cycle, from the last pick upwards and round. It is searched a cycle ahead,
+as a tree of pairs, because a search over 256 channels does not fit in the
+context step, and its owed bit is checked again when it is used. The pick
+stays on a channel that waits only for room or for the write backlog, and
+moves on past a channel whose admitted burst is still waiting for its CRC
+verdict, since that burst may take the terminator itself. So no channel can
+hold the drain.
+
+The drained terminator is written after the carried burst's slots and ahead
+of the burst that the group opens, so it needs one free slot beyond the 18
+kept for an admitted burst that stays open across the cycle (interface
+specification, section "Packets and channels", rule 6). Those 18 are kept
+for a burst that took slots at its opening, admitted for either verdict of
+the burst before it, in every cycle after its opening word up to the cycle
+of its closing word. The burst opened in the same group counts the
+terminator among the slots ahead of it. While the backlog holds the drain,
+the burst opened in that cycle is refused for room, because a link at full
+rate with odd-length bursts sets aside four slots every cycle and the FIFO
+writes only four. An admitted burst on a channel that owes a terminator
+writes it as its own first slot. A terminator is not written into the
 reservation of an open burst (design review DR-2).
+
+The bound of ``9 x R`` cycles for ``R`` owing channels in rule 6 is argued
+from the pick's walk and the backlog's drain rate, not proved. The bench
+runs ``owed_line_rate``, ``owed_idle_groups`` and ``owed_drain_order``
+measure it against stricter limits of their own.
 
 Packet rules
 ------------
@@ -1044,14 +1071,14 @@ on bursts are refused and counted in ``OVERFLOW_DROPS``. No segment is lost
 or overwritten, because the admission test and the allocation bound do
 not depend on the depth.
 
-The owed terminators count against the same 128 segments. A burst needs
-``free`` of at least 18 plus the owed count, so once 111 channels owe a
-terminator no burst is admitted, even into an empty FIFO, until groups
-that open no burst have written enough of them (rule 6). At depth 64 the
-limit is 238 of the 256 channels. A long stall of egress on a link that
-uses more than 110 channels can reach it, and a link at 100% valid with a
-burst in every group then refuses everything until it idles. The
-derivative keeps this rule of release 1.1 unchanged.
+Owed terminators take no room in rule 6, so they cannot shut admission at
+this depth either. After a long stall of egress on a link that uses more
+than 110 channels, the drain writes one owed terminator a cycle while room
+lasts. With 111 channels owing, credits back and 600 groups of 7-word SOP
+bursts on channels 250 to 255, the block admits bursts as soon as the FIFO
+has room and refuses one burst for each terminator that the write backlog
+holds back, until every terminator is written. The bench run
+``owed_line_rate`` checks this case at both depths.
 
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
 entries above the standing occupancy and 11.5 entries below the first
