@@ -575,28 +575,51 @@ that reasons about counts, such as a solver with cardinality constraints or
 a proof assistant. Until then the allocation check is proved by the tools
 under the owed margin, and the margin rests on part 2.
 
+Release 1.3
+-----------
+
+Release 1.3 takes the owed count out of rule 6 and drains owed
+terminators in any group, ahead of the burst that the group opens (record
+"Release 1.3"). A first version let the drain go beside an admitted burst
+opened in the same group, and the ``kind`` job of the window proof then
+failed: a group could set aside seven items. The drain now waits a cycle
+beside an opening and refuses that burst, so a group never sets aside a
+drained terminator and an admitted burst of its own, and the window, the
+commit target and commit by ``n + 8`` prove as before. With no owed count
+in the room, the allocation check needs no owed margin, the ``owed_margin``
+assumption and its harness are gone, and the step that was argued by hand
+has nothing left to argue. The ``owed`` job stays and proves, on the
+context alone, that each update of the owed flags turns one flag. CI now
+runs ``make alloc-proof`` at both depths beside the window proofs.
+
+Runs on commit a928604's sources (``make window-proof``, ``make
+alloc-proof`` and the same through ``fifo32/fifo32.mk``), one after the
+other beside two layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``window-proof``, depth 64
+     - proved by ``kind`` over 11 steps in 25 s, covers 6 of 6
+   * - ``window-proof``, depth 32
+     - proved by ``kind`` in 20 s, covers 6 of 6
+   * - ``alloc-proof``, depth 64
+     - proved by ``kind`` in 45 s, ``owed`` passed in 50 s, covers 6 of 6
+   * - ``alloc-proof``, depth 32
+     - proved by ``kind`` in 35 s, ``owed`` passed in 50 s, covers 6 of 6
+
 Not checked
 -----------
 
-* The writer's check "allocation pointer passed the read pointer plus the
-  depth" is proved by the tools only under the owed margin, whose counting
-  step is argued by hand (section "Release 1.2 derivative at depth 32"), so
-  it stays outside CI. With ``alloc`` among the checks the script adds the
-  harness invariants under ``ALLOC_INVARIANTS``. The main one says that the
-  slots from the read pointer to the allocation pointer, the items at E3 and
-  what the admitted burst that is open can still take (17 less its written
-  segments while it takes slots, its held segment and a terminator after
-  that) come to at most the slots of the FIFO. The others keep the pointers
-  and queued targets in stream order and tie the burst's kept words to the
-  decoder's count. Without the margin, the cut of the owed flags breaks the
-  room count, since a free flag lets a burst take a terminator that no count
-  holds. The induction then admits a burst with an owed count of 0 and a
-  taken terminator in flight, 240 slots used and 17 still to take. With the
-  owed flags kept and counted in the induction, neither the four checks over
-  8 cycles finished (Yices stopped after 42 minutes, 20 of them in induction
-  step 3, and z3 after 22 minutes in step 5), nor did the owed invariants
-  alone (Yices over 2 cycles stopped after 21 minutes, z3 over 3 cycles
-  after 9 minutes).
+* Up to release 1.2 the writer's check "allocation pointer passed the read
+  pointer plus the depth" was proved by the tools only under the owed
+  margin, whose counting step was argued by hand (section "Release 1.2
+  derivative at depth 32"). With the owed flags kept and counted in the
+  induction, neither the four checks over 8 cycles finished (Yices stopped
+  after 42 minutes, z3 after 22), nor did the owed invariants alone. Release
+  1.3 removed the need (section "Release 1.3").
 * The context's check "two closes left for the one-entry queue" is not part
   of the proof.
 * Only ``FIFO_DEPTH`` 64 and 32, and mission mode. Scan shift and the
@@ -607,5 +630,5 @@ Not checked
   whole design.
 * The potential is derived for the limit of 12. At 14 the proof is
   undecided (above).
-* ``rtl/`` fails the proof, as it must, so CI runs it on the release 1.1
-  copy only (``make eco-window-proof``, about a minute).
+* Release 1.0's RTL fails the proof, as it must. CI runs the proofs on the
+  sources of release 1.3.
