@@ -761,7 +761,7 @@ FIFO.
 
 With credits free a 100%-valid window fills the FIFO at the net rate above,
 and the first burst is refused when ``free`` falls under 18 segments (4.5
-entries) with no terminators owed. The window starts from the standing
+entries). The window starts from the standing
 occupancy ``L0``, the entries between allocation and the read pointer as
 ``clk_rx`` sees it. That is 3 cycles from allocation to commit (2.8 ns), up
 to 7 ns to egress and 3 ``clk_rx`` cycles for the read pointer to come back
@@ -1049,7 +1049,7 @@ Depth-dependent figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The admission rule is written in segments and does not change: a burst is
-admitted while ``free`` is at least 18 plus the owed terminators. At depth
+admitted while ``free`` is at least 18. At depth
 32 ``free`` starts at 128 segments, and the reserve of 18 segments is 4.5
 entries, as before. The standing occupancy ``L0`` does not depend on the
 depth (about 13 entries at 100% valid), so the headroom of a 100%-valid
@@ -1108,11 +1108,8 @@ allocation pointer never passes the read pointer plus 128 segments) has
 no margin at any depth: a burst admitted with ``free`` at 18 that takes a
 rule-1 terminator, 16 segments and a close terminator brings the
 allocation pointer exactly to the read pointer plus the depth. At depth
-32, as at 64, the induction proves it with the owed margin assumed (the
-owed count never below the terminators still in flight). The flag updates
-behind that margin are proved on the channel context, but the step from
-them to the count is argued by hand, since no engine decided it for 256
-channels, so the check is not counted as proved.
+32, as at 64, the induction proves it (``make alloc-proof``), with no
+assumption on the owed terminators, since rule 6 no longer counts them.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
