@@ -68,7 +68,8 @@ detailed_placement
 
 # trees
 clock_tree_synthesis -buf_list [setting clock_buffers] -root_buf [setting clock_root_buffer] \
-  -max_skew [setting clock_tree_skew] -max_slew [setting clock_sink_slew]
+  -max_skew [setting clock_tree_skew] -max_slew [setting clock_sink_slew] \
+  -sink_clustering_size [setting clock_sink_cluster]
 report_cts -out_file $report_base.cts.rpt
 
 # constraints behind the trees, in the three modes
