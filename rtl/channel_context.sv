@@ -104,6 +104,7 @@ module channel_context #(
   // overflowing and every commit by E8.
   localparam int BACKLOG_LIMIT = 12;
   localparam int DRAIN_BACKLOG = 8;
+  localparam int WAIT_LIMIT    = 128;
 
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] OPEN    = 2'd1;
@@ -270,6 +271,7 @@ module channel_context #(
   logic signed [ROOM_W:0] group_items;
   logic signed [ROOM_W:0] spare;
   logic       case_room;
+  logic [1:0] drain_refuses;
   logic       carry_closing;
   logic       carry_words;
   logic       carry_cut;
@@ -371,7 +373,7 @@ module channel_context #(
       case_took[c]        = 1'b0;
       case_ahead[c]       = 1'b0;
       if (case_after_state[c] == OPEN) begin
-        if (!case_room || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
+        if (!case_room || drain_refuses[c] || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
           case_refused[c]       = 1'b1;
           case_owe[c]           = !case_owed[c] & (case_after_started[c] | case_needs[c]);
           case_after_state[c]   = DISCARD;
@@ -399,12 +401,19 @@ module channel_context #(
   // round, and stays on a channel that is waiting. It is registered a cycle ahead,
   // because a search over 256 channels does not fit in the context step, and its owed
   // bit is checked again when it is used. A channel is skipped in a group that opens a
-  // burst of it, and while an admitted burst of it waits for its verdict, since such a
-  // burst may take the terminator. The terminator goes after the carried burst's items,
-  // with at most 8 slots waiting and a slot free beyond the 18 kept for an admitted
-  // burst that stays open. In a group that opens a burst it goes only once the pick
-  // has waited a cycle, and that burst is refused for room. So is a burst opened while
-  // the backlog holds the drain, which keeps a busy link from holding terminators back.
+  // packet burst of it, and while an admitted burst of it waits for its verdict, since
+  // such a burst may take the terminator. The terminator goes after the carried burst's
+  // items, with at most 8 slots waiting and a slot free beyond the 18 kept for an
+  // admitted burst that stays open. It never shares a group with an admitted opened
+  // burst. In a group that opens one it goes only if that burst can be refused at no
+  // cost, and the burst is refused, as it is while the backlog holds the drain. A
+  // burst costs nothing to refuse if its channel has no started packet, owes no
+  // terminator and opened no burst in the cycle before, so the refusal owes none.
+  // Refusing any other burst would only leave a terminator owed in its place.
+  // After WAIT_LIMIT cycles with a terminator owed and a slot free but none written,
+  // every burst of a channel other than the pick's is refused until the drain writes.
+  // That bounds the wait on a link that gives no free group. The limit leaves a link
+  // of long packets time to bring an SOP burst or a group without a burst first.
 
   // Lowest set bit, as {found, index}, in a tree of pairs
   function automatic logic [8:0] lowest_set(input logic [255:0] bits);
@@ -429,10 +438,17 @@ module channel_context #(
   logic              pick_valid;
   logic [7:0]        pick_chan;
   logic              pick_busy;
+  logic              pick_opened;
+  logic              pick_owing;
+  logic [1:0]        opens_packet;
   logic              pick_ready;
   logic              pick_hold;
   logic              drain_yield;
-  logic              pick_waited;
+  logic [$clog2(WAIT_LIMIT):0] pick_wait;
+  logic              pick_overdue;
+  logic              refusal_same;
+  logic [1:0]        refusal_owes;
+  logic [1:0]        refusal_free;
   logic signed [ROOM_W:0] drain_room;
   logic              drain_room_ok;
   logic              drain_backlog;
@@ -447,39 +463,69 @@ module channel_context #(
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      pick_valid  <= 1'b0;
-      pick_chan   <= 8'd0;
-      pick_waited <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_chan  <= 8'd0;
+      pick_wait  <= '0;
     end else begin
-      pick_valid  <= lowest_search[8];
-      pick_waited <= pick_hold;
+      pick_valid <= lowest_search[8];
       if (!pick_hold && lowest_search[8]) begin
         pick_chan <= after_search[8] ? after_search[7:0] : lowest_search[7:0];
+      end
+      if (!pick_valid || drain_now) begin
+        pick_wait <= '0;
+      end else if (drain_room_ok && !pick_overdue) begin
+        pick_wait <= pick_wait + 1'b1;
       end
     end
   end
 
   always_comb begin
-    pick_busy = opening & (e2_open_chan == pick_chan);
+    pick_overdue = pick_wait == ($clog2(WAIT_LIMIT)+1)'(WAIT_LIMIT);
+
+    // Refusing the opened burst owes nothing. The verdict of a burst of the same channel
+    // opened in the cycle before is not known yet, so such a burst does not qualify, and
+    // the two cases then agree, which keeps each case's admission off the other's path.
+    refusal_same = hist_valid[0] & (hist_age[0] == 2'd0) & (hist_chan[0] == e2_open_chan);
+    for (int c = 0; c < 2; c++) begin
+      if (e2_open_sop) begin
+        refusal_owes[c] = case_needs[c] | case_owed[c];
+      end else begin
+        refusal_owes[c] = (case_state[c] == OPEN) & (case_started[c] | case_owed[c]);
+      end
+      refusal_free[c] = !refusal_owes[c] & !refusal_same;
+    end
+
+    // A burst of the pick's channel that rules 3 and 4 drop in both cases cannot take the
+    // terminator, so it does not hold the pick. The refusals need not know this, because
+    // such a burst is not admitted anyway.
+    pick_opened = opening & (e2_open_chan == pick_chan);
+    pick_busy   = 1'b0;
     for (int i = 0; i < 2; i++) begin
       if (hist_valid[i] && hist_age[i] != 2'd2 && hist_take[i] && hist_chan[i] == pick_chan) begin
         pick_busy = 1'b1;
       end
     end
+    for (int c = 0; c < 2; c++) begin
+      opens_packet[c] = e2_open_sop | (case_state[c] == OPEN);
+    end
     drain_room = $signed({1'b0, room_base}) - group_items
                - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
-    pick_ready    = pick_valid & owed[pick_chan] & !pick_busy;
+    pick_owing    = pick_valid & owed[pick_chan] & !pick_busy;
+    pick_ready    = pick_owing & !(pick_opened & (opens_packet[0] | opens_packet[1]));
     drain_room_ok = drain_room > (ROOM_W+1)'(0);
     drain_backlog = (5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG);
-    drain_now     = pick_ready & drain_room_ok & drain_backlog & (!opening | pick_waited);
-    drain_yield   = pick_ready & drain_room_ok & (!drain_backlog | pick_waited);
+    drain_yield   = pick_owing & !pick_opened & drain_room_ok & (refusal_free[0] | pick_overdue);
+    drain_now     = pick_ready & drain_room_ok & drain_backlog & (!opening | refusal_free[0] | pick_overdue);
     pick_hold     = pick_ready & !drain_now;
     drain_chan_now = pick_chan;
     drain_ready    = pick_valid;
 
     // rule 6, room beyond the reservation after the items ahead
     spare     = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE);
-    case_room = (spare >= group_items) & !drain_yield;
+    case_room = spare >= group_items;
+    for (int c = 0; c < 2; c++) begin
+      drain_refuses[c] = opening & pick_owing & !pick_opened & drain_room_ok & (refusal_free[c] | pick_overdue);
+    end
   end
 
   // Stage pipeline of the decode fields that the verdict needs
