@@ -14,6 +14,7 @@ CHANNELS = 256
 # write backlog of rule 6, in slots, and the link cycles from a slot's cycle to the write step that can take it
 BACKLOG_LIMIT = 12
 DRAIN_LIMIT = 8
+WAIT_LIMIT = 128
 WRITE_DELAY = 2
 
 IDLE, OPEN, DISCARDING = 0, 1, 2
@@ -184,6 +185,7 @@ class Receiver:
         self.owed_changes = {}    # channel: [(edge, value)] as the drain sees the owed bit
         self.pick = 0             # channel that the drain took last
         self.hold = False         # the drain stays on that channel
+        self.wait = 0             # cycles without a drain while a channel owes
         self.yields = set()       # cycles whose opened burst gives way to the drain
         self.drain_done = self.cycle + 1
         self.slots = {}           # cycle: slots set aside in it
@@ -300,39 +302,46 @@ class Receiver:
         self.owed[chan] = False
         self.owed_changes.setdefault(chan, []).append((cycle + 4, False))
 
-    def drain(self, at):
+    def drain(self, at, free=True, packet=True):
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
         cycle, and stays on a channel that waits. It writes the terminator of its channel, unless that channel
-        opens a burst in this cycle or opened one that takes slots in one of the two before, while at most
-        DRAIN_LIMIT slots wait. In a cycle that opens a burst it writes only after waiting a cycle, and that burst
-        is refused, as is one opened while the backlog holds the drain. The FIFO is taken to have room."""
+        opens a packet burst in this cycle (packet: it opens or continues a packet for either verdict of the burst
+        before) or opened one that takes slots in one of the two before, while at most DRAIN_LIMIT slots wait. In
+        a cycle that opens a burst it writes only if that burst can give way at no cost (free), or once WAIT_LIMIT
+        cycles have passed with a terminator owed and none written, and the burst is refused. Such a burst is
+        also refused while the backlog holds the drain. A burst of the drain's own channel is never refused for
+        it. The FIFO is taken to have room."""
         self.drain_done = at + 1
-        waited = self.hold
-        if waited:
+        overdue = self.wait >= WAIT_LIMIT
+        if self.hold:
             chan = self.pick
         else:
             owing = [chan for chan in sorted(self.owed_changes) if self.owed_seen(chan, at)]
             if not owing:
+                self.wait = 0
                 return
             chan = next((chan for chan in owing if chan > self.pick), owing[0])
         self.pick = chan
         self.hold = False
+        self.wait = min(self.wait + 1, WAIT_LIMIT)
         if not self.owed_seen(chan, at + 1):
             return
-        if self.opens.get(at) == chan or any(self.opens.get(cycle) == chan and self.taken.get(cycle)
-                                             for cycle in (at - 1, at - 2)):
+        if any(self.opens.get(cycle) == chan and self.taken.get(cycle) for cycle in (at - 1, at - 2)):
             return
-        if self.waiting(at) > DRAIN_LIMIT or (at in self.opens and not waited):
-            self.hold = True
-            if self.waiting(at) > DRAIN_LIMIT:
-                self.yields.add(at)
+        own = self.opens.get(at) == chan
+        if own and packet:
             return
-        if waited:
+        gives_way = at in self.opens and (free or overdue)
+        if gives_way and not own:
             self.yields.add(at)
+        if self.waiting(at) > DRAIN_LIMIT or (at in self.opens and not gives_way):
+            self.hold = True
+            return
         self.segments.append(terminator(chan))
         self.owed[chan] = False
         self.owed_changes[chan].append((at + 2, False))
         self.set_aside(at)
+        self.wait = 0
 
     def advance(self, cycle):
         while self.cycle_done < cycle:
@@ -344,11 +353,23 @@ class Receiver:
                 self.written = min(ready, (self.written // 4 + 1) * 4)
             self.cycle_done += 1
 
-    def opening(self, cycle):
-        """Cycles up to that of an opening word, and the drain of that cycle, which rules before its burst."""
-        self.advance(cycle)
-        if cycle >= self.drain_done:
-            self.drain(cycle)
+    def opening(self, burst, other):
+        """Cycles up to that of an opening word, and the drain of that cycle, which rules before its burst and
+        learns whether that burst can give way at no cost and whether it opens or continues a packet."""
+        self.advance(burst.open_cycle)
+        if burst.open_cycle >= self.drain_done:
+            packet = burst.sop or self.state[burst.chan] == OPEN or bool(other and other[0] == OPEN)
+            self.drain(burst.open_cycle, self.refusal_free(burst, other), packet)
+
+    def refusal_free(self, burst, other):
+        """Whether the burst can give way to the drain at no cost: its refusal owes no terminator, and no burst of
+        its channel opened in the cycle before (other holds the case that this burst failed its CRC)."""
+        state, started, owed = self.state[burst.chan], self.started[burst.chan], self.owed[burst.chan]
+        if other:
+            return False
+        if burst.sop:
+            return not ((state != IDLE and started) or owed)
+        return not (state == OPEN and (started or owed))
 
     def backlog_refuses(self, burst):
         return self.waiting(burst.open_cycle) > BACKLOG_LIMIT
@@ -373,7 +394,9 @@ class Receiver:
         slots it would take if that burst had failed."""
         chan = burst.chan
         eop = is_eop(burst.code)
-        self.opening(burst.open_cycle)
+        cycle, last_chan, before = self.last_open
+        same = before if cycle == burst.open_cycle - 1 and last_chan == chan else None
+        self.opening(burst, same)
         needs = (burst.sop and self.state[chan] != IDLE and self.started[chan]) or self.owed[chan]
         opens = burst.sop or self.state[chan] == OPEN
         yielded = burst.open_cycle in self.yields
@@ -419,11 +442,11 @@ class Receiver:
         oversize = burst.extra > 0
         poisoned = False
 
-        self.opening(burst.open_cycle)
-        yielded = burst.open_cycle in self.yields
         # slots for the case that the burst opened in the cycle before on this channel had failed its CRC
         cycle, last_chan, before = self.last_open
         other = before if cycle == burst.open_cycle - 1 and last_chan == chan else None
+        self.opening(burst, other)
+        yielded = burst.open_cycle in self.yields
         self.last_open = (burst.open_cycle, chan, (self.state[chan], self.started[chan], self.owed[chan]))
         shadow = False
         if other:
@@ -599,9 +622,10 @@ def self_test():
         assert model.backlog_refusals == refusals, groups
         if refusals:
             assert model.segments[-1] == terminator(165), model.segments[-1]
-    # A train of ten, then a burst on channel 170. The drain sees 165 owing in the group of the tenth burst (161),
-    # where 13 slots wait, so that burst is refused and owes its rule-1 terminator. In the next group the drain has
-    # waited a cycle, so it writes the terminator of 165 there and the burst of 170 is refused too.
+    # A train of ten, then a burst on channel 170. The tenth burst (161) meets 12 waiting slots and is admitted
+    # with its rule-1 terminator, because refusing it would leave that terminator owed, and the drain waits on 165.
+    # The SOP burst of 170 owes nothing when refused, so it gives way while the backlog holds the drain, and the
+    # terminator of 165 follows the burst of 161.
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -626,9 +650,9 @@ def self_test():
     train.gap(20)
     model = Receiver().run(train.items)
     segments = model.segments
-    assert [segment.chan for segment in segments[-3:]] == [160, 165, 161], segments[-3:]
-    assert segments[-2:] == [terminator(165), terminator(161)], segments[-2:]
-    assert model.counters["overflow_drops"] == 3 and model.backlog_refusals == 1, model.counters
+    assert segments[-6] == terminator(161) and segments[-1] == terminator(165), segments[-6:]
+    assert [segment.chan for segment in segments[-5:-1]] == [161] * 4, segments[-5:]
+    assert model.counters["overflow_drops"] == 2 and model.backlog_refusals == 1, model.counters
 
     # From an aligned FIFO, a train of seven refuses channel 165, and channel 170 follows with one empty cycle, two
     # groups of data and one more empty cycle. The backlog stands at 9 for two cycles and at 8 in the third, so the
