@@ -412,8 +412,9 @@ module channel_context #(
   // Refusing any other burst would only leave a terminator owed in its place.
   // After WAIT_LIMIT cycles with a terminator owed and a slot free but none written,
   // every burst of a channel other than the pick's is refused until the drain writes.
-  // That bounds the wait on a link that gives no free group. The limit leaves a link
-  // of long packets time to bring an SOP burst or a group without a burst first.
+  // That bounds the wait on a link that gives no free group, at 136 cycles a channel.
+  // A refusal after the limit can leave a terminator owed in turn, so a shorter limit
+  // lets one refusal for room spread further on a link of long packets.
 
   // Lowest set bit, as {found, index}, in a tree of pairs
   function automatic logic [8:0] lowest_set(input logic [255:0] bits);
