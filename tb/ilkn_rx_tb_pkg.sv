@@ -172,6 +172,7 @@ package ilkn_rx_tb_pkg;
     longint      open_cycle;
     longint      close_cycle;
     bit          backlog_refused;
+    bit          yielded;
     bit          either;
     bit          terminator_seen;
   endclass
@@ -253,6 +254,14 @@ package ilkn_rx_tb_pkg;
 
     // FIFO slot of the last segment that egress showed, from the last flush
     longint      shown_slot;
+
+    // drain walk: its channel, whether it waited there, the next cycle to step, and the cycles whose opened burst
+    // gives way to it or takes slots
+    int          drain_pick;
+    bit          drain_waited;
+    longint      drain_next;
+    bit          yield_at[longint];
+    bit          take_at[longint];
 
     // owed bits as the drain sees them: each change lands at a later edge
     bit          owed_base[CHANNELS];
@@ -339,6 +348,11 @@ package ilkn_rx_tb_pkg;
       folded = 0;
       written = 0;
       cycle_done = cycle + 1;
+      drain_pick = 0;
+      drain_waited = 0;
+      drain_next = cycle + 1;
+      yield_at.delete();
+      take_at.delete();
       last_open_cycle = -10;
       foreach (owed_chans[c]) begin
         owed_edges[c].delete();
@@ -460,43 +474,80 @@ package ilkn_rx_tb_pkg;
       return count;
     endfunction
 
-    // An owed terminator is written in a cycle that opens no burst, for the lowest channel whose owed bit the
-    // drain saw at the edge before, while the backlog is at most drain_limit and a slot is free beyond the
-    // reservation of an admitted burst that stays open. A channel that opened a burst in one of the two cycles
-    // before waits, and so does every channel in the cycle after a drain or a take of the lowest one.
+    // Owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a cycle, and
+    // stays on a channel where it waited. It passes over its channel if the owed bit is gone by the next edge, if
+    // the group opens a burst of it, or if a burst of it that took slots opened in one of the two cycles before. It
+    // writes with at most drain_limit slots waiting, a slot free beyond the reservation of a burst that stays open,
+    // and in a group that opens a burst only after waiting a cycle. Otherwise it waits. The opened burst gives way
+    // when the drain writes, and when the backlog alone holds a drain that has room.
     function void drain_step(longint at);
       int pick;
+      bit waited;
+      bit opening;
+      bit room_ok;
+      bit backlog_ok;
+      int slots;
       longint free;
-      if (open_at.exists(at))
+      if (at < drain_next)
         return;
-      pick = -1;
-      foreach (owed_chans[c])
-        if (owed_seen(c, at)) begin
-          pick = c;
-          break;
-        end
-      if (pick < 0 || !owed_seen(pick, at + 1))
-        return;
-      if ((open_at.exists(at - 1) && open_chan_at[at - 1] == pick) || (open_at.exists(at - 2) && open_chan_at[at - 2] == pick))
-        return;
-      if (waiting(at) > drain_limit) begin
-        drains_held[waiting(at)] = drains_held.exists(waiting(at)) ? drains_held[waiting(at)] + 1 : 1;
-        return;
+      drain_next = at + 1;
+      waited = drain_waited;
+      drain_waited = 0;
+      if (waited) begin
+        pick = drain_pick;
+      end else begin
+        pick = -1;
+        foreach (owed_chans[c])
+          if (owed_seen(c, at)) begin
+            if (pick < 0 || (pick <= drain_pick && c > drain_pick))
+              pick = c;
+          end
+        if (pick < 0)
+          return;
+        drain_pick = pick;
       end
+
+      // passed over
+      if (!owed_seen(pick, at + 1))
+        return;
+      opening = open_at.exists(at);
+      if (opening && open_chan_at[at] == pick)
+        return;
+      for (longint earlier = at - 2; earlier < at; earlier++)
+        if (take_at.exists(earlier) && open_chan_at.exists(earlier) && open_chan_at[earlier] == pick)
+          return;
+
+      slots = waiting(at);
+      backlog_ok = slots <= drain_limit;
       free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
-      if (room_known && free <= 0) begin
+      room_ok = !room_known || free > 0;
+      if (!(room_ok && backlog_ok && (!opening || waited))) begin
+        drain_waited = 1;
+        if (room_ok && (!backlog_ok || waited))
+          yield_at[at] = 1;
+        if (!backlog_ok)
+          drains_held[slots] = drains_held.exists(slots) ? drains_held[slots] + 1 : 1;
         if (trace)
-          $display("MODEL drain of chan=%0d held for room at cycle=%0d, free %0d", pick, at, free);
+          $display("MODEL drain of chan=%0d waits at cycle=%0d, %0d slots waiting, free %0d%s", pick, at, slots, free,
+                   opening && yield_at.exists(at) ? ", burst gives way" : "");
         return;
       end
+      if (opening)
+        yield_at[at] = 1;
       if (trace)
-        $display("MODEL drain chan=%0d cycle=%0d", pick, at);
-      drains_at[waiting(at)] = drains_at.exists(waiting(at)) ? drains_at[waiting(at)] + 1 : 1;
+        $display("MODEL drain chan=%0d cycle=%0d%s", pick, at, opening ? ", burst gives way" : "");
+      drains_at[slots] = drains_at.exists(slots) ? drains_at[slots] + 1 : 1;
       push_terminator(terminator(8'(pick)), at);
       owed[pick] = 0;
       owed_change(pick, at + 2, 0);
       add_slots(at, 1);
       drains++;
+    endfunction
+
+    // The cycles up to an opening word and that cycle's drain, which goes ahead of the opened burst's own slots
+    function void opening(longint at);
+      advance_to(at);
+      drain_step(at);
     endfunction
 
     // The packer holds the slots that wait after a write step in its window of three entries and the entry being
@@ -555,6 +606,12 @@ package ilkn_rx_tb_pkg;
       foreach (reserve_at[key])
         if (key < cycle_done - 8)
           reserve_at.delete(key);
+      foreach (yield_at[key])
+        if (key < cycle_done - 8)
+          yield_at.delete(key);
+      foreach (take_at[key])
+        if (key < cycle_done - 8)
+          take_at.delete(key);
       foreach (stay_at[key])
         if (key < cycle_done - 16)
           stay_at.delete(key);
@@ -597,7 +654,7 @@ package ilkn_rx_tb_pkg;
       longint target;
       while (commit_wait.size() > 0) begin
         at = commit_wait[0].cycle;
-        if (at >= cycle || !(cycle_done > at || (!done_only && cycle_done == at && open_at.exists(at))))
+        if (at >= cycle || !(cycle_done > at || (!done_only && cycle_done == at && open_at.exists(at) && drain_next > at)))
           return;
         // A burst control word with a bad CRC sets its terminator slot aside only at its own close.
         if (cur_broken != null && cur_broken.open_cycle == at)
@@ -767,7 +824,7 @@ package ilkn_rx_tb_pkg;
       else if (rec.broken)
         broken_step(rec);
       else
-        close_step(rec, !rec.backlog_refused);
+        close_step(rec, !rec.backlog_refused && !rec.yielded);
     endfunction
 
     // back end: the packet rules
@@ -849,14 +906,15 @@ package ilkn_rx_tb_pkg;
       bit other_empty_end;
       c = rec.chan;
       eop = is_eop(rec.code);
-      advance_to(rec.open_cycle);
+      opening(rec.open_cycle);
+      rec.yielded = yield_at.exists(rec.open_cycle);
       needs = (rec.sop && state[c] != IDLE && started[c]) || owed[c];
-      taken = (rec.sop || state[c] == OPEN) && !(needs && backlog_refuses(rec));
+      taken = (rec.sop || state[c] == OPEN) && !rec.yielded && !(needs && backlog_refuses(rec));
       empty_end = eop && !rec.sop && rec.word_cycles.size() == 0;
       cut = eop && rec.word_cycles.size() > BURST_MAX_WORDS;
       other = last_open_cycle == rec.open_cycle - 1 && last_open_chan == c;
       other_needs = other && ((rec.sop && last_state != IDLE && last_started) || last_owed);
-      other_taken = other && (rec.sop || last_state == OPEN) && !(other_needs && backlog_refuses(rec));
+      other_taken = other && (rec.sop || last_state == OPEN) && !rec.yielded && !(other_needs && backlog_refuses(rec));
       other_empty_end = other_taken && empty_end && last_started && rec.close_cycle == rec.open_cycle;
 
       // the other case for a burst opened in the next cycle on this channel: this burst genuine
@@ -876,6 +934,8 @@ package ilkn_rx_tb_pkg;
         last_owed = owed[c];
       end
 
+      if (taken || other_taken)
+        take_at[rec.open_cycle] = 1;
       if ((taken && needs) || (other_taken && other_needs)) begin
         add_slots(rec.open_cycle, 1);
         backlog += 0.25;
@@ -930,7 +990,8 @@ package ilkn_rx_tb_pkg;
       bit ahead;
       verdict_e verdict;
       c = rec.chan;
-      advance_to(rec.open_cycle);
+      opening(rec.open_cycle);
+      rec.yielded = yield_at.exists(rec.open_cycle);
       other = last_open_cycle == rec.open_cycle - 1 && last_open_chan == c;
       other_state = last_state;
       other_started = last_started;
@@ -942,11 +1003,14 @@ package ilkn_rx_tb_pkg;
       last_owed = owed[c];
       ahead = rec.sop ? (state[c] != IDLE && started[c]) || owed[c] : owed[c];
       verdict = open_rules(rec);
-      admitted = verdict == V_ADMIT && !rec.backlog_refused;
+      admitted = verdict == V_ADMIT && !rec.backlog_refused && !rec.yielded;
       ahead = ahead && admitted;
       if (other) begin
         other_needs = (rec.sop && other_state != IDLE && other_started) || other_owed;
-        other_admitted = (rec.sop || other_state == OPEN) && !(other_needs && waiting(rec.open_cycle) > backlog_limit);
+        other_admitted = (rec.sop || other_state == OPEN) && !rec.yielded
+                         && !(other_needs && waiting(rec.open_cycle) > backlog_limit);
+        if (other_admitted)
+          take_at[rec.open_cycle] = 1;
         if (other_admitted && other_needs && !ahead)
           add_slots(rec.open_cycle, 1);
         if (other_admitted && !admitted)
@@ -973,7 +1037,10 @@ package ilkn_rx_tb_pkg;
         if (state[c] != IDLE)
           count(C_PROTOCOL, 1);
         if (needs) begin
-          if (backlog_refuses(rec)) begin
+          if (rec.yielded) begin
+            if (!owed[c])
+              owe(c, rec.open_cycle);
+          end else if (backlog_refuses(rec)) begin
             rec.backlog_refused = 1;
             backlog_refusals++;
             if (!owed[c])
@@ -1008,7 +1075,7 @@ package ilkn_rx_tb_pkg;
         poisoned[c] = 0;
       end
       // a continuation on a channel that owes a terminator writes it first, or is refused behind the backlog
-      if (owed[c]) begin
+      if (owed[c] && !rec.yielded) begin
         if (backlog_refuses(rec)) begin
           rec.backlog_refused = 1;
           backlog_refusals++;
@@ -1027,6 +1094,7 @@ package ilkn_rx_tb_pkg;
     function void close_step(burst_rec rec, bit admit);
       bit empty_end;
       now = rec.t_close;
+      admit = admit && !rec.yielded;
       // The opening group takes one terminator slot when either case needs one, so an empty burst closed with EOP
       // in that group also takes the terminator of rule 12 of the other case, written not valid.
       empty_end = rec.close_cycle == rec.open_cycle && rec.words.size() == 0 && is_eop(rec.code);
@@ -1065,6 +1133,8 @@ package ilkn_rx_tb_pkg;
       now = rec.t_close;
       eop = is_eop(rec.code);
       oversize = rec.extra > 0;
+      if (admit)
+        take_at[rec.open_cycle] = 1;
       if (rec.phase != 0) begin
         if (admit)
           admitted_in_phase[rec.phase] = admitted_in_phase.exists(rec.phase) ? admitted_in_phase[rec.phase] + 1 : 1;
@@ -1184,11 +1254,11 @@ package ilkn_rx_tb_pkg;
           end
         end
         if (pending != null) begin
-          admit = !pending.backlog_refused && (!pending.may_refuse || first_matches(pending, actual));
+          admit = !pending.backlog_refused && !pending.yielded && (!pending.may_refuse || first_matches(pending, actual));
           if (admit && pending.phase != 0 && pending.phase == refused_phase)
             fail($sformatf("burst of channel %0d admitted after a refusal with no read in between", pending.chan));
-          // a refusal behind the write backlog says nothing of room
-          if (!admit && !pending.backlog_refused)
+          // a refusal behind the write backlog or in favour of the drain says nothing of room
+          if (!admit && !pending.backlog_refused && !pending.yielded)
             refused_phase = pending.phase;
           close_step(pending, admit);
           pending = null;
