@@ -2338,19 +2338,19 @@ module ilkn_rx_tb;
 
 
   // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, then a second SOP burst on
-  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. With 72 segments free at the
-  // start the write backlog refuses 165, and channel 21 finds 72 - 9 * 5 - 5 - 4 = 18 free and no terminator
-  // waiting, so it is admitted. With 71 free the write side starts one slot further on, the backlog refuses 164 and
-  // 169, and the second burst on 169 takes that owed terminator while the verdict of the first is still in flight.
-  // Channel 21 then finds 22 free. With 67 free and 5 words after the bad word, two bursts are refused, the second
-  // burst on 169 again takes an owed terminator, and channel 21 finds 17 free beyond the owed terminators, one
-  // short of the room limit of 18. The terminator that 169 took is still in the owed count until the verdict of
-  // 169 is known, so channel 21 is admitted. Every group holds a burst control word, so nothing is drained in
-  // between.
+  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. Every group opens a burst, so
+  // the drain writes only after waiting a cycle and the burst of that cycle gives way, as does a burst opened while
+  // more than 8 slots wait. With 72 segments free the write backlog refuses 165. The drain waits on it in the group
+  // of 169 with 12 slots waiting and writes it in the next, so both bursts on 169 are refused and 21 is admitted,
+  // 9 in all. With 71 free the write side starts one slot further on and the backlog refuses 164. Its drain refuses
+  // 168 and the first burst on 169, the second burst on 169 takes its own owed terminator while the verdict of the
+  // first is still in flight, and 21 gives way to the drain of 168 with 9 slots waiting, 8 in all. With 67 free and
+  // 5 words after the bad word the drain of 168 waits in the group of 21 with 8 slots waiting, so 21 is admitted with
+  // the owed terminators left out of its room, 9 in all.
   task automatic owed_take_at_limit(int free_before, int bad_words, string where);
     int phase;
     int admitted;
-    admitted = free_before >= 72 ? 11 : 10;
+    admitted = free_before == 71 ? 8 : 9;
     phase = free_before;
     align_fifo(where);
     for (int chan = 160; chan < 170; chan++)
@@ -2439,7 +2439,7 @@ module ilkn_rx_tb;
     owed_terminators("owed terminators");
     owed_take_at_limit(72, 7, "owed terminator taken, 72 free");
     owed_take_at_limit(71, 7, "owed terminator taken, 71 free");
-    owed_take_at_limit(67, 5, "owed terminator taken, 17 free at the room limit");
+    owed_take_at_limit(67, 5, "owed terminator taken, 67 free, 8 slots waiting");
     align_fifo("end");
     check_counters("end");
     if (commit_exact == 0 || commit_later.size() > 0)
@@ -3198,9 +3198,9 @@ module ilkn_rx_tb;
   // control word while egress empties the FIFO.
   localparam int FILLER_GROUPS = 3 * FIFO_ENTRIES + 120;
 
-  // Admission may wait while owed terminators are written. At one terminator every other cycle the owed count
-  // falls by the 53 that line rate needs below the limit, for the 13 entries that stand between allocation and
-  // read, in 106 cycles, and the start-up allowance adds some margin.
+  // Admission may wait at the start of the stream while the drain writes the terminators still owed, each of
+  // which takes two cycles and one refused burst. At depth 64 the filler groups write 156 of the 239, and the
+  // start-up allowance covers the rest.
   localparam int START_CYCLES = 160;
 
   // The stream must be admitted but for 30% of its bursts. The start-up can refuse up to 160 groups, and 7-word
@@ -3446,8 +3446,12 @@ module ilkn_rx_tb;
                      where, late, owing.size(), when, limit - room_at, first_late));
   endfunction
 
-  // The FIFO empties while the filler groups run, but for the partly filled entry at the write side, and
-  // OVERFLOW_DROPS is read before the stream.
+  // The FIFO empties while the filler groups run, and OVERFLOW_DROPS is read before the stream. The drain goes on
+  // under the filler groups at one terminator every two cycles, so besides the partly filled entry at the write side
+  // FIFO_LEVEL holds the terminators of the last 16 cycles, 8 for the commit and 8 for egress and the read pointer's
+  // way back to clk_rx.
+  localparam int FILLER_LEVEL = 3 + 16 / 2;
+
   task automatic filler_checks(int stream_words, output logic [31:0] drops, input string where);
     bit error;
     realtime t_start;
@@ -3455,8 +3459,9 @@ module ilkn_rx_tb;
     logic [31:0] level;
     rx_cycles(FIFO_ENTRIES + 40);
     read_level(level);
-    if (level > 3)
-      fail($sformatf("%s: FIFO_LEVEL reads %0d with credits free under the filler groups", where, level));
+    if (level > FILLER_LEVEL)
+      fail($sformatf("%s: FIFO_LEVEL reads %0d with credits free under the filler groups, at most %0d allowed", where,
+                     level, FILLER_LEVEL));
     apb_read(A_OVERFLOW_DROPS, drops, error, t_start, t_end);
     if (error)
       fail($sformatf("%s: read of OVERFLOW_DROPS ended with PSLVERR", where));
