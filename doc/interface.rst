@@ -272,10 +272,10 @@ Burst control word with a good CRC, on channel ``c``:
    segments are for the terminator that rule 1 writes ahead of the burst
    and for the one that the burst needs if it is cut or empty and closed
    with EOP (rules 11 and 12).  No room is kept for terminators that are
-   waiting.  A terminator drained in the same group (below) is written
-   ahead of the burst and counts among the slots ahead of it.  A burst is
-   also refused while the drain waits for the write backlog (below).  A
-   refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
+   waiting.  Instead, the drain below can take a group, and the burst that
+   the group opens is then refused.  A burst is refused for the drain only
+   if its refusal leaves no terminator owed, unless the drain has waited
+   out its limit.  A refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
    becomes discarding (idle again at the close, if the refused burst itself
    ends with EOP).  If any segment of that packet was written before and no
    terminator has ended it, the terminator is owed.  It is written by the
@@ -347,52 +347,81 @@ Burst control word with a good CRC, on channel ``c``:
    (a terminator and four segments each) meets backlogs of 0, 5, 10, 11,
    12 and so on, and its sixth burst, at 13, is refused.
 
-   Owed terminators are drained by a pick that walks the owing channels,
-   one a cycle.  The drain sees a channel's owed bit from the fourth cycle
+   Owed terminators are written by a drain that walks the owing channels,
+   one a cycle. The drain sees a channel's owed bit from the fourth cycle
    after the opening word of the burst that left it owed, and no more from
    the fourth cycle after the opening word of a burst that takes it or the
-   second cycle after a drain.  The channel of cycle ``n`` is the one of
-   cycle ``n - 1`` if the drain was held there (below).  Otherwise it is the
-   lowest channel above the channel of cycle ``n - 1`` that the drain saw
-   owing at ``n``, or, if there is none above, the lowest channel that it
-   saw owing at ``n``.  If it saw none owing, the channel of cycle ``n - 1``
-   is kept for the next search.  After a reset or flush the search starts
-   above channel 0.
+   second cycle after a drain. In each cycle the drain is on one channel.
+   In cycle ``n`` it stays on the channel of cycle ``n - 1`` if it waited there
+   (below). Otherwise it moves to the lowest channel above that one that it
+   saw owing at ``n``, or to the lowest channel that it saw owing at ``n`` if
+   there is none above. If it saw no channel owing, it stays where it was.
+   After a reset or a flush it is on channel 0.
 
-   In cycle ``n`` the drain writes the terminator of its channel ``c`` if it
-   still sees ``c`` owing at ``n + 1``, no burst of ``c`` opened in cycle
-   ``n - 1`` or ``n - 2`` takes slots (it does if it is admitted for either
-   verdict of the burst before it), at most 8 slots wait, and a slot is
-   free.  The waiting slots are counted as for rule 6, with those that cycle
-   ``n`` sets aside ahead of the terminator: the carried burst's segments
-   and a terminator of rule 11 or 12 at its close.  The free slot is counted
-   beyond those and beyond the 18 kept for an admitted burst that is open
-   across cycle ``n``.  The terminator is written after the carried burst's
-   slots and ahead of those of the burst that cycle ``n`` opens.  A burst of
-   ``c`` opened in cycle ``n`` finds ``c`` owing nothing, so it neither
-   takes nor owes a terminator.
+   The drain skips its channel ``c`` in cycle ``n`` if it no longer sees ``c``
+   owing at ``n + 1``, if a burst of ``c`` opened in cycle ``n - 1`` or ``n - 2``
+   takes slots (it is admitted for either verdict of the burst before it),
+   or if the group of cycle ``n`` opens a burst of ``c`` that starts or
+   continues a packet (SOP set, or ``c`` open, for either verdict of the burst
+   before it). Such a burst can take the terminator itself. A burst of ``c``
+   that rules 3 and 4 drop does not make the drain skip ``c``.
 
-   The drain is held on ``c`` when it sees ``c`` owing at ``n + 1`` and no
-   burst of ``c`` in flight takes slots, but room or backlog keeps it from
-   writing.  When only the backlog holds it (more than 8 slots wait and a
-   slot is free), the burst opened in cycle ``n``, if any, is refused for
-   room as above, so that the write port goes to the terminator.
-   Terminators are drained at most one a cycle.  Free slots count the
-   entries whose egress beats left before the edge of cycle ``n - 1``.  A
-   beat within about one ``clk_rx`` cycle of that edge may or may not be
-   counted, because the read pointer crosses to ``clk_rx`` through a
-   synchronizer, so a drain that waits only for room can come a cycle
-   earlier or later.
+   A burst opened in cycle ``n`` is free if no burst of its channel opened in
+   cycle ``n - 1`` and either rules 3 or 4 drop it or its channel owes no
+   terminator and has written no segment of its open packet. Refusing a
+   free burst owes nothing. Any other burst would leave a terminator owed
+   in its place (rules 1 and 6), so it is not refused for the drain until
+   the drain is overdue. The drain is overdue in cycle ``n`` once, since its
+   last write or the last cycle in which it saw no channel owing, 128 cycles
+   have passed in which it saw a channel owing and a slot free (as below)
+   but wrote nothing.
 
-   With ``R`` channels owing, the drain reaches each of them within ``R``
-   cycles.  A channel that waits only for the backlog is written within 8
-   cycles, because the bursts opened meanwhile are refused.  So once a slot
-   stays free beyond the reservation of an open burst, an owed terminator
-   is written within ``9 x R`` cycles, at most 2,304 cycles (2.2 us) with
-   all 256 channels owing, unless a burst of its own channel is admitted
-   first and writes it.  A link that sets aside four slots in every group
-   (odd-length bursts at 100% valid) leaves the write port no spare slot,
-   so there each terminator costs about one refused burst.
+   Unless it skips ``c``, the drain writes the terminator of ``c`` in cycle ``n``
+   if all of the following hold:
+
+   * at most 8 slots wait, counted as above with the slots that cycle ``n``
+     sets aside for the carried burst and for its close terminator;
+   * a slot is free beyond those and beyond 18 slots for an admitted burst
+     that is open across cycle ``n``. The 18 are counted in full, whatever
+     that burst has already used;
+   * the group of cycle ``n`` opens no burst, or the burst is free, or the
+     drain is overdue.
+
+   Otherwise it waits on ``c``. The terminator takes the slot after those of
+   the carried burst. Whenever the drain does not skip ``c`` and a slot is
+   free, a burst opened in cycle ``n`` on another channel is refused for room
+   if it is free or the drain is overdue. This holds whether the drain
+   writes or the backlog holds it, so a burst that the drain's group opens
+   is never admitted, and a link that keeps the write port busy gives the
+   port back for the terminator. A burst of ``c`` is never refused for the
+   drain. Free slots count the entries whose egress beats left before the
+   edge of cycle ``n - 1``. A beat within about one ``clk_rx`` cycle of that
+   edge may or may not be counted, because the read pointer crosses to
+   ``clk_rx`` through a synchronizer, so a drain that waits only for room can
+   come a cycle earlier or later.
+
+   For example, with channels 160 to 167 each holding a started packet, a
+   train of ten SOP bursts of 7 words on them meets a backlog of 13 at its
+   sixth burst (channel 165), which is refused and owes its rule-1
+   terminator. The tenth burst (channel 161) meets 12 waiting slots and is
+   admitted with its own rule-1 terminator, because refusing it would owe
+   one. An SOP burst on channel 170 in the next group is free, so it is
+   refused while the backlog holds the drain, and the terminator of 165 is
+   written two cycles later, in a group that opens no burst.
+
+   With ``R`` channels owing and a slot free beyond the reservation of an
+   open burst, the drain reaches each owing channel within ``R`` cycles and
+   writes there on the first group that opens no burst or a free one while
+   at most 8 slots wait. A link that never offers such a group makes the
+   drain overdue after 128 cycles. From then on every burst opened on
+   another channel is refused, so the backlog falls to 8 once the carried
+   burst has ended (at most four groups for BurstMax) and the write step
+   has caught up (two cycles), and the drain writes within 8 cycles. So an
+   owed terminator is written within ``136 x R`` cycles once a slot stays
+   free, at most 34,816 cycles (32.8 us) with all 256 channels owing,
+   unless an admitted burst of its own channel writes it first. A burst
+   refused while the drain is overdue can leave its own terminator owed,
+   and that one waits in turn.
 
 Control word with a bad CRC, of either type:
 

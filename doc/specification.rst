@@ -251,15 +251,16 @@ A burst is admitted at its opening control word if
 
 where ``reserve`` is what the open admitted burst has not used of its own
 reservation, and ``allocation`` includes every slot set aside ahead of the
-opening word, a terminator drained in the same group among them. The 18
+opening word. The 18
 segments are a BurstMax burst (16), the terminator that rule 1 writes ahead
 of the burst, and the terminator that the burst needs if it is cut or empty
 and closed with EOP (rules 11 and 12). The admitted burst keeps its
 reservation until it closes. Owed terminators take no part in the
-condition. They are written ahead of the bursts instead: the drain is
-decided first in a group and goes ahead of the burst that the group opens.
-A burst is also refused while the drain waits only for the write backlog,
-which gives the write port to the terminator. A burst longer than BurstMax
+condition. The drain writes them instead, in a group that opens no admitted
+burst. The burst of a group that the drain takes is refused, and so is one
+opened while the backlog holds the drain, but only if the refusal leaves no
+terminator owed or the drain has waited 128 cycles. The drain counts the 18
+slots of an open burst in full (rule 6). A burst longer than BurstMax
 is cut at 16 segments and the rest of its words are dropped and counted. At
 depth 64, ``free`` starts at 256 segments.
 
@@ -323,29 +324,44 @@ set instead (256 flops). A pick register walks the owing channels, one a
 cycle, from the last pick upwards and round. It is searched a cycle ahead,
 as a tree of pairs, because a search over 256 channels does not fit in the
 context step, and its owed bit is checked again when it is used. The pick
-stays on a channel that waits only for room or for the write backlog, and
-moves on past a channel whose admitted burst is still waiting for its CRC
-verdict, since that burst may take the terminator itself. So no channel can
-hold the drain.
+stays on a channel that waits, and moves on past a channel whose packet
+burst is in the group or whose admitted burst is still waiting for its CRC
+verdict, since that burst may take the terminator itself. A burst of the
+channel that rules 3 and 4 drop does not move the pick, so a channel that
+goes on sending its discarded packet has its terminator written in those
+groups.
 
-The drained terminator is written after the carried burst's slots and ahead
-of the burst that the group opens, so it needs one free slot beyond the 18
-kept for an admitted burst that stays open across the cycle (interface
-specification, section "Packets and channels", rule 6). Those 18 are kept
-for a burst that took slots at its opening, admitted for either verdict of
-the burst before it, in every cycle after its opening word up to the cycle
-of its closing word. The burst opened in the same group counts the
-terminator among the slots ahead of it. While the backlog holds the drain,
-the burst opened in that cycle is refused for room, because a link at full
-rate with odd-length bursts sets aside four slots every cycle and the FIFO
-writes only four. An admitted burst on a channel that owes a terminator
-writes it as its own first slot. A terminator is not written into the
-reservation of an open burst (design review DR-2).
+The drained terminator is written after the carried burst's slots, so it
+needs one free slot beyond the 18 kept in full for an admitted burst that
+stays open across the cycle (interface specification, section "Packets and
+channels", rule 6). Those 18 are kept for a burst that took slots at its
+opening, admitted for either verdict of the burst before it, in every cycle
+after its opening word up to the cycle of its closing word. A terminator is
+not written into the reservation of an open burst (design review DR-2), and
+it never shares a group with an admitted opened burst, which the window
+proof relies on.
 
-The bound of ``9 x R`` cycles for ``R`` owing channels in rule 6 is argued
-from the pick's walk and the backlog's drain rate, not proved. The bench
-runs ``owed_line_rate``, ``owed_idle_groups`` and ``owed_drain_order``
-measure it against stricter limits of their own.
+A link at full rate can open a burst in every group, and with odd-length
+bursts it sets aside four slots a cycle, as many as the FIFO writes. Some
+burst must then give way for each terminator. If that burst continues a
+started packet, its refusal owes a terminator in turn, and on a link of long
+packets one refusal for room would spread to many. The drain therefore takes
+a group only if it opens no burst or a free one, whose refusal owes nothing:
+an SOP burst on a channel with no started packet, or a burst that rules 3
+and 4 drop anyway. A burst of a channel that opened a burst in the cycle
+before does not count as free, because that burst's verdict is still
+unknown and the two cases could differ. This keeps each case's admission on
+its own path through the context step. A counter of the cycles that the
+drain has waited with a slot free bounds the wait. After 128 of them, every
+burst of another channel is refused until the drain writes. A shorter limit
+lets one refusal for room spread further, since a refusal after the limit
+can owe a new terminator, and a longer one stretches the bound (record
+"Release 1.3", section "Owed-terminator drain").
+
+The bound of ``136 x R`` cycles for ``R`` owing channels in rule 6 is argued
+from the pick's walk, the wait limit and the backlog's drain rate, not
+proved. The bench runs ``owed_line_rate``, ``owed_idle_groups`` and
+``owed_drain_order`` measure it against stricter limits of their own.
 
 Packet rules
 ------------
@@ -1073,12 +1089,11 @@ not depend on the depth.
 
 Owed terminators take no room in rule 6, so they cannot shut admission at
 this depth either. After a long stall of egress on a link that uses more
-than 110 channels, the drain writes one owed terminator a cycle while room
-lasts. With 111 channels owing, credits back and 600 groups of 7-word SOP
-bursts on channels 250 to 255, the block admits bursts as soon as the FIFO
-has room and refuses one burst for each terminator that the write backlog
-holds back, until every terminator is written. The bench run
-``owed_line_rate`` checks this case at both depths.
+than 110 channels, the drain writes the owed terminators as room returns.
+With 111 channels owing, credits back and 600 groups of 7-word SOP bursts
+on channels 250 to 255, each of those bursts is free, so the drain refuses
+one of them for each terminator and the rest are admitted as room allows.
+The bench run ``owed_line_rate`` checks this case at both depths.
 
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
 entries above the standing occupancy and 11.5 entries below the first
