@@ -25,7 +25,11 @@ requirements, the specification with the derivative's plan, the interface
 and the derivative's limits, and who worked cases through it with a cycle
 model of their own. The reading ran beside the derivative's first
 placement, which the outline derivation needed, and ended before its
-routing. The
+routing. Rows R7-1 to R7-5 come from a reading of the first version of
+release 1.3's owed-terminator drain by a reviewer who had only the
+requirements, the specification, the interface and a copy of the reference
+model, and who worked cases through it with a drain written from the text
+(no RTL was read). The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -413,14 +417,14 @@ checking".
        empty, until groups that open nothing drain them. A 100%-valid
        stream of 7-word bursts has no such group. At depth 64 the limit is
        238 owing channels.
-     - moderate
-     - Release 1.1's rule 6 is kept, since the derivative carries its
-       function. The specification and the integration notes give the
-       limit of 110 owing channels and that admission waits for idle
-       groups above it.
-     - bench case ``owed_limit`` at depth 32 (record "Bench at FIFO depth
-       32", section "Owed-terminator limit"): 126 channels owe, an empty
-       FIFO refuses a 100%-valid stream, and admission resumes at 110
+     - serious
+     - Release 1.3 takes the owed count out of rule 6 and drains owed
+       terminators in any group that opens no burst or one whose refusal
+       owes nothing, so owed terminators no longer shut admission at any
+       depth (record "Release 1.3"). Releases 1.1 and 1.2 kept the limit.
+     - bench runs ``owed_line_rate`` and ``owed_idle_groups`` at both
+       depths, and ``owed_limit`` at depth 32, which now checks that bursts
+       are admitted with 99 and more channels owing
    * - R6-6
      - Derivative: no IR-drop estimate. The macros draw 45 mA a rail, and
        under the FIFO rows the current density doubles, mostly beneath the
@@ -487,3 +491,46 @@ checking".
      - The interface says that occupancy counts a partly allocated entry
        as a whole one, and the specification names both ways to 32.
      - the derivative's threshold case at the top of the range
+   * - R7-1
+     - The reference model and rule 6's text gave two drains: in a group
+       that opened a burst the model waited a cycle and then refused that
+       burst whatever the backlog, while the text refused it only while the
+       backlog held the drain. A bench written from the text disagreed on
+       ``OVERFLOW_DROPS``.
+     - serious
+     - The drain now takes a group only if it opens no burst, a free burst
+       (one whose refusal owes nothing) or any burst of another channel once
+       the drain is overdue, and that burst is refused. Rule 6 says so cycle
+       by cycle, and the model, the RTL and the bench's scoreboard follow it.
+     - bench runs ``protocol``, ``overflow`` and ``owed_*`` at both depths
+   * - R7-2
+     - A burst refused for the drain owed a terminator whenever its packet
+       had started, and draining that one refused another. With 256
+       channels at full rate and 40-burst packets, one refusal for room cost
+       about 128 refusals and 2,700 discarded bursts in the model, with the
+       FIFO having room.
+     - serious
+     - Only a free burst is refused for the drain, and any other burst only
+       after the drain has waited 128 cycles with room. The same link then
+       loses 6 to 13 bursts to one refusal for room (record "Release 1.3").
+     - the reference model's runs of the review's link (record "Release
+       1.3"); no bench run
+   * - R7-3
+     - The specification's section on depth-dependent figures still gave
+       admission as 18 plus the owed terminators and the allocation proof's
+       owed margin.
+     - moderate
+     - Both sentences give the rule and the proof as they are.
+     - none
+   * - R7-4
+     - "Beyond the 18 kept" for an open burst did not say whether the
+       drain counts the 18 in full or what the burst has not used.
+     - minor
+     - Rule 6 says the 18 count in full, as the RTL has it.
+     - the bench's scoreboard follows the rule
+   * - R7-5
+     - A burst of the drain's own channel could be refused for that
+       channel's terminator, though admitting it writes the terminator.
+     - minor
+     - A burst of the drain's channel is never refused for it.
+     - bench runs ``owed_*``
