@@ -238,6 +238,7 @@ package ilkn_rx_tb_pkg;
     realtime     cycle_time[longint];
     bit          open_at[longint];
     logic [7:0]  open_chan_at[longint];
+    bit          open_sop_at[longint];
     bit          reserve_at[longint];
     int          stay_at[longint];
     bit          owed[CHANNELS];
@@ -255,11 +256,15 @@ package ilkn_rx_tb_pkg;
     // FIFO slot of the last segment that egress showed, from the last flush
     longint      shown_slot;
 
-    // drain walk: its channel, whether it waited there, the next cycle to step, and the cycles whose opened burst
-    // gives way to it or takes slots
+    // drain walk: its channel, whether it waited there, the cycles it has waited with room, the next cycle to step,
+    // and the cycles whose opened burst gives way to it or takes slots
+    int          wait_limit;
     int          drain_pick;
     bit          drain_waited;
+    int          drain_wait;
     longint      drain_next;
+    int          overdue_cycles;
+    int          overdue_refusals;
     bit          yield_at[longint];
     bit          take_at[longint];
 
@@ -286,6 +291,9 @@ package ilkn_rx_tb_pkg;
     function new();
       backlog_limit = 12;
       drain_limit = 8;
+      wait_limit = 128;
+      overdue_cycles = 0;
+      overdue_refusals = 0;
       write_delay = 2;
       fifo_slots = 256;
       reserve = 18;
@@ -339,6 +347,7 @@ package ilkn_rx_tb_pkg;
       written_at.delete();
       open_at.delete();
       open_chan_at.delete();
+      open_sop_at.delete();
       reserve_at.delete();
       stay_at.delete();
       commit_wait.delete();
@@ -350,6 +359,7 @@ package ilkn_rx_tb_pkg;
       cycle_done = cycle + 1;
       drain_pick = 0;
       drain_waited = 0;
+      drain_wait = 0;
       drain_next = cycle + 1;
       yield_at.delete();
       take_at.delete();
@@ -474,16 +484,41 @@ package ilkn_rx_tb_pkg;
       return count;
     endfunction
 
+    // Whether refusing the burst opened in cycle at owes nothing: no burst of its channel opened in the cycle
+    // before, and rules 3 or 4 drop it, or its channel owes nothing and has written no segment of its packet.
+    function bit refusal_free(longint at);
+      int c;
+      c = open_chan_at[at];
+      if (open_at.exists(at - 1) && open_chan_at[at - 1] == c)
+        return 0;
+      if (open_sop_at[at])
+        return !((state[c] != IDLE && started[c]) || owed[c]);
+      return state[c] != OPEN || !(started[c] || owed[c]);
+    endfunction
+
+    // Whether the burst opened in cycle at starts or continues a packet, for either verdict of the burst before
+    function bit opens_packet(longint at);
+      int c;
+      c = open_chan_at[at];
+      if (open_sop_at[at] || state[c] == OPEN)
+        return 1;
+      return last_open_cycle == at - 1 && last_open_chan == c && last_state == OPEN;
+    endfunction
+
     // Owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a cycle, and
     // stays on a channel where it waited. It passes over its channel if the owed bit is gone by the next edge, if
-    // the group opens a burst of it, or if a burst of it that took slots opened in one of the two cycles before. It
-    // writes with at most drain_limit slots waiting, a slot free beyond the reservation of a burst that stays open,
-    // and in a group that opens a burst only after waiting a cycle. Otherwise it waits. The opened burst gives way
-    // when the drain writes, and when the backlog alone holds a drain that has room.
+    // the group opens a packet burst of it, or if a burst of it that took slots opened in one of the two cycles
+    // before. It writes with at most drain_limit slots waiting and a slot free beyond the reservation of a burst
+    // that stays open, in a group that opens no burst, a free one, or any once it is overdue. Otherwise it waits.
+    // While it does not pass over its channel and has room, a burst of another channel gives way if it is free or
+    // the drain is overdue, whether the drain writes or not.
     function void drain_step(longint at);
       int pick;
       bit waited;
       bit opening;
+      bit own;
+      bit free_burst;
+      bit overdue;
       bit room_ok;
       bit backlog_ok;
       int slots;
@@ -493,6 +528,7 @@ package ilkn_rx_tb_pkg;
       drain_next = at + 1;
       waited = drain_waited;
       drain_waited = 0;
+      overdue = drain_wait >= wait_limit;
       if (waited) begin
         pick = drain_pick;
       end else begin
@@ -502,45 +538,58 @@ package ilkn_rx_tb_pkg;
             if (pick < 0 || (pick <= drain_pick && c > drain_pick))
               pick = c;
           end
-        if (pick < 0)
+        if (pick < 0) begin
+          drain_wait = 0;
           return;
+        end
         drain_pick = pick;
       end
+
+      // room counts for the wait limit whether or not the drain passes over its channel
+      free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
+      room_ok = !room_known || free > 0;
+      if (room_ok && !overdue)
+        drain_wait++;
+      if (overdue)
+        overdue_cycles++;
 
       // passed over
       if (!owed_seen(pick, at + 1))
         return;
       opening = open_at.exists(at);
-      if (opening && open_chan_at[at] == pick)
+      own = opening && open_chan_at[at] == pick;
+      if (own && opens_packet(at))
         return;
       for (longint earlier = at - 2; earlier < at; earlier++)
         if (take_at.exists(earlier) && open_chan_at.exists(earlier) && open_chan_at[earlier] == pick)
           return;
 
+      free_burst = opening && refusal_free(at);
+      if (opening && !own && room_ok && (free_burst || overdue)) begin
+        yield_at[at] = 1;
+        if (!free_burst)
+          overdue_refusals++;
+      end
       slots = waiting(at);
       backlog_ok = slots <= drain_limit;
-      free = fifo_slots + 4 * read_entries(at) - through(at) - (reserve_at.exists(at) ? reserve : 0);
-      room_ok = !room_known || free > 0;
-      if (!(room_ok && backlog_ok && (!opening || waited))) begin
+      if (!(room_ok && backlog_ok && (!opening || free_burst || overdue))) begin
         drain_waited = 1;
-        if (room_ok && (!backlog_ok || waited))
-          yield_at[at] = 1;
         if (!backlog_ok)
           drains_held[slots] = drains_held.exists(slots) ? drains_held[slots] + 1 : 1;
         if (trace)
-          $display("MODEL drain of chan=%0d waits at cycle=%0d, %0d slots waiting, free %0d%s", pick, at, slots, free,
-                   opening && yield_at.exists(at) ? ", burst gives way" : "");
+          $display("MODEL drain of chan=%0d waits at cycle=%0d, %0d slots waiting, free %0d%s%s", pick, at, slots, free,
+                   yield_at.exists(at) ? ", burst gives way" : "", overdue ? ", overdue" : "");
         return;
       end
-      if (opening)
-        yield_at[at] = 1;
       if (trace)
-        $display("MODEL drain chan=%0d cycle=%0d%s", pick, at, opening ? ", burst gives way" : "");
+        $display("MODEL drain chan=%0d cycle=%0d%s%s", pick, at, yield_at.exists(at) ? ", burst gives way" : "",
+                 overdue ? ", overdue" : "");
       drains_at[slots] = drains_at.exists(slots) ? drains_at[slots] + 1 : 1;
       push_terminator(terminator(8'(pick)), at);
       owed[pick] = 0;
       owed_change(pick, at + 2, 0);
       add_slots(at, 1);
+      drain_wait = 0;
       drains++;
     endfunction
 
@@ -602,6 +651,7 @@ package ilkn_rx_tb_pkg;
         if (key < cycle_done - 8) begin
           open_at.delete(key);
           open_chan_at.delete(key);
+          open_sop_at.delete(key);
         end
       foreach (reserve_at[key])
         if (key < cycle_done - 8)
@@ -737,6 +787,7 @@ package ilkn_rx_tb_pkg;
       if (opener) begin
         open_at[cycle] = 1;
         open_chan_at[cycle] = word[39:32];
+        open_sop_at[cycle] = word[61];
       end
       good = control_crc(crc, word) == word[23:0];
       if (trace)
