@@ -1299,6 +1299,7 @@ module ilkn_rx_tb;
         "owed_line_rate": run_owed_line_rate();
         "owed_idle_groups": run_owed_idle_groups();
         "owed_drain_order": run_owed_drain_order();
+        "owed_drain_wrap": run_owed_drain_wrap();
         default:      fail($sformatf("unknown test %s", tests[index]));
       endcase
     end
@@ -2338,19 +2339,19 @@ module ilkn_rx_tb;
 
 
   // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, then a second SOP burst on
-  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. Every group opens a burst, so
-  // the drain writes only after waiting a cycle and the burst of that cycle gives way, as does a burst opened while
-  // more than 8 slots wait. With 72 segments free the write backlog refuses 165. The drain waits on it in the group
-  // of 169 with 12 slots waiting and writes it in the next, so both bursts on 169 are refused and 21 is admitted,
-  // 9 in all. With 71 free the write side starts one slot further on and the backlog refuses 164. Its drain refuses
-  // 168 and the first burst on 169, the second burst on 169 takes its own owed terminator while the verdict of the
-  // first is still in flight, and 21 gives way to the drain of 168 with 9 slots waiting, 8 in all. With 67 free and
-  // 5 words after the bad word the drain of 168 waits in the group of 21 with 8 slots waiting, so 21 is admitted with
-  // the owed terminators left out of its room, 9 in all.
+  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. The train's bursts owe a
+  // terminator if refused, and the second burst on 169 follows one of its own channel, so the drain never takes
+  // their groups. The bursts on 20 and 21 are free and give way to the drain, whether it writes or the backlog holds
+  // it. With 72 segments free the write backlog refuses 165. The drain waits on it up to the second burst on 169,
+  // which is admitted, and 20 and 21 give way while 13 and then 9 slots wait. It writes in the next group, 10 in all.
+  // With 71 free the write side starts one slot further on, and the backlog refuses 164 and the first burst on 169.
+  // The second burst on 169 takes that owed terminator, 20 gives way with 10 slots waiting, and the drain writes 164
+  // in the group of 21, which is refused, 9 in all. With 67 free and 5 words after the bad word the rulings are
+  // those of 71, 9 in all.
   task automatic owed_take_at_limit(int free_before, int bad_words, string where);
     int phase;
     int admitted;
-    admitted = free_before == 71 ? 8 : 9;
+    admitted = free_before == 72 ? 10 : 9;
     phase = free_before;
     align_fifo(where);
     for (int chan = 160; chan < 170; chan++)
@@ -3217,6 +3218,7 @@ module ilkn_rx_tb;
   bit          watch_open[CHANNELS];
   int          watch_terminators[CHANNELS];
   realtime     watch_terminator_at[CHANNELS];
+  int          watch_terminator_order[$];
   int          watch_admitted[CHANNELS];
   int          watch_length[CHANNELS];
   int          watch_left[CHANNELS];
@@ -3241,6 +3243,7 @@ module ilkn_rx_tb;
       watch_left[c] = 0;
       watch_words[c].delete();
     end
+    watch_terminator_order.delete();
     busy_cycles = 0;
     busy_beats = 0;
     busy_from = 0;
@@ -3263,6 +3266,7 @@ module ilkn_rx_tb;
     if (is_terminator(actual)) begin
       watch_terminators[c]++;
       watch_terminator_at[c] = appear;
+      watch_terminator_order.push_back(c);
       if (!watch_owed[c])
         fail($sformatf("terminator of channel %0d, which owes none", c));
       else if (watch_terminators[c] > 1)
@@ -3446,11 +3450,11 @@ module ilkn_rx_tb;
                      where, late, owing.size(), when, limit - room_at, first_late));
   endfunction
 
-  // The FIFO empties while the filler groups run, and OVERFLOW_DROPS is read before the stream. The drain goes on
-  // under the filler groups at one terminator every two cycles, so besides the partly filled entry at the write side
-  // FIFO_LEVEL holds the terminators of the last 16 cycles, 8 for the commit and 8 for egress and the read pointer's
-  // way back to clk_rx.
-  localparam int FILLER_LEVEL = 3 + 16 / 2;
+  // The FIFO empties while the filler groups run, and OVERFLOW_DROPS is read before the stream. Each filler burst is
+  // dropped by rule 4 on a channel that did not open the group before, so it is free and the drain writes in every
+  // group. Besides the partly filled entry at the write side, FIFO_LEVEL then holds the terminators of the last 16
+  // cycles, 8 for the commit and 8 for egress and the read pointer's way back to clk_rx.
+  localparam int FILLER_LEVEL = 3 + 16;
 
   task automatic filler_checks(int stream_words, output logic [31:0] drops, input string where);
     bit error;
@@ -3634,6 +3638,44 @@ module ilkn_rx_tb;
     owing.push_back(90);
     terminators_by(room_at + 32 * rx_period + 7.0 + FIFO_ENTRIES * CORE_PERIOD,
                    $sformatf("32 clk_rx cycles, 7 ns and %0d entries", FIFO_ENTRIES), where);
+  endtask
+
+  // Case of the drain's walk across channel 128: eight channels owe, channel 201 first. Their continuations are
+  // refused one a group, and none is free, so the drain waits on 201 until the train has passed and every owed bit
+  // is seen. It then writes 201 and goes round from the lowest, so the terminators reach egress in channel order
+  // from 201 round to 100.
+  task automatic run_owed_drain_wrap();
+    string where;
+    int first;
+    int last_key;
+    int key;
+    int chans[8] = '{201, 3, 100, 40, 41, 42, 43, 44};
+    where = "owed terminators, walk across channel 128";
+    owing.delete();
+    foreach (chans[index])
+      owing.push_back(chans[index]);
+    owed_setup(where);
+    link.idle();
+    link.pad();
+    owed_room(0);
+    owed_end(0, 0, where);
+    $write("%s: terminators at egress in the order", where);
+    foreach (watch_terminator_order[index])
+      $write(" %0d", watch_terminator_order[index]);
+    $display("");
+    if (watch_terminator_order.size() != owing.size())
+      return;
+    first = watch_terminator_order[0];
+    if (first != owing[0])
+      fail($sformatf("%s: first terminator at egress is that of channel %0d, expected %0d", where, first, owing[0]));
+    last_key = 0;
+    foreach (watch_terminator_order[index]) begin
+      key = (watch_terminator_order[index] - first + CHANNELS) % CHANNELS;
+      if (index > 0 && key <= last_key)
+        fail($sformatf("%s: terminator of channel %0d at egress after that of channel %0d, out of the drain's walk",
+                       where, watch_terminator_order[index], watch_terminator_order[index - 1]));
+      last_key = key;
+    end
   endtask
 
 endmodule
