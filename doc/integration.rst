@@ -11,16 +11,14 @@ the reasons behind the floorplan, clocks and resets are in the
 specification, sections "Floorplan", "Outline", "Clocks and modes" and
 "Resets".
 
-Release 1.1 is a functional ECO of release 1.0's routed block, and a chip
-takes release 1.1 (section "Release 1.1"). Its outline, pins, pin order,
-supply pins and M7 band are release 1.0's, so a top that has placed the
-release 1.0 abstract keeps its floorplan and swaps the views. Every figure
-below comes from the routed block of the release 1.0 run (record *Release
-1.0 sign-off run*, RTL of commit aab438b, built from a clean checkout of
-commit 087df1d), in the R0 orientation, with the origin at the lower left
-corner of the die, unless it names release 1.1. Pins, supply pins and the
-M7 band are fixed at the floorplan and power-grid stages, so they are the
-same for any netlist that fits the fixed outline.
+A chip takes release 1.3 (section "Releases"). It is a new layout of the
+repaired RTL from the same floorplan and grid scripts, so its outline, pins,
+pin order, supply pins and M7 band are those of releases 1.0 and 1.1, and a
+top that has placed either keeps its floorplan and swaps the views. Pin
+positions, the outline and the grid below are fixed at the floorplan and
+power-grid stages and are the same for every release. The other figures
+come from release 1.3's routed block (record "Release 1.3"), in the R0
+orientation, with the origin at the lower left corner of the die.
 
 Outline and placement
 ---------------------
@@ -499,11 +497,8 @@ top's own SDC defines the four clocks at its sources.
 Hand-off files
 --------------
 
-``make handoff`` builds every file below from release 1.0's routed block,
-and ``make eco-handoff`` builds the same files of release 1.1 from the ECO's
-routed block, under ``build/eco/`` (``build/eco/layout/`` for the database,
-DEF and GDS, ``build/eco/views/`` for the views). Each reads every file
-back as the top would (the Liberty corners with the abstract in a trivial
+``make handoff`` builds every file below from the routed block. It reads
+every file back as the top would (the Liberty corners with the abstract in a trivial
 top, the netlist with the SPEF and the SDC of each mode, the GDS against the
 abstract, the netlist against the DEF, the M7 band and supply pins of
 the abstract, and the abstract placed in R0 and in MX with its pins routed
@@ -545,60 +540,56 @@ to the edge of a trivial top), and prints where each file is.
 
 Each Liberty corner is written in a session that reads only that corner's
 cell libraries, because with several corners loaded a timing model took the
-slow corner's clock-to-output into the fast view. In release 1.1's views
-the 1,256 clock-to-output rise tables of the output pins run from 308 to
-487 ps at FF, 418 to 658 ps at TT and 620 to 970 ps at SS (largest value of
+slow corner's clock-to-output into the fast view. In release 1.3's views
+the 1,256 clock-to-output rise tables of the output pins run from 309 to
+482 ps at FF, 421 to 654 ps at TT and 626 to 963 ps at SS (largest value of
 each table), so each view carries its own corner's delays. The Liberty views model
 the functional mode only, and the test modes are timed at the top from the
 netlist, the SPEF and the SDC of the mode. The GDS holds the register files
 as empty cells, since the kit ships no layout for them. The netlist holds
 the fill and tap cells, which a top's timer links as cells without arcs.
 
-Release 1.1
------------
+Releases
+--------
 
 Release 1.0 carries a fault found after its sign-off: the segment packer's
 window of three FIFO entries can overflow on link input with protocol
-errors (mid-packet SOPs, burst control words closer than BurstShort, an
-empty burst closed with EOP), and egress then sends wrong segments and
-stops draining. A chip must not use release 1.0 with a link that can carry
-such errors. Release 1.1 mends it.
+errors, and egress then sends wrong segments and stops draining. Release
+1.1, a functional ECO of release 1.0's routed block, mends it: a burst that
+needs a terminator ahead of it is refused while more than 12 slots wait to
+be written, and a group with a burst control word after its first one
+counts 1 in ``PROTOCOL_ERRORS`` and marks every open packet errored.
 
-What changes for the top:
+Releases 1.1 and 1.2 (``ilkn_rx_fifo32``) carry two faults that release 1.3
+mends, and a chip must not use them:
 
-* Function. A burst that needs a terminator ahead of it is refused while
-  more than 12 slots wait to be written (16 in release 1.0), and a group
-  with a burst control word after its first one counts 1 in
-  ``PROTOCOL_ERRORS`` and marks every open packet errored (interface
-  specification, sections "Bursts" and "Packets and channels", rule 6).
-  Traffic that keeps the link's rules gives the same segments and
-  counters as before, although its not-valid slots can fall elsewhere in
-  the FIFO entries. That the packer's window cannot overflow and that
-  every admitted burst commits by edge ``n + 8``, for any input at the
-  link pins, is proved on release 1.1's RTL (run record "Window and commit
-  bounds").
-* Timing views. The Liberty, netlist, SPEF and SDC files are rewritten from
-  the ECO's layout. Against release 1.0 the functional port arcs move by at
-  most 0.27 ps (``rst_rx_n`` setup at SS) and 0.13 ps on the PCS side
-  (``rx_valid``), the egress and APB arcs by 0.03 ps or less, and the
-  clock-pin insertion delays by 0.01 ps. The minimum period of ``clk_rx``
-  at FF rises from 540.5 to 544.0 ps. The scan ports' arcs move by up to
-  22.3 ps (``scan_out[12]`` at SS), where the ECO's repair buffers changed
-  nets on the scan paths. The comparison is that of the two ``liberty_arcs.tsv`` files of
-  the hand-off read-back (record "Release 1.1 sign-off run").
-* The register count rises by three, all on ``clk_rx`` and in the scan
-  chains, so two chains are one or two flops longer.
+* A reset of ``pclk`` alone could make the next access to a ``clk_rx``
+  register take the answer of the access that the reset abandoned, or
+  carry out an old ``HW_THRESHOLD`` write again. In release 1.3 the first
+  access to a ``clk_rx`` register after ``rst_apb_n`` waits for the
+  abandoned access's answer instead (interface specification, section
+  "Registers").
+* Owed terminators could shut admission with the FIFO empty (from 111
+  owing channels at depth 32 and 239 at depth 64), and a busy channel could
+  hold back the others' terminators. In release 1.3 owed terminators take
+  no room in rule 6, and a drain writes them within a bounded time
+  (interface specification, section "Packets and channels", rule 6). Each
+  terminator that the drain writes on a link that keeps the write port busy
+  costs one refused burst whose refusal owes nothing, or any burst after
+  the drain has waited 128 cycles.
 
-What does not change: the outline, every pin shape and layer, the pin
-order of both edges, the supply pins and grid, and the M7 band. The
-abstracts of the two releases have the same size and the same 1,224 pin
-blocks, and the pin-order files are the same line for line.
+That the packer's window cannot overflow, that every admitted burst commits
+by edge ``n + 8`` and that the writer never allocates past the read pointer
+plus the depth are proved on release 1.3's RTL at both depths (run record
+"Window and commit bounds"). Its scan chains hold 8,757 flops in 16
+chains. Its views are written from its own layout, so every arc differs a
+little from release 1.1's.
 
 The 32-entry block ilkn_rx_fifo32
 ---------------------------------
 
-``ilkn_rx_fifo32`` is a second hard block with ``ilkn_rx``'s function of
-release 1.1 and a commit FIFO of 32 entries (specification, section
+``ilkn_rx_fifo32`` is a second hard block with ``ilkn_rx``'s function and
+a commit FIFO of 32 entries (specification, section
 "Derivative ilkn_rx_fifo32"). A line card can place it beside ``ilkn_rx``
 or in place of one, and one library can hold both, since every view of
 the derivative carries the cell name ``ilkn_rx_fifo32``. ``make -f
@@ -644,26 +635,20 @@ What differs for the top:
 
 The flow-control loop behind ``fc_high_water`` must act within about
 110 ns, and the flag is expected in 100%-valid windows longer than about
-90 ns. A stall of egress that leaves more than 110 channels owing a
-terminator stops admission until idle groups have written them, where
-``ilkn_rx`` allows 238 (interface specification, section "The 32-entry
-block ilkn_rx_fifo32"). Pins keep their edge positions in y only from the
-south end of each run, so a top that places the derivative where
-``ilkn_rx`` stood routes both neighbours' buses again and moves its M7
-buses to the derivative's band.
+90 ns. Pins keep their edge positions in y only from the south end of each
+run, so a top that places the derivative where ``ilkn_rx`` stood routes
+both neighbours' buses again and moves its M7 buses to the derivative's
+band.
 
 The Liberty arcs that a top times against move little. Taking the first
 entry of each rise table (the smallest input slew and load), the egress
-clock-to-output arcs of the derivative run from 332.1 to 467.4 ps at SS and
-191.2 to 260.9 ps at FF (release 1.1: 352.9 to 467.4 and 202.5 to 260.8).
+clock-to-output arcs of the derivative run from 323.5 to 517.0 ps at SS and
+188.8 to 284.8 ps at FF (``ilkn_rx``: 301.4 to 496.3 and 182.0 to 274.2).
 The window of the PCS inputs, the largest setup plus the largest hold
-constraint of a bus, is at most 110.2 ps at SS (143.7), and the clock
-pins' insertion delays are 165.8 to 204.0 ps at SS (169.1 to 218.8). These
-come from the views of the derivative's third layout, which ``make -f
-fifo32/fifo32.mk handoff`` wrote and read back. That layout is not signed
-off yet, since its release run failed the clock slew at TT on 8 clock
-pins, and the ECO that mends them may move these arcs a little (record
-"Release 1.2").
+constraint of one input, is at most 148.9 ps at SS (156.6), and the clock
+tree paths of the clock pins are 167.0 to 268.3 ps at SS (156.7 to
+267.1). These come from the views of both blocks' release 1.3 layouts,
+which ``make handoff`` wrote and read back (record "Release 1.3").
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east
