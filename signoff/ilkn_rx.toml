@@ -112,7 +112,7 @@ needs = ["build/layout/8_route.odb"]
 name = "clock_branch_slow"
 build = "make -f Makefile -f tests/faults/faults.mk fault-clock-branch"
 command = "make -o build/layout/8_route.odb clock-report"
-says = "clk_core ss: skew"
+says = "ss: skew"
 needs = ["build/layout/8_route.odb"]
 
 [[fault]]

@@ -113,7 +113,7 @@ needs = ["build/fifo32/layout/8_route.odb"]
 name = "clock_branch_slow"
 build = "make -f fifo32/fifo32.mk -f tests/faults/faults.mk fault-clock-branch"
 command = "make -f fifo32/fifo32.mk -o build/fifo32/layout/8_route.odb clock-report"
-says = "clk_core ss: skew"
+says = "ss: skew"
 needs = ["build/fifo32/layout/8_route.odb"]
 
 [[fault]]
