@@ -240,9 +240,9 @@ crossing over the block, because the cells under the band depend on the
 straps on both sides of it.
 
 The static IR-drop limit of 3% per rail (21 mV) covers the whole path from
-the chip's supply to every cell. Sign-off measured the block's own part at
-2.69% (18.8 mV) from its M7 pins with the pins held at the supply, at the
-workload's power, which leaves the top 2.2 mV at the M7 pins of each
+the chip's supply to every cell. Sign-off measured release 1.3's own part
+at 2.79% (19.5 mV) from its M7 pins with the pins held at the supply, at
+the workload's power, which leaves the top 1.5 mV at the M7 pins of each
 instance.
 
 Reserved M7 band

@@ -336,14 +336,63 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,262 (57,114 placed cells)
      - ``release_1_2.rst``
+   * - ``ilkn_rx`` of release 1.0's RTL on a new machine
+     - aab438b (files of 888c3c5)
+     - detailed route; final DEF equal to the released one
+     - +8.7 (flow's report)
+     -
+     -
+     - 0
+     - 0
+     - 8,262
+     - ``release_1_3.rst``
+   * - ``ilkn_rx``, first drain step
+     - 7f001bb
+     - detailed route, own checks; own clock report failed slew at TT
+       (76.8 ps), sign-off ``--only clocks`` 75.1 ps on 34 pins
+     - +5.4 (flow's report)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - ``ilkn_rx_fifo32``, first drain step
+     - 7f001bb
+     - detailed route, own clock report passed (56.7 ps)
+     - +15.3 (flow's report)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - ``ilkn_rx``, trial of leaves of 45 ps and 32 sinks
+     - 7f001bb
+     - detailed route, own clock report passed (37.0 ps)
+     - +5.9 (flow's report)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - ``ilkn_rx`` 1.3
+     - 10b9238 (sign-off on bbc7aeb)
+     - whole sign-off ``--record``, SIGNOFF FAIL: 28 passed, ``faults``
+       failed on the expected message of a planted clock fault, which
+       passed after its fix; own checks and hand-off pass
+     - +30.3
+     - 0
+     - +11.3 (FF, test modes)
+     - 0
+     - 0
+     - 8,405 (58,160 placed cells)
+     - ``release_1_3.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
-for each configuration: the second run of the sixth whole sign-off for
-``ilkn_rx``, and the record run of release 1.1 for ``ilkn_rx_eco1``. For
-``ilkn_rx_fifo32`` the slack, routing and placement figures come from the
-third layout's partial record run and the rest (bench, size, power,
-exceptions) from the first layout's whole run, which the release run found
-within 2% of its own.
+for each configuration: release 1.3's whole runs for ``ilkn_rx`` and
+``ilkn_rx_fifo32``, and the record run of release 1.1 for ``ilkn_rx_eco1``.
 
 Runs of the bench that decided something, with no layout of their own:
 
