@@ -91,7 +91,7 @@
       "+test=flush_drop",
       "+test=resets",
       "+test=apb",
-      "+test=apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap"
+      "+test=apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap,owed_bad_word"
     ]
   },
   "spec": "doc/specification.rst",

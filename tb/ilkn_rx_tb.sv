@@ -1199,6 +1199,8 @@ module ilkn_rx_tb;
     $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d owed terminators drained",
              model.backlog_peak, model.backlog_refusals, model.drains);
     $display("write backlog at the end of a cycle: largest %0d slots", model.backlog_top);
+    $display("drain overdue in %0d cycles, %0d bursts refused for it that were not free", model.overdue_cycles,
+             model.overdue_refusals);
     $display("packer window: largest %0d slots waiting after a write step, over %0d in %0d steps",
              model.window_peak, model.window_slots, model.window_over);
     $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d, %0d not known",
@@ -1300,6 +1302,7 @@ module ilkn_rx_tb;
         "owed_idle_groups": run_owed_idle_groups();
         "owed_drain_order": run_owed_drain_order();
         "owed_drain_wrap": run_owed_drain_wrap();
+        "owed_bad_word": run_owed_bad_word();
         default:      fail($sformatf("unknown test %s", tests[index]));
       endcase
     end
@@ -1543,6 +1546,52 @@ module ilkn_rx_tb;
       fail($sformatf("%s: no owed terminator held at a backlog of 9", where));
     if (!model.drains_at.exists(8) || model.drains_at[8] == drained)
       fail($sformatf("%s: no owed terminator drained at a backlog of 8", where));
+
+    for (int chan = 160; chan < 168; chan++)
+      link.burst(8'(chan), 0, 1, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    if (model.exp.size() > 0)
+      fail($sformatf("%s: %0d segments never reached egress, first %s", where, model.exp.size(),
+                     seg_text(model.exp[0].seg)));
+    model.exp.delete();
+    check_counters(where);
+    check_channel_stats(165, where);
+    check_channel_stats(170, where);
+  endtask
+
+  // An owed terminator behind a burst with a bad control word. As in the drain limit case, the backlog refuses the
+  // SOP burst of 165, which owes its terminator. The next group opens an SOP burst on 165 whose control word has a
+  // bad CRC, so it takes slots but not the terminator. The drain passes over 165 for the two cycles after that
+  // burst and writes the terminator in the quiet groups that follow, ahead of a later burst on 170.
+  task automatic run_owed_bad_word();
+    string where;
+    where = "owed terminator behind a bad word";
+    reset_all();
+    align_fifo(where);
+    for (int chan = 160; chan < 168; chan++)
+      link.burst(8'(chan), 1, 7, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+
+    link_window = 1;
+    for (int index = 0; index < 7; index++)
+      link.burst(8'(160 + index), 1, 7, 0);
+    link.burst(165, 1, 7, 8, 0, 24'h000001);
+    link.idle();
+    link.pad();
+    link.gap(24);
+    link.burst(170, 1, 7, 8);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    wait_drain();
 
     for (int chan = 160; chan < 168; chan++)
       link.burst(8'(chan), 0, 1, 8);
@@ -3640,16 +3689,17 @@ module ilkn_rx_tb;
                    $sformatf("32 clk_rx cycles, 7 ns and %0d entries", FIFO_ENTRIES), where);
   endtask
 
-  // Case of the drain's walk across channel 128: eight channels owe, channel 201 first. Their continuations are
-  // refused one a group, and none is free, so the drain waits on 201 until the train has passed and every owed bit
-  // is seen. It then writes 201 and goes round from the lowest, so the terminators reach egress in channel order
-  // from 201 round to 100.
+  // Case of the drain's walk across channel 128: eight channels owe, channel 130 first. Their continuations are
+  // refused one a group, and none is free, so the drain waits on 130 until the train has passed and the first six
+  // owed bits are seen. It then writes 130, goes on to 140 and 201 and round from the lowest, so the terminators
+  // reach egress in channel order from 130 round to 100. From a channel of 128 to 188, a pick that drops bit 7 of
+  // its channel would take 61 next, and from one below 61 it would pass over 61.
   task automatic run_owed_drain_wrap();
     string where;
     int first;
     int last_key;
     int key;
-    int chans[8] = '{201, 3, 100, 40, 41, 42, 43, 44};
+    int chans[8] = '{130, 140, 201, 3, 61, 100, 40, 41};
     where = "owed terminators, walk across channel 128";
     owing.delete();
     foreach (chans[index])
