@@ -40,13 +40,29 @@ $(LAYOUT)/7_global_route.guide: $(LAYOUT)/7_global_route.odb
 $(LAYOUT)/8_detail_route.stamp: $(LAYOUT)/7_global_route.def $(LAYOUT)/7_global_route.guide FORCE
 	@$(STAMP) $@ $(LAYOUT)/7_global_route.def $(LAYOUT)/7_global_route.guide $(LAYOUT_COMMON) flow/detail_route.tcl
 
-$(LAYOUT)/final.def: $(LAYOUT)/8_detail_route.stamp
+$(LAYOUT)/8_detail_route.def: $(LAYOUT)/8_detail_route.stamp
 	mkdir -p $(LAYOUT) && PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MACRO_LEFS="$(MACRO_LEFS)" \
 	  IN_DEF=$(LAYOUT)/7_global_route.def \
 	  GUIDE_FILE=$(LAYOUT)/7_global_route.guide ROUTE_THREADS=$(ROUTE_THREADS) \
 	  DRC_REPORT=$(LAYOUT)/8_route.drc.rpt ANTENNA_REPORT=$(LAYOUT)/8_route.antenna.rpt FINAL_DEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl > $(LAYOUT)/8_detail_route.log 2>&1 \
 	  || (tail -40 $(LAYOUT)/8_detail_route.log; false)
+
+# slew and capacitance repair of the routed design, an ECO that passes a
+# design without a miss on unchanged (flow/repair.tcl)
+$(LAYOUT)/8_repair.stamp: $(LAYOUT)/8_detail_route.def FORCE
+	@$(STAMP) $@ $< $(LAYOUT_SDC_FILES) $(LAYOUT_COMMON) flow/modes.tcl flow/repair.tcl
+
+repair_phase = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) DESIGN=$(TOP) SDC=$(LAYOUT_SDC) \
+	IN_DEF=$(LAYOUT)/8_detail_route.def OUT_DEF=$(LAYOUT)/final.def REPAIR_PHASE=$(1) \
+	REPAIR_SPEF=$(LAYOUT)/8_repair.spef GUIDE_FILE=$(LAYOUT)/8_repair.guide DRC_REPORT=$(LAYOUT)/8_repair.drc.rpt \
+	ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTER) $(ROUTER_OPTS) flow/repair.tcl > $(LAYOUT)/8_repair_$(1).log 2>&1 \
+	|| (tail -40 $(LAYOUT)/8_repair_$(1).log; false)
+
+$(LAYOUT)/final.def: $(LAYOUT)/8_repair.stamp
+	rm -f $@
+	$(call repair_phase,check)
+	test -f $@ || ($(call repair_phase,repair))
 
 # the routed design in the router's database, and its timing
 $(LAYOUT)/8_route.stamp: $(LAYOUT)/final.def FORCE
