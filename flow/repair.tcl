@@ -94,7 +94,12 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -guide_file $::env(GUIDE_FILE)
-set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+}
 puts "repair: $added cells added, $rerouted nets to route again"
 if {$added == 0} {
   error "repair: $start_misses misses and no buffer added"
