@@ -254,6 +254,35 @@ modes), static IR drop 2.79% (19.5 mV), 51.15 mW, 8,404.5 um2 of cells,
 coverage 99.7% of lines and 99.2% of branches, mutants 93.3% and 90% of
 the control set, and 38.2 ps of clock-pin slew at TT.
 
+The derivative's whole run, ``signoff run signoff/ilkn_rx_fifo32.toml
+--record -j 6`` on commit 0fc4bfd, took 55 minutes and passed 27 checks,
+faults 12 of 12 among them. It failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 1692 s
+           fail slew/func/SS: 1 pins over; worst hold12985/Y 0.4624 ns (at most 0.32)
+   FAIL  clocks       21 of 22 items passed, 3200 s
+           fail pending/slew/*: nothing fails under the pending row ilkn_rx_fifo32:clocks:slew/*: remove the row
+   SIGNOFF FAIL ilkn_rx_fifo32 (not signed off): 27 passed; failed: clocks, electrical
+
+The clock slew passed; only the pending row of release 1.2, removed from
+the list while the run went on, was stale. ``hold12985`` is a BUFx2 that
+hold repair put in front of twelve write-mask pins of a FIFO register file
+(60 fF of pins, 8 um of wire). Swapping it to its SLVT twin, which keeps
+the routed wires, still read 327 ps, while its hold slack at FF stayed at
+51.5 ps. The new stage ``flow/repair.tcl`` between the detailed route and
+the final DEF therefore buffers such nets as an ECO: it counts the misses
+on extracted wires in one session, and in a second one buffers the net with
+every routed cell held, routes the two changed nets again, puts the fill
+back and counts the misses again (1 found, 1 buffer added, 0 left). The
+router's own check after it lists 9 markers, all of metal spacing between
+the blockages of abutting 128x64 register files, which the router reports
+on every layout and sign-off's deck does not. On ``ilkn_rx`` the stage finds
+no miss and passes the DEF on byte for byte.
+
+The whole run on the repaired layout was started on commit 6cac90c.
+
 Own checks and hand-off
 -----------------------
 
@@ -305,4 +334,13 @@ Not done
 * The review's spreading case (R7-2) is measured in the reference model
   only, which assumes room; no bench run covers it.
 * ``make signoff`` was not run end to end from a clean checkout; the layouts
-  and sign-off runs above were made in the working build, stage by stage.
+  and sign-off runs above were made in the working build, stage by stage,
+  and the two blocks' final DEFs were renamed by hand to
+  ``8_detail_route.def`` when the repair stage came in, so that make would
+  not route them again.
+* ``owed_bad_word`` runs at depth 64 only. The new channel list of
+  ``owed_drain_wrap`` came after the derivative's first whole run and
+  passed at depth 32 in CI.
+
+CI: ``bash .ci/run`` passed in a clean clone of commit 9e35c53 with an empty
+HOME, 14 checks, in about 21 minutes beside the derivative's sign-off.
