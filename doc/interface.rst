@@ -528,8 +528,8 @@ A burst is committed when the ``clk_rx`` commit pointer covers its last
 segment, and all its segments become visible to the reader at once.  The
 commit pointer moves to the end of the slots set aside by the cycle ``n``
 of the burst's closing control word, less those of a burst that cycle
-opens and leaves open (a terminator written ahead of that burst, drained or
-not, is covered).  A terminator drained in cycle ``n`` is committed with the
+opens and leaves open (a terminator written ahead of that burst is
+covered).  A terminator drained in cycle ``n`` is committed with the
 slots of cycle ``n`` if no burst that took slots at its opening stays open
 across cycle ``n``, and otherwise with that burst's close.  The pointer
 moves at the edge after the write step (rule 6)
