@@ -389,6 +389,29 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,405 (58,160 placed cells)
      - ``release_1_3.rst``
+   * - ``ilkn_rx_fifo32`` 1.3
+     - 10b9238 (sign-off on 0fc4bfd)
+     - whole sign-off ``--record``, SIGNOFF FAIL: 27 passed, ``electrical``
+       (one hold buffer, 462 ps of slew at SS) and ``clocks`` (a stale
+       pending row) failed
+     - +12.4
+     - 0
+     - +12.9 (FF, test modes)
+     - 0
+     - 0
+     - 8,473 (59,681 placed cells)
+     - ``release_1_3.rst``
+   * - ``ilkn_rx_fifo32`` 1.3 after the repair ECO
+     - 10b9238 (sign-off on 6cac90c)
+     - whole sign-off ``--record``, SIGNOFF PASS, 29 checks; own checks and
+       hand-off pass
+     - +12.4
+     - 0
+     - +12.9 (FF, test modes)
+     - 0
+     - 0
+     - 8,474 (59,682 placed cells)
+     - ``release_1_3.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
 for each configuration: release 1.3's whole runs for ``ilkn_rx`` and
