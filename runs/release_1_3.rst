@@ -334,7 +334,7 @@ Own checks and hand-off
      - 6,677, 572.5 um2, 6.76%
    * - SLVT
      - 4.35% of 58,160 cells
-     - 4.16% of 59,681 cells
+     - 4.16% of 59,682 cells
    * - M7 band
      - 1,002 of 1,002 tracks free
      - 969 of 969 tracks free
