@@ -389,6 +389,16 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,405 (58,160 placed cells)
      - ``release_1_3.rst``
+   * - ``ilkn_rx`` 1.3, second whole run
+     - 10b9238 (sign-off on 58f4dba)
+     - whole sign-off ``--record``, SIGNOFF PASS, 29 checks
+     - +30.3
+     - 0
+     - +11.3 (FF, test modes)
+     - 0
+     - 0
+     - 8,405 (58,160 placed cells)
+     - ``release_1_3.rst``
    * - ``ilkn_rx_fifo32`` 1.3
      - 10b9238 (sign-off on 0fc4bfd)
      - whole sign-off ``--record``, SIGNOFF FAIL: 27 passed, ``electrical``

@@ -254,6 +254,28 @@ modes), static IR drop 2.79% (19.5 mV), 51.15 mW, 8,404.5 um2 of cells,
 coverage 99.7% of lines and 99.2% of branches, mutants 93.3% and 90% of
 the control set, and 38.2 ps of clock-pin slew at TT.
 
+The second whole run, ``signoff run signoff/ilkn_rx.toml --record -j 6`` on
+commit 58f4dba, gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 832 s
+   PASS  electrical   19 of 19 items passed, 926 s
+   PASS  slack        69 of 69 items passed, 927 s
+   PASS  coverage     3 of 3 items passed, 929 s
+   PASS  power        5 of 5 items passed, 1541 s
+   PASS  ir           2 of 2 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 1689 s
+   PASS  mutants      2 of 2 items passed, 1840 s
+   PASS  clocks       21 of 21 items passed, 2464 s
+   PASS  faults       12 of 12 items passed, 78 s
+   SIGNOFF PASS ilkn_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures: setup +30.3 ps at SS, hold +11.3 ps at FF, static IR drop
+2.79%, 51.15 mW, 8404.5 um2 of cells, 58160 placed cells, no DRC marker,
+mutants 96.7% and 90% of the control set, and 38.2 ps of clock-pin slew
+at TT.
+
 The derivative's whole run, ``signoff run signoff/ilkn_rx_fifo32.toml
 --record -j 6`` on commit 0fc4bfd, took 55 minutes and passed 27 checks,
 faults 12 of 12 among them. It failed two:
