@@ -271,7 +271,7 @@ module channel_context #(
   logic signed [ROOM_W:0] group_items;
   logic signed [ROOM_W:0] spare;
   logic       case_room;
-  logic [1:0] drain_refuses;
+  logic       drain_refuses;
   logic       carry_closing;
   logic       carry_words;
   logic       carry_cut;
@@ -373,7 +373,7 @@ module channel_context #(
       case_took[c]        = 1'b0;
       case_ahead[c]       = 1'b0;
       if (case_after_state[c] == OPEN) begin
-        if (!case_room || drain_refuses[c] || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
+        if (!case_room || drain_refuses || ((case_needs[c] || case_owed[c]) && !backlog_ok)) begin
           case_refused[c]       = 1'b1;
           case_owe[c]           = !case_owed[c] & (case_after_started[c] | case_needs[c]);
           case_after_state[c]   = DISCARD;
@@ -404,17 +404,17 @@ module channel_context #(
   // packet burst of it, and while an admitted burst of it waits for its verdict, since
   // such a burst may take the terminator. The terminator goes after the carried burst's
   // items, with at most 8 slots waiting and a slot free beyond the 18 kept for an
-  // admitted burst that stays open. It never shares a group with an admitted opened
-  // burst. In a group that opens one it goes only if that burst can be refused at no
-  // cost, and the burst is refused, as it is while the backlog holds the drain. A
-  // burst costs nothing to refuse if its channel has no started packet, owes no
-  // terminator and opened no burst in the cycle before, so the refusal owes none.
-  // Refusing any other burst would only leave a terminator owed in its place.
+  // admitted burst that stays open, in a group that opens no burst that starts or
+  // continues a packet (a burst that rules 3 and 4 drop opens none). It never shares a
+  // group with an admitted opened burst. No burst is refused for the drain while the
+  // link leaves it such groups: a refused burst loses its packet, and one whose packet
+  // has started leaves a terminator owed in its place.
   // After WAIT_LIMIT cycles with a terminator owed and a slot free but none written,
-  // every burst of a channel other than the pick's is refused until the drain writes.
-  // That bounds the wait on a link that gives no free group, at 136 cycles a channel.
-  // A refusal after the limit can leave a terminator owed in turn, so a shorter limit
-  // lets one refusal for room spread further on a link of long packets.
+  // the drain is overdue, and every burst of a channel other than the pick's is refused
+  // until the drain writes, whether the backlog holds it or not. That bounds the wait
+  // on a link that keeps the write port busy at 136 cycles a channel. A refusal after
+  // the limit can leave a terminator owed in turn, so a shorter limit lets one refusal
+  // for room spread further on a link of long packets.
 
   // Lowest set bit, as {found, index}, in a tree of pairs
   function automatic logic [8:0] lowest_set(input logic [255:0] bits);
@@ -442,14 +442,11 @@ module channel_context #(
   logic              pick_opened;
   logic              pick_owing;
   logic [1:0]        opens_packet;
+  logic              packet_open;
   logic              pick_ready;
   logic              pick_hold;
-  logic              drain_yield;
   logic [$clog2(WAIT_LIMIT):0] pick_wait;
   logic              pick_overdue;
-  logic              refusal_same;
-  logic [1:0]        refusal_owes;
-  logic [1:0]        refusal_free;
   logic signed [ROOM_W:0] drain_room;
   logic              drain_room_ok;
   logic              drain_backlog;
@@ -483,19 +480,6 @@ module channel_context #(
   always_comb begin
     pick_overdue = pick_wait == ($clog2(WAIT_LIMIT)+1)'(WAIT_LIMIT);
 
-    // Refusing the opened burst owes nothing. The verdict of a burst of the same channel
-    // opened in the cycle before is not known yet, so such a burst does not qualify, and
-    // the two cases then agree, which keeps each case's admission off the other's path.
-    refusal_same = hist_valid[0] & (hist_age[0] == 2'd0) & (hist_chan[0] == e2_open_chan);
-    for (int c = 0; c < 2; c++) begin
-      if (e2_open_sop) begin
-        refusal_owes[c] = case_needs[c] | case_owed[c];
-      end else begin
-        refusal_owes[c] = (case_state[c] == OPEN) & (case_started[c] | case_owed[c]);
-      end
-      refusal_free[c] = !refusal_owes[c] & !refusal_same;
-    end
-
     // A burst of the pick's channel that rules 3 and 4 drop in both cases cannot take the
     // terminator, so it does not hold the pick. The refusals need not know this, because
     // such a burst is not admitted anyway.
@@ -512,11 +496,11 @@ module channel_context #(
     drain_room = $signed({1'b0, room_base}) - group_items
                - ((carry_open & !carry_closing & hist_take[0]) ? (ROOM_W+1)'(RESERVE) : (ROOM_W+1)'(0));
     pick_owing    = pick_valid & owed[pick_chan] & !pick_busy;
-    pick_ready    = pick_owing & !(pick_opened & (opens_packet[0] | opens_packet[1]));
+    packet_open   = opening & (opens_packet[0] | opens_packet[1]);
+    pick_ready    = pick_owing & !(pick_opened & packet_open);
     drain_room_ok = drain_room > (ROOM_W+1)'(0);
     drain_backlog = (5'(backlog) + 5'(close_terminator)) <= 5'(DRAIN_BACKLOG);
-    drain_yield   = pick_owing & !pick_opened & drain_room_ok & (refusal_free[0] | pick_overdue);
-    drain_now     = pick_ready & drain_room_ok & drain_backlog & (!opening | refusal_free[0] | pick_overdue);
+    drain_now     = pick_ready & drain_room_ok & drain_backlog & (!packet_open | pick_overdue);
     pick_hold     = pick_ready & !drain_now;
     drain_chan_now = pick_chan;
     drain_ready    = pick_valid;
@@ -524,9 +508,7 @@ module channel_context #(
     // rule 6, room beyond the reservation after the items ahead
     spare     = $signed({1'b0, room_base}) - (ROOM_W+1)'(RESERVE);
     case_room = spare >= group_items;
-    for (int c = 0; c < 2; c++) begin
-      drain_refuses[c] = opening & pick_owing & !pick_opened & drain_room_ok & (refusal_free[c] | pick_overdue);
-    end
+    drain_refuses = opening & pick_owing & !pick_opened & drain_room_ok & pick_overdue;
   end
 
   // Stage pipeline of the decode fields that the verdict needs
