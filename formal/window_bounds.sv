@@ -116,7 +116,7 @@ module window_bounds #(
       cover (queue_valid == 4'hF);
       cover (queue_valid[0] && queue_age[0] == 3'd3);
       cover (u_pipeline.u_context.drain_now && u_pipeline.u_context.opening);
-      cover (u_pipeline.u_context.drain_yield && u_pipeline.u_context.opening && !u_pipeline.u_context.drain_now);
+      cover (u_pipeline.u_context.drain_refuses && u_pipeline.u_context.opening && !u_pipeline.u_context.drain_now);
     end
   end
 

@@ -26,9 +26,12 @@ CHECKS = {
 # trace keeps the context valid bits and the owed flags, so that a channel
 # seen for the first time reads as idle there, as it does in the design. The
 # register files are cut in both, at their read data, and in the owed job,
-# which runs on the context alone.
+# which runs on the context alone. The drain's wait count is cut in the proofs
+# too, so that an overdue drain can come in any cycle: from reset it takes
+# 128 cycles, beyond the covers' search.
 CUTS = {
-    "proof": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context", "u_pipeline.u_context.owed"],
+    "proof": ["u_pipeline.crc_ok", "u_pipeline.u_context.read_context", "u_pipeline.u_context.owed",
+              "u_pipeline.u_context.pick_wait"],
     "search": ["u_pipeline.crc_ok"],
     "owed": ["u_context.read_context"],
 }

@@ -96,6 +96,11 @@ so the search for traces cuts less.
      - proofs and cover
      - Every read of a flag, including the drain's pick, takes a free value.
        The count of owed terminators is kept as the design has it.
+   * - drain's wait count (``pick_wait``)
+     - proofs and cover
+     - The design's counts (0 to 128) are among the free values, so the
+       drain can be overdue in any cycle. From reset the design needs 128 cycles to
+       get there, beyond the covers' search of 24.
 
 The words of the link need no cut, since they are free inputs already. With
 the verdicts free, only the control fields of the control words (type, SOP,
@@ -610,6 +615,32 @@ other beside two layouts:
    * - ``alloc-proof``, depth 32
      - proved by ``kind`` in 35 s, ``owed`` passed in 50 s, covers 6 of 6
 
+Release 1.4
+-----------
+
+Release 1.4 takes the drain out of groups that open a packet burst and
+refuses a burst for it only once it is overdue, 128 cycles after its last
+write. The cover of a refusal while the backlog holds the drain then needs
+those 128 cycles from reset, beyond the search, so the wait count is cut in
+the proofs and the cover (table above). The cut keeps every count that the
+design reaches, so the proofs still hold for the design.
+
+Runs on commit 0d1c2d0's sources with the cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``window-proof``, depth 64
+     - proved by ``kind`` over 11 steps in 30 s, covers 6 of 6
+   * - ``window-proof``, depth 32
+     - proved by ``kind`` in 20 s, covers 6 of 6
+   * - ``alloc-proof``, depth 64
+     - proved by ``kind`` in 50 s, ``owed`` passed in 60 s, covers 6 of 6
+   * - ``alloc-proof``, depth 32
+     - proved by ``kind`` in 40 s, ``owed`` passed in 55 s, covers 6 of 6
+
 Not checked
 -----------
 
@@ -631,4 +662,4 @@ Not checked
 * The potential is derived for the limit of 12. At 14 the proof is
   undecided (above).
 * Release 1.0's RTL fails the proof, as it must. CI runs the proofs on the
-  sources of release 1.3.
+  sources of release 1.4.
