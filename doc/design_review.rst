@@ -29,7 +29,8 @@ routing. Rows R7-1 to R7-5 come from a reading of the first version of
 release 1.3's owed-terminator drain by a reviewer who had only the
 requirements, the specification, the interface and a copy of the reference
 model, and who worked cases through it with a drain written from the text
-(no RTL was read). The
+(no RTL was read). Row R7-6 is a fault of release 1.3's drain that release
+1.4 mends. The
 counterexamples of the protocol model check, which changed the allocation
 step and four packet rules, are in the specification, section "Model
 checking".
@@ -534,3 +535,17 @@ checking".
      - minor
      - A burst of the drain's channel is never refused for it.
      - bench runs ``owed_*``
+   * - R7-6
+     - Release 1.3 refused a free burst for the drain as soon as a
+       terminator was owed and a slot was free, even while the write
+       backlog held the drain, and did not wait for a group that opens no
+       burst. On a link that leaves the write port room, new packets were
+       then dropped with room in the FIFO. In rule 6's example the SOP
+       burst on channel 170 was refused with 211 of 256 slots free (83 of
+       128 at depth 32).
+     - serious
+     - The drain writes only in a group that opens no packet burst, and a
+       burst is refused for it only once it has waited 128 cycles with a
+       slot free, whether the backlog holds it or not (release 1.4).
+     - bench runs ``owed_room_a``, ``owed_room_b`` and ``owed_room_c`` at
+       both depths

@@ -573,10 +573,7 @@ mends, and a chip must not use them:
   owing channels at depth 32 and 239 at depth 64), and a busy channel could
   hold back the others' terminators. In release 1.3 owed terminators take
   no room in rule 6, and a drain writes them within a bounded time
-  (interface specification, section "Packets and channels", rule 6). Each
-  terminator that the drain writes on a link that keeps the write port busy
-  costs one refused burst whose refusal owes nothing, or any burst after
-  the drain has waited 128 cycles.
+  (interface specification, section "Packets and channels", rule 6).
 
 That the packer's window cannot overflow, that every admitted burst commits
 by edge ``n + 8`` and that the writer never allocates past the read pointer
@@ -584,6 +581,15 @@ plus the depth are proved on release 1.3's RTL at both depths (run record
 "Window and commit bounds"). Its scan chains hold 8,757 flops in 16
 chains. Its views are written from its own layout, so every arc differs a
 little from release 1.1's.
+
+Release 1.3 of both blocks carries a fault that release 1.4 mends. On a
+link that leaves the write port room, a burst that the FIFO had room for
+could be refused for an owed terminator, also while the write backlog held
+the drain. In release 1.4 the drain writes in groups that open no packet
+burst (interface specification, section "Packets and channels", rule 6),
+so a link that leaves such groups loses no burst to it. On a link that
+keeps the write port busy each terminator costs one refused burst, after
+the drain has waited 128 cycles.
 
 The 32-entry block ilkn_rx_fifo32
 ---------------------------------

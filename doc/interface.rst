@@ -272,15 +272,15 @@ Burst control word with a good CRC, on channel ``c``:
    segments are for the terminator that rule 1 writes ahead of the burst
    and for the one that the burst needs if it is cut or empty and closed
    with EOP (rules 11 and 12).  No room is kept for terminators that are
-   waiting.  Instead, the drain below can take a group, and the burst that
-   the group opens is then refused.  A burst is refused for the drain only
-   if its refusal leaves no terminator owed, unless the drain has waited
-   out its limit.  A refused burst is dropped, ``OVERFLOW_DROPS`` counts 1, and the channel
-   becomes discarding (idle again at the close, if the refused burst itself
-   ends with EOP).  If any segment of that packet was written before and no
-   terminator has ended it, the terminator is owed.  It is written by the
-   drain below, or by the channel's next admitted burst ahead of its first
-   segment, whichever comes first.
+   waiting.  The drain below writes them in groups that open no packet
+   burst, and a burst is refused for the drain only once the drain has
+   waited out its limit.  A refused burst is dropped, ``OVERFLOW_DROPS``
+   counts 1, and the channel becomes discarding (idle again at the close,
+   if the refused burst itself ends with EOP).  If any segment of that
+   packet was written before and no terminator has ended it, the
+   terminator is owed.  It is written by the drain below, or by the
+   channel's next admitted burst ahead of its first segment, whichever
+   comes first.
    A burst that needs a terminator ahead of it (rule 1, or one that its
    channel is owed) is also refused while more than 12 slots wait to be
    written to the FIFO (the write backlog below), and its terminator is
@@ -361,20 +361,18 @@ Burst control word with a good CRC, on channel ``c``:
    The drain skips its channel ``c`` in cycle ``n`` if it no longer sees ``c``
    owing at ``n + 1``, if a burst of ``c`` opened in cycle ``n - 1`` or ``n - 2``
    takes slots (it is admitted for either verdict of the burst before it),
-   or if the group of cycle ``n`` opens a burst of ``c`` that starts or
-   continues a packet (SOP set, or ``c`` open, for either verdict of the burst
-   before it). Such a burst can take the terminator itself. A burst of ``c``
-   that rules 3 and 4 drop does not make the drain skip ``c``.
+   or if the group of cycle ``n`` opens a packet burst of ``c``. Such a burst
+   can take the terminator itself. A packet burst is one that starts or
+   continues a packet (SOP set, or its channel open, for either verdict of
+   the burst before it). A burst that rules 3 and 4 drop for both verdicts
+   is not one, so it does not make the drain skip ``c``. A burst control word
+   with a bad CRC counts here as the burst that it would open, because its
+   verdict comes later.
 
-   A burst opened in cycle ``n`` is free if no burst of its channel opened in
-   cycle ``n - 1`` and either rules 3 or 4 drop it or its channel owes no
-   terminator and has written no segment of its open packet. Refusing a
-   free burst owes nothing. Any other burst would leave a terminator owed
-   in its place (rules 1 and 6), so it is not refused for the drain until
-   the drain is overdue. The drain is overdue in cycle ``n`` once, since its
-   last write or the last cycle in which it saw no channel owing, 128 cycles
-   have passed in which it saw a channel owing and a slot free (as below)
-   but wrote nothing.
+   The drain is overdue in cycle ``n`` once, since its last write or the
+   last cycle in which it saw no channel owing, 128 cycles have passed in
+   which it saw a channel owing and a slot free (as below) but wrote
+   nothing.
 
    Unless it skips ``c``, the drain writes the terminator of ``c`` in cycle ``n``
    if all of the following hold:
@@ -384,35 +382,38 @@ Burst control word with a good CRC, on channel ``c``:
    * a slot is free beyond those and beyond 18 slots for an admitted burst
      that is open across cycle ``n``. The 18 are counted in full, whatever
      that burst has already used;
-   * the group of cycle ``n`` opens no burst, or the burst is free, or the
-     drain is overdue.
+   * the group of cycle ``n`` opens no packet burst, or the drain is
+     overdue.
 
    Otherwise it waits on ``c``. The terminator takes the slot after those of
-   the carried burst. Whenever the drain does not skip ``c`` and a slot is
-   free, a burst opened in cycle ``n`` on another channel is refused for room
-   if it is free or the drain is overdue. This holds whether the drain
-   writes or the backlog holds it, so a burst that the drain's group opens
-   is never admitted, and a link that keeps the write port busy gives the
-   port back for the terminator. A burst of ``c`` is never refused for the
-   drain. Free slots count the entries whose egress beats left before the
-   edge of cycle ``n - 1``. A beat within about one ``clk_rx`` cycle of that
-   edge may or may not be counted, because the read pointer crosses to
-   ``clk_rx`` through a synchronizer, so a drain that waits only for room can
-   come a cycle earlier or later.
+   the carried burst. Before the drain is overdue no burst is refused for
+   it. Once it is overdue, and as long as it does not skip ``c`` and a slot
+   is free, a burst opened in cycle ``n`` on another channel is refused for
+   room, whether the drain writes in that cycle or the backlog holds it. So
+   a link that keeps the write port busy gives the port back for the
+   terminator, and no burst opened in the drain's group is admitted. A
+   burst of ``c`` is never refused for the drain. Free slots count the
+   entries whose egress beats left before the edge of cycle ``n - 1``. A
+   beat within about one ``clk_rx`` cycle of that edge may or may not be
+   counted, because the read pointer crosses to ``clk_rx`` through a
+   synchronizer, so a drain that waits only for room can come a cycle
+   earlier or later.
 
    For example, with channels 160 to 167 each holding a started packet, a
    train of ten SOP bursts of 7 words on them meets a backlog of 13 at its
    sixth burst (channel 165), which is refused and owes its rule-1
-   terminator. The tenth burst (channel 161) meets 12 waiting slots and is
-   admitted with its own rule-1 terminator, because refusing it would owe
-   one. An SOP burst on channel 170 in the next group is free, so it is
-   refused while the backlog holds the drain, and the terminator of 165 is
-   written two cycles later, in a group that opens no burst.
+   terminator. The last four bursts meet 9 to 12 waiting slots and are
+   admitted with their own rule-1 terminators. An SOP burst on channel 170
+   in the next group is admitted too, since the drain has waited only a few
+   cycles, and ``OVERFLOW_DROPS`` counts 1 in all. The group after it closes
+   that burst with EOP and opens no burst, but 13 slots wait there and 9 in
+   the cycle after, so the terminator of 165 is written in the third group
+   after the burst on 170, with 5 slots waiting.
 
    With ``R`` channels owing and a slot free beyond the reservation of an
    open burst, the drain reaches each owing channel within ``R`` cycles and
-   writes there on the first group that opens no burst or a free one while
-   at most 8 slots wait. A link that never offers such a group makes the
+   writes there on the first group that opens no packet burst while at
+   most 8 slots wait. A link that never offers such a group makes the
    drain overdue after 128 cycles. From then on every burst opened on
    another channel is refused, so the backlog falls to 8 once the carried
    burst has ended (at most four groups for BurstMax) and the write step
@@ -815,5 +816,6 @@ With the smaller FIFO a window of 100%-valid groups with credits free is
 absorbed for about 200 ns (232 ns with 7-word bursts) before bursts are
 refused under rule 6 and counted in ``OVERFLOW_DROPS``, and at the reset
 threshold ``fc_high_water`` rises about 110 ns ahead of the first refusal.
-Owed terminators do not shut admission, at either depth.
+Owed terminators keep no room from admission at either depth, and a burst
+is refused for them only once the drain is overdue (rule 6).
 Every other rule, latency and reset effect is the same.

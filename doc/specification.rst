@@ -256,13 +256,12 @@ segments are a BurstMax burst (16), the terminator that rule 1 writes ahead
 of the burst, and the terminator that the burst needs if it is cut or empty
 and closed with EOP (rules 11 and 12). The admitted burst keeps its
 reservation until it closes. Owed terminators take no part in the
-condition. The drain writes them instead, in a group that opens no admitted
-burst. The burst of a group that the drain takes is refused, and so is one
-opened while the backlog holds the drain, but only if the refusal leaves no
-terminator owed or the drain has waited 128 cycles. The drain counts the 18
-slots of an open burst in full (rule 6). A burst longer than BurstMax
-is cut at 16 segments and the rest of its words are dropped and counted. At
-depth 64, ``free`` starts at 256 segments.
+condition. The drain writes them instead, in groups that open no packet
+burst, and no burst is refused for it until it has waited 128 cycles with a
+slot free. The drain counts the 18 slots of an open burst in full (rule 6).
+A burst longer than BurstMax is cut at 16 segments and the rest of its
+words are dropped and counted. At depth 64, ``free`` starts at 256
+segments.
 
 Terminators can outrun the FIFO's write port. The packer holds a window of
 three entries and writes one entry a cycle, at most four segments, but a
@@ -272,8 +271,8 @@ builds a write backlog of about one segment a group, which the window
 cannot hold for long. A burst that needs a terminator ahead of
 it (rule 1 or an owed terminator) is therefore also refused while more than
 12 slots ahead of it are still waiting to be written, and its terminator is
-owed. An owed terminator is written once at most 8 slots are waiting, in
-any group. Bursts without a terminator add at most four
+owed. An owed terminator is written only while at most 8 slots are
+waiting. Bursts without a terminator add at most four
 segments a group, which the FIFO writes as fast, so only terminators and
 not-valid slots build a backlog. The limit of 12 leaves the entry being
 written for what a tested group adds after the test (its terminator and up
@@ -291,7 +290,7 @@ its own group, and possibly a rule-1 terminator slot. Those slots are written
 with the sideband valid bit clear at E5 and committed past, so the
 allocation, write and read pointers stay consistent (design review R2-2).
 Bursts dropped by rules 3 and 4, and bursts refused for room under rule 6
-(a refusal in favour of the drain included), take no slot at all. A burst
+(a refusal for an overdue drain included), take no slot at all. A burst
 refused for the write backlog takes slots only under the same-channel clause
 of rule 6.
 
@@ -341,22 +340,23 @@ not written into the reservation of an open burst (design review DR-2), and
 it never shares a group with an admitted opened burst, which the window
 proof relies on.
 
-A link at full rate can open a burst in every group, and with odd-length
-bursts it sets aside four slots a cycle, as many as the FIFO writes. Some
-burst must then give way for each terminator. If that burst continues a
-started packet, its refusal owes a terminator in turn, and on a link of long
-packets one refusal for room would spread to many. The drain therefore takes
-a group only if it opens no burst or a free one, whose refusal owes nothing:
-an SOP burst on a channel with no started packet, or a burst that rules 3
-and 4 drop anyway. A burst of a channel that opened a burst in the cycle
-before does not count as free, because that burst's verdict is still
-unknown and the two cases could differ. This keeps each case's admission on
-its own path through the context step. A counter of the cycles that the
-drain has waited with a slot free bounds the wait. After 128 of them, every
-burst of another channel is refused until the drain writes. A shorter limit
-lets one refusal for room spread further, since a refusal after the limit
-can owe a new terminator, and a longer one stretches the bound (record
-"Release 1.3", section "Owed-terminator drain").
+A refused burst loses its packet, and if that packet had started, its
+refusal owes a terminator in turn, so on a link of long packets one refusal
+for room could spread to many. The drain therefore writes only in a group
+that opens no packet burst (one that starts or continues a packet, for
+either verdict of the burst before), and refuses no burst until it is
+overdue. A link below full rate, or one with bursts longer than a group,
+leaves such groups, and a burst that rules 3 and 4 drop does not count, so
+there the terminators cost no burst. A link at full rate can open a packet
+burst in every group, and with odd-length bursts it sets aside four slots
+a cycle, as many as the FIFO writes. Some burst must then give way for each
+terminator. A counter of the cycles that the drain has waited with a slot
+free bounds the wait. After 128 of them the drain is overdue, and every
+burst of another channel is refused until the drain writes, also while the
+backlog holds it. A shorter limit lets one refusal for room spread further,
+since a refusal after the limit can owe a new terminator, and a longer one
+stretches the bound (record "Release 1.3", section "Owed-terminator
+drain").
 
 The bound of ``136 x R`` cycles for ``R`` owing channels in rule 6 is argued
 from the pick's walk, the wait limit and the backlog's drain rate, not
@@ -1089,10 +1089,13 @@ not depend on the depth.
 
 Owed terminators take no room in rule 6, so they cannot shut admission at
 this depth either. After a long stall of egress on a link that uses more
-than 110 channels, the drain writes the owed terminators as room returns.
-With 111 channels owing, credits back and 600 groups of 7-word SOP bursts
-on channels 250 to 255, each of those bursts is free, so the drain refuses
-one of them for each terminator and the rest are admitted as room allows.
+than 110 channels, the drain writes the owed terminators as room returns,
+in the groups that open no packet burst. With 111 channels owing, credits
+back and 600 groups of 7-word SOP bursts on channels 250 to 255, every
+group opens a packet burst. During the train the drain writes one
+terminator each time it has waited 128 cycles, and refuses one of those
+bursts for each. The rest are admitted as room allows, and the terminators
+still owed after the train are written in the idle groups that follow it.
 The bench run ``owed_line_rate`` checks this case at both depths.
 
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
@@ -1337,12 +1340,12 @@ The rules left these points open, and the models settled them.
 * Slots are given out in link order at one point, E4, after the context
   read. Only a failed CRC of the allocating group can still make a slot
   void.
-* Admission needs 18 segments plus owed terminators, and an admitted burst
-  keeps its reservation until it closes.
+* Admission needs 18 segments, and an admitted burst keeps its reservation
+  until it closes.
 * ``started`` means segments are written and no EOP or terminator has been
-  written or owed. Owed terminators are one bit per channel, written at most
-  one every other cycle in groups that open no burst when there is room, and
-  first by the channel's next admitted burst.
+  written or owed. Owed terminators are one bit per channel, written by the
+  drain of rule 6 when there is room, or first by the channel's next
+  admitted burst.
 * SOP goes on the packet's first written segment.
 * A refused or dropped burst closed with EOP leaves its channel idle.
 * A word with a bad CRC opens nothing, and its early effects are undone. A
