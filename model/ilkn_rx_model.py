@@ -302,15 +302,14 @@ class Receiver:
         self.owed[chan] = False
         self.owed_changes.setdefault(chan, []).append((cycle + 4, False))
 
-    def drain(self, at, free=True, packet=True):
+    def drain(self, at, packet=True):
         """The owed terminator of cycle at. The drain walks the channels that it saw owing at the edge before, one a
-        cycle, and stays on a channel that waits. It writes the terminator of its channel, unless that channel
-        opens a packet burst in this cycle (packet: it opens or continues a packet for either verdict of the burst
-        before) or opened one that takes slots in one of the two before, while at most DRAIN_LIMIT slots wait. In
-        a cycle that opens a burst it writes only if that burst can give way at no cost (free), or once WAIT_LIMIT
-        cycles have passed with a terminator owed and none written, and the burst is refused. Such a burst is
-        also refused while the backlog holds the drain. A burst of the drain's own channel is never refused for
-        it. The FIFO is taken to have room."""
+        cycle, and stays on a channel that waits. It passes over its channel if that channel opens a packet burst in
+        this cycle (packet: it opens or continues a packet for either verdict of the burst before) or opened one
+        that takes slots in one of the two before. It writes the terminator with at most DRAIN_LIMIT slots waiting,
+        in a cycle that opens no packet burst, or in any once WAIT_LIMIT cycles have passed with a terminator owed
+        and none written. From then on a burst of another channel is refused for it, whether it writes or the
+        backlog holds it. The FIFO is taken to have room."""
         self.drain_done = at + 1
         overdue = self.wait >= WAIT_LIMIT
         if self.hold:
@@ -328,13 +327,13 @@ class Receiver:
             return
         if any(self.opens.get(cycle) == chan and self.taken.get(cycle) for cycle in (at - 1, at - 2)):
             return
+        opening = at in self.opens
         own = self.opens.get(at) == chan
         if own and packet:
             return
-        gives_way = at in self.opens and (free or overdue)
-        if gives_way and not own:
+        if opening and overdue and not own:
             self.yields.add(at)
-        if self.waiting(at) > DRAIN_LIMIT or (at in self.opens and not gives_way):
+        if self.waiting(at) > DRAIN_LIMIT or (opening and packet and not overdue):
             self.hold = True
             return
         self.segments.append(terminator(chan))
@@ -355,21 +354,12 @@ class Receiver:
 
     def opening(self, burst, other):
         """Cycles up to that of an opening word, and the drain of that cycle, which rules before its burst and
-        learns whether that burst can give way at no cost and whether it opens or continues a packet."""
+        learns whether that burst opens or continues a packet (other holds the case that the burst before on its
+        channel failed its CRC)."""
         self.advance(burst.open_cycle)
         if burst.open_cycle >= self.drain_done:
             packet = burst.sop or self.state[burst.chan] == OPEN or bool(other and other[0] == OPEN)
-            self.drain(burst.open_cycle, self.refusal_free(burst, other), packet)
-
-    def refusal_free(self, burst, other):
-        """Whether the burst can give way to the drain at no cost: its refusal owes no terminator, and no burst of
-        its channel opened in the cycle before (other holds the case that this burst failed its CRC)."""
-        state, started, owed = self.state[burst.chan], self.started[burst.chan], self.owed[burst.chan]
-        if other:
-            return False
-        if burst.sop:
-            return not ((state != IDLE and started) or owed)
-        return not (state == OPEN and (started or owed))
+            self.drain(burst.open_cycle, packet)
 
     def backlog_refuses(self, burst):
         return self.waiting(burst.open_cycle) > BACKLOG_LIMIT
@@ -622,10 +612,10 @@ def self_test():
         assert model.backlog_refusals == refusals, groups
         if refusals:
             assert model.segments[-1] == terminator(165), model.segments[-1]
-    # A train of ten, then a burst on channel 170. The tenth burst (161) meets 12 waiting slots and is admitted
-    # with its rule-1 terminator, because refusing it would leave that terminator owed, and the drain waits on 165.
-    # The SOP burst of 170 owes nothing when refused, so it gives way while the backlog holds the drain, and the
-    # terminator of 165 follows the burst of 161.
+    # A train of ten, then a burst on channel 170 whose data groups each follow an empty cycle. The tenth burst (161)
+    # meets 12 waiting slots and is admitted with its rule-1 terminator. Every group up to that of 170 opens a packet
+    # burst, so the drain waits on 165 and refuses nothing, and 170 is admitted. The terminator of 165 is written in
+    # the second empty cycle, once no more than 8 slots wait, seven segments into the burst of 170.
     train = Link()
     for chan in range(160, 168):
         train.control(burst_control(chan, sop=True))
@@ -650,9 +640,10 @@ def self_test():
     train.gap(20)
     model = Receiver().run(train.items)
     segments = model.segments
-    assert segments[-6] == terminator(161) and segments[-1] == terminator(165), segments[-6:]
-    assert [segment.chan for segment in segments[-5:-1]] == [161] * 4, segments[-5:]
-    assert model.counters["overflow_drops"] == 2 and model.backlog_refusals == 1, model.counters
+    first = next(index for index, segment in enumerate(segments) if segment.chan == 170)
+    assert segments[first - 5] == terminator(161) and segments[first].sop == 1, segments[first - 5:first + 1]
+    assert segments.index(terminator(165)) - first == 7, segments[first:]
+    assert model.counters["overflow_drops"] == 1 and model.backlog_refusals == 1, model.counters
 
     # From an aligned FIFO, a train of seven refuses channel 165, and channel 170 follows with one empty cycle, two
     # groups of data and one more empty cycle. The backlog stands at 9 for two cycles and at 8 in the third, so the

@@ -1199,8 +1199,7 @@ module ilkn_rx_tb;
     $display("write backlog: largest %0d slots, %0d bursts refused behind it, %0d owed terminators drained",
              model.backlog_peak, model.backlog_refusals, model.drains);
     $display("write backlog at the end of a cycle: largest %0d slots", model.backlog_top);
-    $display("drain overdue in %0d cycles, %0d bursts refused for it that were not free", model.overdue_cycles,
-             model.overdue_refusals);
+    $display("drain overdue in %0d cycles, %0d bursts refused for it", model.overdue_cycles, model.overdue_refusals);
     $display("packer window: largest %0d slots waiting after a write step, over %0d in %0d steps",
              model.window_peak, model.window_slots, model.window_over);
     $display("commit cycles: %0d bursts checked, %0d of them against the cycle as well, largest %0d, %0d not known",
@@ -2388,19 +2387,17 @@ module ilkn_rx_tb;
 
 
   // A train of 7-word SOP bursts on channels 160 to 169, whose packets have segments, then a second SOP burst on
-  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. The train's bursts owe a
-  // terminator if refused, and the second burst on 169 follows one of its own channel, so the drain never takes
-  // their groups. The bursts on 20 and 21 are free and give way to the drain, whether it writes or the backlog holds
-  // it. With 72 segments free the write backlog refuses 165. The drain waits on it up to the second burst on 169,
-  // which is admitted, and 20 and 21 give way while 13 and then 9 slots wait. It writes in the next group, 10 in all.
-  // With 71 free the write side starts one slot further on, and the backlog refuses 164 and the first burst on 169.
-  // The second burst on 169 takes that owed terminator, 20 gives way with 10 slots waiting, and the drain writes 164
-  // in the group of 21, which is refused, 9 in all. With 67 free and 5 words after the bad word the rulings are
-  // those of 71, 9 in all.
+  // 169, a burst control word with a bad CRC on channel 20 and an SOP on channel 21. Every group of the train opens
+  // a packet burst, so the drain writes only once the link has gone quiet, and no burst is refused for it. With 72
+  // segments free the write backlog refuses 165, and its terminator is written three cycles after the group of 21,
+  // once no more than 8 slots wait, 11 admitted in all. With 71 free the write side starts one slot further on, and the
+  // backlog refuses 164 and the first burst on 169. The second burst on 169 takes that owed terminator, and 164's
+  // is written two cycles after the group of 21, 10 in all. With 67 free and 5 words after the bad word the rulings
+  // are those of 71, 10 in all.
   task automatic owed_take_at_limit(int free_before, int bad_words, string where);
     int phase;
     int admitted;
-    admitted = free_before == 72 ? 10 : 9;
+    admitted = free_before == 72 ? 11 : 10;
     phase = free_before;
     align_fifo(where);
     for (int chan = 160; chan < 170; chan++)

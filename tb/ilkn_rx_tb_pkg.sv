@@ -257,7 +257,8 @@ package ilkn_rx_tb_pkg;
     longint      shown_slot;
 
     // drain walk: its channel, whether it waited there, the cycles it has waited with room, the next cycle to step,
-    // and the cycles whose opened burst gives way to it or takes slots
+    // the cycles it was overdue and the bursts refused for it, and the cycles whose opened burst gives way to it or
+    // takes slots
     int          wait_limit;
     int          drain_pick;
     bit          drain_waited;
@@ -484,18 +485,6 @@ package ilkn_rx_tb_pkg;
       return count;
     endfunction
 
-    // Whether refusing the burst opened in cycle at owes nothing: no burst of its channel opened in the cycle
-    // before, and rules 3 or 4 drop it, or its channel owes nothing and has written no segment of its packet.
-    function bit refusal_free(longint at);
-      int c;
-      c = open_chan_at[at];
-      if (open_at.exists(at - 1) && open_chan_at[at - 1] == c)
-        return 0;
-      if (open_sop_at[at])
-        return !((state[c] != IDLE && started[c]) || owed[c]);
-      return state[c] != OPEN || !(started[c] || owed[c]);
-    endfunction
-
     // Whether the burst opened in cycle at starts or continues a packet, for either verdict of the burst before
     function bit opens_packet(longint at);
       int c;
@@ -509,15 +498,15 @@ package ilkn_rx_tb_pkg;
     // stays on a channel where it waited. It passes over its channel if the owed bit is gone by the next edge, if
     // the group opens a packet burst of it, or if a burst of it that took slots opened in one of the two cycles
     // before. It writes with at most drain_limit slots waiting and a slot free beyond the reservation of a burst
-    // that stays open, in a group that opens no burst, a free one, or any once it is overdue. Otherwise it waits.
-    // While it does not pass over its channel and has room, a burst of another channel gives way if it is free or
-    // the drain is overdue, whether the drain writes or not.
+    // that stays open, in a group that opens no packet burst, or in any once it is overdue. Otherwise it waits.
+    // Once it is overdue, and while it does not pass over its channel and has room, a burst of another channel gives
+    // way, whether the drain writes or not.
     function void drain_step(longint at);
       int pick;
       bit waited;
       bit opening;
       bit own;
-      bit free_burst;
+      bit packet_open;
       bit overdue;
       bit room_ok;
       bit backlog_ok;
@@ -558,21 +547,18 @@ package ilkn_rx_tb_pkg;
         return;
       opening = open_at.exists(at);
       own = opening && open_chan_at[at] == pick;
-      if (own && opens_packet(at))
+      packet_open = opening && opens_packet(at);
+      if (own && packet_open)
         return;
       for (longint earlier = at - 2; earlier < at; earlier++)
         if (take_at.exists(earlier) && open_chan_at.exists(earlier) && open_chan_at[earlier] == pick)
           return;
 
-      free_burst = opening && refusal_free(at);
-      if (opening && !own && room_ok && (free_burst || overdue)) begin
+      if (opening && !own && room_ok && overdue)
         yield_at[at] = 1;
-        if (!free_burst)
-          overdue_refusals++;
-      end
       slots = waiting(at);
       backlog_ok = slots <= drain_limit;
-      if (!(room_ok && backlog_ok && (!opening || free_burst || overdue))) begin
+      if (!(room_ok && backlog_ok && (!packet_open || overdue))) begin
         drain_waited = 1;
         if (!backlog_ok)
           drains_held[slots] = drains_held.exists(slots) ? drains_held[slots] + 1 : 1;
@@ -1054,6 +1040,8 @@ package ilkn_rx_tb_pkg;
       last_owed = owed[c];
       ahead = rec.sop ? (state[c] != IDLE && started[c]) || owed[c] : owed[c];
       verdict = open_rules(rec);
+      if (verdict == V_ADMIT && rec.yielded)
+        overdue_refusals++;
       admitted = verdict == V_ADMIT && !rec.backlog_refused && !rec.yielded;
       ahead = ahead && admitted;
       if (other) begin
