@@ -91,7 +91,7 @@
       "+test=flush_drop",
       "+test=resets",
       "+test=apb",
-      "+test=apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap,owed_bad_word"
+      "+test=apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap,owed_bad_word,drain_example,drain_stall_gaps,drain_typical"
     ]
   },
   "spec": "doc/specification.rst",

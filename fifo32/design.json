@@ -91,7 +91,7 @@
       "+test=flush_drop +case_dir=build/fifo32/src/tests/cases",
       "+test=resets +case_dir=build/fifo32/src/tests/cases",
       "+test=apb +case_dir=build/fifo32/src/tests/cases",
-      "+test=high_water,threshold_top,fill_drops,pointer_wrap,owed_limit,apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap +case_dir=build/fifo32/src/tests/cases"
+      "+test=high_water,threshold_top,fill_drops,pointer_wrap,owed_limit,apb_reset_answer,apb_reset_replay,owed_line_rate,owed_idle_groups,owed_drain_order,owed_drain_wrap,drain_example,drain_stall_gaps,drain_typical +case_dir=build/fifo32/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -367,6 +367,10 @@ module ilkn_rx_tb;
   realtime last_beat = 0;
   bit      scoreboard = 1;
 
+  // packets ended and terminators shown at egress, by channel
+  int      shown_packets[CHANNELS];
+  int      shown_terminators[CHANNELS];
+
   bit      latency_enable = 1;
   int      latency_max = 0;
   int      latency_count = 0;
@@ -629,6 +633,10 @@ module ilkn_rx_tb;
                 sop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
               if (eg_seg_eop[index] && !is_terminator(slot(index)))
                 eop_slots[eg_seg_chan[8 * index +: 8]] |= 4'(1 << index);
+              if (is_terminator(slot(index)))
+                shown_terminators[eg_seg_chan[8 * index +: 8]]++;
+              else if (eg_seg_eop[index])
+                shown_packets[eg_seg_chan[8 * index +: 8]]++;
             end
 
         // An entry whose slot 3 is not valid never shows slot 3, so it is counted as read once a beat shows a
@@ -1302,6 +1310,9 @@ module ilkn_rx_tb;
         "owed_drain_order": run_owed_drain_order();
         "owed_drain_wrap": run_owed_drain_wrap();
         "owed_bad_word": run_owed_bad_word();
+        "drain_example": run_drain_example();
+        "drain_stall_gaps": run_drain_stall_gaps();
+        "drain_typical": run_drain_typical();
         default:      fail($sformatf("unknown test %s", tests[index]));
       endcase
     end
@@ -3245,9 +3256,9 @@ module ilkn_rx_tb;
   // control word while egress empties the FIFO.
   localparam int FILLER_GROUPS = 3 * FIFO_ENTRIES + 120;
 
-  // Admission may wait at the start of the stream while the drain writes the terminators still owed, each of
-  // which takes two cycles and one refused burst. At depth 64 the filler groups write 156 of the 239, and the
-  // start-up allowance covers the rest.
+  // The filler groups open no packet burst, so the drain writes every owed terminator under them. One still owed
+  // when the stream starts is written only once the drain is overdue, 128 cycles and one refused burst later,
+  // which the start-up allowance covers.
   localparam int START_CYCLES = 160;
 
   // The stream must be admitted but for 30% of its bursts. The start-up can refuse up to 160 groups, and 7-word
@@ -3266,6 +3277,8 @@ module ilkn_rx_tb;
   realtime     watch_terminator_at[CHANNELS];
   int          watch_terminator_order[$];
   int          watch_admitted[CHANNELS];
+  int          watch_skipped[CHANNELS];
+  int          watch_leading[CHANNELS];
   int          watch_length[CHANNELS];
   int          watch_left[CHANNELS];
   logic [63:0] watch_words[CHANNELS][$];
@@ -3285,6 +3298,8 @@ module ilkn_rx_tb;
       watch_terminators[c] = 0;
       watch_terminator_at[c] = 0;
       watch_admitted[c] = 0;
+      watch_skipped[c] = 0;
+      watch_leading[c] = 0;
       watch_length[c] = 0;
       watch_left[c] = 0;
       watch_words[c].delete();
@@ -3333,9 +3348,11 @@ module ilkn_rx_tb;
 
     if (actual.sop) begin
       while (watch_words[c].size() >= 2
-             && (watch_words[c][0] != actual.data[63:0] || watch_words[c][1] != actual.data[127:64]))
+             && (watch_words[c][0] != actual.data[63:0] || watch_words[c][1] != actual.data[127:64])) begin
         repeat (watch_length[c])
           void'(watch_words[c].pop_front());
+        watch_skipped[c]++;
+      end
       if (watch_words[c].size() < 2) begin
         fail($sformatf("SOP segment of channel %0d matches no burst sent after the last one shown: %s", c,
                        seg_text(actual)));
@@ -3344,6 +3361,8 @@ module ilkn_rx_tb;
         return;
       end
       watch_left[c] = watch_length[c];
+      if (watch_admitted[c] == 0)
+        watch_leading[c] = watch_skipped[c];
       watch_admitted[c]++;
     end
     if (watch_left[c] == 0) begin
@@ -3408,7 +3427,7 @@ module ilkn_rx_tb;
   // channels 240 to 247 until the FIFO refuses, refused SOP bursts that leave channels 248 and 249 discarding, and
   // one continuation of each owing packet, refused so that each owes its terminator. The caller queues what
   // follows before the link has taken this, so that no group goes without a burst control word.
-  task automatic owed_setup(string where);
+  task automatic owed_setup(string where, int continuation_words = 7);
     int waited;
     bit all_open;
     reset_all();
@@ -3442,7 +3461,7 @@ module ilkn_rx_tb;
     link.burst(FILLER_FIRST, 1, 7, 0);
     link.burst(FILLER_FIRST + 1, 1, 7, 0);
     foreach (owing[index])
-      link.burst(8'(owing[index]), 0, 7, 0);
+      link.burst(8'(owing[index]), 0, continuation_words, 0);
   endtask
 
   // credits back once the link has taken every continuation, and room from the first beat after that
@@ -3497,8 +3516,7 @@ module ilkn_rx_tb;
   endfunction
 
   // The FIFO empties while the filler groups run, and OVERFLOW_DROPS is read before the stream. Each filler burst is
-  // dropped by rule 4 on a channel that did not open the group before, so it is free and the drain writes in every
-  // group. Besides the partly filled entry at the write side, FIFO_LEVEL then holds the terminators of the last 16
+  // dropped by rule 4, so its group opens no packet burst and the drain can write in every group. Besides the partly filled entry at the write side, FIFO_LEVEL then holds the terminators of the last 16
   // cycles, 8 for the commit and 8 for egress and the read pointer's way back to clk_rx.
   localparam int FILLER_LEVEL = 3 + 16;
 
@@ -3687,8 +3705,8 @@ module ilkn_rx_tb;
   endtask
 
   // Case of the drain's walk across channel 128: eight channels owe, channel 130 first. Their continuations are
-  // refused one a group, and none is free, so the drain waits on 130 until the train has passed and the first six
-  // owed bits are seen. It then writes 130, goes on to 140 and 201 and round from the lowest, so the terminators
+  // refused one a group, and each opens a packet burst, so the drain waits on 130 until the train has passed and
+  // the first six owed bits are seen. It then writes 130, goes on to 140 and 201 and round from the lowest, so the terminators
   // reach egress in channel order from 130 round to 100. From a channel of 128 to 188, a pick that drops bit 7 of
   // its channel would take 61 next, and from one below 61 it would pass over 61.
   task automatic run_owed_drain_wrap();
@@ -3723,6 +3741,217 @@ module ilkn_rx_tb;
                        where, watch_terminator_order[index], watch_terminator_order[index - 1]));
       last_key = key;
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // owed terminators: where the drain writes, and what it refuses
+
+  // Rule 6's example: channels 160 to 167 hold started packets, then a train of ten SOP bursts on them in turn, an
+  // SOP burst on channel 170 and a group of idle control words that ends it. The write backlog refuses the sixth
+  // burst (165), which owes its terminator. Every group up to that of 170 opens a packet burst, so the drain waits
+  // and refuses nothing, and 170 is admitted. The terminator of 165 goes in a later group that opens no burst.
+  task automatic run_drain_example();
+    string where;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    int refusals;
+    int overdue_refusals;
+    longint group;
+    where = "drain, rule 6 example";
+    reset_all();
+    model.lazy = 1;
+    align_fifo(where);
+    for (int chan = 160; chan < 168; chan++)
+      link.burst(8'(chan), 1, 2, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    apb_read(A_OVERFLOW_DROPS, drops_before, error, t_start, t_end);
+    refusals = model.backlog_refusals;
+    overdue_refusals = model.overdue_refusals;
+    shown_packets[170] = 0;
+    shown_terminators[165] = 0;
+
+    link_window = 1;
+    for (int index = 0; index < 10; index++)
+      link.burst(8'(160 + index % 8), 1, 7, 0);
+    link.burst(170, 1, 7, 8);
+    link.idle();
+    link.pad();
+    repeat (32)
+      link.idle();
+    wait_link_quiet();
+    link_window = 0;
+    wait_drain();
+    model.settle();
+    rx_cycles(40);
+
+    apb_read(A_OVERFLOW_DROPS, drops_after, error, t_start, t_end);
+    if (error || drops_after - drops_before != 1)
+      fail($sformatf("%s: OVERFLOW_DROPS counted %0d (PSLVERR %0d), expected 1", where, drops_after - drops_before,
+                     error));
+    if (model.backlog_refusals - refusals != 1)
+      fail($sformatf("%s: %0d bursts refused behind the write backlog, expected 1", where,
+                     model.backlog_refusals - refusals));
+    if (model.overdue_refusals != overdue_refusals)
+      fail($sformatf("%s: %0d bursts refused for the drain", where, model.overdue_refusals - overdue_refusals));
+    if (shown_packets[170] != 1)
+      fail($sformatf("%s: %0d packets of channel 170 at egress, expected 1", where, shown_packets[170]));
+    if (shown_terminators[165] != 1)
+      fail($sformatf("%s: %0d terminators of channel 165 at egress, expected 1", where, shown_terminators[165]));
+    if (!model.drained_at.exists(165) || !model.opened_at.exists(170)) begin
+      fail($sformatf("%s: the drain wrote no terminator for channel 165", where));
+    end else begin
+      group = model.drained_at[165] - model.opened_at[170] + 11;
+      $display("%s: terminator of channel 165 written in link cycle %0d of the example, %0d after the group of 170",
+               where, group, model.drained_at[165] - model.opened_at[170]);
+      if (model.drained_opening[165] || group <= 11)
+        fail($sformatf("%s: terminator of channel 165 written in a group that opens a burst (cycle %0d)", where,
+                       group));
+    end
+    check_counters(where);
+    check_channel_stats(170, where);
+  endtask
+
+  // An egress stall with every other group empty: the OWING_MOST channels owe, and from the moment credits return
+  // the link sends 200 one-burst packets of 7 words on channel 252, each group of one followed by a group of idle
+  // control words. The drain writes in the idle groups and refuses nothing, so the packets are refused only until
+  // 18 segments are free. That takes egress 5 entries from the first beat, and the read pointer 4 clk_rx cycles to
+  // reach the rulings, 2 more for the ruling of the group's burst and 2 to spare.
+  localparam int GAPS_PACKETS = 200;
+  localparam int GAPS_CHAN = 252;
+
+  task automatic run_drain_stall_gaps();
+    string where;
+    int stream_words;
+    realtime start;
+    realtime room_by;
+    int admitted;
+    int refused;
+    int late;
+    int allowed;
+    logic [31:0] drops;
+    bit error;
+    realtime t_start;
+    realtime t_end;
+    where = "drain, egress stall with every other group empty";
+    owing.delete();
+    for (int c = 0; c < OWING_MOST; c++)
+      owing.push_back(c);
+    owed_setup(where, 1);
+    stream_words = link.queued_words;
+    for (int index = 0; index < GAPS_PACKETS; index++) begin
+      watched_burst(GAPS_CHAN, 7);
+      link.idle();
+      link.pad();
+    end
+    link.idle();
+    link.pad();
+    stream_words = link.queued_words - stream_words;
+    owed_room(stream_words);
+    start = $realtime;
+    owed_end(0, 0, where);
+
+    admitted = watch_admitted[GAPS_CHAN];
+    refused = GAPS_PACKETS - admitted;
+    late = admitted > 0 ? refused - watch_leading[GAPS_CHAN] : refused;
+    room_by = room_at + 5 * CORE_PERIOD + 8 * rx_period;
+    allowed = 1 + int'($floor((room_by - start) / (2 * rx_period)));
+    apb_read(A_OVERFLOW_DROPS, drops, error, t_start, t_end);
+    $display("%s: %0d of %0d packets of channel %0d admitted, the first %0d refused, %0d allowed; OVERFLOW_DROPS %0d for %0d owing channels",
+             where, admitted, GAPS_PACKETS, GAPS_CHAN, refused - late, allowed, drops, owing.size());
+    if (late > 0)
+      fail($sformatf("%s: %0d packets of channel %0d refused after one was admitted", where, late, GAPS_CHAN));
+    if (refused - late > allowed)
+      fail($sformatf("%s: the first %0d packets of channel %0d refused, at most %0d opened before 18 segments were free",
+                     where, refused - late, GAPS_CHAN, allowed));
+    if (error || drops != 32'(DRAIN_SETUP_REFUSALS + owing.size() + refused))
+      fail($sformatf("%s: OVERFLOW_DROPS counted %0d, expected %0d", where, drops,
+                     DRAIN_SETUP_REFUSALS + owing.size() + refused));
+    terminators_by(room_at + (2 * owing.size() + 100) * rx_period + FIFO_ENTRIES * CORE_PERIOD,
+                   $sformatf("%0d clk_rx cycles and %0d entries", 2 * owing.size() + 100, FIFO_ENTRIES), where);
+  endtask
+
+  // The setup of the owed runs refuses three 32-word bursts for room and the SOP bursts of channels 248 and 249.
+  localparam int DRAIN_SETUP_REFUSALS = 5;
+
+  // A typical link after a stall: 48 channels owe a terminator after an egress stall, credits return, and once
+  // egress has freed room, traffic of legal packets with 72% of groups valid runs for 3000 cycles on 24 other
+  // channels. The drain writes in the groups that open no packet burst and is never overdue, so every refusal is
+  // for room or behind the write backlog. Every ruling and segment is checked against the scoreboard.
+  localparam int TYPICAL_FIRST = 2;
+  localparam int TYPICAL_OWING = 48;
+  localparam int TYPICAL_PHASE = 90;
+
+  task automatic run_drain_typical();
+    string where;
+    int refusals;
+    int overdue_refusals;
+    int overdue_cycles;
+    int drained;
+    int room_refused;
+    where = "drain, typical link after a stall";
+    reset_all();
+    model.lazy = 1;
+    model.measure_enable = 0;
+    align_fifo(where);
+    for (int chan = TYPICAL_FIRST; chan < TYPICAL_FIRST + TYPICAL_OWING; chan++)
+      send_burst(chan, 1, 2, 0);
+    wait_link_quiet();
+    wait_drain();
+    model.settle();
+    for (int chan = TYPICAL_FIRST; chan < TYPICAL_FIRST + TYPICAL_OWING; chan++)
+      shown_terminators[chan] = 0;
+
+    // the stall, which refuses a continuation of every started packet
+    set_credits(CREDIT_WITHHOLD);
+    model.may_refuse_next = 1;
+    model.phase_next = TYPICAL_PHASE;
+    link_window = 1;
+    for (int index = 0; index < 4 + (4 * FIFO_ENTRIES + 4 * CREDITS - ADMIT_ROOM) / 16; index++)
+      link.burst(8'(250 + index % 6), 1, 32, 8);
+    for (int chan = TYPICAL_FIRST; chan < TYPICAL_FIRST + TYPICAL_OWING; chan++)
+      link.burst(8'(chan), 0, 7, 0);
+    link.idle();
+    link.pad();
+    wait_link_quiet();
+    link_window = 0;
+    rx_cycles(20);
+    model.may_refuse_next = 0;
+    model.phase_next = 0;
+
+    // credits back, and the traffic once egress has freed room
+    set_credits(CREDIT_FREE);
+    rx_cycles(30);
+    refusals = model.backlog_refusals;
+    overdue_refusals = model.overdue_refusals;
+    overdue_cycles = model.overdue_cycles;
+    drained = model.drains;
+    traffic_shape(64, 24, 6);
+    start_traffic(72);
+    rx_cycles(3000);
+    checkpoint(where);
+    check_counters(where);
+
+    room_refused = phase_count(TYPICAL_PHASE, 0);
+    $display("%s: %0d bursts refused for room in the stall, %0d behind the write backlog and %0d for the drain under traffic; %0d terminators drained, drain overdue in %0d cycles",
+             where, room_refused, model.backlog_refusals - refusals, model.overdue_refusals - overdue_refusals,
+             model.drains - drained, model.overdue_cycles - overdue_cycles);
+    if (model.overdue_refusals != overdue_refusals || model.overdue_cycles != overdue_cycles)
+      fail($sformatf("%s: drain overdue in %0d cycles, %0d bursts refused for it", where,
+                     model.overdue_cycles - overdue_cycles, model.overdue_refusals - overdue_refusals));
+    if (room_refused < TYPICAL_OWING)
+      fail($sformatf("%s: the stall refused %0d bursts, fewer than the %0d continuations", where, room_refused,
+                     TYPICAL_OWING));
+    for (int chan = TYPICAL_FIRST; chan < TYPICAL_FIRST + TYPICAL_OWING; chan++)
+      if (shown_terminators[chan] != 1)
+        fail($sformatf("%s: %0d terminators of channel %0d at egress, expected 1", where, shown_terminators[chan],
+                       chan));
   endtask
 
 endmodule

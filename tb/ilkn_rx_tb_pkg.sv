@@ -269,6 +269,11 @@ package ilkn_rx_tb_pkg;
     bit          yield_at[longint];
     bit          take_at[longint];
 
+    // last terminator drained and last burst opened, by channel, with the link cycle
+    longint      drained_at[int];
+    bit          drained_opening[int];
+    longint      opened_at[int];
+
     // owed bits as the drain sees them: each change lands at a later edge
     bit          owed_base[CHANNELS];
     longint      owed_edges[CHANNELS][$];
@@ -571,6 +576,8 @@ package ilkn_rx_tb_pkg;
         $display("MODEL drain chan=%0d cycle=%0d%s%s", pick, at, yield_at.exists(at) ? ", burst gives way" : "",
                  overdue ? ", overdue" : "");
       drains_at[slots] = drains_at.exists(slots) ? drains_at[slots] + 1 : 1;
+      drained_at[pick] = at;
+      drained_opening[pick] = opening;
       push_terminator(terminator(8'(pick)), at);
       owed[pick] = 0;
       owed_change(pick, at + 2, 0);
@@ -1029,6 +1036,7 @@ package ilkn_rx_tb_pkg;
       c = rec.chan;
       opening(rec.open_cycle);
       rec.yielded = yield_at.exists(rec.open_cycle);
+      opened_at[c] = rec.open_cycle;
       other = last_open_cycle == rec.open_cycle - 1 && last_open_chan == c;
       other_state = last_state;
       other_started = last_started;
