@@ -1316,6 +1316,12 @@ package ilkn_rx_tb_pkg;
             advance_to(cycle);
             continue;
           end
+          // A terminator drained while the link was quiet can reach egress after the next burst has opened, once
+          // bursts held for a ruling on room are settled, so the cycles before that burst are stepped now.
+          if (mode == 1 && cur != null && cur_broken == null && cycle_done < cur.open_cycle) begin
+            advance_to(cur.open_cycle);
+            continue;
+          end
           return 0;
         end
         rec = recs.pop_front();
