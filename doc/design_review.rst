@@ -547,5 +547,5 @@ checking".
      - The drain writes only in a group that opens no packet burst, and a
        burst is refused for it only once it has waited 128 cycles with a
        slot free, whether the backlog holds it or not (release 1.4).
-     - bench runs ``owed_room_a``, ``owed_room_b`` and ``owed_room_c`` at
-       both depths
+     - bench runs ``drain_example``, ``drain_stall_gaps`` and
+       ``drain_typical`` at both depths

@@ -360,8 +360,9 @@ drain").
 
 The bound of ``136 x R`` cycles for ``R`` owing channels in rule 6 is argued
 from the pick's walk, the wait limit and the backlog's drain rate, not
-proved. The bench runs ``owed_line_rate``, ``owed_idle_groups`` and
-``owed_drain_order`` measure it against stricter limits of their own.
+proved. The bench runs ``owed_line_rate``, ``owed_idle_groups``,
+``owed_drain_order`` and ``drain_stall_gaps`` measure it against stricter
+limits of their own.
 
 Packet rules
 ------------
@@ -1090,13 +1091,14 @@ not depend on the depth.
 Owed terminators take no room in rule 6, so they cannot shut admission at
 this depth either. After a long stall of egress on a link that uses more
 than 110 channels, the drain writes the owed terminators as room returns,
-in the groups that open no packet burst. With 111 channels owing, credits
-back and 600 groups of 7-word SOP bursts on channels 250 to 255, every
-group opens a packet burst. During the train the drain writes one
-terminator each time it has waited 128 cycles, and refuses one of those
-bursts for each. The rest are admitted as room allows, and the terminators
-still owed after the train are written in the idle groups that follow it.
-The bench run ``owed_line_rate`` checks this case at both depths.
+in the groups that open no packet burst. In the bench run
+``owed_line_rate`` 111 channels owe (239 at depth 64), and room returns
+while the link sends bursts that rule 4 drops, so the drain writes one
+terminator a cycle there. The 600 groups of 7-word SOP bursts on channels
+250 to 255 that follow are admitted as room allows (580 of them at this
+depth, all 600 at depth 64). A link that opened a packet burst in every
+group from the moment room returned would instead make the drain wait 128
+cycles for each terminator and then refuse one burst.
 
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
 entries above the standing occupancy and 11.5 entries below the first
