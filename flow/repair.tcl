@@ -17,6 +17,7 @@ foreach mode {func shift capture} {
 }
 set_mode func
 set block [ord::get_db_block]
+set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
 
 proc limit_misses {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -44,6 +45,38 @@ read_spef $spef
 set start_misses [limit_misses]
 if {$start_misses == 0} {
   error "repair: no miss on the routed wires, so there is nothing to repair"
+}
+
+# faster twins of the drivers first
+# A twin of another threshold flavor has the same size and pins, so it keeps
+# every wire. Where it clears the misses nothing is routed again, and the
+# router cannot disturb nets beside the register files' markers.
+proc faster_twin {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return "[string range $master 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set swapped 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set twin [faster_twin [[$inst getMaster] getName]]
+    if {$twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      puts "repair: [$inst getName] [[$inst getMaster] getName] to $twin for $pin"
+      replace_cell [$inst getName] $twin
+      incr swapped
+    }
+  }
+}
+if {$swapped > 0 && [limit_misses] == 0} {
+  write_def $::env(OUT_DEF)
+  puts "repair: $swapped drivers swapped to faster twins, 0 slew and capacitance misses left"
+  exit
 }
 
 # routed design as it stands
@@ -106,10 +139,33 @@ if {$added == 0} {
 }
 
 # detailed route of those nets
-# This router goes on from the wires that are left and draws only the nets
-# that have none.
+# The router keeps the wires that are left and draws the nets that have
+# none, and it may move a net beside a marker.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+
+# nets left in markers
+# Markers between abutting register files name no net, and the router reports
+# them on each layout. A marker that names a signal net is a fault of this
+# route, which sign-off would find as a short or a spacing error.
+set marked {}
+set report [open $::env(DRC_REPORT)]
+foreach line [split [read $report] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set name [string map {\\ ""} $name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "repair: the marker report names net $name, which is not in the design"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && $name ni $marked} {
+      lappend marked $name
+    }
+  }
+}
+close $report
+if {[llength $marked] > 0} {
+  error "repair: [llength $marked] nets left in markers after the route: [join $marked]"
+}
 set_thread_count [setting layout_threads]
 
 # fill and supplies, as after the main route
