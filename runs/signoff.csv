@@ -2,19 +2,19 @@ name,figure,value
 ilkn_rx,bench_commit_latency_max_cycles,6
 ilkn_rx,bench_egress_entry_rate_pct,100
 ilkn_rx,bench_rx_group_rate_pct,100
-ilkn_rx,cell_area_um2,8404.54
+ilkn_rx,cell_area_um2,8428.16
 ilkn_rx,core_area_um2,23269.4
 ilkn_rx,die_area_um2,24672.1
 ilkn_rx,excepted_endpoints,378
 ilkn_rx,exceptions,36
-ilkn_rx,hold_slack_ns,0.011277
+ilkn_rx,hold_slack_ns,0.013282
 ilkn_rx,max_delays_ns,1.9412
 ilkn_rx,period_ns,0.9412
-ilkn_rx,power_mw,51.1547
-ilkn_rx,setup_slack_ns,0.030291
-ilkn_rx,synth_cells,46505
+ilkn_rx,power_mw,51.1085
+ilkn_rx,setup_slack_ns,0.02117
+ilkn_rx,synth_cells,46298
 ilkn_rx,timed_endpoints,68627
-ilkn_rx,wire_length_um,471856
+ilkn_rx,wire_length_um,482852
 ilkn_rx_eco1,bench_commit_latency_max_cycles,6
 ilkn_rx_eco1,bench_egress_entry_rate_pct,100
 ilkn_rx_eco1,bench_rx_group_rate_pct,100
