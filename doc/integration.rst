@@ -11,14 +11,14 @@ the reasons behind the floorplan, clocks and resets are in the
 specification, sections "Floorplan", "Outline", "Clocks and modes" and
 "Resets".
 
-A chip takes release 1.3 (section "Releases"). It is a new layout of the
+A chip takes release 1.4 (section "Releases"). It is a new layout of the
 repaired RTL from the same floorplan and grid scripts, so its outline, pins,
-pin order, supply pins and M7 band are those of releases 1.0 and 1.1, and a
-top that has placed either keeps its floorplan and swaps the views. Pin
-positions, the outline and the grid below are fixed at the floorplan and
-power-grid stages and are the same for every release. The other figures
-come from release 1.3's routed block (record "Release 1.3"), in the R0
-orientation, with the origin at the lower left corner of the die.
+pin order, supply pins and M7 band are those of releases 1.0, 1.1 and 1.3,
+and a top that has placed any of them keeps its floorplan and swaps the
+views. Pin positions, the outline and the grid below are fixed at the
+floorplan and power-grid stages and are the same for every release. The
+other figures come from release 1.4's routed block (record "Release 1.4"),
+in the R0 orientation, with the origin at the lower left corner of the die.
 
 Outline and placement
 ---------------------
@@ -240,9 +240,9 @@ crossing over the block, because the cells under the band depend on the
 straps on both sides of it.
 
 The static IR-drop limit of 3% per rail (21 mV) covers the whole path from
-the chip's supply to every cell. Sign-off measured release 1.3's own part
-at 2.79% (19.5 mV) from its M7 pins with the pins held at the supply, at
-the workload's power, which leaves the top 1.5 mV at the M7 pins of each
+the chip's supply to every cell. Sign-off measured release 1.4's own part
+at 2.77% (19.4 mV) from its M7 pins with the pins held at the supply, at
+the workload's power, which leaves the top 1.6 mV at the M7 pins of each
 instance.
 
 Reserved M7 band
@@ -320,25 +320,25 @@ have these insertion delays and skews (limits 350 ps and 80 ps):
      - Mean arrival, SS (ps)
      - Skew, SS (ps)
    * - ``clk_rx``
-     - 7,769
-     - 301.3 / 229.0 / 192.2
-     - 262.6
-     - 31.4
+     - 7,772
+     - 303.1 / 230.4 / 192.3
+     - 260.9
+     - 32.0
    * - ``clk_core``
      - 907
-     - 274.3 / 206.9 / 171.0
-     - 247.6
-     - 39.4
+     - 246.3 / 188.8 / 158.5
+     - 216.2
+     - 17.0
    * - ``pclk``
      - 132
-     - 219.5 / 168.6 / 141.5
-     - 199.7
-     - 4.6
+     - 210.3 / 160.1 / 133.3
+     - 188.6
+     - 6.7
    * - ``scan_clk`` (shift and capture)
-     - 8,808
-     - 305.7 / 229.2 / 189.5
-     - 265.4
-     - 46.2
+     - 8,811
+     - 307.5 / 230.1 / 189.3
+     - 263.3
+     - 32.5
 
 The top's latency budget for each clock is the clock period less the port
 budgets below, counted from the clock pin of the block. The top balances
@@ -455,8 +455,9 @@ are plain NAND gates with no glitch protection, so the top changes
 all three domains before functional use.
 
 The block has 16 scan chains of SDFH flops, each within one clock domain
-(13 on ``clk_rx`` of 595 flops, 2 on ``clk_core`` of 444 and 1 on ``pclk``
-of 131), and the chains invert, because SDFH has only an inverted output.
+(13 on ``clk_rx`` of 595 or 596 flops, 2 on ``clk_core`` of 444 and 1 on
+``pclk`` of 131), and the chains invert, because SDFH has only an inverted
+output.
 The order of every chain is in ``build/layout/scan_chains.txt``.
 
 Constraints by mode
@@ -540,9 +541,9 @@ to the edge of a trivial top), and prints where each file is.
 
 Each Liberty corner is written in a session that reads only that corner's
 cell libraries, because with several corners loaded a timing model took the
-slow corner's clock-to-output into the fast view. In release 1.3's views
-the 1,256 clock-to-output rise tables of the output pins run from 309 to
-482 ps at FF, 421 to 654 ps at TT and 626 to 963 ps at SS (largest value of
+slow corner's clock-to-output into the fast view. In release 1.4's views
+the 1,256 clock-to-output rise tables of the output pins run from 315 to
+474 ps at FF, 427 to 633 ps at TT and 632 to 932 ps at SS (largest value of
 each table), so each view carries its own corner's delays. The Liberty views model
 the functional mode only, and the test modes are timed at the top from the
 netlist, the SPEF and the SDC of the mode. The GDS holds the register files
@@ -590,6 +591,11 @@ burst (interface specification, section "Packets and channels", rule 6),
 so a link that leaves such groups loses no burst to it. On a link that
 keeps the write port busy each terminator costs one refused burst, after
 the drain has waited 128 cycles.
+
+The same three bounds are proved on release 1.4's RTL at both depths (run
+record "Window and commit bounds", section "Release 1.4"). Its scan chains
+hold 8,757 flops in 16 chains, as in release 1.3. Its views are written
+from its own layout, so every arc differs a little from release 1.3's.
 
 The 32-entry block ilkn_rx_fifo32
 ---------------------------------
@@ -648,13 +654,15 @@ band.
 
 The Liberty arcs that a top times against move little. Taking the first
 entry of each rise table (the smallest input slew and load), the egress
-clock-to-output arcs of the derivative run from 323.5 to 517.0 ps at SS and
-188.8 to 284.8 ps at FF (``ilkn_rx``: 301.4 to 496.3 and 182.0 to 274.2).
+clock-to-output arcs of the derivative run from 331.7 to 500.6 ps at SS and
+188.5 to 273.5 ps at FF (``ilkn_rx``: 300.1 to 525.5 and 179.8 to 305.4).
 The window of the PCS inputs, the largest setup plus the largest hold
-constraint of one input, is at most 148.9 ps at SS (156.6), and the clock
-tree paths of the clock pins are 167.0 to 268.3 ps at SS (156.7 to
-267.1). These come from the views of both blocks' release 1.3 layouts,
-which ``make handoff`` wrote and read back (record "Release 1.3").
+constraint of one input port, is at most 120.2 ps at SS (104.8), and the
+clock tree paths of the clock pins are 164.1 to 271.8 ps at SS (165.9 to
+271.5). These come from the views of both blocks' release 1.4 layouts,
+which ``make handoff`` wrote and read back (record "Release 1.4"). The
+derivative's release 1.4 is not signed off yet, so a repair may still move
+its arcs a little.
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east
