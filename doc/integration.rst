@@ -660,9 +660,7 @@ The window of the PCS inputs, the largest setup plus the largest hold
 constraint of one input port, is at most 120.2 ps at SS (104.8), and the
 clock tree paths of the clock pins are 164.1 to 271.8 ps at SS (165.9 to
 271.5). These come from the views of both blocks' release 1.4 layouts,
-which ``make handoff`` wrote and read back (record "Release 1.4"). The
-derivative's release 1.4 is not signed off yet, so a repair may still move
-its arcs a little.
+which ``make handoff`` wrote and read back (record "Release 1.4").
 
 What does not differ: every port name and width, the side, layer and order
 of every pin, the pin shapes and the clearance beside the west and east

@@ -422,9 +422,31 @@ on most runs, always on edges with free tracks.
      - 0
      - 8,474 (59,682 placed cells)
      - ``release_1_3.rst``
+   * - ``ilkn_rx`` 1.4
+     - 0d1c2d0 (sign-off on 5092a36)
+     - whole sign-off ``--record``, SIGNOFF PASS, 29 checks; own checks and
+       hand-off pass
+     - +21.2
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 8,428 (59,247 placed cells)
+     - ``release_1_4.rst``
+   * - ``ilkn_rx_fifo32`` 1.4
+     - 0d1c2d0 (sign-off on 5891f6d)
+     - whole sign-off ``--record``, SIGNOFF PASS, 29 checks; own checks and
+       hand-off pass
+     - +23.8
+     - 0
+     - +13.7 (FF, shift mode)
+     - 0
+     - 0
+     - 8,494 (60,250 placed cells)
+     - ``release_1_4.rst``
 
 ``signoff.csv`` holds the figures of the last run made with ``--record``
-for each configuration: release 1.3's whole runs for ``ilkn_rx`` and
+for each configuration: release 1.4's whole runs for ``ilkn_rx`` and
 ``ilkn_rx_fifo32``, and the record run of release 1.1 for ``ilkn_rx_eco1``.
 
 Runs of the bench that decided something, with no layout of their own:
@@ -499,6 +521,15 @@ Runs of the bench that decided something, with no layout of their own:
      - a9729d1, RTL of the release 1.1 patch
      - proved on release 1.1 (k-induction, 12 cycles, about a minute),
        mutant 30 proved equal; fails on release 1.0; limit 14 undecided
+     - ``window_proof.rst``
+   * - drain runs of release 1.4 on release 1.3's drain
+     - 5ca40d9 (bench), ``channel_context.sv`` of 3d048c9
+     - ``drain_example``, ``drain_stall_gaps`` and ``drain_typical`` fail
+       at both depths; they pass on 0d1c2d0
+     - ``release_1_4.rst``
+   * - window, commit and allocation bounds with the drain's wait count cut
+     - d9a99cc, RTL of 0d1c2d0
+     - proved at both depths, covers 6 of 6
      - ``window_proof.rst``
    * - ``make signoff`` from a clean checkout, both releases
      - 6cd12f7, moved to 6c9243e before the ECO stage

@@ -34,16 +34,16 @@ ilkn_rx_eco1,wire_length_um,471249
 ilkn_rx_fifo32,bench_commit_latency_max_cycles,6
 ilkn_rx_fifo32,bench_egress_entry_rate_pct,100
 ilkn_rx_fifo32,bench_rx_group_rate_pct,100
-ilkn_rx_fifo32,cell_area_um2,8473.56
+ilkn_rx_fifo32,cell_area_um2,8494.4
 ilkn_rx_fifo32,core_area_um2,21683.2
 ilkn_rx_fifo32,die_area_um2,23038
 ilkn_rx_fifo32,excepted_endpoints,374
 ilkn_rx_fifo32,exceptions,36
-ilkn_rx_fifo32,hold_slack_ns,0.012916
+ilkn_rx_fifo32,hold_slack_ns,0.013701
 ilkn_rx_fifo32,max_delays_ns,1.9412
 ilkn_rx_fifo32,period_ns,0.9412
-ilkn_rx_fifo32,power_mw,56.2745
-ilkn_rx_fifo32,setup_slack_ns,0.012432
-ilkn_rx_fifo32,synth_cells,46559
+ilkn_rx_fifo32,power_mw,56.1755
+ilkn_rx_fifo32,setup_slack_ns,0.023849
+ilkn_rx_fifo32,synth_cells,46790
 ilkn_rx_fifo32,timed_endpoints,68549
-ilkn_rx_fifo32,wire_length_um,486988
+ilkn_rx_fifo32,wire_length_um,498834
