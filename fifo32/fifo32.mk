@@ -8,6 +8,8 @@ DESIGN_JSON := fifo32/design.json
 LAYOUT_SETTINGS := flow/fifo32.cfg
 SIGNOFF_CONFIG := signoff/ilkn_rx_fifo32.toml
 PICTURES := runs/fifo32
+# release 1.4 of the derivative was routed in detail with four threads
+ROUTE_THREADS := 4
 
 include Makefile
 

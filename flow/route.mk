@@ -1,6 +1,8 @@
 # Routing, GDS, hand-off views and the routed design's own checks
 
-ROUTE_THREADS := 8
+# threads of the detailed router; each block pins the count that its release
+# was routed with, so that a rebuild repeats it
+ROUTE_THREADS ?= 8
 TEST_MODE_SDCS := shift constraints/shift.sdc capture constraints/capture.sdc
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
