@@ -536,6 +536,12 @@ Runs of the bench that decided something, with no layout of their own:
      - SIGNOFF PASS for 1.0 (29) and the ECO (31), own checks pass, both
        final DEFs equal to the released ones, 213 min
      - ``release_1_1.rst``
+   * - ``make signoff`` from a clean checkout, release 1.4 of both blocks
+     - 704ad9b (layouts built side by side first, then ``make signoff``)
+     - SIGNOFF PASS for both (30 checks, ``record`` included), own checks
+       and hand-off pass, final DEF and GDS of both equal to the released
+       ones
+     - ``release_1_4.rst``
    * - release 1.1 bench, mutants 22, 23 and 30, rule 12 in the other case
      - 64b125f, RTL of aab438b with the release 1.1 patch
      - mutants 22 and 23 caught (29 of 30), 30 survives without a stream

@@ -232,6 +232,50 @@ read-back, the abstract placed in R0 and MX in a trivial top included.
 CI: ``bash .ci/run`` passed in a clean clone of commit 5092a36 with an
 empty HOME, 14 checks, in 20 minutes beside ``ilkn_rx``'s sign-off.
 
+Rebuild from a clean checkout
+-----------------------------
+
+Both blocks were rebuilt from a clean clone of commit 704ad9b, with an
+empty build folder, on a machine other than the one that made the release.
+``make macro-views build/layout/final.gds build/layout/final.v
+build/layout/8_route.odb`` and the same targets through
+``fifo32/fifo32.mk`` (the targets that ``make signoff`` needs) ran side by
+side, with four threads a stage and the detailed router at eight and four
+threads, in 39 and 68 minutes. ``make signoff`` then ran in a second clean
+clone of the same commit on that build folder: it made the register-file
+views, the GDS and the routed netlists again, found every layout stage up
+to date, and ran both whole sign-offs and the own checks in 59 minutes.
+
+The final DEF and GDS of both blocks are byte for byte those of the
+release (``runs/release_1_4.sha256``; ``grep -v '^#'
+runs/release_1_4.sha256 | sha256sum -c`` in the build passed for all four
+files). Both sign-offs gave SIGNOFF PASS with 30 checks, ``record``
+included, which found every recorded figure again:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ilkn_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   figures: ... power_mw=51.108 period_ns=0.9412 setup_slack_ns=0.02117 hold_slack_ns=0.013282 ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ilkn_rx_fifo32: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   figures: ... power_mw=56.176 period_ns=0.9412 setup_slack_ns=0.023849 hold_slack_ns=0.013701 ...
+
+The own checks (clock report, hold-buffer area, SLVT share, M7 band, scan
+shift through all 16 chains, reset check on netlist and RTL) passed on
+both with the figures of the table above. ``make handoff`` and ``make -f
+fifo32/fifo32.mk handoff`` in the same clone passed every read-back; the
+views of each corner carry that corner's delays (``eg_valid`` clock to
+output in ``ilkn_rx``'s first table entry: 373.5 ps at SS, 267.1 at TT,
+209.4 at FF).
+
+Before this rebuild the derivative's make file routed with the default
+eight threads, while its release had been routed with four from the
+command line; commit 704ad9b pins four in ``fifo32/fifo32.mk``. CI
+(``bash .ci/run`` in a clean clone of 704ad9b, empty HOME and an emptied
+environment but for PATH) passed 14 checks in 19 minutes beside the
+rebuild.
+
 Not checked
 -----------
 
