@@ -284,7 +284,12 @@ Not checked
   counters. The cycle in which case A's terminator is drained comes from
   the scoreboard, and the design is held to it only through the order of
   segments at egress.
-* Case C runs one seed. The simulator and Verilator draw different streams
-  from it.
+* The bench runs case C with one seed. The simulator and Verilator draw
+  different streams from it. A probe outside the bench ran
+  ``drain_typical`` with ``+seed=1`` to ``+seed=20`` at both depths in
+  Verilator, with the bench binaries of the clean-checkout sign-offs of
+  commit 704ad9b: all 40 runs passed, with 8,426 to 8,949 segments checked
+  each, 0 bursts refused for the drain or behind the write backlog under
+  traffic, the drain never overdue, and all 48 terminators drained.
 * The repair stage's swap was not judged for hold on its own. The flow's
   report after it and sign-off's ``slack`` cover the whole design.
