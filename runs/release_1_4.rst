@@ -280,12 +280,12 @@ Not checked
 -----------
 
 * The bound of ``136 x R`` cycles is argued, not proved.
-* The three new bench runs check the cases' outcomes at egress and in the
-  counters. The cycle in which case A's terminator is drained comes from
-  the scoreboard, and the design is held to it only through the order of
-  segments at egress.
-* The bench runs case C with one seed. The simulator and Verilator draw
-  different streams from it. A probe outside the bench ran
+* The three new bench runs check the outcomes at egress and in the
+  counters. The cycle in which ``drain_example``'s owed terminator is
+  drained comes from the scoreboard, and the design is held to it only
+  through the order of segments at egress.
+* The bench runs ``drain_typical`` with one seed. The simulator and
+  Verilator draw different streams from it. A probe outside the bench ran
   ``drain_typical`` with ``+seed=1`` to ``+seed=20`` at both depths in
   Verilator, with the bench binaries of the clean-checkout sign-offs of
   commit 704ad9b: all 40 runs passed, with 8,426 to 8,949 segments checked
