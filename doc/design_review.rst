@@ -511,11 +511,12 @@ checking".
        about 128 refusals and 2,700 discarded bursts in the model, with the
        FIFO having room.
      - serious
-     - Only a free burst is refused for the drain, and any other burst only
-       after the drain has waited 128 cycles with room. The same link then
-       loses 6 to 13 bursts to one refusal for room (record "Release 1.3").
-     - the reference model's runs of the review's link (record "Release
-       1.3"); no bench run
+     - No burst is refused for the drain until it has waited 128 cycles
+       with a slot free; from then on every burst opened on another channel
+       is refused until the drain writes (interface specification, rule 6).
+     - the reference model's runs of the review's link under release 1.3's
+       rule (record "Release 1.3"); not run under the present rule; no
+       bench run
    * - R7-3
      - The specification's section on depth-dependent figures still gave
        admission as 18 plus the owed terminators and the allocation proof's

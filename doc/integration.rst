@@ -583,14 +583,15 @@ plus the depth are proved on release 1.3's RTL at both depths (run record
 chains. Its views are written from its own layout, so every arc differs a
 little from release 1.1's.
 
-Release 1.3 of both blocks carries a fault that release 1.4 mends. On a
-link that leaves the write port room, a burst that the FIFO had room for
-could be refused for an owed terminator, also while the write backlog held
-the drain. In release 1.4 the drain writes in groups that open no packet
-burst (interface specification, section "Packets and channels", rule 6),
-so a link that leaves such groups loses no burst to it. On a link that
-keeps the write port busy each terminator costs one refused burst, after
-the drain has waited 128 cycles.
+Release 1.3 of both blocks carries a fault that release 1.4 mends. On a link
+that leaves the write port room, a burst that the FIFO had room for could be
+refused for an owed terminator, also while the write backlog held the drain.
+In release 1.4 the drain writes in groups that open no packet burst
+(interface specification, section "Packets and channels", rule 6), so a link
+that leaves such groups loses no burst to it. On a link that keeps the write
+port busy the drain waits 128 cycles, and each terminator then costs every
+burst opened on another channel from the end of that wait until the drain
+writes (three on a full-rate link of 7-word packets).
 
 The same three bounds are proved on release 1.4's RTL at both depths (run
 record "Window and commit bounds", section "Release 1.4"). Its scan chains

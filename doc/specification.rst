@@ -345,18 +345,18 @@ refusal owes a terminator in turn, so on a link of long packets one refusal
 for room could spread to many. The drain therefore writes only in a group
 that opens no packet burst (one that starts or continues a packet, for
 either verdict of the burst before), and refuses no burst until it is
-overdue. A link below full rate, or one with bursts longer than a group,
-leaves such groups, and a burst that rules 3 and 4 drop does not count, so
-there the terminators cost no burst. A link at full rate can open a packet
-burst in every group, and with odd-length bursts it sets aside four slots
-a cycle, as many as the FIFO writes. Some burst must then give way for each
+overdue. A link below full rate leaves such groups with few slots waiting,
+and a burst that rules 3 and 4 drop does not count, so there the terminators
+cost no burst. At full rate more than 8 slots wait also in the groups that
+carry only a long burst's data. A link at full rate can open a packet burst
+in every group, and with odd-length bursts it sets aside four slots a cycle,
+as many as the FIFO writes. Some burst must then give way for each
 terminator. A counter of the cycles that the drain has waited with a slot
 free bounds the wait. After 128 of them the drain is overdue, and every
 burst of another channel is refused until the drain writes, also while the
 backlog holds it. A shorter limit lets one refusal for room spread further,
 since a refusal after the limit can owe a new terminator, and a longer one
-stretches the bound (record "Release 1.3", section "Owed-terminator
-drain").
+stretches the bound (record "Release 1.3", section "Owed-terminator drain").
 
 The bound of ``136 x R`` cycles for ``R`` owing channels in rule 6 is argued
 from the pick's walk, the wait limit and the backlog's drain rate, not
@@ -1090,15 +1090,16 @@ not depend on the depth.
 
 Owed terminators take no room in rule 6, so they cannot shut admission at
 this depth either. After a long stall of egress on a link that uses more
-than 110 channels, the drain writes the owed terminators as room returns,
-in the groups that open no packet burst. In the bench run
-``owed_line_rate`` 111 channels owe (239 at depth 64), and room returns
-while the link sends bursts that rule 4 drops, so the drain writes one
-terminator a cycle there. The 600 groups of 7-word SOP bursts on channels
-250 to 255 that follow are admitted as room allows (580 of them at this
-depth, all 600 at depth 64). A link that opened a packet burst in every
-group from the moment room returned would instead make the drain wait 128
-cycles for each terminator and then refuse one burst.
+than 110 channels, the drain writes the owed terminators as room returns, in
+the groups that open no packet burst. In the bench run ``owed_line_rate``
+111 channels owe (239 at depth 64), and room returns while the link sends
+bursts that rule 4 drops, so the drain writes one terminator a cycle there.
+The 600 groups of 7-word SOP bursts on channels 250 to 255 that follow are
+admitted as room allows (580 of them at this depth, all 600 at depth 64). A
+link that opened a packet burst in every group from the moment room returned
+would instead make the drain wait 128 cycles for each terminator and then
+refuse the bursts opened until it writes (two for most terminators with
+7-word bursts).
 
 The high-water flag resets to 20 entries. At 48 of 64 the flag stood 35
 entries above the standing occupancy and 11.5 entries below the first

@@ -3257,8 +3257,8 @@ module ilkn_rx_tb;
   localparam int FILLER_GROUPS = 3 * FIFO_ENTRIES + 120;
 
   // The filler groups open no packet burst, so the drain writes every owed terminator under them. One still owed
-  // when the stream starts is written only once the drain is overdue, 128 cycles and one refused burst later,
-  // which the start-up allowance covers.
+  // when the stream starts is written only once the drain is overdue, 128 cycles later, and every burst opened
+  // until it writes is refused, which the start-up allowance covers.
   localparam int START_CYCLES = 160;
 
   // The stream must be admitted but for 30% of its bursts. The start-up can refuse up to 160 groups, and 7-word
